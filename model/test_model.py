@@ -104,7 +104,7 @@ def test_pn_periods():
     assert sum(model.pn_sequence(1)) == 256
 
 
-def contract_header(mode, frame_number, boost):
+def spec_header(mode, frame_number, boost):
     register, taps, period, offset, length = ((8, (6, 5, 1, 0), 255, 173, 420) if mode == 0
                                               else (9, (4, 0), 511, 294, 945))
     bits = [1] * register
@@ -120,7 +120,7 @@ def test_pn_header_cyclic():
         assert len(header) == model.HEADER_LENGTH[mode]
         assert np.array_equal(header[:preamble], header[period:period + preamble])
         assert set(np.abs(header).ravel()) == {1000}
-        assert np.array_equal(header, contract_header(mode, 3, 1000))
+        assert np.array_equal(header, spec_header(mode, 3, 1000))
 
 # ------------------------------------------------------------------------------
 # Predistorter and loop
@@ -184,7 +184,7 @@ def test_chain_header_and_sequence():
     assert [record["fill"] is None for record in segment.frames] == [False, True, True]
     assert [record["number"] for record in segment.frames] == [0, 1, 2]
 
-    headers = [contract_header(0, number, 1000) for number in range(3)]
+    headers = [spec_header(0, number, 1000) for number in range(3)]
     body = np.zeros((model.FRAME_POINTS, 2))
     symbols = np.concatenate([headers[0], body, headers[1], body, headers[2][:60]])
     shaped = reference_interpolation(reference_interpolation(symbols, constants.SRRC_TABLES[65], 10, 16),
