@@ -1,0 +1,98 @@
+..
+   ------------------------------------------------------------------------------
+   design_review.rst    review findings on the turtledove_exc plan
+   ------------------------------------------------------------------------------
+
+############################
+turtledove_exc design review
+############################
+
+1 Findings
+==========
+
+The plan in the turtledove_exc specification was reviewed before design work
+by readers who had no part in it and had only the requirements and the plan.
+Each finding below was shown by a failing case, checked against the kit's views
+and the plan's own arithmetic, and fixed in the plan. R1 to R8 come from the
+first review and R9 to R12 from a second review of the revised plan. The last
+column names the testbench run (test=NAME) or the flow run that covers each
+finding.
+
+===  ============================================  ========  ========================================  ====================================
+ID   Failing case                                  Severity  Fix                                       Covered by
+===  ============================================  ========  ========================================  ====================================
+R1   SRAM input hold is 1.05 ns at slow and 0.41   medium    The macro clock pins are placed early,    Report after the first clock tree of
+     ns at fast. The first plan clocked the                  by up to 0.3 ns within the skew budget,   hold on A_DIN, A_BM and A_ADDR and
+     macros late, which adds to hold (0.6 ns late            and delay cells are added only where      of setup from A_DOUT at slow and
+     needs about 1.7 ns of data delay on each of             hold is still short.                      fast, with the count of hold cells.
+     about 1,000 inputs) and takes 0.6 ns from                                                         This is a later run.
+     the 7.3 ns read path.
+R2   An SRRC with one multiplier per coefficient   high      Time-shared filter with one output every  srrc_filter synthesized alone at 49,
+     pair and rail needs 66 multipliers. With no             six cycles, three multipliers per rail    65 and 81 taps, and cell counts by
+     full-adder cell a multiplier is 300 to 1,000            at 49 to 69 taps and four at 73 to 81.    unit at the first synthesis, before
+     cells, so the filter alone is 20,000 cells              Unit estimates redone to 38,400 cells.    the floorplan is fixed.
+     and the design exceeds 41,000 at every
+     length. The pairs lie in one phase and
+     cannot be shared between phases.
+R3   Mode shift held scan_en at 1 as well as       high      Mode shift holds only scan_mode at 1,     Early sign-off check of the placed
+     scan_mode, so the enable's fan-out was never            and scan_en is free under its 40%         database in both modes in CI, and
+     timed and the constrained-endpoint check                budget.                                   the full timing run later.
+     fails.
+R4   At the nominal clocks cycles_per_sample       medium    The capacity run drives conv_clk at 27.8  test=capacity, which a fault that
+     equals the clock ratio (3.406) whatever the             ns and prints cycles_per_sample (limit    stalls production once per frame
+     core does. The limit of 3.41 was looser than            3.4). The nominal workload prints         must fail, and test=workload.
+     the required 3.4, and a conv_clk 1% fast                underruns (limit 0).
+     gives 3.420 with a faultless core.
+R5   After reset, rotating the buffers only at     high      From idle, a buffer is transformed when   test=missed, with the mapper
+     output frame starts deadlocks, because no               its fill completes and output starts      starting late and a frame arriving
+     frame starts before a transform and no                  when the transform ends. Frames then      after its slot, and test=core_reset.
+     transform before a rotation. A free-running             follow back to back, a buffer that is     The first frame matches the model
+     frame timer instead drains a half-filled or             not READY is never sent, and a late       with no underrun.
+     unwritten buffer.                                       frame gets a zero body and is counted.
+R6   The capture mark fell on whichever word       high      A trigger is taken by the next sof in     test=workload, and test=two_blocks
+     followed the trigger, which depends on FIFO             the stream and marks that frame's first   at a second conv_clk phase. Tables,
+     room and so on the clocks' phase. Forward               DAC word. DAC words from 1024 to          and DAC words outside the window,
+     reads during a block also meet table writes             FB_DELAY + 1800 after the marked word     match the model at both phases.
+     in a phase-dependent order, so an exact DAC             are not compared, and the tables are
+     comparison passes at one phase only.                    compared after the block.
+R7   The over-range bit drove nothing in the base  medium    The base counts over-range pairs of each  test=two_blocks reads OVR_COUNT
+     revision, so synthesis removes its path and             block in OVR_COUNT, so the bit reaches    after an over-range block, and the
+     the ECO grows past five flip-flops. The                 the write-enable stage. Clock leaves in   register is checked in the base
+     clock fanout limit of 8 leaves no room on               the loop and control regions keep at      netlist. A trial ECO with the frozen
+     full leaves for new flip-flops.                         most six sinks.                           and electrical sign-off checks
+                                                                                                       covers the rest, with the ECO.
+R8   A converter reset empties the DAC FIFO and    medium    The interface states the loss. The        test=conv_reset with two resets in
+     loses 0 to 8 words. The plan said the stream            stream resumes with the next word made,   mid-frame at two clock phases, each
+     resumes where it stalled, which is false and            and the testbench realigns at the next    followed by an access in the first
+     leaves the testbench unable to realign.                 header.                                   cycle after the release.
+R9   With ready registered at both ends of the     high      A transfer is the edge at which valid     test=stalls with random input and
+     symbol stream, one symbol is lost at each               and ready are both 1. sym_ready comes     status stalls.
+     stall, and a status word can be presented               from a flip-flop and the mapper uses it
+     twice.                                                  directly, while a two-entry input FIFO
+                                                             keeps every accepted item. A status word
+                                                             leaves the queue exactly at its transfer
+                                                             edge.
+R10  No rule said which frame a header setting or  medium    Header mode and boost are stored with a   test=mode_switch, with a mode write
+     a capture trigger applies to.                           frame at its sof, and a trigger is taken  between frame k's last symbol and
+                                                             by the next sof in the stream.            frame k+1's sof held back by three
+                                                                                                       full buffers, and test=pn945.
+R11  A core reset did not cancel the converter's   medium    The synchronized core reset also clears   test=capture_reset, with a core
+     pending feedback marker, so the next capture            the converter's marker, delay count and   reset during the feedback delay and
+     could start on a stale mark.                            capture state and empties both FIFOs.     a new capture whose tables match the
+                                                                                                       model.
+R12  The previous feedback sample was undefined    medium    y(-1) = 0 at the start of every block.    test=two_blocks with two consecutive
+     for the first pair of each block.                                                                 blocks, and the loop unit testbench
+                                                                                                       adapt_loop_tb.
+===  ============================================  ========  ========================================  ====================================
+
+R1 is covered only once the first clock tree has been built, and R7 only with
+the ECO. Until then both stay open.
+
+2 Checked and found sound
+=========================
+
+The budget review recomputed the following and found no fault: the macro area
+of 1.864 mm2 and the 4.9 mm2 core at 53% utilization, the frame cycle counts,
+the 22,680-cycle IFFT estimate, the macro rows, pin edges and column gap, the
+SRAM Liberty figures, an insertion estimate of 2.2 to 2.4 ns from the
+southwest corner, and the static IR drop on the planned grid.

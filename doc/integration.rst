@@ -1,0 +1,137 @@
+..
+   ------------------------------------------------------------------------------
+   integration.rst    chip-level integration of turtledove_exc
+   ------------------------------------------------------------------------------
+
+################################
+turtledove_exc integration notes
+################################
+
+1 Block
+=======
+
+turtledove_exc is a flat hard block in IHP SG13G2 that turns the mapper's
+symbol stream into predistorted DAC words for a single-channel DTMB exciter and
+adapts its predistorter from the feedback ADC. It abuts the mapper on its west
+edge and faces the pad ring for the DAC and the ADC on its east edge. It is
+delivered in two revisions, the base and the ECO revision with the clip guard,
+which share the outline, pins, clock tree and power grid. The behaviour at the
+ports is defined in the turtledove_exc interface, and the outline and pin order
+in the turtledove_exc specification, section 7.
+
+2 Ports and budgets
+===================
+
+The chip's side of every port path must fit the budgets below. A budget against
+mean counts from the mean clock arrival at the block's registers, and a budget
+against pin counts from the block's clock pin. Every minimum input delay is
+0 ns.
+
+===============  ================================  ==========  ==============================  ========
+Interface        Ports                             Clock       Chip's share of the period      Against
+===============  ================================  ==========  ==============================  ========
+symbol stream    sym_valid, sym_data[19:0],        core_clk    4.4 ns in, 4.4 ns out           mean
+                 sym_sof, sym_type, sym_ready
+status stream    sts_valid, sts_data[15:0],        core_clk    3.9 ns in, 3.9 ns out           mean
+                 sts_ready
+DAC              dac_i[13:0], dac_q[13:0]          conv_clk    13.2 ns out                     pin
+feedback ADC     fb_i[11:0], fb_q[11:0], fb_ovr    conv_clk    14.9 ns in                      pin
+scan             scan_en, scan_mode,               core_clk,   40% of the 40 ns period         pin
+                 scan_in[7:0], scan_out[7:0]       conv_clk
+===============  ================================  ==========  ==============================  ========
+
+The budgets hold in mode func with core_clk at 103 MHz and conv_clk at
+30.24 MHz. In mode shift every port has 40% of the 40 ns period. The block's
+timing model, written from the routed database for each corner, carries the
+figures that the chip top times against.
+
+The symbol and status budgets count from the block's own clock arrival, so the
+mapper's registers and the status receiver must be clocked with a latency that
+matches the block's insertion delay. The planned insertion delay is given in
+the turtledove_exc specification, section 9, and the measured one will come from
+the block's clock-tree run.
+
+3 Pins
+======
+
+The pins lie on three edges, in the order of the turtledove_exc specification,
+section 7.3. The west edge carries core_clk, core_rst_n and both streams toward
+the mapper. The east edge
+carries conv_clk, conv_rst_n, the DAC outputs and the feedback inputs toward the
+pad ring. The south edge carries the scan ports, and the north edge has none.
+The pins on the west and east edges are on Metal3 and those on the south edge on
+Metal2. All signal wiring inside the block uses Metal1 to Metal5.
+
+4 Clocks
+========
+
+The core_clk pin is placed at the southwest corner of the block, beside the
+chip's clock input pad, so that the wire from the pad is short and the block's
+tree starts at its root buffer next to the pin. The insertion delay limit of the
+block counts from this pin, and the chip's pad path adds to it.
+
+conv_clk enters at the middle of the east edge. The same clock feeds the DAC and
+the feedback ADC at the pad ring, and the DAC and feedback budgets count from
+the block's conv_clk pin, so the chip's clock path to the converters must be
+accounted against it. The two clocks are asynchronous, and the block holds all
+crossings between them inside.
+
+5 Power
+=======
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, which run north
+and south as VDD and VSS pairs with one pair every 75.6 um across the block. The
+SRAM array supply is joined to VDD inside the block, so there is one supply
+pair. TopMetal2 is left to the chip, and the block has no shapes on it.
+
+The chip feeds the block where its TopMetal2 straps cross the TopMetal1 pins.
+The chip's TopMetal2 straps must run east and west over the block at a pitch of
+at most 100 um and connect through TopVia2 at every crossing with a strap of the
+same net. Every TopMetal1 strap is then fed at least every 100 um along its
+length.
+
+The static IR-drop limit of 3% per rail covers the whole path from the chip's
+supply pads to the cells, so it is shared between the chip and the block, whose
+drops add. The block's sign-off takes its TopMetal1 pins as fed along their
+whole length, so the drop along a strap between two feed points falls on the
+chip's side together with the chip's own grid. The block's share will be given
+by the sign-off run on its routed database, and the chip must keep its own drop
+up to the TopMetal1 pins within the remainder.
+
+6 Converter-domain ports
+========================
+
+dac_i and dac_q are driven from flip-flops on conv_clk and take a new word at
+every conv_clk edge. They are 0 while either domain is in reset and in every
+cycle in which the DAC FIFO is empty. fb_i, fb_q and fb_ovr are registered on
+entry at every conv_clk edge. These ports belong to conv_clk alone, and the chip
+times them against it only.
+
+7 Resets and scan
+=================
+
+core_rst_n and conv_rst_n are active low. They may be asserted and released
+asynchronously, each alone or both together, because each is synchronized
+inside the block, where its assertion reaches every synchronizer within 9.7 ns
+of the pin.
+
+scan_en and scan_mode must be held at 0 in functional operation. In mode shift
+scan_mode is 1, and chains 0 to 6 shift on core_clk and chain 7 on conv_clk, so
+the tester must drive both clocks during shift.
+
+8 Hand-off views
+================
+
+Each revision is handed over as the views below. The base and the ECO revision
+each have their own set.
+
+=============  ================================================================
+View           Content
+=============  ================================================================
+GDS            merged layout of the routed block
+LEF            abstract with outline, pins, blockages and supply straps
+Liberty        timing model of the block at the slow and fast corners
+netlist        routed Verilog netlist
+SPEF           parasitics of the routed block
+SDC            constraints of the block in modes func and shift
+=============  ================================================================

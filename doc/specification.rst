@@ -1,0 +1,456 @@
+..
+   ------------------------------------------------------------------------------
+   specification.rst    architecture, floorplan and clocking of turtledove_exc
+   ------------------------------------------------------------------------------
+
+############################
+turtledove_exc specification
+############################
+
+1 Design
+========
+
+turtledove_exc is the baseband of a single-channel DTMB exciter, from the
+mapper's output to the DAC. Each frame body of 3780 mapped symbols is
+transformed by a 3780-point IFFT, and a PN420 or PN945 header is put in front
+of it. The symbol stream is shaped by a root-raised-cosine 2x interpolator and
+a half-band 2x interpolator to 30.24 MS/s. A two-tap memory-polynomial
+predistorter then drives the DAC with 2 x 14-bit words. A feedback path
+captures blocks of aligned reference and ADC samples and adapts the
+predistorter's gain tables by sign-error LMS.
+
+The block is one flat level in IHP SG13G2. It holds about 35,000 standard cells
+and eight single-port SRAMs, and it runs at 103 MHz. A second revision, built
+by a functional ECO on the routed base database, adds the clip guard of
+section 11. The behaviour at the ports and registers is defined in the
+turtledove_exc interface, and this document covers the architecture, the
+physical plan and the sizes and margins derived from them.
+
+2 Names
+=======
+
+The names below are fixed, because the sign-off limits and every script use
+them.
+
+=======================================  ==========================================
+Item                                     Name
+=======================================  ==========================================
+top module and sign-off configuration    turtledove_exc
+ECO revision and its configuration       turtledove_exc_eco
+clocks (SDC names equal the ports)       core_clk, conv_clk
+modes                                    func, shift
+resets, active low, asynchronous         core_rst_n, conv_rst_n
+port prefixes                            sym\_, sts\_, dac\_, fb\_, scan\_
+testbench figures                        underruns (workload run),
+                                         cycles_per_sample (capacity run)
+=======================================  ==========================================
+
+3 Units and data flow
+=====================
+
+Data flows from west to east. The units and their planned sizes are listed
+below. The cell counts are estimates that the first synthesis replaces.
+
+================  ================================================  ======  ================  ======
+Unit              Function                                          Clock   Macros            Cells
+================  ================================================  ======  ================  ======
+stream_in         symbol and packet demultiplexer, input FIFO       core                      800
+control           registers, status reads, event counters           core                      1,500
+frame_buffer      three buffers rotating through fill, transform    core    six 1024x64       3,500
+                  and drain
+ifft_engine       3780-point prime-factor IFFT, passes of radix 4,  core                      9,000
+                  5, 7 and three of radix 3 with twiddles
+pn_header         PN420 or PN945 from an LFSR, cyclic extension,    core                      600
+                  boost, output frame sequencer
+srrc_filter       root-raised-cosine 2x interpolator, roll-off      core                      6,500
+                  0.05, 65 taps, six shared multipliers
+halfband_filter   fixed half-band 2x interpolator                   core                      2,500
+predistorter      two-tap memory polynomial, two 32-entry complex   core                      7,000
+                  gain tables in flip-flops
+adapt_engine      capture of aligned blocks, sign-error LMS         core    two 1024x32       5,500
+converter_port    crossing FIFOs, DAC output register, feedback     both                      1,500
+                  input register, capture delay
+================  ================================================  ======  ================  ======
+
+The estimates total 38,400 cells. The library has no full-adder cell, so a
+general 16 x 12 multiplier costs about 700 cells, and multipliers are shared
+wherever the sample rate allows.
+
+Header symbols and IFFT output share one symbol path into srrc_filter. The
+core makes a DAC word whenever the DAC FIFO has room, at up to one word every
+three cycles, which is faster than the converter takes them, so the FIFO stays
+full across header and body. SRAMs, clock gates and synchronizers are used
+only through their wrappers (sram_1024x64, sram_1024x32, clock_gate, sync_bit,
+reset_sync).
+
+4 Memories
+==========
+
+The eight SRAMs are single-port macros of the PDK. Their instances are listed
+below, and the macro inside each wrapper is named u_macro.
+
+==========================================  ==================================  ===============  ======================================
+Instances                                   Macro                               Size (um)        Role
+==========================================  ==================================  ===============  ======================================
+buf0_ram0, buf0_ram1, buf1_ram0,            RM_IHPSG13_1P_1024x64_c2_bm_bist    784.48 x 336.46  IFFT buffers, two complex points a word
+buf1_ram1, buf2_ram0, buf2_ram1
+ref_ram                                     RM_IHPSG13_1P_1024x32_c2_bm_bist    416.64 x 336.46  captured reference (DAC words)
+fb_ram                                      RM_IHPSG13_1P_1024x32_c2_bm_bist    416.64 x 336.46  captured feedback, 2 x 12 bits and
+                                                                                                 the over-range bit
+==========================================  ==================================  ===============  ======================================
+
+At the slow corner, read data leaves the macro 7.3 ns after its clock. Read
+data is therefore registered at the macro's pins with no logic before the
+register. Input hold is 1.05 ns at slow and 0.41 ns at fast on the data and mask
+pins, while input setup is negative. The macros' clock pins are placed early,
+by up to 0.3 ns within the skew budget, which relaxes both the read path and
+input hold, and delay cells are added only where hold is still short. These
+figures come from the macros' slow and fast Liberty views. The BIST inputs are
+tied inactive and A_DLY is tied to 1.
+
+5 Clocks, resets and modes
+==========================
+
+The two clocks are asynchronous to each other. Their periods and uncertainties
+in both modes are listed below.
+
+==========  ===========  ============  =================  =================
+Clock       func period  shift period  Setup uncertainty  Hold uncertainty
+==========  ===========  ============  =================  =================
+core_clk    9.708 ns     40 ns         0.29 ns            0.05 ns
+conv_clk    33.068 ns    40 ns         1.0 ns             0.05 ns
+==========  ===========  ============  =================  =================
+
+Mode func holds scan_en and scan_mode at 0. Mode shift holds scan_mode at 1 and
+leaves scan_en free under its port budget, so that the enable's fan-out to every
+scan flip-flop and clock gate is timed. Each chain shifts on its own domain's
+clock, so no chain crosses a domain and no lockup latch is needed. Setup is
+timed at slow_1p08V_125C with 5% OCV, and hold at the slow and fast corners.
+The insertion delay of core_clk must not exceed 2.7 ns, and its skew 0.6 ns,
+over every clock sink of core_clk (register and SRAM clock pins) at the slow
+corner. A script of the project measures both.
+
+Each domain has its own reset synchronizer, placed at its clock entry. Each
+side of a crossing FIFO takes the other domain's reset through a synchronizer,
+so both FIFOs are emptied while either domain is in reset. scan_mode bypasses
+the reset synchronizers, so the tester controls every register's reset. The
+crossings are bounded by a maximum delay of one core_clk period (9.7 ns), and
+the reset ports by the same figure.
+
+6 Derived sizes and margins
+===========================
+
+6.1 Rates and frame lengths
+---------------------------
+
+The output rate is set by conv_clk, and every count below follows from the
+ratio 103 / 30.24 = 3.406 core cycles per DAC word.
+
+===========================================  ======================  =================
+Quantity                                     Derivation              Core cycles
+===========================================  ======================  =================
+one DAC word                                 103 / 30.24             3.406
+one symbol                                   4 DAC words             13.62
+one frame body                               3780 x 4 DAC words      51,500
+one PN420 frame                              4200 x 4 DAC words      57,222
+one PN945 frame                              4725 x 4 DAC words      64,375
+one DAC word at the production limit         one word per 3 cycles   3
+===========================================  ======================  =================
+
+The production limit is 13.5% faster than the converter takes words, which
+keeps the DAC FIFO full. The capacity run checks it with conv_clk at 27.8 ns,
+where the core is the limit. Its cycles_per_sample must not exceed 3.4 and is
+expected near 3.0.
+
+6.2 Buffer schedule and IFFT budget
+-----------------------------------
+
+Each pass reads and writes 3780 points. Over the two SRAMs of a buffer, one
+point per access through the byte mask, a pass takes 3780 cycles, and six
+passes take 22,680 cycles before pipeline fill. The target is about 24,000
+cycles and the limit 30,000.
+
+Let P be the frame period of section 6.1 and T the transform time.
+Output starts when the first transform ends. The second frame must then be
+READY one frame period later, so its fill must end within P of the first fill's
+end, and T must not exceed P. From then on frame j can fill as soon as frame
+j - 3 has drained, which is at the start of frame j - 2, so its fill and
+transform have up to two frame periods. No frame is therefore missed once
+output has started if T <= P, which holds with a margin of 27,222 cycles at the
+limit with PN420, and if the mapper offers at least one symbol every P / 3780 = 15.14 core
+cycles while sym_ready is 1 (17.03 with PN945).
+
+6.3 Filter multipliers
+----------------------
+
+One SRRC output is due every six cycles at the production limit, because each
+output becomes two DAC words in the half-band filter. For L = 4m + 1 taps, both
+taps of a coefficient pair lie in the same phase, and the longer phase has
+m + 1 unique coefficients, so each rail takes ceil((m + 1) / 6) shared
+multipliers.
+
+===========  =========================  =======================
+SRRC taps    Unique coefficients        Multipliers per rail
+===========  =========================  =======================
+49           13                         3
+65           17                         3
+69           18                         3
+73           19                         4
+81           21                         4
+===========  =========================  =======================
+
+6.4 Adaptation loop and comparison window
+-----------------------------------------
+
+The loop takes one pair every two cycles, so a sample's table read, the
+gain-times-feedback product, the error sign and the saturated write-back must
+reach the next pair's read two cycles later (19.4 ns). The recurrence cannot
+take another register. It may be restructured only cycle-exactly, for example
+by computing the four possible updates in parallel with the product and
+selecting by the error's sign. Loop paths close with no multicycle or false-path
+exception. A block of 1024 pairs takes 2048 cycles, which is 601 DAC words at
+the nominal clocks.
+
+No table write happens before the last feedback sample is taken, at least
+FB_DELAY + 1023 words after the marked word, by which time words 0 to 1023 have
+been made. This sets the lower end of the comparison window at 1024. The last
+write lands about FB_DELAY + 1650 words after the marked word (the last sample,
+its crossing, the 16-cycle start and the 601-word block), and the DAC FIFO and
+the predistorter's pipeline hold about ten more words. The upper end at
+FB_DELAY + 1800 therefore leaves a margin of about 140 words at the nominal
+clocks.
+
+6.5 Port budgets
+----------------
+
+The port budgets are listed below with the time left inside the block. Budgets
+against mean count from the mean clock arrival at the registers, and budgets
+against pin from the clock port. Every minimum input delay is 0 ns.
+
+=================  ================================  ==========  ============  ========  ===================
+Interface          Ports                             Clock       Budget        Against   Left inside
+=================  ================================  ==========  ============  ========  ===================
+symbol stream      sym_valid, sym_data, sym_sof,     core_clk    in 4.4 ns,    mean      5.02 ns each way
+                   sym_type, sym_ready                           out 4.4 ns
+status stream      sts_valid, sts_data, sts_ready    core_clk    in 3.9 ns,    mean      5.52 ns each way
+                                                                 out 3.9 ns
+DAC                dac_i, dac_q                      conv_clk    out 13.2 ns   pin       18.87 ns with the
+                                                                                         clock's insertion
+feedback ADC       fb_i, fb_q, fb_ovr                conv_clk    in 14.9 ns    pin       17.17 ns plus the
+                                                                                         clock's insertion
+resets             core_rst_n, conv_rst_n            async       max 9.7 ns              9.7 ns
+scan               scan_en, scan_in, scan_out        chains 0-6  40% of 40 ns  pin       23.71 ns on core_clk,
+                                                     core_clk,                             23.0 ns on conv_clk
+                                                     chain 7
+                                                     conv_clk
+=================  ================================  ==========  ============  ========  ===================
+
+In mode shift every other port also has 40% of the 40 ns period. Both
+directions of the streams carry their budget, so sym_ready, sts_valid and
+sts_data come straight from flip-flops, and sym_valid and sts_ready reach only
+registers or the FIFO's push and pop. The drivers are sg13g2_buf_2 on the
+streams, sg13g2_buf_4 on the pad-ring ports, scan ports and resets, and
+sg13g2_buf_8 on the clocks. The loads are 20 fF on the streams and 60 fF
+elsewhere.
+
+An input budgeted against the pin may change together with the clock at its
+port, while its registers' clock arrives after the tree's insertion delay. Hold
+at the feedback registers and, in mode shift, at the first scan flip-flops and
+the scan_en loads therefore needs a data path about as long as the insertion
+delay of that clock (section 9). Delay cells are expected there, and their count
+will come from the first clock-tree run.
+
+6.6 SRAM paths
+--------------
+
+The read path has 9.708 - 0.29 - 7.3 = 2.12 ns for the wire to the register at
+the pins and its setup, and an early macro clock adds up to 0.3 ns to it. The
+same early clock reduces the input hold that the launching paths must cover
+from 1.05 ns at slow by up to 0.3 ns.
+
+7 Floorplan
+===========
+
+7.1 Area and outline
+--------------------
+
+The die is a rectangle of 1.3:1. Utilization is standard-cell plus macro area
+over core area, as the floorplanner counts it, and it is 53% on the synthesized
+netlist at the floorplan. The outline is derived below. The cell area is an
+estimate, and the figures of the first synthesis will replace it.
+
+==================================================  ===================
+Term                                                Value
+==================================================  ===================
+standard cells, estimate                            about 0.75 mm2
+six 1024x64 macros, 6 x 784.48 x 336.46 um          1.584 mm2
+two 1024x32 macros, 2 x 416.64 x 336.46 um          0.280 mm2
+macros together                                     1.864 mm2
+core at 53% utilization                             about 4.93 mm2
+core outline at 1.3:1                               about 2.53 x 1.95 mm
+==================================================  ===================
+
+The outline joins the sign-off limits at RTL freeze.
+
+7.2 Macro placement
+-------------------
+
+The sketch below shows the floorplan with north up. Every SRAM's pins lie on its
+south edge in R0, so each macro is placed R0 or MX to face a logic channel.
+Over a macro only Metal5 is free for signals, and it runs east and west, so
+every north-south wire passes through a column gap or around a row's end.
+
+::
+
+   +----------------------------------------------------------------------------+
+   | [buf0_ram0 R0]   gap   [buf0_ram1 R0]                       [ref_ram R0]   |
+   |  channel A: buf0 and buf1 ports, ifft_engine   srrc_filter   adapt_engine  |
+   | [buf1_ram0 MX]   gap   [buf1_ram1 MX]                        gain tables   |
+   |  channel B: buf2 ports, stream_in, pn_header   halfband      predistorter  |
+   | [buf2_ram0 MX]   gap   [buf2_ram1 MX]                        converter_port|
+   |  south strip: clock root buffer, reset synchronizers                       |
+   | core_clk                        scan_ pins                   [fb_ram MX]    |
+   +----------------------------------------------------------------------------+
+
+The six buffer SRAMs stand in three rows of two at the west edge, starting at
+the north edge, with a column gap of 80 um. Two macros and the gap take
+1,649 um of the 2,530 um width, and three rows take 1,009 um of the 1,950 um
+height. A south strip of 150 um below the last row stays free of macros for the
+clock entry, its root buffer and the reset synchronizers. The remaining 790 um
+are split 60 to 40 between channel A (buf0 and buf1) and channel B (buf2),
+which gives about 475 um and 315 um. Every north-south wire between the buffer
+rows crosses the column gap, so the gap holds a partial placement blockage of
+40% density.
+
+The two capture SRAMs stand flush with the east edge at the north-east and
+south-east corners. They leave about 1,280 um between them for the loop, the
+tables, the predistorter and converter_port, and about 460 um between the two
+macro columns holds the shaping filters. Every macro has a halo of 10 um, and
+the die adds a margin of about 10 um around the core, rounded to the site and
+row grid. The global placement density follows the logic's own density, not
+the core's, so that cells stay near their macros.
+
+7.3 Pins
+--------
+
+The pins are placed by edge as listed below. The north edge has no pins.
+
+=====  ==========================================================  ======
+Edge   Pins and their span                                         Count
+=====  ==========================================================  ======
+west   core_clk 20 um above the core's south edge, core_rst_n in   44
+       the south strip, and sym_valid, sym_data[19:0], sym_sof,
+       sym_type, sym_ready, sts_valid, sts_data[15:0] and
+       sts_ready beside channel B
+east   conv_clk at the middle, and conv_rst_n, dac_i[13:0],        55
+       dac_q[13:0], fb_i[11:0], fb_q[11:0] and fb_ovr between the
+       capture SRAMs
+south  scan_en, scan_mode, scan_in[7:0] and scan_out[7:0], from    18
+       100 um east of the west edge to fb_ram
+=====  ==========================================================  ======
+
+The pins on the west and east edges are on Metal3, and those on the south edge
+on Metal2.
+
+8 Power grid
+============
+
+The grid has Metal1 rails under the cell rows and TopMetal1 straps running
+north and south, which are the block's supply pins. The rails join the
+TopMetal1 straps through via stacks. Metal5 straps run east and west over the
+SRAMs only, where they cross the SRAMs' Metal4 supply pins and connect them to
+TopMetal1. Core-wide Metal5 straps are not used, because they would run parallel
+to the rails and meet them nowhere. VDDARRAY! joins VDD, so the block has one
+supply pair. TopMetal2 is left to the chip, and signals use Metal1 to Metal5.
+
+The static drop must not exceed 3% on each rail. The grid is fed where the
+chip's TopMetal2 straps cross the TopMetal1 pins, and the strap pitch and the
+feed points are given in the turtledove_exc integration notes, section 5.
+
+9 Clock tree
+============
+
+core_clk enters at the southwest corner, far from the shaping multipliers and
+the tables in the east. A designed trunk runs from a root buffer at the pin to a
+tap near the die centre, and from there to one tap per region of the
+floorplan. The tree builder works below the taps. The trunk uses Metal5 and
+Metal4 under a non-default rule of double width and spacing. The planned
+insertion delay is 2.2 ns at the slow corner, inside the limit of section 5.
+The SRAM clock pins are placed early within the skew budget, as section 4
+describes.
+
+conv_clk enters at the middle of the east edge, beside converter_port, and its
+small tree serves the converter domain and scan chain 7. Clock leaves in the
+loop and control regions keep at most six sinks, for the ECO of section 11.
+
+10 Scan and clock gating
+========================
+
+Every flip-flop is a scan flip-flop. Seven chains cover core_clk and one covers
+conv_clk. They are stitched by placement after a first global placement, and no
+chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1
+behind the clock_gate wrapper, with the test enable on scan_en. The gated
+groups are the IFFT datapath, the filter delay lines, the gain-table entries and
+the capture path. Table entries are gated by entry, so the loop's write enable
+drives 64 gate enables and the write data goes straight to D.
+
+11 ECO provision
+================
+
+The clip guard skips a table update when the feedback sample's over-range bit
+is set, or when the larger of its rail magnitudes exceeds a 4-bit threshold. It
+is off by default and gates the loop's write enable. The base revision reserves
+its register address (CLIP_GUARD), which reads 0 and ignores writes. The
+captured over-range bit reaches the write-enable stage with the feedback sample,
+and in the base it feeds OVR_COUNT, so synthesis keeps it. The write-enable path
+keeps slack for a compare and one gate. Spare area near the loop holds about
+100 gates and five flip-flops, which join existing clock leaves and scan chains
+under the clock fanout limit of 8. At most 250 cells are added or moved, and the
+clock tree, macros and grid stay frozen. Both revisions are delivered.
+
+12 Sizing
+=========
+
+The SRRC length is the sizing parameter (SRRC_TAPS), 65 taps planned and 49 to
+81 accepted in steps of four. The delay line, the coefficient store and the
+multiplier count follow it (section 6.3), so the length moves the design by
+about 1,500 cells, and throughput does not change. The cells are counted at the
+first synthesis, and the length is then set to come nearest 35,000 cells. The
+limits allow 70,000 planned cells.
+
+13 Verification
+===============
+
+A bit-exact Python model comes before the RTL and writes the test vectors. The
+self-checking testbench is written from the turtledove_exc interface and
+compares DAC words, status words and read-back gain tables with the model. Its
+runs are listed below.
+
+===============  =============================================================
+Run              Content
+===============  =============================================================
+workload         several PN420 frames and one adapted block at the nominal
+                 clocks, prints underruns (limit 0) and gives the activity
+                 for power
+capacity         conv_clk at 27.8 ns, prints cycles_per_sample over header,
+                 body and their joins (section 6.1)
+stalls           random input and status stalls
+pn945            PN945 frames and header boost changes between frames
+mode_switch      a mode and boost write held back by three full buffers
+registers        every register and unlisted address, table write and
+                 read-back, refused trigger and commit during a block
+frames           orphan symbols before the first sof, short and long frames,
+                 a trigger carried by a restarted fill
+missed           late start of the mapper and a frame too late for its slot
+two_blocks       two consecutive blocks, the second with over-range feedback,
+                 at a second conv_clk phase
+capture_reset    core reset during the feedback delay, then a new capture
+core_reset       core reset alone in mid-traffic, access in the first cycle
+                 after it
+conv_reset       two converter resets alone at two clock phases, one during a
+                 capture, access in the first cycle after each
+===============  =============================================================
+
+Every run also checks the port rules of the turtledove_exc interface, and every
+run at the nominal clocks requires zero underruns. A unit testbench holds the
+adaptation loop to the model's per-pair trace.
