@@ -323,7 +323,7 @@ module frame_buffer (
   always_comb begin
     flagged_frame_held = 1'b0;
     for (int b = 0; b < BUFFERS; b++) begin
-      flagged_frame_held = flagged_frame_held | (stored_capture[b] & (state[b] != EMPTY));
+      flagged_frame_held = flagged_frame_held | (stored_capture[b] & (state[b] != EMPTY) & (state[b] != DRAINING));
     end
   end
 

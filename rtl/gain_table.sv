@@ -66,8 +66,10 @@ module gain_table (
     logic [23:0] value0;
     logic [23:0] value1;
 
-    assign enable0 = (loop_write && loop_index0 == entry) || (config_enable && config_addr == 6'(entry));
-    assign enable1 = (loop_write && loop_index1 == entry) || (config_enable && config_addr == 6'(entry + 32));
+    // The gates stay open during reset so that every entry sees a clock edge while
+    // its reset is asserted, also when the synchronized reset never toggles.
+    assign enable0 = !rst_n || (loop_write && loop_index0 == entry) || (config_enable && config_addr == 6'(entry));
+    assign enable1 = !rst_n || (loop_write && loop_index1 == entry) || (config_enable && config_addr == 6'(entry + 32));
 
     clock_gate u_gate0 (
       .clk         (clk),
