@@ -1,0 +1,317 @@
+# ------------------------------------------------------------------------------
+# floorplan_check.tcl    hold a layout to the floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+set stage $::env(CHECK_STAGE)
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDefUnits]
+set faults 0
+
+proc fault {text} {
+    global faults
+    puts "FAIL $text"
+    incr faults
+}
+
+proc microns {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+if {[llength $macros] != 8} {
+    fault "[llength $macros] macros, 8 planned"
+}
+
+set grid [$tech getManufacturingGrid]
+foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX}} {
+        fault "$name is placed [$inst getOrient], only R0 and MX are planned"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fault "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fault "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fault "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set box2 [$other getBBox]
+        if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax]
+            && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+            fault "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# Each SRAM's pin edge faces a logic channel: south for R0, north for MX.
+set expected {buf0_ram0 R0 buf0_ram1 R0 buf1_ram0 MX buf1_ram1 MX buf2_ram0 MX buf2_ram1 MX ref_ram R0 fb_ram MX}
+foreach {role orientation} $expected {
+    set found 0
+    foreach inst $macros {
+        if {[regexp "(^|\[./\])${role}\[./\]u_macro\$" [$inst getName]]} {
+            set found 1
+            if {[$inst getOrient] ne $orientation} {
+                fault "$role is [$inst getOrient], $orientation planned"
+            }
+        }
+    }
+    if {!$found} {
+        fault "no macro for $role"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set crowded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box xMin] < [$keepout xMax] + $halo && [$keepout xMin] - $halo < [$box xMax]
+            && [$box yMin] < [$keepout yMax] + $halo && [$keepout yMin] - $halo < [$box yMax]} {
+            incr crowded
+            if {$crowded <= 10} {
+                fault "[$inst getName] lies within the keep-out of [$macro getName]"
+            }
+        }
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box xMin] < [$keepout xMax] + $halo - 1 && [$keepout xMin] - $halo + 1 < [$box xMax]
+            && [$box yMin] < [$keepout yMax] + $halo - 1 && [$keepout yMin] - $halo + 1 < [$box yMax]} {
+            fault "row [$row getName] reaches into the keep-out of [$macro getName]"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Utilization and outline
+# ------------------------------------------------------------------------------
+
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set aspect      [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um, aspect %.3f, utilization %.2f %%" $core_width $core_height $aspect $utilization]
+
+if {abs($aspect - $::env(CORE_ASPECT)) > 0.01} {
+    fault [format "core aspect %.3f, %s planned" $aspect $::env(CORE_ASPECT)]
+}
+if {$stage eq "floorplan" && abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
+    fault [format "utilization %.2f %% at the floorplan, %s %% planned" $utilization $::env(CORE_UTILIZATION)]
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set sides {
+    core_clk west core_rst_n west sym_* west sts_* west
+    conv_clk east conv_rst_n east dac_* east fb_* east
+    scan_* south
+}
+
+proc pin_side {bterm} {
+    global die
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        fault "port $name is not placed"
+        continue
+    }
+    set side [pin_side $bterm]
+    set planned ""
+    foreach {pattern edge} $sides {
+        if {[string match $pattern $name]} {
+            set planned $edge
+            break
+        }
+    }
+    if {$planned eq ""} {
+        fault "port $name has no planned side"
+    } elseif {$side ne $planned} {
+        fault "port $name is on the $side side, $planned planned"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {![regexp {^Metal[1-5]$} $layer]} {
+                fault "port $name has a shape on $layer"
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+foreach setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![regexp {^Metal[1-5]$} $::env($setting)]} {
+        fault "$setting is $::env($setting), signals stay on Metal1 to Metal5"
+    }
+}
+foreach {getter setting} {getMinRoutingLayer MIN_ROUTING_LAYER getMaxRoutingLayer MAX_ROUTING_LAYER} {
+    set level [$block $getter]
+    set layer [$tech findLayer $::env($setting)]
+    if {$level > 0 && $level != [$layer getRoutingLevel]} {
+        fault "the layout routes with layer level $level as $setting, $::env($setting) set"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+if {$stage ne "floorplan"} {
+    set open_pins 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open_pins
+            }
+        }
+    }
+    if {$open_pins > 0} {
+        fault "$open_pins supply pins are not connected"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# A chain starts where a scan_in port reaches a scan data pin, through
+# buffers and inverters only.
+proc scan_data_reached {net depth} {
+    if {$depth > 8} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+        set inst [$iterm getInst]
+        set outputs {}
+        set inputs 0
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} { lappend outputs $pin }
+            if {[$pin isInputSignal]} { incr inputs }
+        }
+        if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+            if {[scan_data_reached [[lindex $outputs 0] getNet] [expr {$depth + 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# The cell that feeds a net, seen through buffers and inverters
+proc source_cell {net depth} {
+    if {$depth > 8} { return "" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set inputs {}
+        set outputs 0
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { lappend inputs $pin }
+            if {[$pin isOutputSignal]} { incr outputs }
+        }
+        if {[llength $inputs] == 1 && $outputs == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+            return [source_cell [[lindex $inputs 0] getNet] [expr {$depth + 1}]]
+        }
+        return $inst
+    }
+    return ""
+}
+
+if {$stage ne "floorplan"} {
+    set plain_flops 0
+    set stitched 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match *gcp* [$master getName]]} continue
+        set scan_data [$inst findITerm SCD]
+        if {$scan_data eq "NULL"} {
+            incr plain_flops
+            continue
+        }
+        if {[source_cell [$scan_data getNet] 0] ne $inst} {
+            incr stitched
+        }
+    }
+    if {$plain_flops > 0} {
+        fault "$plain_flops flops are not scan flops"
+    }
+
+    set heads 0
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"
+            && [scan_data_reached [$bterm getNet] 0]} {
+            incr heads
+        }
+    }
+    if {$stitched == 0 && $heads == 0} {
+        puts "scan chains are not stitched yet"
+    } else {
+        set planned 0
+        foreach pair $::env(SCAN_CHAINS) {
+            incr planned [lindex [split $pair :] 1]
+        }
+        if {$heads != $planned} {
+            fault "$heads scan chains start at scan_in, $planned planned"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$faults > 0} {
+    error "$faults floorplan faults in $stage"
+}
+puts "floorplan check of $stage passed"

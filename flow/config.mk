@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------------------
+# config.mk    flow settings by stage
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+
+FLOW_HOME              ?= /opt/orfs/flow
+PDK_ROOT               ?= /opt/pdk
+
+export DESIGN_NAME      = turtledove_exc
+export RTL_DIR          = rtl
+export PLATFORM_DIR     = $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_DIR          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The platform's views of the standard cells are the ones that sign-off reads.
+export TECH_LEF         = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF           = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+SRAMS                   = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+export MACRO_LEFS       = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(sram).lef)
+export MACRO_SLOW_LIBS  = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# The clock gate without a test enable would leave its registers unscannable,
+# and the bus keeper is no logic cell.
+export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Scan flops stay out of synthesis, so that every scan enable is free for the
+# scan swap after the floorplan.
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+export SYNTH_SDC        = constraints/func.sdc
+export SYNTH_PARAMETERS =
+export SYNTH_KEEP_MODULES =
+export SIGNOFF_DIR      = /opt/signoff
+
+UNITS                   = stream_in control frame_buffer ifft_engine pn_header srrc_filter \
+                          halfband_filter predistorter adapt_engine converter_port
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_UTILIZATION = 53
+export CORE_ASPECT      = 1.3
+export CORE_MARGIN      = 10.08
+export PLACE_SITE       = CoreSite
+
+export SRAM_COLUMN_GAP  = 80
+export SRAM_HALO        = 10
+export SOUTH_STRIP      = 150
+export CHANNEL_A_SHARE  = 0.6
+export GAP_MAX_DENSITY  = 40
+
+export IO_PLACER_H      = Metal3
+export IO_PLACER_V      = Metal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_FLOP_MAP    = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                          sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_CHAINS      = core_clk:7 conv_clk:1
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export PDN_RAIL_WIDTH   = 0.44
+export PDN_TM1_WIDTH    = 2.2
+export PDN_TM1_PITCH    = 75.6
+export PDN_TM1_OFFSET   = 13.6
+export PDN_SRAM_M5_WIDTH  = 2.0
+export PDN_SRAM_M5_PITCH  = 25.0
+export PDN_SRAM_M5_OFFSET = 12.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY_MARGIN = 0.10
+export SETUP_SLACK_MARGIN   = 0.0
+export TNS_END_PERCENT      = 100

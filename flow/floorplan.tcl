@@ -1,0 +1,226 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl    die, rows, SRAM placement and pins
+# ------------------------------------------------------------------------------
+
+set output_dir $::env(STAGE_DIR)
+file mkdir $output_dir
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Die and core
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL" && $site ne ""} break
+}
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+
+set core_area   [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_width  [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The core's corner lies on the site and row grid of the die.
+set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y    [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux  [expr {$core_ux + $margin_x}]
+set die_uy  [expr {$core_uy + $margin_y}]
+
+initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $::env(PLACE_SITE)
+
+# Tracks on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
+
+# Each SRAM is found by its master and by its instance name inside the
+# wrappers.
+set ram_masters {
+    buf0_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist  buf0_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist
+    buf1_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist  buf1_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist
+    buf2_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist  buf2_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist
+    ref_ram   RM_IHPSG13_1P_1024x32_c2_bm_bist  fb_ram    RM_IHPSG13_1P_1024x32_c2_bm_bist
+}
+set rams [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    if {![regexp {(?:^|[./])([a-z0-9_]+)[./]u_macro$} $name -> role]
+        || ![dict exists $ram_masters $role]
+        || [dict get $ram_masters $role] ne [$master getName]} {
+        error "macro $name ([$master getName]) is not one of the planned SRAMs"
+    }
+    if {[dict exists $rams $role]} {
+        error "two macros are named $role"
+    }
+    dict set rams $role $inst
+}
+dict for {role master} $ram_masters {
+    if {![dict exists $rams $role]} {
+        error "no $master instance found for $role"
+    }
+}
+
+proc snap {value origin step} {
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+proc ram_size {inst} {
+    upvar dbu dbu
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+lassign [ram_size [dict get $rams buf0_ram0]] buffer_width ram_height
+lassign [ram_size [dict get $rams ref_ram]] capture_width capture_height
+
+# Buffer SRAMs in three rows of two at the west edge. buf0 faces south and
+# buf1 north across channel A, buf2 faces north into channel B, and the
+# south strip stays free for the clock entry and the reset synchronizers.
+set column_x [list $core_lx [snap [expr {$core_lx + $buffer_width + $::env(SRAM_COLUMN_GAP)}] $core_lx $site_width]]
+set channels [expr {$core_height - 3 * $ram_height - $::env(SOUTH_STRIP)}]
+set channel_a [expr {$channels * $::env(CHANNEL_A_SHARE)}]
+set channel_b [expr {$channels - $channel_a}]
+
+set row0_y [snap [expr {$core_uy - $ram_height}] $core_ly $row_height]
+if {$row0_y + $ram_height > $core_uy} {
+    set row0_y [expr {$row0_y - $row_height}]
+}
+set row1_y [snap [expr {$row0_y - $channel_a - $ram_height}] $core_ly $row_height]
+set row2_y [snap [expr {$row1_y - $channel_b - $ram_height}] $core_ly $row_height]
+
+set placements [list \
+    buf0_ram0 [lindex $column_x 0] $row0_y R0 \
+    buf0_ram1 [lindex $column_x 1] $row0_y R0 \
+    buf1_ram0 [lindex $column_x 0] $row1_y MX \
+    buf1_ram1 [lindex $column_x 1] $row1_y MX \
+    buf2_ram0 [lindex $column_x 0] $row2_y MX \
+    buf2_ram1 [lindex $column_x 1] $row2_y MX]
+
+# Capture SRAMs in the east corners, facing the loop between them
+set capture_x [expr {floor(($core_ux - $capture_width) / $site_width) * $site_width}]
+if {$capture_x < [lindex $column_x 1] + $buffer_width + $::env(SRAM_COLUMN_GAP)} {
+    error "the core is too narrow for the capture SRAMs east of the buffers"
+}
+set capture_top [snap [expr {$core_uy - $capture_height}] $core_ly $row_height]
+if {$capture_top + $capture_height > $core_uy} {
+    set capture_top [expr {$capture_top - $row_height}]
+}
+lappend placements ref_ram $capture_x $capture_top R0 fb_ram $capture_x $core_ly MX
+
+foreach {role x y orientation} $placements {
+    set inst [dict get $rams $role]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus LOCKED
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+cut_rows -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
+
+# Every north-south wire between the buffer rows crosses the column gap, so
+# the gap holds only a light load of cells.
+set gap_lx [expr {[lindex $column_x 0] + $buffer_width + $::env(SRAM_HALO)}]
+set gap_ux [expr {[lindex $column_x 1] - $::env(SRAM_HALO)}]
+foreach row_y [list $row0_y $row1_y $row2_y] {
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($gap_lx * $dbu)}] [expr {round($row_y * $dbu)}] \
+        [expr {round($gap_ux * $dbu)}] [expr {round(($row_y + $ram_height) * $dbu)}]]
+    $blockage setMaxDensity $::env(GAP_MAX_DENSITY)
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc port_names {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+# Clock entries: core_clk at the southwest corner, conv_clk mid-east
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_H) -location [list 0 [expr {$core_ly + 20}]] -force_to_die_boundary
+place_pin -pin_name conv_clk -layer $::env(IO_PLACER_H) -location [list $die_ux [expr {$die_uy / 2}]] -force_to_die_boundary
+
+# West: streams into channel B, the core reset into the south strip
+set channel_b_low  [expr {$row2_y + $ram_height + $::env(SRAM_HALO)}]
+set channel_b_high [expr {$row1_y - $::env(SRAM_HALO)}]
+set_io_pin_constraint -pin_names [concat [port_names sym_*] [port_names sts_*]] \
+    -region left:$channel_b_low-$channel_b_high
+set_io_pin_constraint -pin_names core_rst_n -region left:[expr {$core_ly + 40}]-[expr {$row2_y - $::env(SRAM_HALO)}]
+
+# East: converter ports between the capture SRAMs
+set east_low  [expr {$core_ly + $capture_height + $::env(SRAM_HALO)}]
+set east_high [expr {$capture_top - $::env(SRAM_HALO)}]
+set_io_pin_constraint -pin_names [concat [port_names dac_*] [port_names fb_*] conv_rst_n] \
+    -region right:$east_low-$east_high
+
+# South: scan ports west of fb_ram
+set_io_pin_constraint -pin_names [port_names scan_*] \
+    -region bottom:[expr {$core_lx + 100}]-[expr {$capture_x - $::env(SRAM_HALO)}]
+
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+set report [open [file join $output_dir floorplan.rpt] w]
+puts $report [format "%-22s %10.2f x %.2f um" die $die_ux $die_uy]
+puts $report [format "%-22s %10.2f x %.2f um" core $core_width $core_height]
+puts $report [format "%-22s %10.0f um2" cell_area $cell_area]
+puts $report [format "%-22s %10.0f um2" macro_area $macro_area]
+puts $report [format "%-22s %10.2f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+foreach {role x y orientation} $placements {
+    puts $report [format "%-22s %10.2f %10.2f %s" $role $x $y $orientation]
+}
+close $report
+
+write_db [file join $output_dir $::env(DESIGN_NAME).odb]
