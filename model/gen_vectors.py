@@ -246,7 +246,11 @@ def merge_windows(windows):
     return merged
 
 
-def write_case(name, items, words, taps=65, bench_delay=16):
+# SRRC length the design is built with (turtledove_exc parameter SRRC_TAPS)
+DESIGN_SRRC_TAPS = 49
+
+
+def write_case(name, items, words, taps=DESIGN_SRRC_TAPS, bench_delay=16):
     segments = model.chain(items, words, taps, bench_delay)
     folder = os.path.join(CASES, name)
     meta = {0: 2, 5: len(segments), 6: taps, 7: bench_delay}

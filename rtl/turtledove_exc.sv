@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------------------
 
 module turtledove_exc #(
-  parameter int SRRC_TAPS = 65
+  parameter int SRRC_TAPS = 49
 ) (
   // Core clock and reset
   input  logic        core_clk,
