@@ -19,8 +19,8 @@ predistorter then drives the DAC with 2 x 14-bit words. A feedback path
 captures blocks of aligned reference and ADC samples and adapts the
 predistorter's gain tables by sign-error LMS.
 
-The block is one flat level in IHP SG13G2. It holds about 35,000 standard cells
-and eight single-port SRAMs, and it runs at 103 MHz. A second revision, built
+The block is one flat level in IHP SG13G2. It holds about 46,000 standard cells
+(section 12) and eight single-port SRAMs, and it runs at 103 MHz. A second revision, built
 by a functional ECO on the routed base database, adds the clip guard of
 section 11. The behaviour at the ports and registers is defined in the
 turtledove_exc interface, and this document covers the architecture, the
@@ -417,6 +417,27 @@ multiplier count follow it (section 6.3), so the length moves the design by
 about 1,500 cells, and throughput does not change. The cells are counted at the
 first synthesis, and the length is then set to come nearest 35,000 cells. The
 limits allow 70,000 planned cells.
+
+The first synthesis (turtledove_exc first synthesis record) counted 46,650
+cells at 65 taps. srrc_filter alone gave 5,539 cells at 49 taps, 6,387 at 65
+and 8,092 at 81, so the length is set to 49 taps, the one nearest 35,000. The
+design then stays near 45,800 cells, so the planned size is corrected to about
+46,000 cells. The excess over the unit estimates of section 3 has three causes.
+
+* ifft_engine (14,200 cells against 9,000) runs every pass at one point per
+  cycle, which needs six shared multipliers of 17 or 18 by 16 bits and about
+  1,300 pipeline and operand registers. Fewer multipliers would cost a slower
+  radix-7 pass and a longer transform, for about 1,500 cells.
+* predistorter (9,200 against 7,000) holds 1,536 table flip-flops with 64 clock
+  gates and four 24-bit 32:1 read multiplexers, because every entry has a
+  forward and a loop read fanout.
+* adapt_engine (7,750 against 5,500) computes the eight products of the loop in
+  its first cycle, because both table reads of a pair can depend on the
+  previous pair's writes and the loop takes no further register.
+
+No function was removed or added to reach a size. The corrected size is still
+far inside the 70,000 planned cells of the limits, and the cell area
+(0.735 mm2) fits the outline planned for 0.75 mm2.
 
 13 Verification
 ===============
