@@ -559,8 +559,8 @@ packet between frames while    The packet waits at the head of the input FIFO un
 the input is stalled           EMPTY, then executes before the next frame's sof, so it applies
                                from that frame on and never to an earlier one.
 STEP write during a block      Applies from the next block.
-FB_DELAY write while CAPTURE   Not allowed. The capture in progress then has an undefined
-is not 0                       alignment, although it completes and adapts.
+FB_DELAY write while CAPTURE   Stored and read back at once. The capture keeps the delay that was
+is not 0                       in force at its trigger, and the new value applies from the next one.
 read packet and core reset     Not accepted during the reset. Read packets in the input FIFO and
                                words in the status queue when the reset is asserted are lost.
                                A read in the first cycle after the reset returns reset values.
