@@ -226,14 +226,45 @@ MAX_WINDOWS = 8
 MAX_BLOCKS = 4
 
 
+# input.hex opcode of a WAIT_BLOCKS that the bench turns into a commit race
+COMMIT_RACE = 6
+
+# Entries the bench commits in a race, as TBL_ADDR values (G0[24..31], G1[24..31])
+RACE_ENTRIES = tuple(range(24, 32)) + tuple(range(56, 64))
+
+
+def race_blocks(count, table_set, idle=0):
+    """WAIT_BLOCKS for the model; the bench races table commits against the block end."""
+    item = model.wait_blocks(count, table_set, idle)
+    item.race = True
+    return item
+
+
 def encode_item(item, offset, sets_before):
     argument = item.argument
+    opcode = COMMIT_RACE if getattr(item, "race", False) else item.opcode
     if item.opcode in (model.WAIT_DAC, model.CORE_RESET_AFTER_DAC, model.CONV_RESET_AFTER_DAC):
         argument += offset
     if item.opcode == model.WAIT_BLOCKS:
         count = argument & 0xFFFF
         argument = ((sets_before + count - 1) << 16) | count
-    return (item.opcode << 56) | (item.idle << 32) | argument
+    return (opcode << 56) | (item.idle << 32) | argument
+
+
+def check_race(segment):
+    """The model does not see the race commits, so nothing after a race may depend on them."""
+    races = [position for position, item in enumerate(segment.items) if getattr(item, "race", False)]
+    if not races:
+        return
+    later = segment.items[races[0]:]
+    assert not any(item.is_packet and (item.argument >> 14) & 0x1F == model.TABLE_WRITES_IGNORED
+                   for item in later), "TABLE_WRITES_IGNORED read after a commit race"
+    used = set(model.amplitude_index(segment.x[:, 0], segment.x[:, 1]).tolist())
+    used |= {32 + index for index in used}
+    for block in segment.blocks:
+        for index0, index1, *_ in block.get("trace", []):
+            used |= {index0, 32 + index1}
+    assert not used & set(RACE_ENTRIES), "a race entry is used by the forward path or the loop"
 
 
 def merge_windows(windows):
@@ -258,6 +289,7 @@ def write_case(name, items, words, taps=DESIGN_SRRC_TAPS, bench_delay=16):
     assert len(segments) <= MAX_SEGMENTS
 
     for number, segment in enumerate(segments):
+        check_race(segment)
         offset = len(dac)
         inputs += [encode_item(item, offset, len(blocks)) for item in segment.items]
         meta[16 + 2 * number] = offset
@@ -349,6 +381,8 @@ def case_capacity():
     items = []
     for _ in range(3):
         items += qam_frame(rng)
+    # Past the capacity window, so that underruns stop counting until frame 2
+    items += [model.conv_reset_after_dac(PN420_WORDS + 8200)]
     write_case("capacity", items, 3 * PN420_WORDS)
 
 
@@ -415,7 +449,22 @@ def case_registers():
     items += [model.wait_blocks(1, 0)]
     items += read_all(SETTINGS + COUNTERS)
     items += [model.write(model.TBL_ADDR, 0x02)] + read_all((model.TBL_I, model.TBL_Q))
-    write_case("registers", items, PN420_WORDS + 400)
+
+    # Second block on a header of boost 3. From G0[0] = (1192, -4) the loop
+    # dithers on words whose feedback is one LSB, and many pairs end with
+    # e / 4 of -1 or -2. The wait puts the table writes past block 1.
+    items += [model.wait_dac(2000)]
+    for address, (real, imag) in {0x00: (1192, -4), 0x20: (0, 0)}.items():
+        items += [model.write(model.TBL_ADDR, address), model.write(model.TBL_I, real & 0xFFF),
+                  model.write(model.TBL_Q, imag & 0xFFF)]
+    items += [model.write(model.HDR_BOOST, 3), model.write(model.STEP, 2), model.write(model.CAPTURE, 1)]
+    items += qam_frame(rng)
+
+    # The idle count puts race commit 9 into the last loop cycle of the block
+    # in this RTL, where a commit is counted as ignored. Any timing passes.
+    items += [model.wait_dac(PN420_WORDS + 1600), race_blocks(2, 1, idle=65)]
+    items += read_all((model.BLOCKS_DONE, model.CAPTURE, model.FRAMES_OUT))
+    write_case("registers", items, 2 * PN420_WORDS + 400)
 
 
 def case_frames():
@@ -450,8 +499,9 @@ def case_two_blocks():
     items += qam_frame(rng) + qam_frame(rng)
     items += [model.wait_blocks(1, 0)]
     items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CAPTURE))
-    # Full-scale header drives the feedback into over-range
-    items += [model.write(model.HDR_BOOST, 16383), model.write(model.CAPTURE, 1)]
+    # Full-scale header drives the feedback into over-range, and STEP 0 the
+    # real parts of G0 into positive saturation
+    items += [model.write(model.HDR_BOOST, 16383), model.write(model.STEP, 0), model.write(model.CAPTURE, 1)]
     items += qam_frame(rng)
     items += [model.wait_blocks(2, 1)]
     items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CAPTURE, model.TRIGGERS_IGNORED))
