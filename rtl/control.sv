@@ -188,7 +188,9 @@ module control (
       tbl_wdata_q  <= 12'd0;
       table_settle <= 2'd0;
     end else begin
-      tbl_write <= table_commit & ~adapting;
+      // The table refuses a write while the loop runs, and the ignored count
+      // looks at the same cycle, so a commit next to a block start is never lost.
+      tbl_write <= table_commit;
 
       if (table_commit) begin
         tbl_wdata_q <= packet_value[11:0];
@@ -209,7 +211,7 @@ module control (
   // Index k counts at address 0x10 + k
   assign count_event = {
     block_done_event,
-    table_commit & adapting,
+    tbl_write & adapting,
     capture_write & (capture_status != 3'd0),
     underrun_event,
     orphan_symbol_event,
