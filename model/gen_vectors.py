@@ -234,7 +234,7 @@ RACE_ENTRIES = tuple(range(24, 32)) + tuple(range(56, 64))
 
 
 def race_blocks(count, table_set, idle=0):
-    """WAIT_BLOCKS for the model; the bench races table commits against the block end."""
+    """WAIT_BLOCKS for the model; the bench races table commits against the block start or end."""
     item = model.wait_blocks(count, table_set, idle)
     item.race = True
     return item
@@ -516,7 +516,11 @@ def case_capture_reset():
     items += [model.core_reset_after_dac(100)]
     items += [model.write(model.FB_DELAY, delay), model.write(model.STEP, 6), model.write(model.CAPTURE, 1)]
     items += qam_frame(rng)
-    items += [model.wait_blocks(1, 0)]
+
+    # The idle count puts race commit 9 into the last cycle before the loop
+    # starts in this RTL. That commit reaches the table while the loop runs and
+    # must be counted as ignored. Any timing that straddles the start passes.
+    items += [model.wait_dac(1292), race_blocks(1, 0, idle=30)]
     items += read_all((model.BLOCKS_DONE, model.CAPTURE, model.FRAMES_OUT, model.UNDERRUNS, model.FB_DELAY))
     write_case("capture_reset", items, delay + 2600, bench_delay=delay)
 
