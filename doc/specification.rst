@@ -459,13 +459,15 @@ stalls           random input and status stalls
 pn945            PN945 frames and header boost changes between frames
 mode_switch      a mode and boost write held back by three full buffers
 registers        every register and unlisted address, table write and
-                 read-back, refused trigger and commit during a block
+                 read-back, refused trigger, table commits racing the end
+                 of a block
 frames           orphan symbols before the first sof, short and long frames,
                  a trigger carried by a restarted fill
 missed           late start of the mapper and a frame too late for its slot
 two_blocks       two consecutive blocks, the second with over-range feedback,
                  at a second conv_clk phase
-capture_reset    core reset during the feedback delay, then a new capture
+capture_reset    core reset during the feedback delay, then a new capture,
+                 table commits racing the start of its block
 core_reset       core reset alone in mid-traffic, access in the first cycle
                  after it
 conv_reset       two converter resets alone at two clock phases, one during a
