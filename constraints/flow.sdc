@@ -17,3 +17,10 @@ unset_case_analysis [get_ports scan_mode]
 set_false_path -from [get_clocks conv_clk] -through $scan_controls -to [get_clocks core_clk]
 # The same holds from core_clk into the conv_clk registers.
 set_false_path -from [get_clocks core_clk] -through $scan_controls -to [get_clocks conv_clk]
+
+# Once the tree is built, the stream inputs are held to the clock pin for hold
+# as in shift mode, so that their delay cells are sized against functional
+# setup too.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay -clock core_clk -min 0.0 [concat $symbol_inputs $status_inputs]
+}

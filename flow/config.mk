@@ -22,6 +22,10 @@ export SLOW_LIB         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAMS                   = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 export MACRO_LEFS       = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(sram).lef)
 export MACRO_SLOW_LIBS  = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_FAST_LIBS  = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+export SC_GDS           = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export MACRO_GDS        = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(sram).gds)
 
 # The clock gate without a test enable would leave its registers unscannable,
 # and the bus keeper is no logic cell.
@@ -51,7 +55,7 @@ export CORE_ASPECT      = 1.3
 export CORE_MARGIN      = 10.08
 export PLACE_SITE       = CoreSite
 
-export SRAM_COLUMN_GAP  = 80
+export SRAM_COLUMN_GAP  = 200
 export SRAM_HALO        = 10
 export SOUTH_STRIP      = 150
 export CHANNEL_A_SHARE  = 0.6
@@ -89,3 +93,41 @@ export PDN_SRAM_M5_OFFSET = 12.0
 export PLACE_DENSITY_MARGIN = 0.10
 export SETUP_SLACK_MARGIN   = 0.0
 export TNS_END_PERCENT      = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CLOCK_TRUNK_CELL     = sg13g2_buf_16
+export CLOCK_PAD_CELL       = sg13g2_buf_4
+export CLOCK_TRUNK_SPACING  = 2000
+export CTS_CLUSTER_SIZE     = 6
+export CTS_MAX_SKEW         = 0.25
+export SRAM_CLOCK_LEAD      = 0.25
+export HOLD_SLACK_MARGIN    = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export CLOCK_MIN_LAYER      = Metal4
+export CLOCK_MAX_LAYER      = Metal5
+export GRT_ADJUST_METAL2    = 0.3
+export GRT_ADJUST_METAL3    = 0.2
+export GRT_ADJUST_UPPER     = 0.15
+
+export ANTENNA_CELL         = sg13g2_antennanp
+export ANTENNA_MARGIN       = 10
+
+# The kit's decap cells break rule M1.b, so the rows are filled with plain
+# filler cells alone.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Routing takes up to 0.1 ns of hold from the SRAM inputs at the fast corner,
+# so the repair at global route keeps more in hand than the one after the tree.
+export ROUTE_HOLD_MARGIN    = 0.15
+export ECO_HOLD_MARGIN      = 0.05
+
+export ROUTE_BOTTOM_LAYER   = Metal1
+export ROUTE_TOP_LAYER      = Metal5
+export RCX_RULES            = $(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -78,3 +78,4 @@ close $report
 
 write_db [file join $output_dir $::env(DESIGN_NAME).odb]
 write_def [file join $output_dir $::env(DESIGN_NAME).def]
+write_verilog [file join $output_dir $::env(DESIGN_NAME).v]

@@ -1,0 +1,516 @@
+# ------------------------------------------------------------------------------
+# clock_tree.tcl    core_clk trunk, clock trees and post-tree repair
+# ------------------------------------------------------------------------------
+
+set output_dir $::env(STAGE_DIR)
+file mkdir $output_dir
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] timing_reports.tcl]
+read_db $::env(STITCH_DB)
+read_sdc $::env(FLOW_SDC)
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+    upvar dbu dbu
+    expr {round($value * $dbu)}
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+set rams [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {(?:^|[./])([a-z0-9_]+)[./]u_macro$} [$inst getName] -> role]} {
+        dict set rams $role [$inst getBBox]
+    }
+}
+foreach role {buf0_ram1 buf1_ram1 buf2_ram1 ref_ram fb_ram} {
+    if {![dict exists $rams $role]} {
+        error "SRAM $role is missing"
+    }
+}
+
+set halo        [um $::env(SRAM_HALO)]
+set west_edge   [expr {[[dict get $rams buf0_ram1] xMax] + $halo}]
+set east_edge   [expr {[[dict get $rams ref_ram] xMin] - $halo}]
+set row1_bottom [[dict get $rams buf1_ram1] yMin]
+set row2_bottom [[dict get $rams buf2_ram1] yMin]
+set core        [$block getCoreArea]
+
+# The buffer SRAMs split the west into channel A, channel B and the south
+# strip. The shaping filters lie between the SRAM columns, and the loop and
+# predistorter between the capture SRAMs.
+proc region_of {x y} {
+    global west_edge east_edge row1_bottom row2_bottom
+    if {$x >= $east_edge} {
+        return east
+    } elseif {$x >= $west_edge} {
+        return centre
+    } elseif {$y < $row2_bottom} {
+        return south
+    } elseif {$y < $row1_bottom} {
+        return channel_b
+    }
+    return channel_a
+}
+
+set regions {channel_a channel_b centre east south}
+
+# ------------------------------------------------------------------------------
+# core_clk sinks
+# ------------------------------------------------------------------------------
+
+set clock_port [$block findBTerm core_clk]
+set clock_net  [$clock_port getNet]
+
+set sinks      [dict create]
+set ram_clocks {}
+foreach region $regions {
+    dict set sinks $region {}
+}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend ram_clocks $iterm
+        continue
+    }
+    lassign [center $inst] x y
+    dict lappend sinks [region_of $x $y] $iterm
+}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
+set trunk_cells  {}
+set trunk_nets   {}
+
+proc add_trunk_cell {name x y input_net {output_name ""}} {
+    global block trunk_master trunk_cells core
+    if {$output_name eq ""} {
+        set output_name $name
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - [$trunk_master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$trunk_master getHeight], $y))}]
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block $output_name]
+    $output_net setSigType CLOCK
+    [$inst findITerm X] connect $output_net
+    lappend trunk_cells $inst
+    return $output_net
+}
+
+# Points spaced evenly along an L-shaped path, the first leg horizontal (hv)
+# or vertical (vh)
+proc path_points {from to legs count} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set dx [expr {abs($x1 - $x0)}]
+    set dy [expr {abs($y1 - $y0)}]
+    set length [expr {$dx + $dy}]
+    set points {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set run [expr {double($length) * $i / ($count + 1)}]
+        if {$legs eq "hv"} {
+            set first_leg $dx
+        } else {
+            set first_leg $dy
+        }
+        set along [expr {min($run, $first_leg)}]
+        set across [expr {$run - $along}]
+        if {$legs eq "hv"} {
+            set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along}]
+            set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * $across}]
+        } else {
+            set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * $along}]
+            set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $across}]
+        }
+        lappend points [list [expr {round($x)}] [expr {round($y)}]]
+    }
+    return $points
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+set spacing [um $::env(CLOCK_TRUNK_SPACING)]
+
+# Root beside the pin, then along the south strip and up the centre to the
+# central tap
+set pin_box [$clock_port getBBox]
+set root    [list [expr {[$core xMin] + [um 5]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set hub     [list [expr {($west_edge + $east_edge) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+
+set net [add_trunk_cell clock_trunk_root {*}$root $clock_net]
+set count [expr {max(0, int(ceil(double([distance $root $hub]) / $spacing)) - 1)}]
+set index 0
+foreach point [path_points $root $hub hv $count] {
+    set net [add_trunk_cell clock_trunk_spine_[incr index] {*}$point $net]
+}
+set hub_net [add_trunk_cell clock_trunk_hub {*}$hub $net]
+
+# Region taps at the centroid of their sinks. Every branch gets the same
+# number of repeaters, which balances the trunk better than its lengths do.
+set taps [dict create]
+foreach region $regions {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict get $sinks $region] {
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        puts "region $region has no core_clk sinks and gets no tap"
+        continue
+    }
+    dict set taps $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set regions [dict keys $taps]
+set repeaters 0
+dict for {region tap} $taps {
+    set repeaters [expr {max($repeaters, int(ceil(double([distance $hub $tap]) / $spacing)) - 1)}]
+}
+
+dict for {region tap} $taps {
+    set net [add_trunk_cell clock_trunk_${region}_0 {*}$hub $hub_net]
+    set index 0
+    foreach point [path_points $hub $tap vh $repeaters] {
+        set net [add_trunk_cell clock_trunk_${region}_[incr index] {*}$point $net]
+    }
+    set tap_net [add_trunk_cell clock_tap_$region {*}$tap $net clock_tap_$region]
+    foreach iterm [dict get $sinks $region] {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+}
+
+foreach inst $trunk_cells {
+    set output_net [[$inst findITerm X] getNet]
+    if {[string match clock_tap_* [$output_net getName]]} continue
+    lappend trunk_nets $output_net
+}
+
+# The SRAM clocks wait off the tree until it is built, and then join it at the
+# point that gives them the planned lead.
+foreach iterm $ram_clocks {
+    $iterm disconnect
+}
+
+global_connect
+detailed_placement
+
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+}
+
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net $trunk_nets {
+    $net setDoNotTouch 1
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ------------------------------------------------------------------------------
+# Trees below the taps
+# ------------------------------------------------------------------------------
+
+# The tree builder starts from the clock ports and keeps the trunk, which it
+# may not touch. Given the tap nets alone, it would leave the gated branches
+# unbuilt, and given those too, it would not balance them against the rest.
+clock_tree_synthesis \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -apply_ndr none
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Region balance
+# ------------------------------------------------------------------------------
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Register clock pins below a net, through buffers, inverters and clock gates
+proc tree_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        } elseif {[regexp {^sg13g2_(buf|inv)_|gcp} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pins {*}[tree_registers [$output getNet]]
+                }
+            }
+        } else {
+            lappend pins [sta_pin $iterm]
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [late_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# The trees below the taps differ in depth. Each early region gets buffers
+# after its tap while they bring its mean arrival nearer the latest region's,
+# and a buffer that overshoots is taken out again.
+proc remove_pad {inst} {
+    global block
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[string match clock_pad_* [$output_net getName]]} {
+        set kept $input_net
+        set gone $output_net
+    } else {
+        set kept $output_net
+        set gone $input_net
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm [$gone getITerms] {
+        set owner [$iterm getInst]
+        set held [$owner isDoNotTouch]
+        $owner setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $kept
+        $owner setDoNotTouch $held
+    }
+    odb::dbNet_destroy $gone
+}
+
+set region_means [dict create]
+foreach region $regions {
+    dict set region_means $region [mean_arrival [tree_registers [$block findNet clock_tap_$region]]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $region_means]]
+set pads [dict create]
+foreach region $regions {
+    dict set pads $region 0
+    set tap_inst [$block findInst clock_tap_$region]
+    set tap_net  [$block findNet clock_tap_$region]
+    set location [$tap_inst getLocation]
+    set registers [tree_registers $tap_net]
+    set mean [mean_arrival $registers]
+    while {$latest - $mean > 0.02} {
+        set count [dict get $pads $region]
+        $tap_inst setDoNotTouch 0
+        $tap_net setDoNotTouch 0
+        insert_buffer -net clock_tap_$region -buffer_cell $::env(CLOCK_PAD_CELL) \
+            -buffer_name clock_pad_${region}_$count -net_name clock_pad_${region}_$count \
+            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+        $tap_inst setDoNotTouch 1
+        estimate_parasitics -placement
+        set padded [mean_arrival $registers]
+        if {abs($latest - $padded) >= abs($latest - $mean)} {
+            foreach inst [$block getInsts] {
+                if {[string match clock_pad_${region}_$count* [$inst getName]]} {
+                    remove_pad $inst
+                }
+            }
+            estimate_parasitics -placement
+            break
+        }
+        set mean $padded
+        dict incr pads $region
+    }
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+
+# Every net of a region's tree that carries the clock uninverted, with the
+# late arrival at its driver and its load count
+proc tree_nets {tap_net} {
+    set nets {}
+    set frontier [list [list $tap_net 0]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net inverted
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend next [list [[$inst findITerm X] getNet] $inverted]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+                }
+            }
+            if {!$inverted} {
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                lappend nets [list $net [late_arrival [sta_pin $driver]] $loads]
+            }
+        }
+        set frontier $next
+    }
+    return $nets
+}
+
+set lead $::env(SRAM_CLOCK_LEAD)
+set ram_report {}
+foreach iterm $ram_clocks {
+    set box [$iterm getBBox]
+    set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set region [region_of {*}$pin_point]
+    set mean [mean_arrival [tree_registers [$block findNet clock_tap_$region]]]
+    set target [expr {$mean - $lead}]
+
+    # Each net is priced by its miss of the target in steps of 0.1 ns and by
+    # the reach from the pin to its farthest load in steps of 200 um. Nets
+    # already at the fanout limit are left out.
+    set best {}
+    set best_cost Inf
+    foreach entry [tree_nets [$block findNet clock_tap_$region]] {
+        lassign $entry net arrival loads
+        if {$loads >= 8} continue
+        set far 0
+        foreach load [$net getITerms] {
+            set load_box [$load getBBox]
+            set far [expr {max($far, [distance $pin_point [list [$load_box xMin] [$load_box yMin]]])}]
+        }
+        set cost [expr {abs($arrival - $target) / 0.1 + double($far) / [um 200]}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    $iterm connect $best
+    lappend ram_report [list [[$iterm getInst] getName] $region $mean $target [$best getName]]
+}
+
+# ------------------------------------------------------------------------------
+# Tree results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set ram_pins {}
+foreach iterm $ram_clocks {
+    lappend ram_pins [sta_pin $iterm]
+}
+
+proc clock_network_fanout {} {
+    global block
+    set worst 0
+    set over 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set worst [expr {max($worst, $loads)}]
+        if {$loads > 8} {
+            incr over
+        }
+    }
+    list $worst $over
+}
+
+proc report_tree {file title} {
+    global ram_pins
+    puts $file $title
+    clock_lines $file
+    foreach pin $ram_pins {
+        puts $file [format "  %-28s %8.3f ns" [lindex [split [get_full_name $pin] .] 1] [late_arrival $pin]]
+    }
+    lassign [clock_network_fanout] worst over
+    puts $file [format "  %-28s %8d" clock_max_fanout $worst]
+    puts $file [format "  %-28s %8d" clock_nets_over_8 $over]
+}
+
+set tree_report [open [file join $output_dir clock_tree.rpt] w]
+dict for {region tap} $taps {
+    puts $tree_report [format "tap %-10s %9.2f %9.2f um  %5d sinks" $region \
+        [expr {double([lindex $tap 0]) / $dbu}] [expr {double([lindex $tap 1]) / $dbu}] [llength [dict get $sinks $region]]]
+}
+puts $tree_report [format "%-14s %5d cells, %d repeaters a branch" trunk [llength $trunk_cells] $repeaters]
+dict for {region count} $pads {
+    puts $tree_report [format "pad %-10s %5d buffers, mean below the tap before %.3f ns" $region $count [dict get $region_means $region]]
+}
+foreach entry $ram_report {
+    lassign $entry name region mean target net
+    puts $tree_report [format "%-44s %-10s mean %.3f target %.3f on %s" $name $region $mean $target $net]
+}
+report_tree $tree_report "after the tree, slow corner, placement parasitics"
+close $tree_report
+
+# ------------------------------------------------------------------------------
+# Post-tree repair
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival, so the constraints are
+# read again on the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set timing_report [open [file join $output_dir sram_timing.rpt] w]
+timing_table $timing_report "before repair, placement parasitics"
+
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set cells_hold [llength [$block getInsts]]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+timing_table $timing_report "after repair, placement parasitics"
+puts $timing_report [format "  %-24s %8d" cells_from_setup_repair [expr {$cells_setup - $cells_before}]]
+puts $timing_report [format "  %-24s %8d" cells_from_hold_repair [expr {$cells_hold - $cells_setup}]]
+close $timing_report
+
+set tree_report [open [file join $output_dir clock_tree.rpt] a]
+report_tree $tree_report "after repair, slow corner, placement parasitics"
+close $tree_report
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+report_design_area                                                > [file join $output_dir area.rpt]
+report_checks -path_delay max -corner slow -group_path_count 10  > [file join $output_dir setup.rpt]
+report_checks -path_delay min -corner fast -group_path_count 10  > [file join $output_dir hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $output_dir electrical.rpt]
+write_summary [file join $output_dir summary.rpt]
+
+write_db      [file join $output_dir $::env(DESIGN_NAME).odb]
+write_def     [file join $output_dir $::env(DESIGN_NAME).def]
+write_verilog [file join $output_dir $::env(DESIGN_NAME).v]
