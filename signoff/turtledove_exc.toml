@@ -2,7 +2,7 @@
 # turtledove_exc.toml    sign-off configuration of turtledove_exc
 # ------------------------------------------------------------------------------
 
-include = "signoff/turtledove_exc.limits.toml"
+include = ["signoff/turtledove_exc.limits.toml", "signoff/turtledove_exc.feed.toml"]
 design  = "design.json"
 
 [files]

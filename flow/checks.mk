@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------------------
+# checks.mk    the project's own checks beside sign-off
+# ------------------------------------------------------------------------------
+
+# This file is read ahead of the Makefile's own variables, so it names the
+# stage paths in full. Each check runs afresh on the latest stage that exists
+# and fails when there is none.
+
+CHECKS              = build/checks
+FLOW_STAGES         = build/flow
+
+LATEST_NETLIST     ?= $(firstword $(wildcard $(foreach stage,final route cts stitch,$(FLOW_STAGES)/$(stage)/$(DESIGN_NAME).v)))
+SYNTH_NETLIST_FILE  = $(FLOW_STAGES)/synth/$(DESIGN_NAME).v
+
+CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                      $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                      $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
+
+.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check
+
+own-checks: utilization scan-shift xcheck clock-check feed-check
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST       ?= $(LATEST_NETLIST)
+SCAN_CHAIN_FILE    ?= $(wildcard $(FLOW_STAGES)/stitch/chains.txt)
+
+scan-shift:
+	@test -n "$(SCAN_NETLIST)" || (echo "scan-shift: no stitched netlist yet"; exit 1)
+	mkdir -p $(CHECKS)/scan
+	python3 flow/checks/scan_chains.py --netlist $(SCAN_NETLIST) --liberty $(SLOW_LIB) \
+	    --plan "$(SCAN_CHAINS)" $(if $(SCAN_CHAIN_FILE),--chain-file $(SCAN_CHAIN_FILE)) \
+	    --package $(CHECKS)/scan/scan_chains.sv > $(CHECKS)/scan/chains.log 2>&1 \
+	    || (cat $(CHECKS)/scan/chains.log; exit 1)
+	cat $(CHECKS)/scan/chains.log
+	$(call simulate,scan_shift_tb,,$(CHECKS)/scan/scan_chains.sv tb/checks/scan_shift_tb.sv \
+	    $(SCAN_NETLIST) $(CELL_MODELS),) > $(CHECKS)/scan/shift.log 2>&1 \
+	    || (tail -30 $(CHECKS)/scan/shift.log; exit 1)
+	grep -A12 '^chain  clock' $(CHECKS)/scan/shift.log
+	grep -q 'scan shift passed' $(CHECKS)/scan/shift.log
+
+# ------------------------------------------------------------------------------
+# Reset X check
+# ------------------------------------------------------------------------------
+
+XCHECK_NETLISTS    ?= $(SYNTH_NETLIST_FILE) $(LATEST_NETLIST)
+
+xcheck:
+	mkdir -p $(CHECKS)/xcheck
+	@failed=0; \
+	for netlist in $(XCHECK_NETLISTS); do \
+	    log=$(CHECKS)/xcheck/$$(basename $$(dirname $$netlist)).log; \
+	    echo "$$netlist"; \
+	    if test -f $$netlist && $(call simulate,reset_x_tb,,tb/checks/reset_x_tb.sv $$netlist $(CELL_MODELS),) \
+	        > $$log 2>&1 && grep -q 'reset X check passed' $$log; then \
+	        grep 'samples' $$log; \
+	    else \
+	        tail -20 $$log 2>/dev/null || echo "no netlist"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ------------------------------------------------------------------------------
+
+# Limits over every core_clk sink at the slow corner
+export CLOCK_INSERTION_LIMIT = 2.7
+export CLOCK_SKEW_LIMIT      = 0.6
+
+CLOCK_DB           ?= $(firstword $(wildcard $(foreach stage,route cts,$(FLOW_STAGES)/$(stage)/$(DESIGN_NAME).odb)))
+
+clock-check:
+	@test -n "$(CLOCK_DB)" || (echo "clock-check: no clock-tree database yet"; exit 1)
+	mkdir -p $(CHECKS)/clock
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CHECKS)/clock/clock_check.spef \
+	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/clock/clock.log flow/checks/clock_check.tcl > /dev/null \
+	    || (grep -v INFO $(CHECKS)/clock/clock.log | tail -30; exit 1)
+	sed -n '/^database/,$$p' $(CHECKS)/clock/clock.log
+
+# ------------------------------------------------------------------------------
+# Utilization at the floorplan
+# ------------------------------------------------------------------------------
+
+# The floorplan check holds utilization to CORE_UTILIZATION within a point.
+FLOORPLAN_FILE      = $(FLOW_STAGES)/floorplan/$(DESIGN_NAME).odb
+
+utilization:
+	@test -f $(FLOORPLAN_FILE) || (echo "utilization: no floorplan yet"; exit 1)
+	mkdir -p $(CHECKS)
+	CHECK_STAGE=floorplan CHECK_DB=$(FLOORPLAN_FILE) \
+	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/utilization.log flow/checks/floorplan_check.tcl > /dev/null \
+	    || (grep -E 'FAIL|Error' $(CHECKS)/utilization.log; exit 1)
+	grep 'utilization' $(CHECKS)/utilization.log
+
+# ------------------------------------------------------------------------------
+# Power feed points
+# ------------------------------------------------------------------------------
+
+# The chip's TopMetal2 straps at their widest pitch, VDD first
+export FEED_PITCH      = 100
+export FEED_OFFSET     = 50
+export FEED_NETS       = VDD VSS
+export FEED_PIN_LAYER  = TopMetal1
+export FEED_CHIP_LAYER = TopMetal2
+
+FEED_DB            ?= $(firstword $(wildcard $(foreach stage,route cts place,$(FLOW_STAGES)/$(stage)/$(DESIGN_NAME).odb)))
+
+feed-check:
+	@test -n "$(FEED_DB)" || (echo "feed-check: no database with a power grid yet"; exit 1)
+	mkdir -p $(CHECKS)/feed
+	FEED_DB=$(FEED_DB) FEED_LIST=$(CHECKS)/feed/feed_points.csv FEED_SOURCES=$(CHECKS)/feed/feed_points.toml \
+	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/feed/feed.log flow/checks/feed_check.tcl > /dev/null \
+	    || (grep -E 'FAIL|Error' $(CHECKS)/feed/feed.log; exit 1)
+	grep -E 'straps|passed' $(CHECKS)/feed/feed.log
