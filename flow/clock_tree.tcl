@@ -100,8 +100,9 @@ set trunk_nets   {}
 
 proc add_trunk_cell {name x y input_net {output_name ""}} {
     global block trunk_master trunk_cells core
+    # Nets and cells never share a name, because netlist readers refuse it
     if {$output_name eq ""} {
-        set output_name $name
+        set output_name ${name}_net
     }
     set x [expr {max([$core xMin], min([$core xMax] - [$trunk_master getWidth], $x))}]
     set y [expr {max([$core yMin], min([$core yMax] - [$trunk_master getHeight], $y))}]
@@ -198,7 +199,7 @@ dict for {region tap} $taps {
     foreach point [path_points $hub $tap vh $repeaters] {
         set net [add_trunk_cell clock_trunk_${region}_[incr index] {*}$point $net]
     }
-    set tap_net [add_trunk_cell clock_tap_$region {*}$tap $net clock_tap_$region]
+    set tap_net [add_trunk_cell clock_trunk_${region}_tap {*}$tap $net clock_tap_$region]
     foreach iterm [dict get $sinks $region] {
         $iterm disconnect
         $iterm connect $tap_net
@@ -317,7 +318,7 @@ set latest [tcl::mathfunc::max {*}[dict values $region_means]]
 set pads [dict create]
 foreach region $regions {
     dict set pads $region 0
-    set tap_inst [$block findInst clock_tap_$region]
+    set tap_inst [$block findInst clock_trunk_${region}_tap]
     set tap_net  [$block findNet clock_tap_$region]
     set location [$tap_inst getLocation]
     set registers [tree_registers $tap_net]
