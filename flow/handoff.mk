@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------------------
+# handoff.mk    hand-off views and the full sign-off run
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR          ?= build/flow/views
+VIEWS_DB           ?= $(ROUTE_DB)
+VIEWS_GDS          ?= $(FINAL_GDS)
+VIEWS_WORK          = $(VIEWS_DIR)/work
+
+.PHONY: views signoff
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+export TYPICAL_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_TYPICAL_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+
+VIEW_CORNERS        = slow typ fast
+slow_libraries      = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+typ_libraries       = $(TYPICAL_LIB) $(MACRO_TYPICAL_LIBS)
+fast_libraries      = $(FAST_LIB) $(MACRO_FAST_LIBS)
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The chip reads the functional constraints as they stand, with the files
+# that func.sdc sources beside it.
+HANDOFF_SDC         = func clocks ports crossings
+VIEW_SDC_FILES      = $(foreach name,$(HANDOFF_SDC),$(VIEWS_DIR)/sdc/$(name).sdc)
+MODEL_SDC           = $(VIEWS_WORK)/sdc/func.sdc
+
+$(VIEW_SDC_FILES): $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written without port drivers. A driving cell would be
+# counted into every arc from its port, the clock ports' too, and the chip
+# adds its own drivers on top.
+$(MODEL_SDC): $(foreach name,$(HANDOFF_SDC),constraints/$(name).sdc)
+	mkdir -p $(@D)
+	for file in $^; do \
+	    sed -E '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $(@D)/$$(basename $$file); \
+	done
+	! grep -n set_driving_cell $(@D)/*.sdc
+
+# ------------------------------------------------------------------------------
+# Timing models and parasitics
+# ------------------------------------------------------------------------------
+
+# Each corner is written in a session of its own. A fast model written with
+# the slow corner loaded as well took the slow corner's minimum periods.
+VIEW_LIBERTY        = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_SPEF           = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) $(MODEL_SDC) flow/views_timing.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEW_CORNER=$* VIEW_LIBRARIES="$($*_libraries)" VIEW_DB=$(VIEWS_DB) VIEW_SDC=$(MODEL_SDC) \
+	    VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
+	    $(LAYOUT) $(LAYOUT_LOG) $(VIEWS_WORK)/timing_$*.log flow/views_timing.tcl
+	! grep -E '$(LAYOUT_LOG_FAILURES)' $(VIEWS_WORK)/timing_$*.log
+
+# ------------------------------------------------------------------------------
+# Abstract, netlists and GDS
+# ------------------------------------------------------------------------------
+
+VIEW_LEF            = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_NETLIST        = $(VIEWS_DIR)/$(DESIGN_NAME).v
+VIEW_PHYSICAL_NETLIST = $(VIEWS_DIR)/$(DESIGN_NAME).pg.v
+VIEW_GDS            = $(VIEWS_DIR)/$(DESIGN_NAME).gds
+
+$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(VIEWS_DB) flow/views_abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEW_DB=$(VIEWS_DB) VIEW_LEF=$(VIEW_LEF) VIEW_NETLIST=$(VIEW_NETLIST) \
+	    VIEW_PHYSICAL_NETLIST=$(VIEW_PHYSICAL_NETLIST) \
+	    $(LAYOUT) $(LAYOUT_LOG) $(VIEWS_WORK)/abstract.log flow/views_abstract.tcl
+
+$(VIEW_GDS): $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Each view is read back in a fresh session, so a view that loads only where
+# it was written fails here.
+views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_SDC_FILES) \
+       $(VIEW_LIBERTY) $(VIEW_SPEF) flow/checks/views_check.tcl
+	VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY="$(VIEW_LIBERTY)" VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    $(LAYOUT) $(LAYOUT_LOG) $(VIEWS_WORK)/check.log flow/checks/views_check.tcl > /dev/null \
+	    || (grep -E 'FAIL|Error' $(VIEWS_WORK)/check.log; exit 1)
+	sed -n '/^views/,$$p' $(VIEWS_WORK)/check.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT         = build/signoff/$(DESIGN_NAME)
+SIGNOFF_LOG         = build/signoff/$(DESIGN_NAME).log
+OWN_CHECKS_FAILED   = build/signoff/own_checks.failed
+
+# SIGNOFF OPEN passes, because every item left open is listed in
+# signoff/pending. The verdict is read from the log, so a run that stops
+# before its last line fails too. The own checks run after sign-off whatever
+# its verdict, and every one of them runs.
+signoff: gds picture views
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	rm -f $(OWN_CHECKS_FAILED)
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_LOG) 2>&1 || true
+	tail -40 $(SIGNOFF_LOG)
+	$(MAKE) --no-print-directory -k own-checks || touch $(OWN_CHECKS_FAILED)
+	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1); \
+	echo "sign-off    $${verdict:-no verdict}"; \
+	if test -f $(OWN_CHECKS_FAILED); then echo "own checks  FAIL"; else echo "own checks  PASS"; fi; \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) exit 1;; esac; \
+	! test -f $(OWN_CHECKS_FAILED)
