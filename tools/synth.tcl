@@ -58,7 +58,12 @@ read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize
+# Inner stages guide the equivalence check; they do not change the netlist
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    synthesize -stages $::env(SYNTH_STAGES)
+} else {
+    synthesize
+}
 
 report_results                     > [file join $output_dir results.rpt]
 report_cell_usage                  > [file join $output_dir cells.rpt]

@@ -22,8 +22,17 @@ LAYOUT_LOG      = -log
 LAYOUT_LOG_FAILURES = STA-0101|STA-0138|STA-0349|STA-0351|STA-0354|STA-0355|STA-0361|STA-0363|STA-0366|STA-0471|STA-9736
 
 # ------------------------------------------------------------------------------
-# Simulation and equivalence
+# Simulation
 # ------------------------------------------------------------------------------
 
-SIMULATOR       = poppy
-EQUIVALENCE     = eqcheck
+# $(call simulate,TOP,PARAMETERS,FILES,PLUSARGS) compiles and runs in one step,
+# four-state, and exits non-zero on $error, $fatal or a failed assertion.
+simulate        = poppy sim --top $(1) $(addprefix -G,$(2)) --timescale 1ns/1ps -DFUNCTIONAL \
+                  --seed 1 --threads 1 $(3) $(4)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE     = bash tools/equivalence.sh
+EQUIV_BUDGET_S ?= 900
