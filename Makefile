@@ -1,12 +1,16 @@
 # ------------------------------------------------------------------------------
-# Makefile    synthesis and layout of turtledove_exc through placement
+# Makefile    build, layout and test targets of turtledove_exc
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
 include flow/config.mk
+include flow/backend.mk
+include flow/checks.mk
+include flow/handoff.mk
 
 BUILD               = build/flow
 export SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+export SYNTH_STAGES = $(BUILD)/synth/stages
 export FLOW_SDC     = constraints/flow.sdc
 
 RTL_SOURCES        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -17,13 +21,15 @@ export SCAN_DB   = $(BUILD)/scan/$(DESIGN_NAME).odb
 export PDN_DB    = $(BUILD)/pdn/$(DESIGN_NAME).odb
 export PLACE_DB  = $(BUILD)/place/$(DESIGN_NAME).odb
 export PLACE_DEF = $(BUILD)/place/$(DESIGN_NAME).def
+export PLACE_NETLIST = $(BUILD)/place/$(DESIGN_NAME).v
 
 SRRC_TAPS           = 49 65 81
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean
+.PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean \
+        model unit function equiv ci
 
-all: place timing check
+all: gds views timing check
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -32,17 +38,20 @@ all: place timing check
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl flow/config.mk
+	mkdir -p $(@D)
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_DIR=$(@D) SYNTH_SOURCES="$(RTL_SOURCES)" \
 	    $(SYNTHESIS) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
 
 # Cell counts by unit, from a run that keeps each unit's hierarchy
 synth-units:
+	mkdir -p $(BUILD)
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_DIR=$(BUILD)/synth_units SYNTH_SOURCES="$(RTL_SOURCES)" \
 	    SYNTH_KEEP_MODULES="$(UNITS)" $(SYNTHESIS) > $(BUILD)/synth_units.log 2>&1 \
 	    || (tail -20 $(BUILD)/synth_units.log; exit 1)
 
 # srrc_filter alone at each accepted length
 synth-srrc:
+	mkdir -p $(BUILD)
 	for taps in $(SRRC_TAPS); do \
 	    SYNTH_TOP=srrc_filter SYNTH_DIR=$(BUILD)/srrc_$$taps SYNTH_SOURCES="$(RTL_SOURCES)" \
 	        SYNTH_PARAMETERS="TAPS=$$taps" SYNTH_SDC=constraints/unit.sdc \
@@ -80,7 +89,7 @@ $(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl flow/config.mk
 $(PDN_DB): $(SCAN_DB) flow/pdn.tcl
 	$(call run_layout,pdn)
 
-$(PLACE_DB) $(PLACE_DEF) &: $(PDN_DB) flow/place.tcl flow/constraints_check.tcl
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PDN_DB) flow/place.tcl flow/constraints_check.tcl
 	$(call run_layout,place)
 	$(call check_layout,place,$(PLACE_DB))
 
@@ -100,6 +109,119 @@ early: $(PLACE_DEF)
 check: $(FLOORPLAN_DB) $(PLACE_DB)
 	$(call check_layout,floorplan,$(FLOORPLAN_DB))
 	$(call check_layout,place,$(PLACE_DB))
+
+# ------------------------------------------------------------------------------
+# Model and testbenches
+# ------------------------------------------------------------------------------
+
+CI_DIR              = build/ci
+UNIT_DIR            = $(CI_DIR)/unit
+
+KIT_MODELS          = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                      $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                      $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v) \
+                      $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+UNIT_RUNS           = predistorter adapt_loop frame_buffer halfband halfband_full \
+                      srrc_49 srrc_65 srrc_81 srrc_49_full
+
+predistorter_bench      = predistorter_tb
+predistorter_args       = +vectors=tests/cases/unit_predistorter
+adapt_loop_bench        = adapt_loop_tb
+adapt_loop_args         = +vectors=tests/cases/unit_loop
+frame_buffer_bench      = frame_buffer_tb
+frame_buffer_args       = +vectors=tests/cases/unit_ifft
+halfband_bench          = halfband_tb
+halfband_args           = +vectors=tests/cases/unit_halfband
+halfband_full_bench     = halfband_tb
+halfband_full_args      = +vectors=tests/cases/unit_halfband +full_rate +ready_percent=100
+srrc_49_bench           = srrc_tb
+srrc_49_parameters      = TAPS=49
+srrc_49_args            = +vectors=tests/cases/unit_srrc/taps49
+srrc_65_bench           = srrc_tb
+srrc_65_parameters      = TAPS=65
+srrc_65_args            = +vectors=tests/cases/unit_srrc/taps65
+srrc_81_bench           = srrc_tb
+srrc_81_parameters      = TAPS=81
+srrc_81_args            = +vectors=tests/cases/unit_srrc/taps81
+srrc_49_full_bench      = srrc_tb
+srrc_49_full_parameters = TAPS=49
+srrc_49_full_args       = +vectors=tests/cases/unit_srrc/taps49 +full_rate +ready_percent=100
+
+# A run passes on a clean exit with its own verdict line, so a bench that
+# stops early without an error still fails.
+UNIT_VERDICT        = [1-9][0-9]* passed, 0 failed$$|: PASS$$
+
+define unit_run
+	if $(call simulate,$($(1)_bench),$($(1)_parameters),$(KIT_MODELS) $(RTL_SOURCES) tb/unit/$($(1)_bench).sv,$($(1)_args)) \
+	        > $(UNIT_DIR)/$(1).log 2>&1 && grep -Eq '$(UNIT_VERDICT)' $(UNIT_DIR)/$(1).log; then \
+	    printf 'PASS  %-14s %s\n' $(1) "$$(grep -E '$(UNIT_VERDICT)' $(UNIT_DIR)/$(1).log | tail -1)"; \
+	else \
+	    printf 'FAIL  %-14s %s (%s)\n' $(1) "$$(grep -Ei 'failed$$|fail|fatal|error' $(UNIT_DIR)/$(1).log | head -1)" \
+	        $(UNIT_DIR)/$(1).log; failed=1; \
+	fi;
+endef
+
+model:
+	python3 model/test_model.py
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	$(foreach run,$(UNIT_RUNS),$(call unit_run,$(run))) \
+	exit $$failed
+
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIV_DIR           = $(CI_DIR)/equiv
+CLOCK_PORTS         = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+RESET_LEVELS        = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(r["port"] + "=" + str(int(r["active"] == "high")) for r in [d["reset"]] + d.get("more_resets", [])))')
+
+# The chains are stitched by location after placement, so shift mode is held
+# off and the scan outputs, tied low in the RTL, are left out of every side.
+equiv: $(SYNTH_NETLIST) $(PLACE_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/synthesis $(EQUIV_DIR)/placement
+	python3 flow/checks/remove_ports.py $(SYNTH_NETLIST) $(EQUIV_DIR)/synthesis/$(DESIGN_NAME).v scan_out
+	python3 flow/checks/remove_ports.py $(PLACE_NETLIST) $(EQUIV_DIR)/placement/$(DESIGN_NAME).v scan_out
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_SOURCES="$(RTL_SOURCES)" EQUIV_STAGES=$(SYNTH_STAGES) \
+	    EQUIV_SYNTH_NETLIST=$(EQUIV_DIR)/synthesis/$(DESIGN_NAME).v \
+	    EQUIV_NETLIST=$(EQUIV_DIR)/placement/$(DESIGN_NAME).v \
+	    EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_RESETS="$(RESET_LEVELS)" EQUIV_HELD="scan_en=0" \
+	    EQUIV_REMOVED_PORTS=scan_out EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) $(EQUIVALENCE)
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+CI_STEPS            = model unit place check equiv early function
+CI_AFTER_PLACE      = check equiv early
+
+# Every step runs, and a step after a failed placement counts as failed
+# without a second attempt at the layout.
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; placement=done; summary=; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    echo "==== $$step"; \
+	    case "$$placement $(CI_AFTER_PLACE) " in \
+	        failed*" $$step "*) verdict="FAIL (no placement)";; \
+	        *) if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi;; \
+	    esac; \
+	    if [ $$step = place ] && [ "$$verdict" != PASS ]; then placement=failed; fi; \
+	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    summary="$$summary$$(printf '%-10s %-20s %6d s' $$step "$$verdict" $$(($$(date +%s) - start)))\n"; \
+	done; \
+	echo "==== summary"; \
+	printf "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
