@@ -47,7 +47,14 @@ reason = "scan flops are swapped in and stitched by location after placement, so
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "conv_rst_n"]
+reason = "scan_mode bypasses the reset synchronizers in shift mode, so the tester drives every register's reset, and the reset-held table clock gates, straight from the ports while the clocks are stopped around a reset change"
+
+[[crossing]]
 scheme = "reset"
+modes  = ["func"]
 from   = ["core_rst_n", "conv_rst_n", "u_core_reset.stage2"]
 reason = "every domain releases the resets through its own reset synchronizer, and the converter port ANDs the synchronized core reset with the converter reset ahead of its two synchronizers"
 
