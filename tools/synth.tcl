@@ -35,7 +35,9 @@ set parameters {}
 foreach setting $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $setting
 }
-read_rtl -top $top -include $::env(RTL_DIR) {*}$parameters {*}$::env(SYNTH_SOURCES)
+# Bits of unpacked arrays are counted over the whole array, as the sign-off
+# RTL reader names them, so that every register pairs by name.
+read_rtl -top $top -arrays bits -include $::env(RTL_DIR) {*}$parameters {*}$::env(SYNTH_SOURCES)
 
 # ------------------------------------------------------------------------------
 # Settings
