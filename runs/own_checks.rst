@@ -11,17 +11,18 @@ turtledove_exc own checks record
 ======
 
 The checks of ``flow/checks.mk`` were run with ``make -k own-checks`` on 3
-threads, on the routed layout and the netlists of the same flow run. Each check
-takes the latest stage that exists, and the results are listed below.
+threads, on the routed layout and the netlists of the flow run that the second
+full sign-off run judged (turtledove_exc sign-off record). Each check takes the
+latest stage that exists, and the results are listed below.
 
 ===========  ============================================  ======  ========================================
 Check        Database or netlist                           Result  Figures
 ===========  ============================================  ======  ========================================
-utilization  ``build/flow/floorplan/turtledove_exc.odb``   pass    52.98% of a 2515.20 x 1935.36 um core
+utilization  ``build/flow/floorplan/turtledove_exc.odb``   pass    52.98% of a 2515.68 x 1935.36 um core
 scan-shift   ``build/flow/final/turtledove_exc.v``         pass    8 chains, 7056 flops, 96 bits each
 xcheck       ``build/flow/synth/turtledove_exc.v``         pass    20,364 samples, none unknown
-xcheck       ``build/flow/final/turtledove_exc.v``         fail    5 scan outputs unknown
-clock-check  ``build/flow/route/turtledove_exc.odb``       pass    insertion 1.992 ns, skew 0.494 ns
+xcheck       ``build/flow/final/turtledove_exc.v``         pass    20,364 samples, none unknown
+clock-check  ``build/flow/route/turtledove_exc.odb``       pass    insertion 2.114 ns, skew 0.413 ns
 feed-check   ``build/flow/route/turtledove_exc.odb``       pass    1273 feed points
 ===========  ============================================  ======  ========================================
 
@@ -54,7 +55,8 @@ resets were asserted to the end of the 20 us run, through the separate
 releases and one pulse of each reset alone. In that netlist scan_out is still
 tied low.
 
-The routed netlist fails on five scan outputs with scan_en low::
+The routed netlist of the first stitching failed on five scan outputs with
+scan_en low::
 
     scan_out[0] unknown in 2061 samples, from 1.000 to 19998.480 ns
     scan_out[1] unknown in 2061 samples, from 1.000 to 19998.480 ns
@@ -62,14 +64,12 @@ The routed netlist fails on five scan outputs with scan_en low::
     scan_out[3] unknown in 2061 samples, from 1.000 to 19998.480 ns
     scan_out[5] unknown in 2019 samples, from 232.992 to 19998.480 ns
 
-The last flops of chains 0 to 3 are IFFT and frame-buffer data flops without a
-reset (for example ``u_frame_buffer.u_ifft.u_datapath.product[3][13]``), so
-they are unknown from the start. Chain 5 ends on ``u_adapt_engine.raw_y_im[11]``,
-which is reset but loads unknown data in the first cycles after core_rst_n is
-released. A first stitching of the same design failed in the same way on
-scan_out[0] and scan_out[1]. Every chain must end on a flop whose value is
-known after reset, or scan_out must be held while scan_en is low. Until then
-the check stays failed.
+The last flops of chains 0 to 3 were IFFT and frame-buffer data flops without a
+reset (for example ``u_frame_buffer.u_ifft.u_datapath.product[3][13]``), and
+chain 5 ended on ``u_adapt_engine.raw_y_im[11]``, which is reset but loads
+unknown data in the first cycles after core_rst_n is released. The stitching
+now ends every chain on a reset flop that belongs to no synchronizer and holds
+its value after reset, and the routed netlist passes.
 
 4 Clock tree
 ============
@@ -82,18 +82,17 @@ port's driving cell). The figures are listed below.
 Figure                     Value     Sink or limit
 =========================  ========  ================================================
 core_clk sinks             6753      6745 register and 8 SRAM clock pins
-insertion delay            1.992 ns  ``u_frame_buffer.read_data[4][4]`` (limit 2.7 ns)
-earliest arrival           1.498 ns  ``u_adapt_engine.fb_ram.u_macro/A_CLK``
-skew                       0.494 ns  limit 0.6 ns
-SRAM clock pins            1.498 to 1.734 ns
-conv_clk insertion delay   0.838 ns
-conv_clk skew              0.093 ns
+insertion delay            2.114 ns  ``u_frame_buffer.read_data[4][1]`` (limit 2.7 ns)
+earliest arrival           1.701 ns  ``u_adapt_engine.ref_ram.u_macro/A_CLK``
+skew                       0.413 ns  limit 0.6 ns
+latest SRAM clock pin      1.917 ns  ``u_frame_buffer.buf1_ram0.u_macro/A_CLK``
+conv_clk insertion delay   0.705 ns
+conv_clk skew              0.087 ns
 =========================  ========  ================================================
 
-The clock-tree database of the same run, timed from placement parasitics, read
-2.478 ns of insertion delay and 0.521 ns of skew, so the routed figures are
-the lower ones. On the stitched database, before the tree, the check read
-90.99 ns and failed.
+On an earlier run the clock-tree database, timed from placement parasitics,
+read 2.478 ns of insertion delay and 0.521 ns of skew. On the stitched
+database, before the tree, the check read 90.99 ns and failed, as it should.
 
 5 Power feed points
 ===================
