@@ -25,7 +25,7 @@ R1   SRAM input hold is 1.05 ns at slow and 0.41   medium    The macro clock pin
      ns at fast. The first plan clocked the                  by up to 0.3 ns within the skew budget,   hold on A_DIN, A_BM and A_ADDR and
      macros late, which adds to hold (0.6 ns late            and delay cells are added only where      of setup from A_DOUT at slow and
      needs about 1.7 ns of data delay on each of             hold is still short.                      fast, with the count of hold cells.
-     about 1,000 inputs) and takes 0.6 ns from                                                         This is a later run.
+     about 1,000 inputs) and takes 0.6 ns from                                                         In the clock tree record.
      the 7.3 ns read path.
 R2   An SRRC with one multiplier per coefficient   high      Time-shared filter with one output every  srrc_filter synthesized alone at 49,
      pair and rail needs 66 multipliers. With no             six cycles, three multipliers per rail    65 and 81 taps, and cell counts by
@@ -85,8 +85,9 @@ R12  The previous feedback sample was undefined    medium    y(-1) = 0 at the st
                                                                                                        adapt_loop_tb.
 ===  ============================================  ========  ========================================  ====================================
 
-R1 is covered only once the first clock tree has been built, and R7 only with
-the ECO. Until then both stay open.
+R1 is covered by the turtledove_exc clock tree record, section 6. R7 is
+covered in part by OVR_COUNT in the base, and the trial ECO that completes it
+comes with the ECO revision, so it stays open until then.
 
 2 Checked and found sound
 =========================
