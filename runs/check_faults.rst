@@ -1,0 +1,65 @@
+..
+   ------------------------------------------------------------------------------
+   check_faults.rst    the project's own checks on bad inputs
+   ------------------------------------------------------------------------------
+
+####################################
+turtledove_exc own checks on faults
+####################################
+
+1 Runs
+======
+
+Every check that the project writes was run once on a deliberately bad input
+and failed, as listed below. The bad inputs were copies made in the build
+folder and are not committed. The sign-off command's own checks are not in
+this list, because they are not the project's.
+
+==========================  ============================================  ================================================
+Check                       Bad input                                     Outcome
+==========================  ============================================  ================================================
+model self-checks           DFT5 constant +300, SRRC centre tap +3,       each check failed (IFFT error 11.6 LSB rms
+(``make model``)            half-band tap +8, a PN tap removed,           against a limit of 2), the committed-vectors
+                            amplitude divisor 255, PN420 offset 174,      check failed on the PN offset too
+                            PA shift 27, loop error sign inverted
+top-level testbench         28 copies of the cases, each with one         every copy ended BENCH FAIL at the corrupted
+                            corrupted DAC word, read or table entry       line
+top-level testbench         RTL copy stalling production 1,200 cycles     capacity failed (cycles_per_sample 3.443);
+                            a frame, and 100 cycles a frame               with 100 cycles the stalls run failed on 24
+                                                                          underruns
+top-level testbench         earlier control logic that lost a table       capture_reset failed (6 counted, 7 kept)
+                            commit at a block start
+loop unit testbench         expected latency 4 or 6, reads one cycle      failed in each case
+                            late, y(-1) clear removed
+IFFT unit testbench         one flipped bit of a vector, even write       failed, naming the point, and with
+                            latency                                       read-write collisions in all six passes
+filter unit testbenches     corrupted word, tap-count mismatch, missing   failed in each case
+                            vector folder, three altered RTL copies
+predistorter testbench      one flipped output bit, rounding constant     4599 passed, 1 failed, and 15 words failed
+                            511
+``make unit``               the two vector faults above                   non-zero exit
+``make equiv``              one NAND2 turned into a NOR2 in the placed    second job failed (exit 1) naming the gate,
+                            netlist, and in the synthesis netlist         first job failed after 4.5 minutes
+``make ci``                 a failing unit step, a failing placement      "1 passed, 1 failed" and a non-zero exit, and
+                                                                          check and equiv marked failed without a run
+floorplan check             SRAM turned to R180, a cell in a keep-out,    failed on each, and the layout stage stopped
+                            one VDD pin disconnected, a misspelt port     on the unknown name
+                            in the constraints
+scan-shift                  one flop's scan enable tied to 0, one scan    chain 5 failed in simulation, and the chain
+                            data connection broken                        trace disagreed with the stitching record
+xcheck                      the sym_ready flop's reset tied off           failed at 1 ns
+clock-check                 the stitched database before the tree         failed at 90.99 ns of insertion delay
+feed-check                  one VDD strap removed, and a 1.5 um chip      19 faults, and failed on the via footprint
+                            strap
+utilization                 CORE_UTILIZATION = 50                         failed
+view check                  fast model written with slow and fast         failed on the minimum periods (8.93 ns for
+                            loaded, abstract without VDD,                 3.82), on the missing pin, and the constraint
+                            set_driving_cell inside a loop                step stopped
+GDS merge                   missing SRAM GDS                              failed
+==========================  ============================================  ================================================
+
+2 Not checked
+=============
+
+The install branch of ``.ci/run`` was checked only with stand-in commands,
+because every package was already on the machine.
