@@ -292,6 +292,12 @@ core outline at 1.3:1                               about 2.53 x 1.95 mm
 
 The outline joins the sign-off limits at RTL freeze.
 
+The first synthesis at 49 taps gave 45,615 cells of 0.715 mm2 besides the
+macros. At 53% the floorplan then sets a core of 2515.68 x 1935.36 um
+(aspect 1.300, 52.98% utilization) and, with the core margin, a die of
+2535.84 x 1958.04 um, which is 4,965,276 um2. These are the figures at RTL
+freeze.
+
 7.2 Macro placement
 -------------------
 
@@ -313,9 +319,11 @@ every north-south wire passes through a column gap or around a row's end.
    +----------------------------------------------------------------------------+
 
 The six buffer SRAMs stand in three rows of two at the west edge, starting at
-the north edge, with a column gap of 80 um. Two macros and the gap take
-1,649 um of the 2,530 um width, and three rows take 1,009 um of the 1,950 um
-height. A south strip of 150 um below the last row stays free of macros for the
+the north edge, with a column gap of 200 um. Two macros and the gap take
+1,769 um of the 2,530 um width, and three rows take 1,009 um of the 1,950 um
+height. The plan's gap of 80 um overflowed at global route, because every wire
+between channels A and B crosses the middle row there on Metal2 or Metal4
+(turtledove_exc route record, section 3). A south strip of 150 um below the last row stays free of macros for the
 clock entry, its root buffer and the reset synchronizers. The remaining 790 um
 are split 60 to 40 between channel A (buf0 and buf1) and channel B (buf2),
 which gives about 475 um and 315 um. Every north-south wire between the buffer
@@ -324,7 +332,7 @@ rows crosses the column gap, so the gap holds a partial placement blockage of
 
 The two capture SRAMs stand flush with the east edge at the north-east and
 south-east corners. They leave about 1,280 um between them for the loop, the
-tables, the predistorter and converter_port, and about 460 um between the two
+tables, the predistorter and converter_port, and about 340 um between the two
 macro columns holds the shaping filters. Every macro has a halo of 10 um, and
 the die adds a margin of about 10 um around the core, rounded to the site and
 row grid. The global placement density follows the logic's own density, not
