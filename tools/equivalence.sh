@@ -55,7 +55,8 @@ removed=()
 for port in $EQUIV_REMOVED_PORTS; do
     removed+=(--remove-port "$port")
 done
-gatesyn ref --top "$top" "${library_options[@]}" "${removed[@]}" --threads "$THREADS" \
+# Array bits are named as synthesis names them (read_rtl -arrays bits)
+gatesyn ref --top "$top" --names slang "${library_options[@]}" "${removed[@]}" --threads "$THREADS" \
     --findings "$work/reference/findings.txt" -o "$work/reference/$top.v" $EQUIV_SOURCES \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
