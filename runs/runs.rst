@@ -1,0 +1,40 @@
+..
+   ------------------------------------------------------------------------------
+   runs.rst    table of the decisive turtledove_exc runs
+   ------------------------------------------------------------------------------
+
+#######################
+turtledove_exc runs
+#######################
+
+Each run that decided something is listed below, in order. Slack is at
+slow_1p08V_125C for setup and at slow and fast for hold, in func unless a mode
+is named. The records named in the last column give the paths and the cause of
+each change.
+
+===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
+Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Overflow  DRC    Cell area       Record
+                                                                                                (um2)
+===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
+1    synthesis, placement    65 taps    +0.894 ns   0       -0.534 ns        not run   -      841,437         first synthesis, first
+                                                            (ideal clocks)                                    placement
+2    global route            49 taps,   repair      -       -                7,879     -      -               route, section 3
+                             80 um gap  missed by                            tracks
+                                        1.46 ns
+3    detailed route, GDS     49 taps,   +0.485 ns   0       +0.270 /         0         0      911,548         clock tree, route
+                             200 um                         +0.113 ns
+                             gap
+4    full sign-off           as run 3   pass        0       pass             -         not    -               sign-off, section 2
+                                                                                       run
+5    detailed route, GDS     array      +0.531 ns   0       +0.272 /         0         0      914,946         sign-off, section 3
+                             names                          +0.121 ns
+6    full sign-off           as run 5   +0.513 ns   0       +0.094 ns        -         0      914,946         sign-off, section 3
+                                        (shift                (fast)
+                                        +0.420)
+===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
+
+Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
+the mouths of the buffer rows and led to the 200 um column gap. Run 4 failed
+the crossings check in shift mode and the RTL comparison, on register names of
+two-dimensional arrays. Run 5 is the layout after the synthesis naming fix,
+and run 6 its sign-off.

@@ -1,0 +1,146 @@
+..
+   ------------------------------------------------------------------------------
+   signoff.rst    full sign-off runs of turtledove_exc
+   ------------------------------------------------------------------------------
+
+###############################
+turtledove_exc sign-off record
+###############################
+
+1 Runs
+======
+
+Two full runs of ``signoff run signoff/turtledove_exc.toml -j 8`` were made on
+the routed layout, in both modes and at every corner. The first ran on the
+layout of commit ``5fa5f58`` and was stopped during DRC once two checks had
+failed, and the second ran on commit ``cd42f75``, which carries the fixes.
+
+2 First run
+===========
+
+The first attempt stopped at once, because the netlist reader of sign-off
+refused a clock trunk cell and its net of the same name::
+
+    ERROR: Cannot add cell `\clock_tap_centre' because a signal with the same
+    name was already created
+
+The trunk nets were renamed (``5fa5f58``) and the run was started again. It
+failed two checks and passed the others it reached (DRC was stopped).
+
+The crossings check failed in shift mode, where scan_mode bypasses the reset
+synchronizers and the reset ports reach every register's reset and the
+reset-held clock gates of the gain tables::
+
+    fail reset/core_rst_n: in mode shift, core_rst_n reaches
+    u_predistorter.u_gain_table.g_entry[0].u_gate0.u_cell.GATE, which is no
+    flip-flop, ... and 3347 more
+
+The reset crossing now applies to func only, and shift has an entry of its
+own that states the bypass (``3422916``). The crossings check then passed 10
+of 10 items.
+
+The RTL comparison failed on 270 registers::
+
+    fail registers: 270 of 6836 registers' next states differ from the RTL:
+    u_control.fb_delay[0], ...
+    note: 208 registers of the RTL have no partner: u_control.event_count[32], ...
+    note: 208 registers of the final netlist have no partner:
+    u_control.event_count[5][0], ...
+
+Synthesis named the bits of two-dimensional arrays by element and bit, while
+the sign-off RTL reader counts them over the whole array, so 416 registers
+found no partner and the registers they feed differed. Synthesis now counts
+array bits over the whole array (``cd42f75``). No RTL changed.
+
+3 Second run
+============
+
+The second run, on commit ``cd42f75``, gave the verdict below.
+
+============  =======  ==============================================================
+Check         Verdict  Items
+============  =======  ==============================================================
+lock          PASS     2 of 2 items passed
+design        PASS     14 of 14 items passed
+bench         PASS     16 of 16 items passed
+coverage      PASS     3 of 3 items passed
+mutants       PASS     2 of 2 items passed
+gatesim       PASS     24 of 24 items passed
+size          PASS     2 of 2 items passed
+equiv         PASS     6 of 6 items passed
+rtl           PASS     7 of 7 items passed
+structure     PASS     6 of 6 items passed
+crossings     PASS     10 of 10 items passed
+placement     PASS     3 of 3 items passed
+macros        PASS     11 of 11 items passed
+grid          PASS     7 of 7 items passed
+routing       PASS     6 of 6 items passed
+antenna       PASS     1 of 1 items passed
+power         PASS     4 of 4 items passed
+ir            PASS     2 of 2 items passed
+drc           PASS     3 of 3 items passed
+lvs           PASS     11 of 11 items passed
+corners       PASS     12 of 12 items passed
+parasitics    PASS     3 of 3 items passed
+slack         PASS     39 of 39 items passed
+clocks        PASS     16 of 16 items passed
+electrical    PASS     19 of 19 items passed
+sdc           PASS     23 of 23 items passed
+constrained   PASS     19 of 19 items passed
+exceptions    PASS     3 of 3 items passed
+goals         PASS     2 of 2 items passed
+record        ERROR    0 of 1 items passed
+frozen        N/A      the configuration freezes nothing
+rebuilt       N/A      no [[rebuilt]] view is listed
+levels        N/A      no macro is a hardened block with a gds and no netlist
+faults        N/A      no [[fault]] is listed for this run
+============  =======  ==============================================================
+
+The last line of the run was::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for turtledove_exc: run once
+            with --record, and commit it
+    SIGNOFF FAIL turtledove_exc (not signed off): 29 passed; failed: record;
+    not applicable: frozen, rebuilt, levels, faults
+
+The record check holds the main figures to the file that a run with
+``--record`` writes, so a first full run fails it by construction. A run with
+``--record`` on the same commit was started to write ``runs/signoff.csv``, and
+the item stands in ``signoff/pending`` until that file is committed. DRC took
+77 minutes of the 80-minute run.
+
+Figures of the run are listed below.
+
+================================  ========================
+Figure                            Value
+================================  ========================
+setup slack, func, slow           0.513 ns
+setup slack, shift, slow          0.420 ns
+hold slack, func, slow / fast     0.316 / 0.094 ns
+hold slack, shift, slow / fast    0.316 / 0.094 ns
+core_clk mean arrival, slow       2.011 ns
+cells after synthesis             45607
+placed cells                      56357
+cell area                         914946 um2
+die                               2535.84 x 1958.04 um
+signal wire                       4.16 m
+power, typical, workload          37.2 mW
+static IR drop                    0.074% (0.89 mV)
+DRC violations                    0
+router violations                 0
+coverage, lines / branches        98.9% / 97.9%
+mutants caught, all / control     96.7% / 95.0%
+underruns, cycles_per_sample      0, 3.000
+================================  ========================
+
+4 Not checked
+=============
+
+LVS treats the SRAMs as the kit's black boxes. The power figure comes from a
+run without cell delays, so glitch power is left out. The RTL comparison
+rests on 20,000 random cycles for 538 of 23,252 compare points (the loop's
+products). Two mutants survive that no stimulus the interface allows can show
+(a synchronizer first stage and an IFFT pipeline flag left without reset).
+``make signoff`` has been run only as a dry run from this work tree, not from
+a clean checkout.
