@@ -142,5 +142,6 @@ run without cell delays, so glitch power is left out. The RTL comparison
 rests on 20,000 random cycles for 538 of 23,252 compare points (the loop's
 products). Two mutants survive that no stimulus the interface allows can show
 (a synchronizer first stage and an IFFT pipeline flag left without reset).
-``make signoff`` has been run only as a dry run from this work tree, not from
-a clean checkout.
+``make signoff`` has been run only as a dry run. ``make`` in a clean clone of
+the repository, on 4 threads, rebuilt a routed DEF identical byte for byte to
+the one judged here.

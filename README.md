@@ -74,7 +74,9 @@ given there. Records of each run are in `runs/`.
   count in the vector generator, and the run fails if the race stops
   straddling the block end.
 - Review finding R7 is complete only with the trial ECO of the ECO revision.
-- `make signoff` has been run as a dry run only, not from a clean checkout.
+- `make signoff` has been run as a dry run only. A clean clone's `make`
+  (synthesis to GDS and views, 4 threads) rebuilt a routed DEF identical to
+  the one that the sign-off run judged.
 - LVS treats the SRAMs as the kit's black boxes, and the DRC run does not
   check density.
 
