@@ -31,10 +31,15 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 6    full sign-off           as run 5   +0.513 ns   0       +0.094 ns        -         0      914,946         sign-off, section 3
                                         (shift                (fast)
                                         +0.420)
+7    full sign-off,          as run 5   +0.513 ns   0       +0.094 ns        -         0      914,946         sign-off, section 4
+     record                             (shift                (fast)
+                                        +0.420)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
 the mouths of the buffer rows and led to the 200 um column gap. Run 4 failed
 the crossings check in shift mode and the RTL comparison, on register names of
 two-dimensional arrays. Run 5 is the layout after the synthesis naming fix,
-and run 6 its sign-off.
+run 6 its sign-off, which failed only the record check for lack of the
+figures file, and run 7 the same run with ``--record``, which ended SIGNOFF
+PASS.

@@ -10,10 +10,11 @@ turtledove_exc sign-off record
 1 Runs
 ======
 
-Two full runs of ``signoff run signoff/turtledove_exc.toml -j 8`` were made on
+Three full runs of ``signoff run signoff/turtledove_exc.toml`` were made on
 the routed layout, in both modes and at every corner. The first ran on the
 layout of commit ``5fa5f58`` and was stopped during DRC once two checks had
-failed, and the second ran on commit ``cd42f75``, which carries the fixes.
+failed. The second ran on commit ``cd42f75``, which carries the fixes, and the
+third repeated it with ``--record``.
 
 2 First run
 ===========
@@ -107,8 +108,17 @@ The last line of the run was::
 The record check holds the main figures to the file that a run with
 ``--record`` writes, so a first full run fails it by construction. A run with
 ``--record`` on the same commit was started to write ``runs/signoff.csv``, and
-the item stands in ``signoff/pending`` until that file is committed. DRC took
-77 minutes of the 80-minute run.
+DRC took 77 minutes of the 80-minute run.
+
+4 Third run
+===========
+
+The run with ``--record`` on commit ``cd42f75`` passed the same 29 checks with
+the same figures and wrote ``runs/signoff.csv``. Its last lines were::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS turtledove_exc: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
 
 Figures of the run are listed below.
 
@@ -134,7 +144,7 @@ mutants caught, all / control     96.7% / 95.0%
 underruns, cycles_per_sample      0, 3.000
 ================================  ========================
 
-4 Not checked
+5 Not checked
 =============
 
 LVS treats the SRAMs as the kit's black boxes. The power figure comes from a

@@ -16,13 +16,13 @@ SG13G2 block at 103 MHz with eight SRAM macros. The specification is in
 
 The RTL is frozen at commit `cd42f75`. At 53% starting utilization the die
 is 2535.84 x 1958.04 um (4,965,276 um2). The design is routed and has GDS, and
-one full sign-off run judged it on that commit in both modes and at every
-corner. **It is not signed off.** That run passed 29 checks (among them bench,
-coverage, mutants, gate simulation, equivalence, RTL comparison, crossings,
-slack, clocks, electrical, routing, antennas, grid, IR drop, DRC and LVS) and
-failed one, `record`, because the figures file `runs/signoff.csv` that a
-`--record` run writes did not exist yet; that item stands in
-`signoff/pending`. The ECO revision (clip guard) is not built yet.
+a full sign-off run with `--record` on that commit, in both modes and at every
+corner, ended **SIGNOFF PASS** (29 checks passed, `runs/signoff.rst`), and the
+project's own checks pass on the same layout (`runs/own_checks.rst`). An
+earlier full run on that commit had failed only `record`, for lack of the
+figures file `runs/signoff.csv`, which the `--record` run wrote. The ECO
+revision (clip guard) is not built yet, so the hand-off of both revisions is
+still open.
 
 ## Targets and results
 
@@ -51,8 +51,6 @@ given there. Records of each run are in `runs/`.
 
 ## Open items
 
-- `record` of the full sign-off run: see the status above and
-  `signoff/pending`.
 - The cell count is 45,607 after synthesis, against about 35,000 planned. The
   SRRC length is set to its shortest (49 taps), and the corrected planned size
   of about 46,000 cells is derived in the specification, section 12. No
@@ -111,6 +109,6 @@ the small picture above.
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and their shared parts |
 | `flow/` | layout scripts by stage, settings (`config.mk`), own checks (`flow/checks/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits, feed points, pending list |
+| `signoff/` | sign-off configuration, locked limits, feed points |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and the layout picture |
