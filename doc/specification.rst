@@ -292,11 +292,27 @@ core outline at 1.3:1                               about 2.53 x 1.95 mm
 
 The outline joins the sign-off limits at RTL freeze.
 
-The first synthesis at 49 taps gave 45,615 cells of 0.715 mm2 besides the
-macros. At 53% the floorplan then sets a core of 2515.68 x 1935.36 um
-(aspect 1.300, 52.98% utilization) and, with the core margin, a die of
-2535.84 x 1958.04 um, which is 4,965,276 um2. These are the figures at RTL
-freeze.
+The first synthesis at 49 taps gave 45,607 cells of 0.715 mm2 besides the
+macros, 2.579 mm2 in all. The outline is derived from it once, as listed below,
+and fixed from RTL freeze on. A later synthesis does not move it.
+
+==================================================  ===================
+Term                                                Value
+==================================================  ===================
+cells and macros at RTL freeze                      2,579,520 um2
+core area at 53%                                    4,867,019 um2
+core width, sqrt(4,867,019 x 1.3) on the 0.48 um    2515.68 um
+site grid
+core height, on the 3.78 um row grid                1935.36 um
+core margin, 21 sites and 3 rows                    10.08 um, 11.34 um
+die                                                 2535.84 x 1958.04 um
+die area (sign-off goal at most 4,965,300 um2)      4,965,276 um2
+starting utilization at RTL freeze                  52.98%
+==================================================  ===================
+
+The flow takes the die and core as fixed figures. The floorplan check fails
+when either differs from them, when the core's aspect is more than 0.01 off
+1.3, or when the utilization at the floorplan is more than one point off 53%.
 
 7.2 Macro placement
 -------------------

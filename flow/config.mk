@@ -50,9 +50,12 @@ UNITS                   = stream_in control frame_buffer ifft_engine pn_header s
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Outline fixed at RTL freeze (specification, section 7.1). The 53% starting
+# utilization and the 1.3 aspect are held by the floorplan check.
+export DIE_AREA         = 0 0 2535.84 1958.04
+export CORE_AREA        = 10.08 11.34 2525.76 1946.70
 export CORE_UTILIZATION = 53
 export CORE_ASPECT      = 1.3
-export CORE_MARGIN      = 10.08
 export PLACE_SITE       = CoreSite
 
 export SRAM_COLUMN_GAP  = 200

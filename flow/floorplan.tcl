@@ -24,6 +24,24 @@ set dbu   [$block getDefUnits]
 # Die and core
 # ------------------------------------------------------------------------------
 
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) \
+    -site $::env(PLACE_SITE)
+
+set core        [$block getCoreArea]
+set die         [$block getDieArea]
+set core_lx     [expr {double([$core xMin]) / $dbu}]
+set core_ly     [expr {double([$core yMin]) / $dbu}]
+set core_ux     [expr {double([$core xMax]) / $dbu}]
+set core_uy     [expr {double([$core yMax]) / $dbu}]
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set die_ux      [expr {double([$die xMax]) / $dbu}]
+set die_uy      [expr {double([$die yMax]) / $dbu}]
+
+set site        [[lindex [$block getRows] 0] getSite]
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,31 +53,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-foreach library [[ord::get_db] getLibs] {
-    set site [$library findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL" && $site ne ""} break
-}
-set site_width  [expr {double([$site getWidth]) / $dbu}]
-set row_height  [expr {double([$site getHeight]) / $dbu}]
-
-set core_area   [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width  [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
-# The core's corner lies on the site and row grid of the die.
-set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y    [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-
-set core_lx $margin_x
-set core_ly $margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux  [expr {$core_ux + $margin_x}]
-set die_uy  [expr {$core_uy + $margin_y}]
-
-initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $::env(PLACE_SITE)
 
 # Tracks on the cells' own grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

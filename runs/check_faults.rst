@@ -52,6 +52,8 @@ clock-check                 the stitched database before the tree         failed
 feed-check                  one VDD strap removed, and a 1.5 um chip      19 faults, and failed on the via footprint
                             strap
 utilization                 CORE_UTILIZATION = 50                         failed
+floorplan check, outline    floorplan built 10.08 um wider than the       failed on die and core, while aspect (1.305)
+                            fixed outline                                 and utilization (52.77%) stayed in bounds
 view check                  fast model written with slow and fast         failed on the minimum periods (8.93 ns for
                             loaded, abstract without VDD,                 3.82), on the missing pin, and the constraint
                             set_driving_cell inside a loop                step stopped

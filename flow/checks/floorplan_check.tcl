@@ -131,6 +131,19 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 set aspect      [expr {$core_width / $core_height}]
 puts [format "core %.2f x %.2f um, aspect %.3f, utilization %.2f %%" $core_width $core_height $aspect $utilization]
 
+# Outline fixed at RTL freeze
+foreach {name box setting} [list die $die DIE_AREA core $core CORE_AREA] {
+    set actual [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    foreach value $actual planned $::env($setting) {
+        if {abs($value - $planned) > 0.001} {
+            fault [format "%s %s um, %s um fixed" $name [join $actual] $::env($setting)]
+            break
+        }
+    }
+}
+puts [format "die %.2f x %.2f um, %.0f um2" [microns [$die dx]] [microns [$die dy]] \
+    [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+
 if {abs($aspect - $::env(CORE_ASPECT)) > 0.01} {
     fault [format "core aspect %.3f, %s planned" $aspect $::env(CORE_ASPECT)]
 }
