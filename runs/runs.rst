@@ -34,6 +34,9 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 7    full sign-off,          as run 5   +0.513 ns   0       +0.094 ns        -         0      914,946         sign-off, section 4
      record                             (shift                (fast)
                                         +0.420)
+8    full sign-off, clean    as run 5   +0.513 ns   0       +0.094 ns        -         0      914,946         adaptation loop, ports,
+     clone of ``03240b4``               (shift                (fast)                                          hold and IR
+                                        +0.420)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -42,4 +45,7 @@ the crossings check in shift mode and the RTL comparison, on register names of
 two-dimensional arrays. Run 5 is the layout after the synthesis naming fix,
 run 6 its sign-off, which failed only the record check for lack of the
 figures file, and run 7 the same run with ``--record``, which ended SIGNOFF
-PASS.
+PASS. Run 8 is the same sign-off in a clean clone of commit ``03240b4``,
+on a routed DEF identical to that of run 7. It ended SIGNOFF PASS with the
+same figures, and its layout, parasitics and IR outputs are what the
+adaptation loop record and the ports, hold and IR record read.

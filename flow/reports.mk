@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# reports.mk    own timing and placement reports on a sign-off run
+# ------------------------------------------------------------------------------
+
+REPORT_RUN         ?= build/signoff/$(DESIGN_NAME)
+REPORT_DIR         ?= build/reports
+REPORT_SCRIPTS      = flow/reports
+REPORT_PICTURE      = runs/loop_region.jpg
+
+SLOW_CORNER         = slow_1p08V_125C
+FAST_CORNER         = fast_1p32V_m40C
+SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
+
+.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture
+
+reports: loop-timing port-timing hold-classes loop-region ir-summary
+
+# $(call run_report,SCRIPT,MODE,CORNER,LIBRARIES,LOG,EXTRA)
+define run_report
+	mkdir -p $(REPORT_DIR)
+	REPORT_RUN=$(REPORT_RUN) REPORT_DIR=$(REPORT_DIR) REPORT_MODE=$(2) REPORT_CORNER=$(3) \
+	    REPORT_LIBS="$(4)" $(6) $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/$(5).log $(REPORT_SCRIPTS)/$(1).tcl
+	! grep -E '$(LAYOUT_LOG_FAILURES)' $(REPORT_DIR)/$(5).log
+endef
+
+# ------------------------------------------------------------------------------
+# Adaptation loop
+# ------------------------------------------------------------------------------
+
+loop-timing:
+	$(call run_report,loop_timing,func,$(SLOW_CORNER),$(SLOW_CORNER_LIBS),loop_timing_$(SLOW_CORNER),REPORT_SIDES="max min")
+	$(call run_report,loop_timing,func,$(FAST_CORNER),$(FAST_CORNER_LIBS),loop_timing_$(FAST_CORNER),REPORT_SIDES=min)
+
+# The viewer draws highlights only in its own window, so the picture is
+# taken with -gui on the offscreen platform.
+loop-region:
+	$(call run_report,loop_region,func,$(SLOW_CORNER),$(SLOW_CORNER_LIBS),loop_region)
+	IMAGE_DEF=$(REPORT_RUN)/layout/final.def IMAGE_CELLS=$(REPORT_DIR)/loop_cells.txt \
+	    IMAGE_BOUNDS=$(REPORT_DIR)/loop_bounds.txt IMAGE_FILE=$(REPORT_DIR)/loop_region.png IMAGE_WIDTH=900 \
+	    $(VIEWER) -gui $(REPORT_SCRIPTS)/loop_image.tcl > $(REPORT_DIR)/loop_image.log 2>&1 \
+	    || (tail -20 $(REPORT_DIR)/loop_image.log; exit 1)
+
+# The committed picture is a small JPEG of the full-size view
+report-picture: loop-region
+	convert $(REPORT_DIR)/loop_region.png -resize 600x -quality 80 $(REPORT_PICTURE)
+
+# ------------------------------------------------------------------------------
+# Ports, hold classes and IR drop
+# ------------------------------------------------------------------------------
+
+port-timing:
+	$(call run_report,port_timing,func,$(SLOW_CORNER),$(SLOW_CORNER_LIBS),port_timing_func_$(SLOW_CORNER))
+	$(call run_report,port_timing,func,$(FAST_CORNER),$(FAST_CORNER_LIBS),port_timing_func_$(FAST_CORNER))
+	$(call run_report,port_timing,shift,$(SLOW_CORNER),$(SLOW_CORNER_LIBS),port_timing_shift_$(SLOW_CORNER))
+	$(call run_report,port_timing,shift,$(FAST_CORNER),$(FAST_CORNER_LIBS),port_timing_shift_$(FAST_CORNER))
+
+hold-classes:
+	$(call run_report,hold_classes,func,$(FAST_CORNER),$(FAST_CORNER_LIBS),hold_classes_func_$(FAST_CORNER))
+	$(call run_report,hold_classes,shift,$(FAST_CORNER),$(FAST_CORNER_LIBS),hold_classes_shift_$(FAST_CORNER))
+
+ir-summary:
+	mkdir -p $(REPORT_DIR)
+	python3 $(REPORT_SCRIPTS)/ir_summary.py $(REPORT_RUN) $(REPORT_DIR)/ir_summary.rpt
