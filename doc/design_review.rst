@@ -86,8 +86,8 @@ R12  The previous feedback sample was undefined    medium    y(-1) = 0 at the st
 ===  ============================================  ========  ========================================  ====================================
 
 R1 is covered by the turtledove_exc clock tree record, section 6. R7 is
-covered in part by OVR_COUNT in the base, and the trial ECO that completes it
-comes with the ECO revision, so it stays open until then.
+covered by OVR_COUNT in the base and by the ECO of the ECO revision, whose
+record gives the frozen and electrical sign-off checks.
 
 2 Checked and found sound
 =========================
@@ -97,3 +97,51 @@ of 1.864 mm2 and the 4.9 mm2 core at 53% utilization, the frame cycle counts,
 the 22,680-cycle IFFT estimate, the macro rows, pin edges and column gap, the
 SRAM Liberty figures, an insertion estimate of 2.2 to 2.4 ns from the
 southwest corner, and the static IR drop on the planned grid.
+
+3 ECO plan review
+=================
+
+The specification change for the clip guard was given, with the requirements
+and the specification, to one reviewer who had no part in it. The findings
+below were worked through concrete cases and fixed in the specification, or
+kept with the reason given.
+
+===  ============================================  ========  ========================================  ====================================
+ID   Failing case                                  Severity  Fix                                       Covered by
+===  ============================================  ========  ========================================  ====================================
+E1   Guard on, y(n) = (-2048, 0) with fb_ovr = 1   medium    Kept. The requirement names the sample    Loop unit testbench with a skipped
+     skips pair n, but y(n) is the y(n-1) of pair            of each update, and holding pair n+1      pair followed by a written one, and
+     n+1, whose error and G1[31] update still use            too needs y(n-1)'s over-range bit, a      the model self-check of a skipped
+     it.                                                     sixth flip-flop. The reason is written    pair's successor.
+                                                             in both documents and the question is
+                                                             left to the PA maker.
+E2   With every pair, or only pair 1023, skipped,  medium    CAPTURE bit 2 clears when pair 1023 is    Loop unit testbench with the last
+     CAPTURE bit 2, cleared at the last table                processed, its write made or skipped.     pair skipped. An all-skipped block
+     write, never clears or clears a pair early.                                                       is not run.
+E3   The base was said to behave as the ECO        medium    The base behaves as the ECO revision      test=registers in both revisions.
+     revision at CLIP_GUARD 0, but a write there             with the guard off, except that
+     reads back and counts while adapting in the             CLIP_GUARD reads 0 and its writes are
+     ECO revision only.                                      ignored without being counted.
+E4   No run, model feature or unit trace covered   medium    The model takes CLIP_GUARD per block,     test=two_blocks, test=registers and
+     the guard, so its compare could survive                 and the ECO revision's runs and unit      test=core_reset of the ECO
+     mutation unexercised.                                   testbench cover it (specification,        revision, and its loop unit
+                                                             section 13).                              testbench. A converter reset with
+                                                                                                       the guard on is not run.
+E5   The base has no hook for the guard, so the    medium    No change to the frozen base. The ECO     The ECO record, with cells added and
+     read multiplexer, the write-enable fan-out              stage finds attach points by function,    moved against the limit, and the
+     and the ignored-write counter may offer no              moves loads where one net corrects a      equivalence checks of the ECO
+     single net to patch, and a resynthesized                group of endpoints, and an equivalence    netlist.
+     unit exceeds 250 cells.                                 check closes it (specification,
+                                                             section 11.4).
+E6   TABLE_WRITES_IGNORED could be read as         low       Reworded to commits and CLIP_GUARD        test=registers, a CLIP_GUARD write
+     counting every CLIP_GUARD write.                        writes made while adapting.               outside a block leaves the count.
+E7   A new flip-flop on the leaf of a table        low       New flip-flops join ungated core_clk      The ECO stage's leaf selection and
+     entry's clock gate would clock only when                leaves only (specification, sections 11   the gate-level registers run of the
+     that entry is written.                                  and 11.4).                                ECO revision.
+===  ============================================  ========  ========================================  ====================================
+
+The reviewer found these sound: the register fields and reset value, the
+threshold at T = 0, 11 and 15 including -2048 and -1536, the skip of both
+entries of a pair, the counts with skipped pairs, writes before, during and
+after a block, core and converter resets in mid-block with the guard on, and
+a budget of about 100 gates.

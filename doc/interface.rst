@@ -237,7 +237,7 @@ Bits         Field
 
 Packets are executed in stream order, so a read that follows a write in the
 stream sees the write. A read produces exactly one status word (section 8).
-Reads of unlisted addresses and of CLIP_GUARD return 0. Writes to read-only and
+Reads of unlisted addresses, and of CLIP_GUARD in the base revision, return 0. Writes to read-only and
 unlisted addresses are ignored. Write data above a field's width is ignored.
 Fields read back zero-extended to 16 bits, except TBL_I and TBL_Q, which are
 sign-extended.
@@ -262,14 +262,17 @@ Addr     Name                  Access    Reset  Bits     Function
                                                          gives the entry's real part
 0x07     TBL_Q                 W, R      0      [11:0]   a write commits the entry, a read gives
                                                          its imaginary part
-0x08     CLIP_GUARD            reserved  0               reads 0, writes ignored
+0x08     CLIP_GUARD            reserved  0               base revision: reads 0, writes ignored
+                               RW        0      [4:0]    ECO revision: [4] enable, [3:0] threshold
+                                                         (section 13.6)
 0x10     FRAMES_OUT            R         0      [15:0]   frames started (section 6)
 0x11     FRAMES_MISSED         R         0      [15:0]   frames sent with a zero body
 0x12     SHORT_FRAMES          R         0      [15:0]   fills abandoned by an early sof
 0x13     ORPHAN_SYMBOLS        R         0      [15:0]   data symbols dropped outside a fill
 0x14     UNDERRUNS             R         0      [15:0]   DAC FIFO underruns (section 14)
 0x15     TRIGGERS_IGNORED      R         0      [15:0]   CAPTURE writes while not idle
-0x16     TABLE_WRITES_IGNORED  R         0      [15:0]   TBL_Q writes while adapting
+0x16     TABLE_WRITES_IGNORED  R         0      [15:0]   TBL_Q commits and, in the ECO revision,
+                                                         CLIP_GUARD writes made while adapting
 0x17     BLOCKS_DONE           R         0      [15:0]   blocks adapted
 0x18     OVR_COUNT             R         0      [10:0]   pairs with fb_ovr = 1 in the last block
 =======  ====================  ========  =====  =======  ==========================================
@@ -436,7 +439,8 @@ Bit    Name         Set                                          Cleared
 =====  ===========  ===========================================  ==============================================
 0      pending      trigger accepted                             marked word enters the DAC FIFO
 1      capturing    marked word enters the DAC FIFO              both capture memories full
-2      adapting     both capture memories full                   last table write of the block done
+2      adapting     both capture memories full                   pair 1023 of the block processed, its table
+                                                                 write made or, in the ECO revision, skipped
 =====  ===========  ===========================================  ==============================================
 
 13.3 Capture
@@ -456,7 +460,7 @@ the DAC FIFO does not run empty during the capture.
 The pairs are processed in order n = 0 to 1023. Y(n) = 4 y(n) is the feedback
 sample at the 14-bit scale, and y(-1) = Y(-1) = 0 at the start of every block.
 STEP is sampled when the block starts. For every pair, with the table values
-left by the writes of pair n-1::
+left by pair n-1 (its writes made or, in the ECO revision, skipped)::
 
     g0 = G0[a(Y(n))]
     g1 = G1[a(Y(n-1))]
@@ -480,6 +484,46 @@ index FB_DELAY + 1800, counted from the marked word as index 0, may use any mix
 of old and new table values. Every earlier word uses the tables as they were
 when the block started, and every later word the tables as the block left them.
 The tables themselves are defined once BLOCKS_DONE has counted the block.
+
+13.6 Clip guard (ECO revision)
+------------------------------
+
+The ECO revision adds the clip guard, which skips the table update of a pair
+whose feedback sample is clipped. The base revision has no guard. It behaves
+as the ECO revision with the guard off, except that CLIP_GUARD reads 0 and its
+writes are ignored without being counted. CLIP_GUARD holds the fields below.
+It is 0 after a core reset, so the guard is off by default.
+
+=====  =========  =============================================================
+Bit    Name       Function
+=====  =========  =============================================================
+4      enable     1 turns the guard on
+3:0    threshold  T, in steps of 128 of the 12-bit feedback scale
+=====  =========  =============================================================
+
+The guard judges the pair's own feedback sample y(n), as captured in section
+13.3, and no other. y(n) is clipped when fb_ovr = 1 or when
+max(\|y_I\|, \|y_Q\|) >= 128 (T + 1), with \|-2048\| = 2048. For example, T = 0
+judges a sample clipped from a rail magnitude of 128, T = 11 from 1536 and
+T = 15 only at -2048.
+
+With the guard on, a pair whose y(n) is clipped writes neither
+G0[a(Y(n))] nor G1[a(Y(n-1))], so both entries keep their values for the next
+pair. Everything else goes on as for any other pair. y(n) is still the y(n-1)
+of the next pair, so that pair's error and its G1 update use it. The guard
+judges each pair by its own sample only, because holding the next pair as
+well would need y(n-1)'s over-range bit, a sixth flip-flop beyond the five
+that the ECO allows. The skipped pair
+counts towards the block's 1024 pairs, OVR_COUNT counts it if its fb_ovr is 1
+whether it was skipped or not, and the block ends, counts in BLOCKS_DONE and
+clears CAPTURE bit 2 at the pair 1023 as usual. No counter counts skipped
+pairs.
+
+A CLIP_GUARD write while a block adapts (CAPTURE bit 2 set) is ignored and
+counted in TABLE_WRITES_IGNORED, in the same way as a TBL_Q commit, so every
+pair of a block is judged with the same setting. A write accepted before
+CAPTURE bit 2 sets applies to the whole block. A CLIP_GUARD read returns the
+register.
 
 14 Converter port
 =================
@@ -549,6 +593,11 @@ TBL_Q commit and forward read  Each word uses the old or the new value, and the 
                                word of the next read packet, and the DAC FIFO adds up to 8 words.
 TBL_I or TBL_Q read during     Returns the entry as it is when the packet executes. The two halves
 a block                        of an entry may come from different updates.
+CLIP_GUARD write and loop      ECO revision. Ignored and counted in TABLE_WRITES_IGNORED while
+                               CAPTURE bit 2 is 1, otherwise applied to the next block. Whether a
+                               write close to the start of a block is ignored or applied depends
+                               on timing inside the core, and TABLE_WRITES_IGNORED and a
+                               CLIP_GUARD read tell which.
 CAPTURE write during a         Ignored and counted in TRIGGERS_IGNORED while CAPTURE is not 0.
 pending trigger, a capture
 or a block

@@ -421,16 +421,85 @@ drives 64 gate enables and the write data goes straight to D.
 11 ECO provision
 ================
 
+11.1 Function
+-------------
+
 The clip guard skips a table update when the feedback sample's over-range bit
 is set, or when the larger of its rail magnitudes exceeds a 4-bit threshold. It
 is off by default and gates the loop's write enable. The base revision reserves
-its register address (CLIP_GUARD), which reads 0 and ignores writes. The
-captured over-range bit reaches the write-enable stage with the feedback sample,
-and in the base it feeds OVR_COUNT, so synthesis keeps it. The write-enable path
-keeps slack for a compare and one gate. Spare area near the loop holds about
-100 gates and five flip-flops, which join existing clock leaves and scan chains
-under the clock fanout limit of 8. At most 250 cells are added or moved, and the
-clock tree, macros and grid stay frozen. Both revisions are delivered.
+its register address (CLIP_GUARD), which reads 0 and ignores writes. Its
+fields, the threshold's scale and the handling of a skipped pair are given in
+the interface specification, section 13.6. Both revisions are delivered, and
+the base ships without the guard.
+
+Each pair is judged by its own feedback sample y(n). A clipped y(n) is still
+the y(n-1) of the next pair, whose G1 update then uses it. Holding that pair
+as well would need y(n-1)'s over-range bit, a sixth flip-flop beyond the five
+of the requirement, so it is left to a later revision if the PA maker wants
+it.
+
+11.2 Provision in the base
+--------------------------
+
+The captured over-range bit reaches the write-enable stage with the feedback
+sample, and in the base it feeds OVR_COUNT, so synthesis keeps it. The
+write-enable path keeps slack for a compare and one gate. Spare area near the
+loop holds about 100 gates and five flip-flops, which join existing ungated
+core_clk leaves and scan chains under the clock fanout limit of 8. A leaf
+behind a table entry's clock gate would clock a new register only when that
+entry is written. At most 250 cells are
+added or moved, and the clock tree, macros and grid stay frozen.
+
+11.3 Logic of the ECO revision
+------------------------------
+
+The changes are listed below. Everything else is the base's.
+
+=================  ===========================================================
+Unit               Change
+=================  ===========================================================
+control            CLIP_GUARD register of five flip-flops, written while
+                   CAPTURE bit 2 is 0 and read back, and a refused write
+                   counted with the refused TBL_Q commits
+adapt_loop         the guard's compare on the pair registers y(n) and the
+                   over-range bit, and a table write enable that the guard
+                   can hold low
+adapt_engine       the table write enable passed to the gain tables, while
+                   the write count and the over-range count still step on
+                   every pair
+=================  ===========================================================
+
+The compare needs only the five upper bits of each rail's magnitude, because
+max(\|y_I\|, \|y_Q\|) >= 128 (T + 1) holds exactly when the magnitude divided
+by 128 and rounded down exceeds T. The pair registers hold y(n) for both loop
+cycles, so the compare has a full cycle and only the final gate lies on the
+write-enable path. A write that the guard refuses during a block keeps the
+setting constant over the block, so the reference model judges every pair of
+a block with one setting and the loop stays cycle-exact with it.
+
+11.4 ECO on the routed base
+---------------------------
+
+The ECO revision is built from the routed base database by a scripted stage.
+The patched RTL is synthesized, and the logic that differs from the base is
+brought into the database next to the loop and the control registers. New
+cells go into free sites without moving placed cells, the new flip-flops join
+existing ungated core_clk leaves of at most six sinks and existing scan
+chains, and only the changed nets are routed again. The clock tree, macros,
+pins, outline and power grid stay frozen, and sign-off compares them with the
+base.
+
+The base was frozen without a hook for the guard, so the stage finds its
+attach points by function. It simulates the base and the patched netlist with
+8,192 random patterns, with registers, macro outputs and inputs shared by
+name, and finds the endpoints whose function changed. Where moving the loads
+of one base net to a function of the patched netlist corrects a group of
+changed endpoints, only those loads move (the loop's write enable ahead of
+the 64 entry gates is one such net). The remaining changed cones are copied
+from the patched netlist, and every base net that they reuse is first proved
+equal by a SAT check. An endpoint whose change random patterns do not reach
+is found by the equivalence check of the result against the patched RTL,
+which must pass before the revision is routed.
 
 12 Sizing
 =========
@@ -501,3 +570,27 @@ conv_reset       two converter resets alone at two clock phases, one during a
 Every run also checks the port rules of the turtledove_exc interface, and every
 run at the nominal clocks requires zero underruns. A unit testbench holds the
 adaptation loop to the model's per-pair trace.
+
+The ECO revision's testbench keeps the same twelve runs, with the guard cases
+in three of them, as listed below. The other nine use the base's vectors
+unchanged, so they show that the guard is off by default, and every run reads
+CLIP_GUARD as 0 after a core reset. The reference model takes CLIP_GUARD per
+block, as it takes STEP.
+
+===============  =============================================================
+Run              Guard content in the ECO revision
+===============  =============================================================
+two_blocks       block 3 with over-range feedback at CLIP_GUARD 0x1F (only
+                 fb_ovr can skip), block 4 at threshold 3 set during the
+                 capture, holding larger rail magnitudes of 511, 512 and
+                 above, so that a limit of 511 or 513 gives other tables
+registers        CLIP_GUARD read-back and width, a block at 0x12, a write
+                 during adaptation refused and counted, a later write
+                 accepted
+core_reset       a core reset while a guarded block adapts, then CLIP_GUARD
+                 reads 0 and a new block adapts unguarded
+===============  =============================================================
+
+The loop unit testbench of the ECO revision adds guarded blocks with samples
+at both sides of the limit, at -2048, with fb_ovr on a small sample, and with
+the first and the last pair skipped.
