@@ -7,6 +7,7 @@ include flow/config.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 include flow/reports.mk
 
 BUILD               = build/flow
