@@ -22,7 +22,7 @@ ECO_CASES          ?= unit_loop registers two_blocks core_reset
 # exactly. The revision's sources are a patched copy.
 eco-source: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED_FILES) flow/eco.mk
+$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED_FILES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -71,3 +71,108 @@ eco-unit: $(ECO_DESIGN)
 	@failed=0; \
 	$(foreach run,$(ECO_UNIT_RUNS),$(call eco_unit_run,$(run))) \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Patch of the routed base
+# ------------------------------------------------------------------------------
+
+ECO_BASE_DB         = $(ROUTE_DB)
+ECO_BASE_NETLIST    = $(STAGES)/route/$(DESIGN_NAME).v
+ECO_BASE_CHAINS     = $(STAGES)/stitch/chains.txt
+ECO_ENDPOINTS       = eco/clip-guard.endpoints
+ECO_PATCH           = $(ECO_DIR)/patch/patch.json
+ECO_EDITS           = $(ECO_DIR)/patch/edits.txt
+ECO_FROZEN          = $(ECO_DIR)/patch/frozen.toml
+
+# New registers join ungated leaves of at most six sinks
+export ECO_LEAF_LIMIT = 7
+
+ECO_ROUTE_DIR       = $(ECO_DIR)/route
+ECO_ROUTE_DB        = $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb
+ECO_FINAL_DIR       = $(ECO_DIR)/final
+ECO_FINAL_DEF       = $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
+ECO_FINAL_GDS       = $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+
+.PHONY: eco-patch eco-route eco-gds
+
+eco-patch: $(ECO_EDITS)
+eco-route: $(ECO_ROUTE_DB)
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_EDITS) $(ECO_PATCH) $(ECO_FROZEN) &: $(ECO_SYNTH_NETLIST) $(ECO_BASE_DB) $(ECO_ENDPOINTS) flow/eco_patch.py
+	mkdir -p $(@D)
+	python3 flow/eco_patch.py --liberty $(SLOW_LIB) --base $(ECO_BASE_NETLIST) \
+	    --patched $(ECO_SYNTH_NETLIST) --scan-map "$(SCAN_FLOP_MAP)" --endpoints $(ECO_ENDPOINTS) \
+	    --unchecked scan_out --out $(ECO_PATCH) --edits $(ECO_EDITS) --frozen $(ECO_FROZEN) > $(@D)/patch.log 2>&1 || (tail -30 $(@D)/patch.log; exit 1)
+	grep -v '^  ' $(@D)/patch.log
+
+$(ECO_ROUTE_DB): $(ECO_EDITS) $(ECO_BASE_DB) flow/eco_layout.tcl $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) ECO_BASE_DB=$(ECO_BASE_DB) ECO_EDITS=$(ECO_EDITS) ECO_CHAINS_IN=$(ECO_BASE_CHAINS) \
+	    $(LAYOUT) $(LAYOUT_LOG) $(@D)/eco_layout.log flow/eco_layout.tcl
+	! grep -E '$(LAYOUT_LOG_FAILURES)|ECO-FAIL' $(@D)/eco_layout.log
+	cat $(@D)/eco.rpt
+
+$(ECO_FINAL_GDS): $(ECO_ROUTE_DB) flow/stream_gds.py
+	mkdir -p $(@D)
+	cp $(ECO_ROUTE_DIR)/$(DESIGN_NAME).def $(ECO_FINAL_DEF)
+	cp $(ECO_ROUTE_DIR)/$(DESIGN_NAME).v $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
+	$(STREAM) -r flow/stream_gds.py -rd def_file=$(ECO_FINAL_DEF) -rd gds_file=$@ \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd cell_gds="$(SC_GDS) $(MACRO_GDS)" > $(ECO_FINAL_DIR)/stream_gds.log 2>&1 \
+	    || (tail -20 $(ECO_FINAL_DIR)/stream_gds.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the patched base
+# ------------------------------------------------------------------------------
+
+ECO_EQUIV_DIR       = $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv
+
+# The patched RTL against its synthesis and against the routed ECO netlist,
+# with shift mode held off as for the base
+eco-equiv: $(ECO_SYNTH_NETLIST) $(ECO_ROUTE_DB)
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/synthesis $(ECO_EQUIV_DIR)/placement
+	python3 flow/checks/remove_ports.py $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/synthesis/$(DESIGN_NAME).v scan_out
+	python3 flow/checks/remove_ports.py $(ECO_ROUTE_DIR)/$(DESIGN_NAME).v $(ECO_EQUIV_DIR)/placement/$(DESIGN_NAME).v scan_out
+	EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_SOURCES="$(ECO_RTL_SOURCES)" EQUIV_STAGES=$(ECO_DIR)/synth/stages \
+	    EQUIV_SYNTH_NETLIST=$(ECO_EQUIV_DIR)/synthesis/$(DESIGN_NAME).v \
+	    EQUIV_NETLIST=$(ECO_EQUIV_DIR)/placement/$(DESIGN_NAME).v \
+	    EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_RESETS="$(RESET_LEVELS)" EQUIV_HELD="scan_en=0" \
+	    EQUIV_REMOVED_PORTS=scan_out EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) $(EQUIVALENCE)
+
+# ------------------------------------------------------------------------------
+# Own checks and views of the ECO revision
+# ------------------------------------------------------------------------------
+
+ECO_CHECKS          = $(ECO_DIR)/checks
+ECO_VIEWS           = $(ECO_DIR)/views
+
+.PHONY: eco-checks eco-views eco-picture
+
+# The base's own checks on the ECO layout: scan shift through the new chain
+# lengths, the four-state reset check on the patched synthesis and the ECO
+# netlist, insertion delay and skew, utilization at the floorplan (unchanged)
+# and the feed points
+eco-checks: $(ECO_ROUTE_DB)
+	$(MAKE) --no-print-directory -k own-checks CHECKS=$(ECO_CHECKS) \
+	    SCAN_NETLIST=$(ECO_ROUTE_DIR)/$(DESIGN_NAME).v SCAN_CHAIN_FILE=$(ECO_ROUTE_DIR)/chains.txt \
+	    XCHECK_NETLISTS="$(ECO_SYNTH_NETLIST) $(ECO_ROUTE_DIR)/$(DESIGN_NAME).v" \
+	    CLOCK_DB=$(ECO_ROUTE_DB) FEED_DB=$(ECO_ROUTE_DB)
+
+eco-views: $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS) VIEWS_DB=$(ECO_ROUTE_DB) VIEWS_GDS=$(ECO_FINAL_GDS)
+
+# Picture of the ECO region, new registers and new cells highlighted
+ECO_PICTURE         = runs/eco_cells.jpg
+
+eco-picture: $(ECO_FINAL_GDS)
+	IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_CELLS=$(ECO_ROUTE_DIR)/eco_cells.txt \
+	    IMAGE_BOUNDS=$(ECO_ROUTE_DIR)/eco_bounds.txt IMAGE_GROUPS="register logic" \
+	    IMAGE_FILE=$(ECO_FINAL_DIR)/eco_cells.png IMAGE_WIDTH=900 \
+	    $(VIEWER) -gui flow/reports/loop_image.tcl > $(ECO_FINAL_DIR)/eco_picture.log 2>&1 \
+	    || (tail -20 $(ECO_FINAL_DIR)/eco_picture.log; exit 1)
+	convert $(ECO_FINAL_DIR)/eco_cells.png -resize 600x -quality 80 $(ECO_PICTURE)

@@ -37,7 +37,7 @@ loop-timing:
 loop-region:
 	$(call run_report,loop_region,func,$(SLOW_CORNER),$(SLOW_CORNER_LIBS),loop_region)
 	IMAGE_DEF=$(REPORT_RUN)/layout/final.def IMAGE_CELLS=$(REPORT_DIR)/loop_cells.txt \
-	    IMAGE_BOUNDS=$(REPORT_DIR)/loop_bounds.txt IMAGE_FILE=$(REPORT_DIR)/loop_region.png IMAGE_WIDTH=900 \
+	    IMAGE_BOUNDS=$(REPORT_DIR)/loop_bounds.txt IMAGE_GROUPS="loop_register table logic" IMAGE_FILE=$(REPORT_DIR)/loop_region.png IMAGE_WIDTH=900 \
 	    $(VIEWER) -gui $(REPORT_SCRIPTS)/loop_image.tcl > $(REPORT_DIR)/loop_image.log 2>&1 \
 	    || (tail -20 $(REPORT_DIR)/loop_image.log; exit 1)
 

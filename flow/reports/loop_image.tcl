@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# loop_image.tcl    picture of the loop region, loop cells highlighted
+# loop_image.tcl    picture of a region with groups of cells highlighted
 # ------------------------------------------------------------------------------
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
@@ -15,7 +15,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set placed [string map {\\ {}} [$inst getName]] [$inst getName]
 }
 
-set groups {loop_register 0 table 1 logic 2}
+# Each group gets the next highlight colour in the order of IMAGE_GROUPS
+set groups [dict create]
+foreach group $::env(IMAGE_GROUPS) {
+    dict set groups $group [dict size $groups]
+}
 set cells [open $::env(IMAGE_CELLS)]
 set count 0
 while {[gets $cells line] >= 0} {
@@ -59,4 +63,4 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
-puts "loop_image: $count cells in [lmap value $area { format %.1f $value }]"
+puts "image: $count cells in [lmap value $area { format %.1f $value }]"
