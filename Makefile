@@ -29,9 +29,9 @@ SRRC_TAPS           = 49 65 81
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean \
-        model unit function equiv ci
+        model unit function eco-function equiv ci
 
-all: gds views timing check
+all: gds views timing check eco-gds eco-views
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -176,6 +176,10 @@ unit:
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
 
+eco-function: eco-source
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_DIR)/eco_function
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
@@ -201,7 +205,7 @@ equiv: $(SYNTH_NETLIST) $(PLACE_NETLIST)
 # CI
 # ------------------------------------------------------------------------------
 
-CI_STEPS            = model unit place check equiv early function
+CI_STEPS            = model unit place check equiv early function eco-unit eco-function
 CI_AFTER_PLACE      = check equiv early
 
 # Every step runs, and a step after a failed placement counts as failed

@@ -27,7 +27,7 @@ fast_libraries      = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
 # The chip reads the functional constraints as they stand, with the files
 # that func.sdc sources beside it.
-HANDOFF_SDC         = func clocks ports crossings
+HANDOFF_SDC         = func shift clocks ports crossings
 VIEW_SDC_FILES      = $(foreach name,$(HANDOFF_SDC),$(VIEWS_DIR)/sdc/$(name).sdc)
 MODEL_SDC           = $(VIEWS_WORK)/sdc/func.sdc
 
@@ -97,22 +97,36 @@ views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_S
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT         = build/signoff/$(DESIGN_NAME)
-SIGNOFF_LOG         = build/signoff/$(DESIGN_NAME).log
-OWN_CHECKS_FAILED   = build/signoff/own_checks.failed
+SIGNOFF_DIR_OUT     = build/signoff
+REVISIONS           = $(DESIGN_NAME) $(DESIGN_NAME)_eco
 
-# SIGNOFF OPEN passes, because every item left open is listed in
-# signoff/pending. The verdict is read from the log, so a run that stops
-# before its last line fails too. The own checks run after sign-off whatever
-# its verdict, and every one of them runs.
-signoff: gds picture views
-	mkdir -p $(dir $(SIGNOFF_LOG))
-	rm -f $(OWN_CHECKS_FAILED)
-	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_LOG) 2>&1 || true
-	tail -40 $(SIGNOFF_LOG)
-	$(MAKE) --no-print-directory -k own-checks || touch $(OWN_CHECKS_FAILED)
-	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1); \
-	echo "sign-off    $${verdict:-no verdict}"; \
-	if test -f $(OWN_CHECKS_FAILED); then echo "own checks  FAIL"; else echo "own checks  PASS"; fi; \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) exit 1;; esac; \
-	! test -f $(OWN_CHECKS_FAILED)
+# Both revisions are judged at the same time, each on half the cores, with
+# the release bars, so that nothing may stay open.
+SIGNOFF_FLAGS      ?= --release
+SIGNOFF_THREADS    ?= 7
+
+# The verdict is read from each log, so a run that stops before its last line
+# fails too. The own checks of both revisions run after sign-off whatever its
+# verdict, and every one of them runs.
+signoff: gds picture views eco-gds eco-views eco-picture
+	mkdir -p $(SIGNOFF_DIR_OUT)
+	rm -f $(SIGNOFF_DIR_OUT)/*.failed
+	for revision in $(REVISIONS); do \
+	    signoff run signoff/$$revision.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_OUT)/$$revision \
+	        -j $(SIGNOFF_THREADS) > $(SIGNOFF_DIR_OUT)/$$revision.log 2>&1 & \
+	done; \
+	wait
+	for revision in $(REVISIONS); do tail -12 $(SIGNOFF_DIR_OUT)/$$revision.log; done
+	$(MAKE) --no-print-directory -k own-checks || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
+	$(MAKE) --no-print-directory -k eco-checks || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed
+	@failed=0; \
+	for revision in $(REVISIONS); do \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR_OUT)/$$revision.log | tail -1); \
+	    printf '%-20s %s\n' $$revision "$${verdict:-no verdict}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1;; esac; \
+	done; \
+	for check in own_checks eco_checks; do \
+	    if test -f $(SIGNOFF_DIR_OUT)/$$check.failed; then printf '%-20s FAIL\n' $$check; failed=1; \
+	    else printf '%-20s PASS\n' $$check; fi; \
+	done; \
+	exit $$failed
