@@ -47,9 +47,35 @@ figures that the chip top times against.
 
 The symbol and status budgets count from the block's own clock arrival, so the
 mapper's registers and the status receiver must be clocked with a latency that
-matches the block's insertion delay. The planned insertion delay is given in
-the turtledove_exc specification, section 9, and the measured one will come from
-the block's clock-tree run.
+matches the block's mean core_clk arrival, listed below from the clean-clone
+sign-off run of commit ``03240b4`` (the ECO revision's tree is the base's).
+
+==================  ==============  ==============  ==============
+Corner              core_clk mean   core_clk max    conv_clk mean
+==================  ==============  ==============  ==============
+slow_1p08V_125C     2.011 ns        2.114 ns        0.672 ns
+typ_1p20V_25C       1.323 ns        -               0.427 ns
+fast_1p32V_m40C     0.926 ns        -               0.289 ns
+==================  ==============  ==============  ==============
+
+The slack that each interface kept against its budget in that run is listed
+below, in ns, for mode func. The tightest is the symbol input, 0.512 ns at
+slow. Both revisions have the same port paths, and the ECO revision's run is
+recorded in the turtledove_exc ECO record.
+
+===============  ========  ========  ========  ========
+Interface        Setup     Setup     Hold      Hold
+                 slow      fast      slow      fast
+===============  ========  ========  ========  ========
+sym\_ inputs     +0.512    +3.203    +2.606    +1.062
+sym_ready        +2.708    +4.197    +1.598    +0.516
+sts_ready        +0.648    +3.549    +2.984    +1.178
+sts\_ outputs    +3.065    +4.637    +1.395    +0.459
+dac\_ outputs    +17.012   +18.128   +1.183    +0.477
+fb\_ inputs      +15.962   +16.703   +0.493    +0.148
+scan_in          +3.498    +4.806    +0.885    +0.232
+scan_out         +1.877    +3.983    +2.708    +1.149
+===============  ========  ========  ========  ========
 
 3 Pins
 ======
@@ -92,11 +118,11 @@ length.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's
 supply pads to the cells, so it is shared between the chip and the block, whose
-drops add. The block's sign-off takes its TopMetal1 pins as fed along their
-whole length, so the drop along a strap between two feed points falls on the
-chip's side together with the chip's own grid. The block's share will be given
-by the sign-off run on its routed database, and the chip must keep its own drop
-up to the TopMetal1 pins within the remainder.
+drops add. The block's sign-off feeds the TopMetal1 pins at the 627 VDD and 646
+VSS crossings of TopMetal2 straps 100 um apart, and its own drop from those
+points is 0.76 mV on VDD and 0.89 mV on VSS (0.064% and 0.074% of 1.2 V) in the
+clean-clone sign-off run of commit ``03240b4``. The chip must keep its own drop
+up to those crossings within the remainder of the 3%.
 
 6 Converter-domain ports
 ========================
@@ -117,21 +143,57 @@ of the pin.
 
 scan_en and scan_mode must be held at 0 in functional operation. In mode shift
 scan_mode is 1, and chains 0 to 6 shift on core_clk and chain 7 on conv_clk, so
-the tester must drive both clocks during shift.
+the tester must drive both clocks during shift. The chain lengths are listed
+below. The five CLIP_GUARD registers of the ECO revision lengthen chain 3.
+
+=====  ==========  ============  ============
+Chain  Clock       Base          ECO revision
+=====  ==========  ============  ============
+0      core_clk    964           964
+1      core_clk    963           963
+2      core_clk    964           964
+3      core_clk    963           968
+4      core_clk    964           964
+5      core_clk    963           963
+6      core_clk    964           964
+7      conv_clk    311           311
+=====  ==========  ============  ============
 
 8 Hand-off views
 ================
 
-Each revision is handed over as the views below. The base and the ECO revision
-each have their own set.
+Each revision is handed over as the views below. ``make views`` writes the
+base's into build/flow/views and ``make eco-views`` the ECO revision's into
+build/eco/views.
 
 =============  ================================================================
 View           Content
 =============  ================================================================
 GDS            merged layout of the routed block
 LEF            abstract with outline, pins, blockages and supply straps
-Liberty        timing model of the block at the slow and fast corners
-netlist        routed Verilog netlist
-SPEF           parasitics of the routed block
+Liberty        timing model of the block at slow, typical and fast, each
+               corner written in a session of its own from an SDC without
+               driving cells
+netlist        routed Verilog netlist, with and without supply pins
+SPEF           parasitics of the routed block at each corner
 SDC            constraints of the block in modes func and shift
 =============  ================================================================
+
+9 Revisions
+===========
+
+The two revisions differ only as listed below. Outline, pins, macros, clock
+tree, power grid and port budgets are the same, and the ECO revision's sign-off
+holds them frozen against the base.
+
+=====================  ==============================  ==============================
+Item                   Base                            ECO revision
+=====================  ==============================  ==============================
+CLIP_GUARD (0x08)      reads 0, writes ignored         clip guard, interface 13.6
+TABLE_WRITES_IGNORED   TBL_Q commits while adapting    also CLIP_GUARD writes while
+                                                       adapting
+registers              base                            five more, on ungated
+                                                       core_clk leaves
+scan chain 3           963 flip-flops                  968 flip-flops
+cells                  56,357 placed                   190 added, 85 removed
+=====================  ==============================  ==============================
