@@ -93,7 +93,10 @@ foreach line $lines {
             if {$master eq "NULL"} {
                 fail "no master [lindex $words 3]"
             }
-            set inst [odb::dbInst_create $block $master [lindex $words 2]]
+            # Names keep the base's escaped brackets, or a DEF reader takes
+            # them for bus bits and loses the cell's connections
+            set name [string map {[ \\[ ] \\]} [lindex $words 2]]
+            set inst [odb::dbInst_create $block $master $name]
             lappend added $inst
             if {[lindex $words 1] eq "register"} {
                 lappend registers $inst
@@ -351,7 +354,7 @@ foreach inst $registers {
     touch $scan_in
     touch [[$inst findITerm Q] getNet]
     touch [[$after findITerm SCE] getNet]
-    dict set chains $chain [linsert $flops [expr {$index + 1}] [$inst getName]]
+    dict set chains $chain [linsert $flops [expr {$index + 1}] [string map {\\ {}} [$inst getName]]]
     puts [format "register %s: leaf %s (%d sinks), chain %s after %s" [$inst getName] \
         [$leaf getName] [sink_count $leaf] $chain [$before getName]]
 }
