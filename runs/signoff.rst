@@ -14,7 +14,8 @@ Three full runs of ``signoff run signoff/turtledove_exc.toml`` were made on
 the routed layout, in both modes and at every corner. The first ran on the
 layout of commit ``5fa5f58`` and was stopped during DRC once two checks had
 failed. The second ran on commit ``cd42f75``, which carries the fixes, and the
-third repeated it with ``--record``.
+third repeated it with ``--record``. The fourth was the first real
+``make signoff``, in a clean clone of commit ``03240b4``.
 
 2 First run
 ===========
@@ -144,7 +145,63 @@ mutants caught, all / control     96.7% / 95.0%
 underruns, cycles_per_sample      0, 3.000
 ================================  ========================
 
-5 Not checked
+5 make signoff from a clean clone
+=================================
+
+``make signoff THREADS=8`` ran in a fresh clone of commit ``03240b4``, which
+fixes the outline in the flow settings, with an empty HOME. It synthesized,
+laid out and streamed the design, wrote the views, ran the full sign-off and
+then the own checks, in 83.5 minutes. The routed DEF was identical to the one
+of the runs above (checksum ``d885ff9bee8198a5766da82fda6a16f1``). The verdict
+table is below. The lock check had nothing to compare in that clone, because
+the locked limits lie outside the repository, and the same comparison passed
+in the working tree.
+
+============  =======  ==================================
+Check         Verdict  Items
+============  =======  ==================================
+design        PASS     14 of 14
+size          PASS     2 of 2
+bench         PASS     16 of 16
+structure     PASS     6 of 6
+placement     PASS     3 of 3
+grid          PASS     7 of 7
+antenna       PASS     1 of 1
+crossings     PASS     10 of 10
+equiv         PASS     6 of 6
+coverage      PASS     3 of 3
+parasitics    PASS     3 of 3
+electrical    PASS     19 of 19
+macros        PASS     11 of 11
+slack         PASS     39 of 39
+corners       PASS     12 of 12
+exceptions    PASS     3 of 3
+constrained   PASS     19 of 19
+clocks        PASS     16 of 16
+sdc           PASS     23 of 23
+gatesim       PASS     24 of 24
+power         PASS     4 of 4
+routing       PASS     6 of 6
+mutants       PASS     2 of 2
+ir            PASS     2 of 2
+rtl           PASS     7 of 7
+lvs           PASS     11 of 11
+drc           PASS     3 of 3
+goals         PASS     3 of 3, die_area_um2 4,965,276
+record        PASS     17 of 17
+============  =======  ==================================
+
+Its last lines were::
+
+    sign-off    SIGNOFF PASS turtledove_exc: 29 passed; not applicable: lock,
+                frozen, rebuilt, levels, faults
+    own checks  PASS
+
+The figures equal those of the third run. The own reports of the adaptation
+loop, the ports, hold by class and IR drop per rail read this run's layout and
+parasitics (``runs/loop_closure.rst``, ``runs/port_hold_ir.rst``).
+
+6 Not checked
 =============
 
 LVS treats the SRAMs as the kit's black boxes. The power figure comes from a
@@ -152,6 +209,4 @@ run without cell delays, so glitch power is left out. The RTL comparison
 rests on 20,000 random cycles for 538 of 23,252 compare points (the loop's
 products). Two mutants survive that no stimulus the interface allows can show
 (a synchronizer first stage and an IFFT pipeline flag left without reset).
-``make signoff`` has been run only as a dry run. ``make`` in a clean clone of
-the repository, on 4 threads, rebuilt a routed DEF identical byte for byte to
-the one judged here.
+The DRC run does not check density.
