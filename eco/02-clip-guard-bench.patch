@@ -127,7 +127,7 @@
          words += [flags, pack_entry(g0), pack_entry(g1), pack_entry(written0), pack_entry(written1)]
      return words
  
-@@ -190,17 +190,43 @@
+@@ -190,17 +190,58 @@
      y[::7, 0] = -2048
      blocks.append((level, y, random_tables(rng, 1500), 2))
  
@@ -156,6 +156,20 @@
 +    blocks.append((u, y, random_tables(rng, 600), 3))
 +    guards.append(0x1F)
 +
++    # Every pair held back at threshold 0: one rail at 128 or more, or the
++    # over-range bit on a small sample. The tables must come out as they went in.
++    u = rng.integers(-8192, 8192, size=(pairs, 2))
++    y = np.concatenate([rng.integers(128, 2048, size=(pairs, 2)) * rng.choice([-1, 1], size=(pairs, 2)),
++                        np.zeros((pairs, 1), dtype=np.int64)], axis=1)
++    y[::3, rng.integers(0, 2)] = rng.integers(-127, 128, size=(len(y[::3]),))
++    y[1::4, :2] = rng.integers(-127, 128, size=(len(y[1::4]), 2))
++    y[1::4, 2] = 1
++    y[2::9] = (128, -127, 0)
++    y[5::9] = (-2048, 0, 0)
++    start = random_tables(rng, 900)
++    blocks.append((u, y, start, 1))
++    guards.append(0x10)
++
      u_words, y_words, inputs, outputs, traces, meta = [], [], [], [], [], {0: len(blocks)}
      for number, (u, y, start, step) in enumerate(blocks):
 -        final, trace = model.adapt_block(u, y, start, step)
@@ -167,13 +181,14 @@
          traces += trace_words(trace)
          meta[8 + number] = step
 +        meta[16 + number] = guards[number]
++    assert all(pair[8] for pair in trace) and np.array_equal(final, start), "a pair of the last block is written"
      folder = os.path.join(CASES, "unit_loop")
 -    write_meta(folder, meta, 16)
 +    write_meta(folder, meta, 32)
      write_hex(folder, "u.hex", u_words, 7)
      write_hex(folder, "y.hex", y_words, 7)
      write_hex(folder, "tables_in.hex", inputs, 8)
-@@ -339,6 +365,43 @@
+@@ -339,6 +380,43 @@
      return segments
  
  
@@ -217,7 +232,7 @@
  def qam_frame(rng, idle=0):
      return model.frame(qam_symbols(rng, model.FRAME_POINTS), idle)
  
-@@ -420,13 +483,13 @@
+@@ -420,13 +498,13 @@
      items = read_all(range(32))
      patterns = {model.HDR_MODE: (0x3FFF, 1), model.HDR_BOOST: (0x3FFF, 0x2A5A),
                  model.STEP: (0x3FFF, 0x5), model.FB_DELAY: (0x3FFF, 0x155),
@@ -234,7 +249,7 @@
  
      entries = {0x00: (1000, 5), 0x05: (-2048, 2047), 0x1F: (2047, -2048), 0x20: (100, -100), 0x3F: (-7, 3)}
      for address, (real, imag) in entries.items():
-@@ -437,18 +500,20 @@
+@@ -437,18 +515,20 @@
          items += [model.write(model.TBL_ADDR, address), model.read(model.TBL_I), model.read(model.TBL_Q)]
  
      items += [model.write(model.HDR_MODE, 0), model.write(model.HDR_BOOST, 1152),
@@ -259,7 +274,7 @@
  
      # Second block on a header of boost 3. From G0[0] = (1192, -4) the loop
      # dithers on words whose feedback is one LSB, and many pairs end with
-@@ -464,7 +529,8 @@
+@@ -464,7 +544,8 @@
      # in this RTL, where a commit is counted as ignored. Any timing passes.
      items += [model.wait_dac(PN420_WORDS + 1600), race_blocks(2, 1, idle=65)]
      items += read_all((model.BLOCKS_DONE, model.CAPTURE, model.FRAMES_OUT))
@@ -269,7 +284,7 @@
  
  
  def case_frames():
-@@ -505,7 +571,30 @@
+@@ -505,7 +586,30 @@
      items += qam_frame(rng)
      items += [model.wait_blocks(2, 1)]
      items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CAPTURE, model.TRIGGERS_IGNORED))
@@ -301,7 +316,7 @@
  
  
  def case_capture_reset():
-@@ -527,14 +616,20 @@
+@@ -527,14 +631,20 @@
  
  def case_core_reset():
      rng = np.random.default_rng(110)
@@ -329,9 +344,45 @@
  
  
  def case_conv_reset():
+@@ -545,10 +655,32 @@
+     # Converter reset while the block is being captured: the block is dropped
+     items += [model.conv_reset_after_dac(mark + 500), model.wait_dac(mark + 1000)]
+     items += read_all((model.CAPTURE, model.BLOCKS_DONE))
+-    items += [model.write(model.CAPTURE, 1)] + qam_frame(rng)
++
++    # Converter reset while the guarded block adapts. The header feedback
++    # puts most pairs, the last one included, at or above 128, the limit of
++    # threshold 0. The guard write and the commit that follow the reset are
++    # refused because the block goes on.
++    mark = 3 * PN420_WORDS
++    items += [model.write(model.CLIP_GUARD, 0x10), model.write(model.CAPTURE, 1)] + qam_frame(rng) + qam_frame(rng)
++    items += [model.conv_reset_after_dac(mark + 16 + 1100), model.write(model.CLIP_GUARD, 0),
++              model.write(model.TBL_ADDR, 0x3F), model.write(model.TBL_Q, 0x123)]
++    items += read_all((model.CLIP_GUARD, model.CAPTURE))
+     items += [model.wait_blocks(1, 0)]
+-    items += read_all((model.BLOCKS_DONE, model.CAPTURE, model.FRAMES_OUT))
+-    write_case("conv_reset", items, 3 * PN420_WORDS + 2400)
++    items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CAPTURE, model.FRAMES_OUT,
++                       model.TABLE_WRITES_IGNORED, model.CLIP_GUARD))
++
++    # A commit after the block is applied and not counted
++    items += [model.write(model.TBL_ADDR, 0x3F), model.write(model.TBL_I, 0x7A5), model.write(model.TBL_Q, 0x123)]
++    items += read_all((model.TBL_I, model.TBL_Q, model.TABLE_WRITES_IGNORED))
++    segment = write_case("conv_reset", items, 4 * PN420_WORDS + 600)[0]
++    block = segment.blocks[1]
++    assert block["mark"] == mark and not block["dropped"]
++    kept = [pair[8] for pair in block["trace"]]
++    assert kept[-1] and 0 < sum(kept) < len(kept), "pair 1023 is not held back"
++    require_tables_differ(block, "with the guard off", guard=0)
++    for pair in (256, 512):
++        require_tables_differ(block, f"with the guard cleared at pair {pair}",
++                              kept=kept[:pair] + [False] * (len(kept) - pair))
+ 
+ 
+ CHAIN_CASES = {
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -171,6 +171,121 @@
+@@ -171,6 +171,148 @@
  
  
  # ------------------------------------------------------------------------------
@@ -447,6 +498,33 @@
 +    assert first.status_words() == [(0, False), (0x13, False), (0x13, False), (1, False), (0x15, False)]
 +    assert second.status_words() == [(0, False)]
 +    assert first.blocks[0]["guard"] == 0x13
++
++
++def test_guard_all_held():
++    rng = np.random.default_rng(23)
++    u = rng.integers(-8192, 8192, size=(model.BLOCK_PAIRS, 2))
++    y = np.zeros((model.BLOCK_PAIRS, 3), dtype=np.int64)
++    y[:, 0] = rng.integers(128, 2048, size=model.BLOCK_PAIRS) * rng.choice([-1, 1], size=model.BLOCK_PAIRS)
++    y[:, 1] = rng.integers(-2048, 2048, size=model.BLOCK_PAIRS)
++    y[::4] = (3, -4, 1)
++    start = gen_vectors.random_tables(rng, 900)
++    tables, trace = model.adapt_block(u, y, start, 0, 0x10)
++    assert np.array_equal(tables, start) and all(pair[8] for pair in trace)
++    # At threshold 1 the samples from 128 to 255 adapt
++    assert not np.array_equal(model.adapt_block(u, y, start, 0, 0x11)[0], start)
++
++
++def test_conv_reset_while_adapting():
++    body = np.full((model.FRAME_POINTS, 2), 64)
++    items = [model.write(model.CLIP_GUARD, 0x13), model.write(model.STEP, 6), model.write(model.CAPTURE, 1)]
++    items += model.frame(body) + model.frame(body)
++    # The block completes with its setting, so a write just after the reset is refused
++    items += [model.conv_reset_after_dac(16 + 1100), model.write(model.CLIP_GUARD, 0),
++              model.read(model.CLIP_GUARD), model.read(model.CAPTURE), model.wait_blocks(1, 0),
++              model.read(model.BLOCKS_DONE), model.read(model.TABLE_WRITES_IGNORED), model.read(model.CAPTURE)]
++    segment = model.chain(items, 16800 + 400)[0]
++    assert segment.status_words() == [(0x13, False), (4, False), (1, False), (1, False), (0, False)]
++    assert not segment.blocks[0]["dropped"] and segment.blocks[0]["guard"] == 0x13
 +
 +
 +# ------------------------------------------------------------------------------
@@ -647,6 +725,26 @@
    endtask
  
    // Release phases alternate between 0.1 and 0.6 conv_clk periods after an edge
+@@ -778,12 +782,18 @@
+   endtask
+ 
+   // The UNDERRUNS read before the reset lets the closing read show that
+-  // nothing counted between the reset and the next frame start
++  // nothing counted between the reset and the next frame start. CLIP_GUARD
++  // has no shadow, because writes to it can be refused, so its value before
++  // the reset is what the read in the first cycle after it must return.
+   task automatic pulse_conv_reset();
++    logic [15:0] clip_guard;
+     send_read(ADDR_UNDERRUNS, READ_UNDERRUNS, 16'd0, "UNDERRUNS before converter reset");
++    send_read(ADDR_CLIP_GUARD, READ_VALUE, 16'd0, "");
+     wait_reads();
++    clip_guard = answers.pop_back();
+     conv_reset_pulse();
+     tick();
++    send_read(ADDR_CLIP_GUARD, READ_CHECK, clip_guard, "CLIP_GUARD in the first cycle after converter reset");
+     send_read(ADDR_FB_DELAY, READ_CHECK, {6'd0, shadow_fb_delay}, "FB_DELAY after converter reset");
+   endtask
+ 
 --- a/tb/unit/adapt_loop_tb.sv
 +++ b/tb/unit/adapt_loop_tb.sv
 @@ -31,6 +31,7 @@
@@ -683,7 +781,28 @@
    int          failures_before;
    int          reads_checked = 0;
    int          cycles_compared = 0;
-@@ -232,7 +236,13 @@
+@@ -167,6 +171,7 @@
+   bit          block_armed = 1'b0;
+   bit          was_adapting = 1'b0;
+   bit          was_capturing = 1'b0;
++  bit          closing = 1'b0;
+   int          adapt_start = -1;
+   int          done_events = 0;
+   logic [23:0] shadow [ENTRIES];
+@@ -207,6 +212,12 @@
+       was_adapting  = adapting;
+       was_capturing = capturing;
+ 
++      // The status falls to idle with pair 1023, written or held back
++      if (closing && (adapting || capturing)) begin
++        fail("adapting or capturing still set after pair 1023");
++      end
++      closing = 1'b0;
++
+       relative = (adapt_start < 0) ? -PAIRS * 4 : cycle - adapt_start - write_latency;
+ 
+       // Reads of pair n in phase A
+@@ -232,7 +243,13 @@
        if (relative >= 0 && relative % 2 == 0 && relative / 2 < PAIRS) begin
          pair = relative / 2;
          failures_before = failures;
@@ -698,7 +817,7 @@
            fail($sformatf("no table write for pair %0d", pair));
          end
          if (loop_index0 !== trace_word(pair, 0)[4:0] || loop_index1 !== trace_word(pair, 0)[12:8]) begin
-@@ -242,7 +252,7 @@
+@@ -242,7 +259,7 @@
              || !u_adapt_engine.u_loop.positive_im !== trace_word(pair, 0)[17]) begin
            fail($sformatf("pair %0d error signs differ", pair));
          end
@@ -707,7 +826,29 @@
            fail($sformatf("pair %0d writes %06h, %06h, expected %06h, %06h", pair, loop_wdata0, loop_wdata1,
                           trace_word(pair, 3)[23:0], trace_word(pair, 4)[23:0]));
          end
-@@ -397,8 +407,9 @@
+@@ -257,6 +274,7 @@
+             fail("no block done event with the last write");
+           end
+           block_armed = 1'b0;
++          closing     = 1'b1;
+           adapt_start = -1;
+         end
+       end else if (loop_write) begin
+@@ -353,8 +371,11 @@
+   // ----------------------------------------------------------------------------
+ 
+   initial begin
+-    int expected_ovr;
+-    int started;
++    int          expected_ovr;
++    int          started;
++    int          commit_entry;
++    logic [23:0] commit_value;
++    logic [23:0] expected;
+ 
+     if (!$value$plusargs("vectors=%s", vector_dir)) begin
+       $fatal(1, "+vectors=DIR is required");
+@@ -397,15 +418,18 @@
  
      // Blocks from their own start tables, back to back
      for (int number = 0; number < blocks; number++) begin
@@ -719,7 +860,50 @@
        for (int entry = 0; entry < ENTRIES; entry++) begin
          write_entry(entry, tables_in[number * ENTRIES + entry]);
        end
-@@ -455,6 +466,7 @@
+       next_cycle();
+ 
+-      block_armed = 1'b1;
+-      started     = done_events;
++      block_armed  = 1'b1;
++      started      = done_events;
++      commit_entry = (7 * number + 3) % ENTRIES;
++      commit_value = ~tables_out[number * ENTRIES + commit_entry];
+       send_block(number, PAIRS + 5, PAIRS + 3);
+       step = 4'($urandom);
+ 
+@@ -426,6 +450,19 @@
+           if (block_armed) begin
+             fail("block did not finish");
+             block_armed = 1'b0;
++          end else begin
++            // Commit in the first cycle after the block, which must be applied
++            write_entry(commit_entry, commit_value);
++          end
++        end
++        begin
++          // A converter reset while the block adapts must not stop it
++          wait (adapting || !block_armed);
++          if (block_armed) begin
++            repeat (300) next_cycle();
++            capture_abort = 1'b1;
++            next_cycle();
++            capture_abort = 1'b0;
+           end
+         end
+       join
+@@ -446,15 +483,17 @@
+       for (int entry = 0; entry < ENTRIES; entry++) begin
+         tbl_addr = 6'(entry);
+         next_cycle();
+-        if ({tbl_rdata_i, tbl_rdata_q} !== tables_out[number * ENTRIES + entry]) begin
++        expected = (entry == commit_entry) ? commit_value : tables_out[number * ENTRIES + entry];
++        if ({tbl_rdata_i, tbl_rdata_q} !== expected) begin
+           fail($sformatf("entry %0d reads %06h after the block, expected %06h", entry,
+-                         {tbl_rdata_i, tbl_rdata_q}, tables_out[number * ENTRIES + entry]));
++                         {tbl_rdata_i, tbl_rdata_q}, expected));
+         end
+       end
+     end
  
      $display("adapt_loop_tb: %0d blocks, %0d writes and %0d reads at their cycles, %0d cycles of tables compared",
               blocks, writes_checked, reads_checked, cycles_compared);
