@@ -115,9 +115,11 @@ E1   Guard on, y(n) = (-2048, 0) with fb_ovr = 1   medium    Kept. The requireme
      it.                                                     sixth flip-flop. The reason is written    pair's successor.
                                                              in both documents and the question is
                                                              left to the PA maker.
-E2   With every pair, or only pair 1023, skipped,  medium    CAPTURE bit 2 clears when pair 1023 is    Loop unit testbench with the last
-     CAPTURE bit 2, cleared at the last table                processed, its write made or skipped.     pair skipped. An all-skipped block
-     write, never clears or clears a pair early.                                                       is not run.
+E2   With every pair, or only pair 1023, skipped,  medium    CAPTURE bit 2 clears when pair 1023 is    Loop unit testbench with a block of
+     CAPTURE bit 2, cleared at the last table                processed, its write made or skipped.     1024 skipped pairs, and
+     write, never clears or clears a pair early.                                                       test=conv_reset with pair 1023
+                                                                                                       skipped, each followed by a commit
+                                                                                                       that must apply.
 E3   The base was said to behave as the ECO        medium    The base behaves as the ECO revision      test=registers in both revisions.
      revision at CLIP_GUARD 0, but a write there             with the guard off, except that
      reads back and counts while adapting in the             CLIP_GUARD reads 0 and its writes are
@@ -125,8 +127,9 @@ E3   The base was said to behave as the ECO        medium    The base behaves as
 E4   No run, model feature or unit trace covered   medium    The model takes CLIP_GUARD per block,     test=two_blocks, test=registers and
      the guard, so its compare could survive                 and the ECO revision's runs and unit      test=core_reset of the ECO
      mutation unexercised.                                   testbench cover it (specification,        revision, and its loop unit
-                                                             section 13).                              testbench. A converter reset with
-                                                                                                       the guard on is not run.
+                                                             section 13).                              testbench, and test=conv_reset with
+                                                                                                       a converter reset while a guarded
+                                                                                                       block adapts.
 E5   The base has no hook for the guard, so the    medium    No change to the frozen base. The ECO     The ECO record, with cells added and
      read multiplexer, the write-enable fan-out              stage finds attach points by function,    moved against the limit, and the
      and the ignored-write counter may offer no              moves loads where one net corrects a      equivalence checks of the ECO

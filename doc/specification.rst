@@ -572,7 +572,7 @@ run at the nominal clocks requires zero underruns. A unit testbench holds the
 adaptation loop to the model's per-pair trace.
 
 The ECO revision's testbench keeps the same twelve runs, with the guard cases
-in three of them, as listed below. The other nine use the base's vectors
+in four of them, as listed below. The other eight use the base's vectors
 unchanged, so they show that the guard is off by default, and every run reads
 CLIP_GUARD as 0 after a core reset. The reference model takes CLIP_GUARD per
 block, as it takes STEP.
@@ -589,8 +589,13 @@ registers        CLIP_GUARD read-back and width, a block at 0x12, a write
                  accepted
 core_reset       a core reset while a guarded block adapts, then CLIP_GUARD
                  reads 0 and a new block adapts unguarded
+conv_reset       a block at threshold 0 whose pair 1023 is skipped, with
+                 CAPTURE, BLOCKS_DONE and a following commit checked, and a
+                 converter reset while a guarded block adapts, after which
+                 CLIP_GUARD keeps its value, writes are still refused and
+                 the tables match the model
 ===============  =============================================================
 
 The loop unit testbench of the ECO revision adds guarded blocks with samples
-at both sides of the limit, at -2048, with fb_ovr on a small sample, and with
-the first and the last pair skipped.
+at both sides of the limit, at -2048, with fb_ovr on a small sample, with the
+first and the last pair skipped, and a block in which every pair is skipped.
