@@ -87,6 +87,10 @@ router violations                           0             0
 antenna violations                          0             0
 setup, slow, flow's extraction              +0.531 ns     +0.301 ns
 hold, fast, flow's extraction               +0.121 ns     +0.121 ns
+setup, func, slow (sign-off)                +0.513 ns     +0.342 ns
+setup, shift, slow (sign-off)               +0.420 ns     +0.177 ns
+hold, both modes, fast (sign-off)           +0.094 ns     +0.094 ns
+placed cells (sign-off)                     56,357        56,462
 core_clk insertion, slow (own check)        2.114 ns      2.117 ns
 core_clk skew, slow (own check)             0.413 ns      0.415 ns
 ==========================================  ============  ============
@@ -101,8 +105,25 @@ by the patch into ``signoff/turtledove_exc_eco.frozen.toml``).
 The setup figure of the flow includes a recovery path from scan_mode into the
 IFFT registers, which the reset branch of the new registers made 0.23 ns
 longer. Sign-off holds scan_mode by case analysis in both modes, so that path
-is not one of its timed paths. Sign-off's own slack figures of both revisions
-are in the sign-off record.
+is not one of its timed paths. Sign-off's figures come from the full
+sign-off run of the ECO revision with ``--record`` on commit ``1365fed``
+(SIGNOFF PASS, 31 checks, DRC 0, LVS pass, frozen 9 of 9, goals 4 of 4), which
+wrote the revision's rows of ``runs/signoff.csv``. The testbench change of
+commit ``b546a31`` landed while that run was going. The base's figures are
+those of the clean-clone run of ``03240b4``.
+
+Setup slack fell by 0.17 ns in func and 0.24 ns in shift mode, and stays
+positive. The worst shift path is the 9.7 ns bound from core_rst_n into the
+IFFT's read walker, which now passes the two delay cells that hold repair put
+ahead of the new registers' reset pins. They sit on a branch of the reset
+tree that other registers share, so those registers' reset arrives 1.2 ns
+later too, with 0.177 ns left::
+
+    core_rst_n (in)                                 0.0224
+    _55217_/X (sg13g2_mux2_2)                       3.0689
+    hold16671/X (sg13g2_dlygate4sd3_1)              4.2520
+    hold16672/X (sg13g2_dlygate4sd3_1)              4.8874
+    u_read_walker.position[12]/RESET_B              9.2775  (required 9.4550)
 
 The five CLIP_GUARD registers hang on five ungated core_clk leaves near the
 loop, each of which had six sinks and now has seven, and are spliced into
@@ -120,6 +141,10 @@ in the second.
 
 4 Open
 ======
+
+The hold repair of the new registers' reset delays a shared branch of the
+reset tree, as described above. A branch of their own would have kept the
+other registers' reset timing, at the cost of one more buffer.
 
 The patch has 181 logic cells and 4 hold buffers, against the requirement's
 estimate of about 100 gates. The cones behind the spare status slot and the
