@@ -37,6 +37,12 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 8    full sign-off, clean    as run 5   +0.513 ns   0       +0.094 ns        -         0      914,946         adaptation loop, ports,
      clone of ``03240b4``               (shift                (fast)                                          hold and IR
                                         +0.420)
+9    ECO stage, detailed     run 5 and  +0.301 ns   0       +0.272 /         -         0      -               ECO, sections 2 and 3
+     route of the ECO        the clip   (flow's               +0.121 ns
+     revision                guard      RC)
+10   full sign-off of the    as run 9   +0.342 ns   0       +0.094 ns        -         0      916,152         ECO, section 3
+     ECO revision, record               (shift                (fast)
+                                        +0.177)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -48,4 +54,6 @@ figures file, and run 7 the same run with ``--record``, which ended SIGNOFF
 PASS. Run 8 is the same sign-off in a clean clone of commit ``03240b4``,
 on a routed DEF identical to that of run 7. It ended SIGNOFF PASS with the
 same figures, and its layout, parasitics and IR outputs are what the
-adaptation loop record and the ports, hold and IR record read.
+adaptation loop record and the ports, hold and IR record read. Run 9 is the
+last of the ECO rounds on the routed base, and run 10 the full sign-off of the
+ECO revision with ``--record``, which ended SIGNOFF PASS.
