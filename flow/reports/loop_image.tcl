@@ -24,6 +24,7 @@ set cells [open $::env(IMAGE_CELLS)]
 set count 0
 while {[gets $cells line] >= 0} {
     lassign $line group name
+    set name [string map {\\ {}} $name]
     if {![dict exists $placed $name] || ![dict exists $groups $group]} {
         error "cannot place '$line' of $::env(IMAGE_CELLS)"
     }
