@@ -97,7 +97,10 @@ core_clk skew, slow (own check)             0.413 ns      0.415 ns
 
 The stage itself removed the wires of 392 nets. The router moved some
 neighbouring wires as well, so sign-off counts 562 nets whose wires changed.
-No wire on TopMetal1 or TopVia1 changed, and sign-off's frozen check holds the
+No wire on TopMetal1 or TopVia1, the grid's top layers, changed. The grid's
+Metal5 straps over the SRAMs share their layer with signal wires, so the
+frozen check does not hold Metal5 by layer, and the grid and IR checks of the
+revision's sign-off stand in for them. Sign-off's frozen check holds the
 clock tree, placement, pins, pin order and outline to the base apart from the
 listed exceptions (the five new clock sinks and the 85 removed cells, written
 by the patch into ``signoff/turtledove_exc_eco.frozen.toml``).
