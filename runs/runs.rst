@@ -43,6 +43,11 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 10   full sign-off of the    as run 9   +0.342 ns   0       +0.094 ns        -         0      916,152         ECO, section 3
      ECO revision, record               (shift                (fast)
                                         +0.177)
+11   release run, both       release    +0.513 /    0       +0.094 ns        -         0      914,946 /       sign-off, section 6
+     revisions, clean        1.0        +0.342 ns             (fast, both)                    916,152
+     clone of ``e772bf2``               (shift
+                                        +0.420 /
+                                        +0.177)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -56,4 +61,6 @@ on a routed DEF identical to that of run 7. It ended SIGNOFF PASS with the
 same figures, and its layout, parasitics and IR outputs are what the
 adaptation loop record and the ports, hold and IR record read. Run 9 is the
 last of the ECO rounds on the routed base, and run 10 the full sign-off of the
-ECO revision with ``--record``, which ended SIGNOFF PASS.
+ECO revision with ``--record``, which ended SIGNOFF PASS. Run 11 is the
+release run, ``make signoff`` with the release bars on both revisions in a
+clean clone, which ended SIGNOFF PASS on both with every own check passing.

@@ -15,7 +15,8 @@ the routed layout, in both modes and at every corner. The first ran on the
 layout of commit ``5fa5f58`` and was stopped during DRC once two checks had
 failed. The second ran on commit ``cd42f75``, which carries the fixes, and the
 third repeated it with ``--record``. The fourth was the first real
-``make signoff``, in a clean clone of commit ``03240b4``.
+``make signoff``, in a clean clone of commit ``03240b4``, and the fifth the
+release run of both revisions.
 
 2 First run
 ===========
@@ -201,7 +202,84 @@ The figures equal those of the third run. The own reports of the adaptation
 loop, the ports, hold by class and IR drop per rail read this run's layout and
 parasitics (``runs/loop_closure.rst``, ``runs/port_hold_ir.rst``).
 
-6 Not checked
+6 Release run
+=============
+
+Release 1.0 is commit ``e772bf2``. ``make signoff THREADS=8`` ran in a fresh
+clone of it, beside the locked limits so that the lock was compared, with an
+empty HOME. It built both revisions from the sources to GDS, pictures and
+views, ran ``signoff run --release`` on ``signoff/turtledove_exc.toml`` and
+``signoff/turtledove_exc_eco.toml`` side by side on 7 threads each, and then
+the own checks of both revisions, in 41 minutes. The routed DEFs were those of
+the earlier runs (base ``d885ff9bee8198a5766da82fda6a16f1``, ECO revision
+``83323adab245ebdc670258f325f68c96``). The verdicts are listed below.
+
+============  ============  ============
+Check         Base          ECO revision
+============  ============  ============
+lock          PASS 2 of 2   PASS 1 of 1
+rebuilt       N/A           PASS 1 of 1
+frozen        N/A           PASS 9 of 9
+design        PASS 14       PASS 14
+size          PASS 2        PASS 2
+bench         PASS 16       PASS 16
+coverage      PASS 3        PASS 3
+mutants       PASS 2        PASS 2
+gatesim       PASS 24       PASS 24
+equiv         PASS 6        PASS 6
+rtl           PASS 7        PASS 7
+structure     PASS 6        PASS 6
+crossings     PASS 10       PASS 10
+placement     PASS 3        PASS 3
+macros        PASS 11       PASS 11
+grid          PASS 7        PASS 7
+routing       PASS 6        PASS 6
+antenna       PASS 1        PASS 1
+parasitics    PASS 3        PASS 3
+electrical    PASS 19       PASS 19
+slack         PASS 39       PASS 39
+corners       PASS 12       PASS 12
+exceptions    PASS 3        PASS 3
+constrained   PASS 19       PASS 19
+clocks        PASS 16       PASS 16
+sdc           PASS 23       PASS 23
+power         PASS 4        PASS 4
+ir            PASS 2        PASS 2
+lvs           PASS 11       PASS 11
+drc           PASS 3        PASS 3
+goals         PASS 3        PASS 4
+record        PASS 17       PASS 18
+============  ============  ============
+
+The last lines of the run were::
+
+    turtledove_exc       SIGNOFF PASS turtledove_exc: 30 passed; not applicable:
+                         frozen, rebuilt, levels, faults
+    turtledove_exc_eco   SIGNOFF PASS turtledove_exc_eco: 32 passed; not
+                         applicable: levels, faults
+    own_checks           PASS
+    eco_checks           PASS
+
+The main figures of both revisions are listed below.
+
+================================  ==============  ==============
+Figure                            Base            ECO revision
+================================  ==============  ==============
+setup slack, func, slow           0.513 ns        0.342 ns
+setup slack, shift, slow          0.420 ns        0.177 ns
+hold slack, slow / fast           0.316 / 0.094   0.316 / 0.094
+cells after synthesis             45,607          46,044
+placed cells                      56,357          56,462
+cells added / removed / moved     -               190 / 85 / 0
+die area                          4,965,276 um2   4,965,276 um2
+static IR drop, worst rail        0.074%          0.074%
+power, typical, workload          37.2 mW         37.2 mW
+DRC violations                    0               0
+coverage, lines / branches        98.9% / 97.9%   98.9% / 97.9%
+mutants caught, all / control     96.7% / 95.0%   96.7% / 100%
+================================  ==============  ==============
+
+7 Not checked
 =============
 
 LVS treats the SRAMs as the kit's black boxes. The power figure comes from a
