@@ -12,9 +12,9 @@ FAST_CORNER         = fast_1p32V_m40C
 SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture
+.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups
 
-reports: loop-timing port-timing hold-classes loop-region ir-summary
+reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups
 
 # $(call run_report,SCRIPT,MODE,CORNER,LIBRARIES,LOG,EXTRA)
 define run_report
@@ -62,3 +62,11 @@ hold-classes:
 ir-summary:
 	mkdir -p $(REPORT_DIR)
 	python3 $(REPORT_SCRIPTS)/ir_summary.py $(REPORT_RUN) $(REPORT_DIR)/ir_summary.rpt
+
+# ------------------------------------------------------------------------------
+# Power by class and unit
+# ------------------------------------------------------------------------------
+
+power-groups:
+	mkdir -p $(REPORT_DIR)
+	python3 $(REPORT_SCRIPTS)/power_groups.py $(REPORT_RUN) --output $(REPORT_DIR)/power_groups.rpt
