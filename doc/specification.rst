@@ -404,19 +404,120 @@ The SRAM clock pins are placed early within the skew budget, as section 4
 describes.
 
 conv_clk enters at the middle of the east edge, beside converter_port, and its
-small tree serves the converter domain and scan chain 7. Clock leaves in the
-loop and control regions keep at most six sinks, for the ECO of section 11.
+small tree serves the converter domain and scan chain 7.
 
-10 Scan and clock gating
-========================
+Leaf clusters are sized from the tree's own budget. The library's fanout limit
+of 8 caps a leaf, and a leaf of eight sinks stays within the slew limit at the
+cluster diameter of the tree builder, so the tree below the taps is built with
+clusters of eight. A gated group forms its own subtree below its clock gate.
+The clip guard of section 11 places five registers on ungated core_clk leaves
+in the control and loop regions, so at least ten ungated leaves within 150 um
+of the control unit's registers must keep seven sinks or fewer. The tree stage
+reports those leaves and fails when there are fewer. Insertion delay stays at
+most 2.7 ns and skew at most 0.6 ns at the slow corner, over every core_clk
+sink, as measured by the project's own clock check.
+
+10 Scan, clock gating and power
+===============================
+
+10.1 Scan
+---------
 
 Every flip-flop is a scan flip-flop. Seven chains cover core_clk and one covers
 conv_clk. They are stitched by placement after a first global placement, and no
-chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1
-behind the clock_gate wrapper, with the test enable on scan_en. The gated
-groups are the IFFT datapath, the filter delay lines, the gain-table entries and
-the capture path. Table entries are gated by entry, so the loop's write enable
-drives 64 gate enables and the write data goes straight to D.
+chain ends on a synchronizer's first stage.
+
+10.2 Clock gates
+----------------
+
+Clock gates are sg13g2_slgcp_1 behind the clock_gate wrapper. The cell latches
+its enable while the clock is low, so the gated clock has no glitch whatever
+the enable does during the high phase. Every gate has its test enable on
+scan_en, so that in shift mode every gated register receives every clock edge
+and the chains shift exactly as without gating. The enable must settle before
+the rising edge that it controls, and the gate's setup is timed as a clock
+gating check in both modes.
+
+The registers behind a gate keep their asynchronous resets, so a reset clears
+them whatever the gate does, and a gate that closes while its unit is in reset
+has no effect. In the first cycle after a reset ends, each enable is computed
+from reset values, so the first edge is taken or held exactly as by the free
+register.
+
+A group is gated in one of two ways. A load-enable group replaces the enable
+multiplexer of registers that already load only on a condition, and the
+gate's enable is that condition, so each register holds the same value in
+every cycle. A consumed-value group holds registers that were loaded in every
+cycle but are read only in cycles that a valid flag marks. Its enable is the
+flag that marks the load whose value is later read, so the register can differ
+from a free copy only in cycles in which nothing reads it. Each consumed-value
+group has a testbench assertion that compares it with the value that the
+free register would hold in every cycle in which it is read.
+
+10.3 Power plan
+---------------
+
+Release 1.0 used 37.16 mW at the typical corner with the workload's activity.
+Registers took 15.43 mW, of which the core_clk registers behind no gate took
+about 4.4 uW each whatever their data did, the SRAMs 8.68 mW, the clock tree's
+buffers and inverters 6.50 mW and other logic 6.34 mW. The power target is at
+most 31.6 mW under the same workload, with no growth in standard-cell area.
+The project's power report on each sign-off run gives the figures by
+class and unit.
+
+The gates added for this target are listed below. The first column gives the
+unit and the registers, the second the enable, the third the cycle in which
+the enable is decided, and the last the kind of group.
+
+=====================================  ======================================  ====================  ==========
+Registers                              Enable                                  Decided               Kind
+=====================================  ======================================  ====================  ==========
+frame_buffer, read register of         the RAM performed a read at the last    registered, one       consumed
+each buffer SRAM (6 x 64)              edge (a new flag per RAM)               cycle ahead           value
+frame_buffer, address and byte         fill, IFFT or drain access to that      combinational, in     load
+masks of each buffer SRAM (6 x 12)     RAM in this cycle                       the cycle before      enable
+frame_buffer, write data of each       fill or IFFT write to that buffer       combinational, in     consumed
+buffer (3 x 32)                        in this cycle                           the cycle before      value
+frame_buffer, drain queue words        a drained word arrives or the body      combinational, in     load
+(2 x 32)                               port takes one                          the cycle before      enable
+frame_buffer, stored mode, boost       a frame start fills that buffer         combinational, in     load
+and capture flag of each buffer                                                the cycle before      enable
+ifft_engine, input bank (7 x 32)       bank write of that index, as now        registered token      load
+                                       inside the busy gate                                          enable
+ifft_engine, group snapshot            snapshot load, as now                   registered token      load
+                                                                                                     enable
+adapt_engine, memory read registers    a pair read was issued at the last      registered            consumed
+of the pair fetch                      edge                                                          value
+adapt_engine, adaptation loop          the engine is in its adapt state        registered state      see below
+predistorter, input, index, product    each stage's existing load condition    combinational, in     load
+operand, sum and queue stages                                                  the cycle before      enable
+control, configuration registers       write strobe to that address            combinational, in     load
+and staged table data                                                          the cycle before      enable
+control, event counters except         that counter's event                    combinational, in     load
+TABLE_WRITES_IGNORED                                                           the cycle before      enable
+control, status queue words            the existing load condition             combinational, in     load
+                                                                               the cycle before      enable
+srrc_filter, halfband_filter,          the existing load condition, or the     registered or         load
+pre-adder, accumulator and output      issue flag whose result is later        combinational         enable or
+stages                                 taken                                                         consumed
+=====================================  ======================================  ====================  ==========
+
+The adaptation loop runs only while the engine adapts. Its clock is gated by
+the adapt state, which is set at the edge that also sets block_start and
+cleared at the edge of the block's last write. At that edge both loop phases
+take 0 from an empty fetch pipeline, because every pair of the block has been
+read, so the loop stops with no pair in flight and no write enabled, and its
+outputs are read by nothing until the next block's block_start clears it. A
+capture that is aborted never reaches the adapt state. The loop's internal
+timing within a block is unchanged, so it stays two cycles long and bit-exact
+with the model's per-pair trace.
+
+TABLE_WRITES_IGNORED keeps its free clock because the clip-guard revision of
+section 11 changes its increment, and the ECO changes only the logic in front
+of registers, never a gate's enable. The CLIP_GUARD register of that revision
+joins an ungated leaf as before. Gating the SRAMs' own clocks saves nothing
+that the macros' access energy does not already show, so the SRAM clock pins
+stay on the free tree.
 
 11 ECO provision
 ================
