@@ -29,9 +29,28 @@ SRRC_TAPS           = 49 65 81
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean \
-        model unit function eco-function equiv ci
+        model unit function eco-function equiv ci python-packages
 
-all: gds views timing check eco-gds eco-views
+all: python-packages gds views timing check eco-gds eco-views
+
+# ------------------------------------------------------------------------------
+# Python packages
+# ------------------------------------------------------------------------------
+
+# Module and package name of each package that the scripts import beyond the
+# standard library. The ECO stage needs the SAT solver.
+PYTHON_PACKAGES     = numpy:numpy pysat:python-sat
+
+python-packages:
+	@missing=; \
+	for entry in $(PYTHON_PACKAGES); do \
+	    python3 -c "import $${entry%%:*}" 2> /dev/null || missing="$$missing $${entry#*:}"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	    echo "missing Python packages:$$missing"; \
+	    echo "install them with: python3 -m pip install$$missing"; \
+	    exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Synthesis

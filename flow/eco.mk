@@ -99,7 +99,7 @@ eco-patch: $(ECO_EDITS)
 eco-route: $(ECO_ROUTE_DB)
 eco-gds: $(ECO_FINAL_GDS)
 
-$(ECO_EDITS) $(ECO_PATCH) $(ECO_FROZEN) &: $(ECO_SYNTH_NETLIST) $(ECO_BASE_DB) $(ECO_ENDPOINTS) flow/eco_patch.py
+$(ECO_EDITS) $(ECO_PATCH) $(ECO_FROZEN) &: $(ECO_SYNTH_NETLIST) $(ECO_BASE_DB) $(ECO_ENDPOINTS) flow/eco_patch.py | python-packages
 	mkdir -p $(@D)
 	python3 flow/eco_patch.py --liberty $(SLOW_LIB) --base $(ECO_BASE_NETLIST) \
 	    --patched $(ECO_SYNTH_NETLIST) --scan-map "$(SCAN_FLOP_MAP)" --endpoints $(ECO_ENDPOINTS) \

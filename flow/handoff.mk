@@ -108,7 +108,7 @@ SIGNOFF_THREADS    ?= 7
 # The verdict is read from each log, so a run that stops before its last line
 # fails too. The own checks of both revisions run after sign-off whatever its
 # verdict, and every one of them runs.
-signoff: gds picture views eco-gds eco-views eco-picture
+signoff: python-packages gds picture views eco-gds eco-views eco-picture
 	mkdir -p $(SIGNOFF_DIR_OUT)
 	rm -f $(SIGNOFF_DIR_OUT)/*.failed
 	for revision in $(REVISIONS); do \
