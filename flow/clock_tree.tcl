@@ -471,6 +471,78 @@ report_tree $tree_report "after the tree, slow corner, placement parasitics"
 close $tree_report
 
 # ------------------------------------------------------------------------------
+# Room for the clip guard
+# ------------------------------------------------------------------------------
+
+# The ECO revision hangs five registers on ungated core_clk leaves near the
+# control unit, so enough leaves there must stay below the fanout limit.
+proc ungated_leaf {net} {
+    for {set steps 0} {$steps < 64} {incr steps} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set control_points {}
+foreach inst [$block getInsts] {
+    if {[string match u_control.* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        lappend control_points [center $inst]
+    }
+}
+if {[llength $control_points] == 0} {
+    error "no control register found for the clip-guard leaf check"
+}
+
+set reach [um $::env(ECO_LEAF_REACH)]
+set room_leaves {}
+foreach net [$block getNets] {
+    set flops 0
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        incr loads
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops == 0 || $driver eq "NULL" || $loads >= $::env(ECO_LEAF_LIMIT)} continue
+    if {![ungated_leaf $net]} continue
+    set driver_point [center $driver]
+    foreach point $control_points {
+        if {[distance $point $driver_point] <= $reach} {
+            lappend room_leaves [list [$net getName] $loads]
+            break
+        }
+    }
+}
+set tree_report [open [file join $output_dir clock_tree.rpt] a]
+puts $tree_report [format "ungated core_clk leaves of fewer than %d sinks within %s um of control: %d (need %d)" \
+    $::env(ECO_LEAF_LIMIT) $::env(ECO_LEAF_REACH) [llength $room_leaves] $::env(ECO_LEAF_COUNT)]
+foreach entry $room_leaves {
+    puts $tree_report [format "  %-40s %d sinks" {*}$entry]
+}
+close $tree_report
+if {[llength $room_leaves] < $::env(ECO_LEAF_COUNT)} {
+    error "only [llength $room_leaves] ungated leaves near control have room for the clip guard"
+}
+
+# ------------------------------------------------------------------------------
 # Post-tree repair
 # ------------------------------------------------------------------------------
 

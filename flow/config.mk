@@ -104,7 +104,14 @@ export TNS_END_PERCENT      = 100
 export CLOCK_TRUNK_CELL     = sg13g2_buf_16
 export CLOCK_PAD_CELL       = sg13g2_buf_4
 export CLOCK_TRUNK_SPACING  = 2000
-export CTS_CLUSTER_SIZE     = 6
+export CTS_CLUSTER_SIZE     = 8
+
+# The clip guard's five registers join ungated leaves of fewer than
+# ECO_LEAF_LIMIT sinks, and the tree stage keeps ECO_LEAF_COUNT such leaves
+# within ECO_LEAF_REACH um of the control unit's registers.
+export ECO_LEAF_LIMIT       = 8
+export ECO_LEAF_REACH       = 150
+export ECO_LEAF_COUNT       = 10
 export CTS_MAX_SKEW         = 0.25
 export SRAM_CLOCK_LEAD      = 0.25
 export HOLD_SLACK_MARGIN    = 0.1

@@ -84,9 +84,6 @@ ECO_PATCH           = $(ECO_DIR)/patch/patch.json
 ECO_EDITS           = $(ECO_DIR)/patch/edits.txt
 ECO_FROZEN          = $(ECO_DIR)/patch/frozen.toml
 
-# New registers join ungated leaves of at most six sinks
-export ECO_LEAF_LIMIT = 7
-
 ECO_ROUTE_DIR       = $(ECO_DIR)/route
 ECO_ROUTE_DB        = $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb
 ECO_FINAL_DIR       = $(ECO_DIR)/final
