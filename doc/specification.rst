@@ -410,12 +410,18 @@ Leaf clusters are sized from the tree's own budget. The library's fanout limit
 of 8 caps a leaf, and a leaf of eight sinks stays within the slew limit at the
 cluster diameter of the tree builder, so the tree below the taps is built with
 clusters of eight. A gated group forms its own subtree below its clock gate.
-The clip guard of section 11 places five registers on ungated core_clk leaves
-in the control and loop regions, so at least ten ungated leaves within 150 um
-of the control unit's registers must keep seven sinks or fewer. The tree stage
-reports those leaves and fails when there are fewer. Insertion delay stays at
-most 2.7 ns and skew at most 0.6 ns at the slow corner, over every core_clk
-sink, as measured by the project's own clock check.
+The clip guard of section 11 places its five CLIP_GUARD registers in the
+control unit, each on an ungated core_clk leaf of at most seven sinks, which
+then reaches the fanout limit of 8 at most. The tree stage and the ECO stage
+use this one rule. The tree stage lists the leaves that qualify within 150 um
+of the control unit's registers and fails when there are fewer than ten.
+
+A clock gate is a sink of the tree above it, and its gated net gets a subtree
+of its own, which the tree builder balances against the free branches. A gate
+that drives a wide group adds its own delay and that subtree's, so the first
+tree run of every new gate is judged by the project's clock check over every
+core_clk sink, gated or not. Insertion delay stays at most 2.7 ns and skew at
+most 0.6 ns at the slow corner.
 
 10 Scan, clock gating and power
 ===============================
@@ -458,9 +464,11 @@ free register would hold in every cycle in which it is read.
 ---------------
 
 Release 1.0 used 37.16 mW at the typical corner with the workload's activity.
-Registers took 15.43 mW, of which the core_clk registers behind no gate took
-about 4.4 uW each whatever their data did, the SRAMs 8.68 mW, the clock tree's
-buffers and inverters 6.50 mW and other logic 6.34 mW. The power target is at
+Registers took 15.43 mW, the SRAMs 8.68 mW, the clock tree's buffers and
+inverters 6.50 mW, other logic 6.34 mW, and clock gates and delay cells
+0.21 mW. The sign-off run's power table gives each core_clk register behind no
+gate about 4.4 uW, nearly all of it internal power at the clock pin, whatever
+its data did. The power target is at
 most 31.6 mW under the same workload, with no growth in standard-cell area.
 The project's power report on each sign-off run gives the figures by
 class and unit.
@@ -502,9 +510,35 @@ pre-adder, accumulator and output      issue flag whose result is later        c
 stages                                 taken                                                         consumed
 =====================================  ======================================  ====================  ==========
 
+The savings expected from the table are estimated below from the workload's
+duty of each group, at 4.4 uW a free register, before the gates' own power.
+The sign-off run's power report gives the measured figures.
+
+==========================================  =========  ==============  ===========
+Group                                       Registers  Clocked share   Saving
+                                                       in workload     (mW)
+==========================================  =========  ==============  ===========
+frame_buffer read registers                 384        about 8%        1.5
+frame_buffer addresses, masks, write data   168        about 15%       0.6
+frame_buffer queue words and stored          112        under 10%       0.4
+attributes
+adaptation loop and pair fetch              480        about 2%        1.8
+predistorter stages                         about 300  about 30%       0.9
+control registers and counters              about 200  under 5%        0.8
+filter pre-adders, accumulators, outputs    about 250  about 30%       0.8
+leaf clusters of eight, and subtrees        about 380  -               1.0
+behind the new gates                        buffers
+total                                                                  7.8
+==========================================  =========  ==============  ===========
+
+The target needs 5.56 mW, so the estimate leaves about 2 mW for the gates'
+own power, the buffers of their subtrees and the estimate's error.
+
 The adaptation loop runs only while the engine adapts. Its clock is gated by
 the adapt state, which is set at the edge that also sets block_start and
-cleared at the edge of the block's last write. At that edge both loop phases
+cleared at the edge at which pair 1023 is processed, decoded from the pair
+count, whether its table write is made or, in the ECO revision, skipped. At
+that edge both loop phases
 take 0 from an empty fetch pipeline, because every pair of the block has been
 read, so the loop stops with no pair in flight and no write enabled, and its
 outputs are read by nothing until the next block's block_start clears it. A
@@ -513,9 +547,10 @@ timing within a block is unchanged, so it stays two cycles long and bit-exact
 with the model's per-pair trace.
 
 TABLE_WRITES_IGNORED keeps its free clock because the clip-guard revision of
-section 11 changes its increment, and the ECO changes only the logic in front
-of registers, never a gate's enable. The CLIP_GUARD register of that revision
-joins an ungated leaf as before. Gating the SRAMs' own clocks saves nothing
+section 11 changes its increment, so that revision changes only the logic in
+front of that counter's registers. The ECO does change the enables of the 64
+table-entry gates, through the loop's write enable (section 11.4). The
+CLIP_GUARD register of that revision joins an ungated leaf as before. Gating the SRAMs' own clocks saves nothing
 that the macros' access energy does not already show, so the SRAM clock pins
 stay on the free tree.
 
@@ -546,7 +581,7 @@ The captured over-range bit reaches the write-enable stage with the feedback
 sample, and in the base it feeds OVR_COUNT, so synthesis keeps it. The
 write-enable path keeps slack for a compare and one gate. Spare area near the
 loop holds about 100 gates and five flip-flops, which join existing ungated
-core_clk leaves and scan chains under the clock fanout limit of 8. A leaf
+core_clk leaves of at most seven sinks (section 9) and scan chains. A leaf
 behind a table entry's clock gate would clock a new register only when that
 entry is written. At most 250 cells are
 added or moved, and the clock tree, macros and grid stay frozen.
@@ -585,7 +620,7 @@ The ECO revision is built from the routed base database by a scripted stage.
 The patched RTL is synthesized, and the logic that differs from the base is
 brought into the database next to the loop and the control registers. New
 cells go into free sites without moving placed cells, the new flip-flops join
-existing ungated core_clk leaves of at most six sinks and existing scan
+existing ungated core_clk leaves of at most seven sinks and existing scan
 chains, and only the changed nets are routed again. The clock tree, macros,
 pins, outline and power grid stay frozen, and sign-off compares them with the
 base.
