@@ -1,0 +1,66 @@
+..
+   ------------------------------------------------------------------------------
+   power.rst    power of turtledove_exc before and after recovery
+   ------------------------------------------------------------------------------
+
+############################
+turtledove_exc power record
+############################
+
+1 Release 1.0
+=============
+
+Sign-off's power check runs the workload of the top-level testbench on the
+final netlist, with extracted parasitics, at the typical corner, and writes
+the power of each instance. ``signoff run signoff/turtledove_exc.toml --only
+power`` on the routed DEF of release 1.0 (checksum
+``d885ff9bee8198a5766da82fda6a16f1``) gave 37.159 mW, the figure of the
+release run. ``make power-groups`` (``flow/reports/power_groups.py``) grouped
+its instance table by class, tracing the clock nets from the clock ports
+through the routed DEF. The classes are listed below.
+
+========================  ======  =========  ======
+Class                     Cells   Power      Share
+========================  ======  =========  ======
+registers                 7,056   15.426 mW  41.5%
+SRAMs                     8       8.679 mW   23.4%
+clock buffers, inverters  2,016   6.500 mW   17.5%
+other logic               46,491  6.342 mW   17.1%
+clock gates               85      0.127 mW   0.3%
+delay cells               706     0.084 mW   0.2%
+========================  ======  =========  ======
+
+The registers are split below by unit and by whether a clock gate lies between
+them and the clock port. A core_clk register on the free tree takes 4.2 to
+5.7 uW whatever its data does, nearly all of it internal power at the clock
+pin. A register behind a gate takes what its clocked share gives, from
+0.02 uW in the gain-table entries to 2.1 uW in the IFFT datapath, which runs
+for about 40% of the workload.
+
+===============  ==============  ==============  ==============  ==============
+Unit             Free registers  Power           Gated           Power
+                                                 registers
+===============  ==============  ==============  ==============  ==============
+frame_buffer     776             3.248 mW        0               -
+predistorter     434             2.036 mW        1,536           0.035 mW
+adapt_engine     427             1.816 mW        84              0.026 mW
+srrc_filter      212             1.199 mW        802             0.408 mW
+control          236             1.036 mW        0               -
+halfband_filter  177             0.955 mW        322             0.300 mW
+ifft_engine      162             0.712 mW        1,156           2.456 mW
+pn_header        97              0.379 mW        0               -
+stream_in        49              0.207 mW        0               -
+converter_port   33 core,        0.304 mW        448             0.300 mW
+                 103 conv
+reset_sync       2               0.009 mW        0               -
+===============  ==============  ==============  ==============  ==============
+
+The largest single groups of free registers were the frame buffer's six SRAM
+read registers (384 registers, 1.52 mW), loaded in every cycle although each
+SRAM is read in about 8% of them, its write-data registers (96, 0.51 mW), the
+loop's products and held entries (148, 0.65 mW), idle outside the one
+adaptation block, and the SRRC pre-adder pairs (102, 0.63 mW). The six buffer
+SRAMs took 1.42 mW each and the two capture SRAMs 0.09 mW each, close to
+their access count at 92 to 118 pJ an access, so they were left alone. The
+clock nets that drive registers or SRAMs carried 1 to 6 sinks, 646 of them
+six.
