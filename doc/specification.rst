@@ -406,10 +406,17 @@ describes.
 conv_clk enters at the middle of the east edge, beside converter_port, and its
 small tree serves the converter domain and scan chain 7.
 
-Leaf clusters are sized from the tree's own budget. The library's fanout limit
-of 8 caps a leaf, and a leaf of eight sinks stays within the slew limit at the
-cluster diameter of the tree builder, so the tree below the taps is built with
-clusters of eight. A gated group forms its own subtree below its clock gate.
+Leaf clusters are sized from the tree's own budget and its power. The
+library's fanout limit of 8 caps a leaf. Clusters of eight took the tree from
+1,905 to 1,526 buffers on the release 1.0 netlist, but the builder then drove
+the larger leaves with buf_8 and inv_8 cells, and the tree's power rose from
+6.50 to 7.21 mW with the same wire length. Most of the tree's power is the
+switching of its 217 mm of wire, which the cluster size hardly changes, and
+restricting the builder to buf_2 and buf_4 saved 0.41 mW but raised the
+insertion delay to 3.3 ns, over the limit. The tree is therefore built with
+clusters of six, as before, and its power is recovered by the gates of
+section 10, below which whole subtrees stop. A gated group forms its own
+subtree below its clock gate.
 The clip guard of section 11 places its five CLIP_GUARD registers in the
 control unit, each on an ungated core_clk leaf of at most seven sinks, which
 then reaches the fanout limit of 8 at most. The tree stage and the ECO stage
@@ -526,13 +533,13 @@ adaptation loop and pair fetch              480        about 2%        1.8
 predistorter stages                         about 300  about 30%       0.9
 control registers and counters              about 200  under 5%        0.8
 filter pre-adders, accumulators, outputs    about 250  about 30%       0.8
-leaf clusters of eight, and subtrees        about 380  -               1.0
-behind the new gates                        buffers
-total                                                                  7.8
+subtrees behind the new gates               about 150  -               0.6
+                                            buffers
+total                                                                  7.4
 ==========================================  =========  ==============  ===========
 
-The target needs 5.56 mW, so the estimate leaves about 2 mW for the gates'
-own power, the buffers of their subtrees and the estimate's error.
+The target needs 5.56 mW, so the estimate leaves about 1.8 mW for the gates'
+own power and the estimate's error.
 
 The adaptation loop runs only while the engine adapts. Its clock is gated by
 the adapt state, which is set at the edge that also sets block_start and

@@ -104,7 +104,9 @@ export TNS_END_PERCENT      = 100
 export CLOCK_TRUNK_CELL     = sg13g2_buf_16
 export CLOCK_PAD_CELL       = sg13g2_buf_4
 export CLOCK_TRUNK_SPACING  = 2000
-export CTS_CLUSTER_SIZE     = 8
+# Clusters of eight made the builder choose larger leaf buffers, and the
+# tree's power rose from 6.50 to 7.21 mW on the release 1.0 netlist.
+export CTS_CLUSTER_SIZE     = 6
 
 # The clip guard's five registers join ungated leaves of fewer than
 # ECO_LEAF_LIMIT sinks, and the tree stage keeps ECO_LEAF_COUNT such leaves

@@ -64,3 +64,34 @@ SRAMs took 1.42 mW each and the two capture SRAMs 0.09 mW each, close to
 their access count at 92 to 118 pJ an access, so they were left alone. The
 clock nets that drive registers or SRAMs carried 1 to 6 sinks, 646 of them
 six.
+
+2 Leaf cluster size
+===================
+
+The plan first sized the leaf clusters at eight, the fanout limit, to cut the
+number of clock buffers. Two trees were built on the release 1.0 netlist, with
+nothing else changed, routed, and judged by ``--only power``. The tree
+builder's own summary and the power report are listed below.
+
+==========================  ===========  =============  ===========  ==========  ==========
+Tree                        Buffers      Leaf buffers   Insertion,   Tree power  Total
+                                                        skew (tree
+                                                        builder)
+==========================  ===========  =============  ===========  ==========  ==========
+clusters of 6 (release      1,905        1,323          2.41 ns,     6.500 mW    37.159 mW
+1.0)                                                    0.56 ns
+clusters of 8               1,526        1,032          2.44 ns,     7.205 mW    37.922 mW
+                                                        0.53 ns
+clusters of 8, buf_2 and    1,556        1,228          3.29 ns,     -           36.749 mW
+buf_4 only                                                           
+                                                        1.09 ns
+==========================  ===========  =============  ===========  ==========  ==========
+
+With clusters of eight the builder drove the larger leaves with buf_8 and
+inv_8 cells (184 buf_8 and 597 inv_8 against 60 and 158), whose internal power
+outweighed the 379 buffers saved, and the wire stayed at about 217 mm. The
+wire's switching is most of the tree's power, and the cluster size hardly
+changes it. Restricting the builder to small buffers saved 0.41 mW but took
+the insertion delay over the 2.7 ns limit. The tree therefore stays at
+clusters of six, and the tree's power is recovered by the clock gates, below
+which whole subtrees stop.
