@@ -83,8 +83,7 @@ clusters of 6 (release      1,905        1,323          2.41 ns,     6.500 mW   
 clusters of 8               1,526        1,032          2.44 ns,     7.205 mW    37.922 mW
                                                         0.53 ns
 clusters of 8, buf_2 and    1,556        1,228          3.29 ns,     -           36.749 mW
-buf_4 only                                                           
-                                                        1.09 ns
+buf_4 only                                              1.09 ns
 ==========================  ===========  =============  ===========  ==========  ==========
 
 With clusters of eight the builder drove the larger leaves with buf_8 and
