@@ -67,24 +67,38 @@ module predistorter (
   logic               in_frame_start;
   logic               in_mark;
   logic               index_ready;
+  logic               in_load;
+  logic               in_clk;
 
   assign hb_ready = !in_valid || index_ready;
+  assign in_load  = hb_ready && hb_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      in_valid       <= 1'b0;
+      in_valid <= 1'b0;
+    end else if (hb_ready) begin
+      in_valid <= hb_valid;
+    end
+  end
+
+  clock_gate u_in_gate (
+    .clk         (core_clk),
+    .enable      (in_load),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       in_re          <= '0;
       in_im          <= '0;
       in_frame_start <= 1'b0;
       in_mark        <= 1'b0;
-    end else if (hb_ready) begin
-      in_valid <= hb_valid;
-      if (hb_valid) begin
-        in_re          <= hb_i;
-        in_im          <= hb_q;
-        in_frame_start <= hb_frame_start;
-        in_mark        <= hb_mark;
-      end
+    end else begin
+      in_re          <= hb_i;
+      in_im          <= hb_q;
+      in_frame_start <= hb_frame_start;
+      in_mark        <= hb_mark;
     end
   end
 
@@ -100,6 +114,8 @@ module predistorter (
   logic               index_mark;
   logic        [4:0]  in_amplitude;
   logic               mac_load;
+  logic               index_load;
+  logic               index_clk;
 
   amplitude_index u_in_index (
     .sample_re (in_re),
@@ -108,24 +124,36 @@ module predistorter (
   );
 
   assign index_ready = !index_valid || mac_load;
+  assign index_load  = index_ready && in_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      index_valid       <= 1'b0;
+      index_valid <= 1'b0;
+    end else if (index_ready) begin
+      index_valid <= in_valid;
+    end
+  end
+
+  clock_gate u_index_gate (
+    .clk         (core_clk),
+    .enable      (index_load),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       index_re          <= '0;
       index_im          <= '0;
       index_amplitude   <= '0;
       index_frame_start <= 1'b0;
       index_mark        <= 1'b0;
-    end else if (index_ready) begin
-      index_valid <= in_valid;
-      if (in_valid) begin
-        index_re          <= in_re;
-        index_im          <= in_im;
-        index_amplitude   <= in_amplitude;
-        index_frame_start <= in_frame_start;
-        index_mark        <= in_mark;
-      end
+    end else begin
+      index_re          <= in_re;
+      index_im          <= in_im;
+      index_amplitude   <= in_amplitude;
+      index_frame_start <= in_frame_start;
+      index_mark        <= in_mark;
     end
   end
 
@@ -185,6 +213,7 @@ module predistorter (
   logic        [1:0]  pending;
   logic        [1:0]  queue_count;
   logic               queue_room;
+  logic               mac_clk;
 
   // A word is started only when the output queue is sure to take it and the
   // word still in the accumulator, because the multiply steps cannot stall.
@@ -193,8 +222,31 @@ module predistorter (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      mac_valid          <= 1'b0;
-      mac_step           <= '0;
+      mac_valid <= 1'b0;
+      mac_step  <= '0;
+    end else if (mac_load) begin
+      mac_valid <= 1'b1;
+      mac_step  <= '0;
+    end else if (mac_valid) begin
+      if (mac_step == 2'd2) begin
+        mac_valid <= 1'b0;
+        mac_step  <= '0;
+      end else begin
+        mac_step  <= mac_step + 2'd1;
+      end
+    end
+  end
+
+  // Operands
+  clock_gate u_mac_gate (
+    .clk         (core_clk),
+    .enable      (mac_load),
+    .test_enable (scan_en),
+    .gated_clk   (mac_clk)
+  );
+
+  always_ff @(posedge mac_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       mac_g0_re          <= '0;
       mac_g0_im          <= '0;
       mac_g1_re          <= '0;
@@ -208,9 +260,7 @@ module predistorter (
       previous_re        <= '0;
       previous_im        <= '0;
       previous_amplitude <= '0;
-    end else if (mac_load) begin
-      mac_valid          <= 1'b1;
-      mac_step           <= '0;
+    end else begin
       mac_g0_re          <= forward_entry0[23:12];
       mac_g0_im          <= forward_entry0[11:0];
       mac_g1_re          <= forward_entry1[23:12];
@@ -224,13 +274,6 @@ module predistorter (
       previous_re        <= index_re;
       previous_im        <= index_im;
       previous_amplitude <= index_amplitude;
-    end else if (mac_valid) begin
-      if (mac_step == 2'd2) begin
-        mac_valid <= 1'b0;
-        mac_step  <= '0;
-      end else begin
-        mac_step  <= mac_step + 2'd1;
-      end
     end
   end
 
@@ -290,10 +333,28 @@ module predistorter (
   logic signed [26:0] total_im;
   logic               push;
   logic        [29:0] push_word;
+  logic               sum_clk;
+  logic               accumulate;
+  logic               accumulator_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      sum_valid       <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= mac_valid;
+    end
+  end
+
+  // Products
+  clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (mac_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       sum_step        <= '0;
       sum_product1    <= '0;
       sum_product2    <= '0;
@@ -301,26 +362,33 @@ module predistorter (
       sum_frame_start <= 1'b0;
       sum_mark        <= 1'b0;
     end else begin
-      sum_valid <= mac_valid;
-      if (mac_valid) begin
-        sum_step        <= mac_step;
-        sum_product1    <= product1;
-        sum_product2    <= product2;
-        sum_product3    <= product3;
-        sum_frame_start <= mac_frame_start;
-        sum_mark        <= mac_mark;
-      end
+      sum_step        <= mac_step;
+      sum_product1    <= product1;
+      sum_product2    <= product2;
+      sum_product3    <= product3;
+      sum_frame_start <= mac_frame_start;
+      sum_mark        <= mac_mark;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Accumulators
+  assign accumulate = sum_valid && (sum_step == 2'd0 || sum_step == 2'd1);
+
+  clock_gate u_accumulator_gate (
+    .clk         (core_clk),
+    .enable      (accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       accumulator_re <= '0;
       accumulator_im <= '0;
-    end else if (sum_valid && sum_step == 2'd0) begin
+    end else if (sum_step == 2'd0) begin
       accumulator_re <= ROUNDING + sum_product1 - sum_product3;
       accumulator_im <= ROUNDING + sum_product2;
-    end else if (sum_valid && sum_step == 2'd1) begin
+    end else begin
       accumulator_re <= accumulator_re - sum_product1;
       accumulator_im <= accumulator_im + sum_product2 + sum_product3;
     end
@@ -340,6 +408,10 @@ module predistorter (
   logic        tail_valid;
   logic [29:0] tail_word;
   logic        pop;
+  logic        head_load;
+  logic        head_clk;
+  logic        tail_load;
+  logic        tail_clk;
 
   assign pop         = head_valid && dac_ready;
   assign queue_count = {1'b0, head_valid} + {1'b0, tail_valid};
@@ -347,26 +419,54 @@ module predistorter (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       head_valid <= 1'b0;
-      head_word  <= '0;
       tail_valid <= 1'b0;
-      tail_word  <= '0;
     end else begin
       if (pop) begin
         head_valid <= tail_valid || push;
-        head_word  <= tail_valid ? tail_word : push_word;
         tail_valid <= tail_valid && push;
-        if (tail_valid) begin
-          tail_word <= push_word;
-        end
       end else if (push) begin
         if (head_valid) begin
           tail_valid <= 1'b1;
-          tail_word  <= push_word;
         end else begin
           head_valid <= 1'b1;
-          head_word  <= push_word;
         end
       end
+    end
+  end
+
+  // Queue words
+  assign head_load = pop || (push && !head_valid);
+  assign tail_load = pop ? tail_valid : (push && head_valid);
+
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  // The tail is only ever full behind a full head, so an empty head takes the
+  // pushed word through the same select.
+  always_ff @(posedge head_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_word <= '0;
+    end else begin
+      head_word <= tail_valid ? tail_word : push_word;
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tail_word <= '0;
+    end else begin
+      tail_word <= push_word;
     end
   end
 
