@@ -163,6 +163,16 @@ module srrc_filter
   logic signed [16:0] pair_i [MULTIPLIERS];
   logic signed [16:0] pair_q [MULTIPLIERS];
   logic signed [11:0] pair_coefficient [MULTIPLIERS];
+  logic               pair_clk;
+
+  // Pairs are loaded for issued slots only. Any other slot gets coefficient 0,
+  // so the pair it would have loaded is never used.
+  clock_gate u_pair_gate (
+    .clk         (core_clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
 
   for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_lane
     logic signed [15:0] near_i;
@@ -207,7 +217,7 @@ module srrc_filter
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge pair_clk) begin
       pair_i[k] <= 17'(near_i) + 17'(far_i);
       pair_q[k] <= 17'(near_q) + 17'(far_q);
     end
@@ -257,6 +267,7 @@ module srrc_filter
   logic                        acc_start;
   logic                        acc_mark;
   logic                        move;
+  logic                        accumulator_clk;
 
   // Each output starts from the rounding offset, so rounding later is a plain shift
   always_comb begin
@@ -268,9 +279,27 @@ module srrc_filter
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // A slot that was not issued would reload the accumulator with its own value
+  clock_gate u_accumulator_gate (
+    .clk         (core_clk),
+    .enable      (pair_issue),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     acc_i <= sum_i;
     acc_q <= sum_q;
+  end
+
+  always_ff @(posedge accumulator_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      acc_start <= 1'b0;
+      acc_mark  <= 1'b0;
+    end else if (pair_last) begin
+      acc_start <= pair_start;
+      acc_mark  <= pair_mark;
+    end
   end
 
   // A finished sum waits in the accumulator until the output register is free. The credit
@@ -279,15 +308,9 @@ module srrc_filter
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      acc_full  <= 1'b0;
-      acc_start <= 1'b0;
-      acc_mark  <= 1'b0;
+      acc_full <= 1'b0;
     end else begin
       acc_full <= pair_last | (acc_full & ~move);
-      if (pair_last) begin
-        acc_start <= pair_start;
-        acc_mark  <= pair_mark;
-      end
     end
   end
 
@@ -305,24 +328,35 @@ module srrc_filter
     return value[15:0];
   endfunction
 
-  always_ff @(posedge core_clk) begin
-    if (move) begin
-      srrc_i <= saturate(acc_i[SUM_WIDTH-1:10]);
-      srrc_q <= saturate(acc_q[SUM_WIDTH-1:10]);
-    end
-  end
+  logic output_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      srrc_valid       <= 1'b0;
+      srrc_valid <= 1'b0;
+    end else begin
+      srrc_valid <= move | (srrc_valid & ~pop);
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk         (core_clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    srrc_i <= saturate(acc_i[SUM_WIDTH-1:10]);
+    srrc_q <= saturate(acc_q[SUM_WIDTH-1:10]);
+  end
+
+  always_ff @(posedge output_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       srrc_frame_start <= 1'b0;
       srrc_mark        <= 1'b0;
     end else begin
-      srrc_valid <= move | (srrc_valid & ~pop);
-      if (move) begin
-        srrc_frame_start <= acc_start;
-        srrc_mark        <= acc_mark;
-      end
+      srrc_frame_start <= acc_start;
+      srrc_mark        <= acc_mark;
     end
   end
 

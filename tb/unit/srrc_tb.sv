@@ -242,4 +242,39 @@ module srrc_tb;
     $finish;
   end
 
+  // ----------------------------------------------------------------------------
+  // Gated registers
+  // ----------------------------------------------------------------------------
+
+  // The pairs and the accumulator only take issued slots. Each is compared with a
+  // free-running copy of itself in every cycle that reads it.
+  localparam int MULTIPLIERS = ((TAPS - 1) / 4 + 6) / 6;
+
+  logic signed [16:0] free_pair_i [MULTIPLIERS];
+  logic signed [16:0] free_pair_q [MULTIPLIERS];
+  logic signed [27:0] free_acc_i;
+  logic signed [27:0] free_acc_q;
+
+  for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_free_pair
+    always @(posedge core_clk) begin
+      if (core_rst_n && dut.pair_issue) begin
+        assert ({dut.pair_i[k], dut.pair_q[k]} === {free_pair_i[k], free_pair_q[k]})
+        else fail($sformatf("pair %0d is (%0d, %0d), its free copy (%0d, %0d)", k,
+                            dut.pair_i[k], dut.pair_q[k], free_pair_i[k], free_pair_q[k]));
+      end
+      free_pair_i[k] <= 17'(dut.g_lane[k].near_i) + 17'(dut.g_lane[k].far_i);
+      free_pair_q[k] <= 17'(dut.g_lane[k].near_q) + 17'(dut.g_lane[k].far_q);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && ((dut.pair_issue && !dut.pair_first) || dut.move)) begin
+      assert ({dut.acc_i, dut.acc_q} === {free_acc_i, free_acc_q})
+      else fail($sformatf("accumulator is (%0d, %0d), its free copy (%0d, %0d)",
+                          dut.acc_i, dut.acc_q, free_acc_i, free_acc_q));
+    end
+    free_acc_i <= dut.sum_i;
+    free_acc_q <= dut.sum_q;
+  end
+
 endmodule
