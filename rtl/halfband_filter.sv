@@ -229,6 +229,7 @@ module halfband_filter
   logic               pair_last;
   logic               pair_start;
   logic               pair_mark;
+  logic               pair_clk;
 
   always_comb begin
     near_i = line_i[PAIRS-1];
@@ -245,7 +246,16 @@ module halfband_filter
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Pairs are loaded for issued slots only. Any other slot gives zero rows, so
+  // the pair it would have loaded is never used.
+  clock_gate u_pair_gate (
+    .clk         (core_clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     pair_i <= 17'(near_i) + 17'(far_i);
     pair_q <= 17'(near_q) + 17'(far_q);
   end
@@ -282,6 +292,7 @@ module halfband_filter
   logic                        acc_start;
   logic                        acc_mark;
   logic                        move;
+  logic                        accumulator_clk;
 
   // A slot that was not issued gives zero rows and so leaves the accumulator as it is
   always_comb begin
@@ -312,9 +323,27 @@ module halfband_filter
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // A slot that was not issued would reload the accumulator with its own value
+  clock_gate u_accumulator_gate (
+    .clk         (core_clk),
+    .enable      (pair_issue),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     acc_i <= sum_i;
     acc_q <= sum_q;
+  end
+
+  always_ff @(posedge accumulator_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      acc_start <= 1'b0;
+      acc_mark  <= 1'b0;
+    end else if (pair_last) begin
+      acc_start <= pair_start;
+      acc_mark  <= pair_mark;
+    end
   end
 
   // A finished sum waits in the accumulator while the FIFO is full. The credit count keeps
@@ -323,15 +352,9 @@ module halfband_filter
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      acc_full  <= 1'b0;
-      acc_start <= 1'b0;
-      acc_mark  <= 1'b0;
+      acc_full <= 1'b0;
     end else begin
       acc_full <= pair_last | (acc_full & ~move);
-      if (pair_last) begin
-        acc_start <= pair_start;
-        acc_mark  <= pair_mark;
-      end
     end
   end
 
@@ -350,13 +373,25 @@ module halfband_filter
   endfunction
 
   logic [29:0] fifo_entry [FIFO_DEPTH];
+  logic [29:0] fifo_word;
   logic        write_pointer;
   logic        read_pointer;
 
-  always_ff @(posedge core_clk) begin
-    if (move) begin
-      fifo_entry[write_pointer] <= {saturate(acc_i[SUM_WIDTH-1:14]), saturate(acc_q[SUM_WIDTH-1:14]),
-                                    acc_start, acc_mark};
+  assign fifo_word = {saturate(acc_i[SUM_WIDTH-1:14]), saturate(acc_q[SUM_WIDTH-1:14]),
+                      acc_start, acc_mark};
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (move & write_pointer == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_entry[e] <= fifo_word;
     end
   end
 

@@ -237,4 +237,32 @@ module halfband_tb;
     $finish;
   end
 
+  // ----------------------------------------------------------------------------
+  // Gated registers
+  // ----------------------------------------------------------------------------
+
+  // The pair and the accumulator only take issued slots. Each is compared with a
+  // free-running copy of itself in every cycle that reads it.
+  logic signed [16:0] free_pair_i;
+  logic signed [16:0] free_pair_q;
+  logic signed [30:0] free_acc_i;
+  logic signed [30:0] free_acc_q;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && dut.pair_issue) begin
+      assert ({dut.pair_i, dut.pair_q} === {free_pair_i, free_pair_q})
+      else fail($sformatf("pair is (%0d, %0d), its free copy (%0d, %0d)",
+                          dut.pair_i, dut.pair_q, free_pair_i, free_pair_q));
+    end
+    if (core_rst_n && ((dut.pair_issue && !dut.pair_first) || dut.move)) begin
+      assert ({dut.acc_i, dut.acc_q} === {free_acc_i, free_acc_q})
+      else fail($sformatf("accumulator is (%0d, %0d), its free copy (%0d, %0d)",
+                          dut.acc_i, dut.acc_q, free_acc_i, free_acc_q));
+    end
+    free_pair_i <= 17'(dut.near_i) + 17'(dut.far_i);
+    free_pair_q <= 17'(dut.near_q) + 17'(dut.far_q);
+    free_acc_i  <= dut.sum_i;
+    free_acc_q  <= dut.sum_q;
+  end
+
 endmodule
