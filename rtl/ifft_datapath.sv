@@ -7,6 +7,7 @@ module ifft_datapath
   import ifft_order_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [2:0]  pass,
   input  logic [31:0] read_point,
   input  logic        bank_write,
@@ -137,10 +138,20 @@ module ifft_datapath
   logic signed [15:0] bank_re [7];
   logic signed [15:0] bank_im [7];
 
-  always_ff @(posedge clk) begin
-    if (bank_write) begin
-      bank_re[bank_index] <= read_point[31:16];
-      bank_im[bank_index] <= read_point[15:0];
+  // One gate per index, below the busy gate
+  for (genvar i = 0; i < 7; i++) begin : g_bank
+    logic bank_clk;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_write & (bank_index == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_re[i] <= read_point[31:16];
+      bank_im[i] <= read_point[15:0];
     end
   end
 
@@ -161,6 +172,7 @@ module ifft_datapath
   logic signed [15:0] pair_high_im [3];
   logic               reverse;
   logic [3:0]         twiddle;
+  logic               snapshot_clk;
 
   // Input pairs (k, r - k), for radix 4 the pairs (1, 3) and (0, 2)
   always_comb begin
@@ -180,17 +192,22 @@ module ifft_datapath
     high_im[2] = bank_im[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot_load) begin
-      base_re      <= bank_re[0];
-      base_im      <= bank_im[0];
-      reverse      <= group_reverse;
-      twiddle      <= group_twiddle;
-      pair_low_re  <= low_re;
-      pair_low_im  <= low_im;
-      pair_high_re <= high_re;
-      pair_high_im <= high_im;
-    end
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    base_re      <= bank_re[0];
+    base_im      <= bank_im[0];
+    reverse      <= group_reverse;
+    twiddle      <= group_twiddle;
+    pair_low_re  <= low_re;
+    pair_low_im  <= low_im;
+    pair_high_re <= high_re;
+    pair_high_im <= high_im;
   end
 
   // Slot within the group window, held at 7 once the groups stop

@@ -156,6 +156,7 @@ module ifft_engine
   ifft_walker u_read_walker (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (read_start),
     .pass         (pass),
     .active       (read_active),
@@ -172,6 +173,7 @@ module ifft_engine
   ifft_walker u_write_walker (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (write_start),
     .pass         (pass),
     .active       (write_active),
@@ -219,6 +221,19 @@ module ifft_engine
   end
 
   // ----------------------------------------------------------------------------
+  // Busy clock
+  // ----------------------------------------------------------------------------
+
+  logic datapath_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (core_clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // ----------------------------------------------------------------------------
   // Group tokens
   // ----------------------------------------------------------------------------
 
@@ -232,7 +247,10 @@ module ifft_engine
   logic       token_reverse [TOKEN_STAGES];
   logic [3:0] token_twiddle [TOKEN_STAGES];
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The tokens run on the busy clock. The last read walk ends at least 13
+  // cycles before busy falls and the walker then stays still, so every stage
+  // already holds the idle value that a free clock would keep loading.
+  always_ff @(posedge datapath_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int d = 0; d < TOKEN_STAGES; d++) begin
         token_valid[d]   <= 1'b0;
@@ -261,17 +279,9 @@ module ifft_engine
   // Datapath
   // ----------------------------------------------------------------------------
 
-  logic datapath_clk;
-
-  clock_gate u_clock_gate (
-    .clk         (core_clk),
-    .enable      (busy),
-    .test_enable (scan_en),
-    .gated_clk   (datapath_clk)
-  );
-
   ifft_datapath u_datapath (
     .clk           (datapath_clk),
+    .scan_en       (scan_en),
     .pass          (pass),
     .read_point    (read_point),
     .bank_write    (token_valid[3]),

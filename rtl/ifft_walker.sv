@@ -5,6 +5,7 @@
 module ifft_walker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  pass,
   output logic        active,
@@ -31,6 +32,7 @@ module ifft_walker (
   logic              carry;
   logic [11:0]       base_step;
   logic              base_down;
+  logic              walk_clk;
 
   // ----------------------------------------------------------------------------
   // Step selection
@@ -72,7 +74,14 @@ module ifft_walker (
   // Walk state
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (start | active),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       active   <= 1'b0;
       backward <= '0;
@@ -89,7 +98,7 @@ module ifft_walker (
       for (int x = 0; x < DIGITS; x++) begin
         position[x] <= 3'd0;
       end
-    end else if (active) begin
+    end else begin
       if (walk_last) begin
         active <= 1'b0;
       end
