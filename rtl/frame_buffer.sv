@@ -71,6 +71,7 @@ module frame_buffer (
   logic          fill_store;
   logic          fill_orphan;
   logic          fill_last;
+  logic          fill_clk;
   logic [11:0]   fill_count;
   logic [31:0]   fill_point;
   logic [9:0]    fill_word;
@@ -90,12 +91,20 @@ module frame_buffer (
   // Symbol times 32 as a 16-bit point
   assign fill_point = {fill_data[19], fill_data[19:10], 5'd0, fill_data[9], fill_data[9:0], 5'd0};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // A start is also a store
+  clock_gate u_fill_gate (
+    .clk         (core_clk),
+    .enable      (fill_store),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fill_count <= 12'd0;
     end else if (fill_start) begin
       fill_count <= 12'd1;
-    end else if (fill_store) begin
+    end else begin
       fill_count <= fill_count + 12'd1;
     end
   end
@@ -106,6 +115,7 @@ module frame_buffer (
   ) u_fill_position (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .restart (fill_start),
     .advance (fill_store),
     .word    (fill_word),
@@ -155,6 +165,9 @@ module frame_buffer (
   // ----------------------------------------------------------------------------
 
   logic        drain_active;
+  logic        drain_begin;
+  logic        issue_clk;
+  logic        transfer_clk;
   logic [11:0] issue_count;
   logic [11:0] transfer_count;
   logic        drain_issue;
@@ -167,11 +180,14 @@ module frame_buffer (
   logic [2:0]  drain_half_stage;
   logic [31:0] drain_point;
   logic [1:0]  queue_count;
+  logic        head_clk;
+  logic        tail_clk;
   logic [31:0] queue_data [2];
   logic        body_pop;
   logic        body_last;
 
   // Two queue places cover the reads in flight
+  assign drain_begin  = frame_take & frame_ready;
   assign drain_credit = ({1'b0, queue_count} + 3'(drain_valid[0]) + 3'(drain_valid[1]) + 3'(drain_valid[2])) < 3'd2;
   assign drain_issue  = drain_active & (issue_count != POINTS) & drain_credit;
   assign body_pop     = body_valid & body_ready;
@@ -183,6 +199,7 @@ module frame_buffer (
   ) u_drain_position (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .restart (drain_issue & (issue_count == 12'd0)),
     .advance (drain_issue),
     .word    (drain_word),
@@ -190,62 +207,96 @@ module frame_buffer (
     .ram     (drain_ram)
   );
 
+  // Issue and transfer counts
+  clock_gate u_issue_gate (
+    .clk         (core_clk),
+    .enable      (drain_begin | drain_issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  clock_gate u_transfer_gate (
+    .clk         (core_clk),
+    .enable      (drain_begin | body_pop),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      issue_count <= 12'd0;
+    end else if (drain_begin) begin
+      issue_count <= 12'd0;
+    end else begin
+      issue_count <= issue_count + 12'd1;
+    end
+  end
+
+  always_ff @(posedge transfer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      transfer_count <= 12'd0;
+    end else if (drain_begin) begin
+      transfer_count <= 12'd0;
+    end else begin
+      transfer_count <= transfer_count + 12'd1;
+    end
+  end
+
+  // Read pipeline
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      issue_count      <= 12'd0;
-      transfer_count   <= 12'd0;
       drain_valid      <= 3'd0;
       drain_ram_stage  <= 3'd0;
       drain_half_stage <= 3'd0;
     end else begin
-      if (frame_take & frame_ready) begin
-        issue_count    <= 12'd0;
-        transfer_count <= 12'd0;
-      end else begin
-        if (drain_issue) begin
-          issue_count <= issue_count + 12'd1;
-        end
-        if (body_pop) begin
-          transfer_count <= transfer_count + 12'd1;
-        end
-      end
-
       drain_valid      <= {drain_valid[1:0], drain_issue};
       drain_ram_stage  <= {drain_ram_stage[1:0], drain_ram};
       drain_half_stage <= {drain_half_stage[1:0], drain_half};
     end
   end
 
+  // Output queue
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      queue_count   <= 2'd0;
+      queue_count <= 2'd0;
+    end else if (drain_valid[2] & ~body_pop) begin
+      queue_count <= queue_count + 2'd1;
+    end else if (body_pop & ~drain_valid[2]) begin
+      queue_count <= queue_count - 2'd1;
+    end
+  end
+
+  // The head takes the arriving word when no other word stays queued, and
+  // otherwise the tail word, a stale one too when the queue runs empty
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (body_pop | (drain_valid[2] & (queue_count == 2'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (drain_valid[2] & (queue_count != {1'b0, body_pop})),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       queue_data[0] <= 32'd0;
+    end else if (drain_valid[2] & (queue_count == {1'b0, body_pop})) begin
+      queue_data[0] <= drain_point;
+    end else begin
+      queue_data[0] <= queue_data[1];
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       queue_data[1] <= 32'd0;
     end else begin
-      case ({drain_valid[2], body_pop})
-        2'b10: begin
-          queue_count <= queue_count + 2'd1;
-          if (queue_count == 2'd0) begin
-            queue_data[0] <= drain_point;
-          end else begin
-            queue_data[1] <= drain_point;
-          end
-        end
-        2'b01: begin
-          queue_count   <= queue_count - 2'd1;
-          queue_data[0] <= queue_data[1];
-        end
-        2'b11: begin
-          if (queue_count == 2'd1) begin
-            queue_data[0] <= drain_point;
-          end else begin
-            queue_data[0] <= queue_data[1];
-            queue_data[1] <= drain_point;
-          end
-        end
-        default: begin
-        end
-      endcase
+      queue_data[1] <= drain_point;
     end
   end
 
@@ -260,10 +311,7 @@ module frame_buffer (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int b = 0; b < BUFFERS; b++) begin
-        state[b]          <= EMPTY;
-        stored_mode[b]    <= 1'b0;
-        stored_boost[b]   <= 14'd0;
-        stored_capture[b] <= 1'b0;
+        state[b] <= EMPTY;
       end
       fill_index          <= 2'd0;
       transform_index     <= 2'd0;
@@ -280,12 +328,8 @@ module frame_buffer (
       orphan_symbol_event <= fill_orphan;
       ifft_start          <= 1'b0;
 
-      // A short frame restarts in its buffer and keeps the capture flag
       if (fill_start) begin
-        state[fill_index]          <= FILLING;
-        stored_mode[fill_index]    <= hdr_mode;
-        stored_boost[fill_index]   <= hdr_boost;
-        stored_capture[fill_index] <= (fill_open & stored_capture[fill_index]) | trigger_pending;
+        state[fill_index] <= FILLING;
       end
       if (fill_last) begin
         state[fill_index] <= FULL;
@@ -311,6 +355,31 @@ module frame_buffer (
         state[drain_index] <= EMPTY;
         drain_index        <= next_buffer(drain_index);
         drain_active       <= 1'b0;
+      end
+    end
+  end
+
+  // Frame attributes, stored at the sof. A short frame restarts in its buffer
+  // and keeps the capture flag.
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_stored
+    logic stored_clk;
+
+    clock_gate u_stored_gate (
+      .clk         (core_clk),
+      .enable      (fill_start & (fill_index == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (stored_clk)
+    );
+
+    always_ff @(posedge stored_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        stored_mode[b]    <= 1'b0;
+        stored_boost[b]   <= 14'd0;
+        stored_capture[b] <= 1'b0;
+      end else begin
+        stored_mode[b]    <= hdr_mode;
+        stored_boost[b]   <= hdr_boost;
+        stored_capture[b] <= (fill_open & stored_capture[b]) | trigger_pending;
       end
     end
   end
@@ -344,17 +413,23 @@ module frame_buffer (
   logic        read_hit      [RAMS];
   logic        write_hit     [RAMS];
   logic        drain_hit     [RAMS];
+  logic        pin_access    [RAMS];
   logic        fill_here     [BUFFERS];
+  logic        write_here    [BUFFERS];
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
-      fill_here[b] = fill_store & (fill_index == 2'(b));
+      fill_here[b]  = fill_store & (fill_index == 2'(b));
+      write_here[b] = transform_running & (transform_index == 2'(b)) & ifft_write_enable;
       for (int r = 0; r < 2; r++) begin
         fill_hit[2*b+r]  = fill_here[b] & (fill_ram == 1'(r));
         read_hit[2*b+r]  = transform_running & (transform_index == 2'(b)) & ifft_read_enable & (ifft_read_ram == 1'(r));
-        write_hit[2*b+r] = transform_running & (transform_index == 2'(b)) & ifft_write_enable & (ifft_write_ram == 1'(r));
+        write_hit[2*b+r] = write_here[b] & (ifft_write_ram == 1'(r));
         drain_hit[2*b+r] = drain_issue & (drain_index == 2'(b)) & (drain_ram == 1'(r));
       end
+    end
+    for (int q = 0; q < RAMS; q++) begin
+      pin_access[q] = fill_hit[q] | read_hit[q] | write_hit[q] | drain_hit[q];
     end
   end
 
@@ -366,14 +441,25 @@ module frame_buffer (
       end
     end else begin
       for (int q = 0; q < RAMS; q++) begin
-        pin_enable[q] <= fill_hit[q] | read_hit[q] | write_hit[q] | drain_hit[q];
+        pin_enable[q] <= pin_access[q];
         pin_write[q]  <= fill_hit[q] | write_hit[q];
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int q = 0; q < RAMS; q++) begin
+  // Address and masks, clocked on every access. The masks load only for a
+  // write and hold through a read.
+  for (genvar q = 0; q < RAMS; q++) begin : g_pins
+    logic pin_clk;
+
+    clock_gate u_pin_gate (
+      .clk         (core_clk),
+      .enable      (pin_access[q]),
+      .test_enable (scan_en),
+      .gated_clk   (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
       if (fill_hit[q]) begin
         pin_address[q]   <= fill_word;
         pin_mask_high[q] <= fill_half;
@@ -384,11 +470,24 @@ module frame_buffer (
         pin_mask_low[q]  <= ~ifft_write_half;
       end else if (read_hit[q]) begin
         pin_address[q]   <= ifft_read_address;
-      end else if (drain_hit[q]) begin
+      end else begin
         pin_address[q]   <= drain_word;
       end
     end
-    for (int b = 0; b < BUFFERS; b++) begin
+  end
+
+  // Write data, clocked only for a write to the buffer
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_data
+    logic data_clk;
+
+    clock_gate u_data_gate (
+      .clk         (core_clk),
+      .enable      (fill_here[b] | write_here[b]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       pin_data[b] <= fill_here[b] ? fill_point : ifft_write_point;
     end
   end
@@ -461,8 +560,34 @@ module frame_buffer (
   );
 
   // The read takes most of the period, so its register sits at the macro pins
-  always_ff @(posedge core_clk) begin
-    for (int q = 0; q < RAMS; q++) begin
+  // with nothing in front of D. It is clocked only at the end of the cycle
+  // after a read of its RAM, and the transform or drain takes the word in the
+  // cycle that follows.
+  logic read_done [RAMS];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int q = 0; q < RAMS; q++) begin
+        read_done[q] <= 1'b0;
+      end
+    end else begin
+      for (int q = 0; q < RAMS; q++) begin
+        read_done[q] <= pin_enable[q] & ~pin_write[q];
+      end
+    end
+  end
+
+  for (genvar q = 0; q < RAMS; q++) begin : g_read
+    logic read_clk;
+
+    clock_gate u_read_gate (
+      .clk         (core_clk),
+      .enable      (read_done[q]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       read_data[q] <= ram_rdata[q];
     end
   end

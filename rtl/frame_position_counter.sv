@@ -8,6 +8,7 @@ module frame_position_counter #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       restart,
   input  logic       advance,
   output logic [9:0] word,
@@ -62,6 +63,7 @@ module frame_position_counter #(
   logic [2:0] next_digit3;
   logic [4:0] next_digit4;
   logic [5:0] digit4_sum;
+  logic       digit_clk;
 
   // Restart stands for point 0 now, so the digits move on to point 1
   always_comb begin
@@ -80,13 +82,20 @@ module frame_position_counter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_digit_gate (
+    .clk         (clk),
+    .enable      (restart | advance),
+    .test_enable (scan_en),
+    .gated_clk   (digit_clk)
+  );
+
+  always_ff @(posedge digit_clk or negedge rst_n) begin
     if (!rst_n) begin
       digit1 <= 2'd0;
       digit2 <= 3'd0;
       digit3 <= 3'd0;
       digit4 <= 5'd0;
-    end else if (restart | advance) begin
+    end else begin
       digit1 <= next_digit1;
       digit2 <= next_digit2;
       digit3 <= next_digit3;

@@ -373,6 +373,57 @@ module frame_buffer_tb;
   end
 
   // ----------------------------------------------------------------------------
+  // Gated read and write registers
+  // ----------------------------------------------------------------------------
+
+  // Free copies of the RAM outputs and of the write data, loaded at every edge
+  logic [63:0] read_shadow [6];
+  logic [31:0] data_shadow [3];
+  int          read_checks = 0;
+  int          data_checks = 0;
+
+  always @(posedge core_clk) begin
+    for (int q = 0; q < 6; q++) begin
+      read_shadow[q] <= dut.ram_rdata[q];
+    end
+    for (int b = 0; b < 3; b++) begin
+      data_shadow[b] <= dut.fill_here[b] ? dut.fill_point : dut.ifft_write_point;
+    end
+  end
+
+  // The read register must match where the bank or the drain queue takes its
+  // word, and the write data at every RAM write
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      if (dut.u_ifft.token_valid[3]) begin
+        read_checks++;
+        if (dut.read_data[dut.transform_source] !== read_shadow[dut.transform_source]) begin
+          fail($sformatf("transform reads %h from gated read register %0d, free copy %h",
+                         dut.read_data[dut.transform_source], dut.transform_source,
+                         read_shadow[dut.transform_source]));
+        end
+      end
+      if (dut.drain_valid[2]) begin
+        read_checks++;
+        if (dut.read_data[dut.drain_source] !== read_shadow[dut.drain_source]) begin
+          fail($sformatf("drain reads %h from gated read register %0d, free copy %h",
+                         dut.read_data[dut.drain_source], dut.drain_source,
+                         read_shadow[dut.drain_source]));
+        end
+      end
+      for (int q = 0; q < 6; q++) begin
+        if (dut.pin_enable[q] && dut.pin_write[q]) begin
+          data_checks++;
+          if (dut.pin_data[q / 2] !== data_shadow[q / 2]) begin
+            fail($sformatf("RAM %0d writes %h from gated write data, free copy %h", q,
+                           dut.pin_data[q / 2], data_shadow[q / 2]));
+          end
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Result
   // ----------------------------------------------------------------------------
 
@@ -423,6 +474,8 @@ module frame_buffer_tb;
     $display("frame_buffer_tb: %0d frames drained, %0d missed, %0d stall cycles", drained_frames,
              missed_frames, stall_cycles);
     $display("frame_buffer_tb: transform %0d core cycles from start to done", transform_worst);
+    $display("frame_buffer_tb: gated registers checked at %0d reads and %0d writes", read_checks,
+             data_checks);
     $display("frame_buffer_tb: passes of the first transform differ in %0d %0d %0d %0d %0d %0d points",
              pass_mismatches[0], pass_mismatches[1], pass_mismatches[2], pass_mismatches[3],
              pass_mismatches[4], pass_mismatches[5]);
