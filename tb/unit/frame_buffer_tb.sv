@@ -23,7 +23,7 @@ module frame_buffer_tb;
   // ----------------------------------------------------------------------------
 
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n;
   logic        fill_valid = 1'b0;
   logic        fill_ready;
   logic        fill_sof = 1'b0;
@@ -333,6 +333,8 @@ module frame_buffer_tb;
       frame_capture_set[f] = (f == 0) || (f == 2);
     end
 
+    // Reset falls after time 0, so that registers on gated clocks see the edge
+    #1 core_rst_n = 1'b0;
     repeat (5) @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (3) @(negedge core_clk);
