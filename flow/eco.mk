@@ -19,7 +19,9 @@ ECO_CASES          ?= unit_loop registers two_blocks core_reset conv_reset
 # ------------------------------------------------------------------------------
 
 # The base sources stay as they are, so that the base database still rebuilds
-# exactly. The revision's sources are a patched copy.
+# exactly. The revision's sources are a patched copy. A hunk must match its
+# context exactly, though it may have moved with edits of the base. patch
+# would keep a backup of every file whose hunks moved, so none is asked for.
 eco-source: $(ECO_DESIGN)
 
 $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED_FILES)
@@ -27,7 +29,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED_FILES)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	    patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	if [ -n "$(ECO_CASES)" ]; then \
