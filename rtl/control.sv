@@ -5,6 +5,7 @@
 module control (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // Packets from the input
   input  logic        cfg_valid,
@@ -114,24 +115,108 @@ module control (
   // Configuration registers
   // ----------------------------------------------------------------------------
 
+  logic boost_write;
+  logic step_write;
+  logic delay_write;
+  logic address_write;
+  logic staged_write;
+  logic boost_clk;
+  logic step_clk;
+  logic delay_clk;
+  logic address_clk;
+  logic staged_clk;
+
+  assign boost_write   = write_strobe & (packet_addr == ADDR_HDR_BOOST);
+  assign step_write    = write_strobe & (packet_addr == ADDR_STEP);
+  assign delay_write   = write_strobe & (packet_addr == ADDR_FB_DELAY);
+  assign address_write = write_strobe & (packet_addr == ADDR_TBL_ADDR);
+  assign staged_write  = write_strobe & (packet_addr == ADDR_TBL_I);
+
+  // HDR_MODE stays on the free clock, because a gate costs more than its one
+  // multiplexer.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      hdr_mode      <= 1'b0;
-      hdr_boost     <= BOOST_RESET;
-      step          <= STEP_RESET;
+      hdr_mode <= 1'b0;
+    end else if (write_strobe & (packet_addr == ADDR_HDR_MODE)) begin
+      hdr_mode <= packet_value[0];
+    end
+  end
+
+  // Every gate in this unit stays open during reset. A simulation whose
+  // synchronized reset starts low never sees it fall, and the registers then
+  // take their reset values from a clock edge.
+  clock_gate u_boost_gate (
+    .clk         (core_clk),
+    .enable      (boost_write | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (boost_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (step_write | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_delay_gate (
+    .clk         (core_clk),
+    .enable      (delay_write | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (core_clk),
+    .enable      (address_write | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_staged_gate (
+    .clk         (core_clk),
+    .enable      (staged_write | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge boost_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hdr_boost <= BOOST_RESET;
+    end else begin
+      hdr_boost <= packet_value;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      step <= STEP_RESET;
+    end else begin
+      step <= packet_value[3:0];
+    end
+  end
+
+  always_ff @(posedge delay_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       capture_delay <= FB_DELAY_RESET;
-      tbl_addr      <= 6'd0;
-      staged_i      <= 12'd0;
-    end else if (write_strobe) begin
-      case (packet_addr)
-        ADDR_HDR_MODE:  hdr_mode      <= packet_value[0];
-        ADDR_HDR_BOOST: hdr_boost     <= packet_value;
-        ADDR_STEP:      step          <= packet_value[3:0];
-        ADDR_FB_DELAY:  capture_delay <= packet_value[9:0];
-        ADDR_TBL_ADDR:  tbl_addr      <= packet_value[5:0];
-        ADDR_TBL_I:     staged_i      <= packet_value[11:0];
-        default:        ;
-      endcase
+    end else begin
+      capture_delay <= packet_value[9:0];
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tbl_addr <= 6'd0;
+    end else begin
+      tbl_addr <= packet_value[5:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      staged_i <= 12'd0;
+    end else begin
+      staged_i <= packet_value[11:0];
     end
   end
 
@@ -185,22 +270,34 @@ module control (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tbl_write    <= 1'b0;
-      tbl_wdata_q  <= 12'd0;
       table_settle <= 2'd0;
     end else begin
       // The table refuses a write while the loop runs, and the ignored count
       // looks at the same cycle, so a commit next to a block start is never lost.
       tbl_write <= table_commit;
 
-      if (table_commit) begin
-        tbl_wdata_q <= packet_value[11:0];
-      end
-
-      if (table_commit | (write_strobe & (packet_addr == ADDR_TBL_ADDR))) begin
+      if (table_commit | address_write) begin
         table_settle <= TABLE_SETTLE;
       end else if (table_settle != 2'd0) begin
         table_settle <= table_settle - 2'd1;
       end
+    end
+  end
+
+  logic commit_clk;
+
+  clock_gate u_commit_gate (
+    .clk         (core_clk),
+    .enable      (table_commit | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tbl_wdata_q <= 12'd0;
+    end else begin
+      tbl_wdata_q <= packet_value[11:0];
     end
   end
 
@@ -220,18 +317,39 @@ module control (
     frame_out_event
   };
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        event_count[k] <= 16'd0;
+  // TABLE_WRITES_IGNORED stays on the free clock, so that the clip-guard
+  // revision changes only the logic in front of its registers.
+  for (genvar k = 0; k < 8; k++) begin : g_count
+    logic [15:0] count;
+
+    if (k == 6) begin : g_free
+      always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          count <= 16'd0;
+        end else if (count_event[k]) begin
+          count <= count + 16'd1;
+        end
       end
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        if (count_event[k]) begin
-          event_count[k] <= event_count[k] + 16'd1;
+    end else begin : g_gated
+      logic count_clk;
+
+      clock_gate u_count_gate (
+        .clk         (core_clk),
+        .enable      (count_event[k] | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          count <= 16'd0;
+        end else begin
+          count <= count + 16'd1;
         end
       end
     end
+
+    assign event_count[k] = count;
   end
 
   // ----------------------------------------------------------------------------
@@ -263,26 +381,58 @@ module control (
 
   // Two slots, the head driving the port. The spare slot is only taken while
   // the head is. A word leaves exactly at the edge where sts_valid and
-  // sts_ready are both high, and sts_ready only steers the last multiplexer.
+  // sts_ready are both high. sts_ready reaches the valid flags and the gate
+  // enables, and no data input.
+  logic head_load;
+  logic spare_load;
+  logic head_clk;
+  logic spare_clk;
+
+  assign head_load  = ~sts_valid | sts_ready;
+  assign spare_load = sts_valid & ~sts_ready & read_strobe;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sts_valid   <= 1'b0;
-      sts_data    <= 16'd0;
       spare_valid <= 1'b0;
-      spare_data  <= 16'd0;
     end else if (sts_valid & sts_ready) begin
       sts_valid   <= spare_valid | read_strobe;
-      sts_data    <= spare_valid ? spare_data : read_value;
       spare_valid <= 1'b0;
     end else begin
       sts_valid <= sts_valid | read_strobe;
-      if (!sts_valid) begin
-        sts_data <= read_value;
-      end
-      if (sts_valid & read_strobe) begin
+      if (spare_load) begin
         spare_valid <= 1'b1;
-        spare_data  <= read_value;
       end
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (core_clk),
+    .enable      (spare_load | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sts_data <= 16'd0;
+    end else begin
+      sts_data <= spare_valid ? spare_data : read_value;
+    end
+  end
+
+  always_ff @(posedge spare_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      spare_data <= 16'd0;
+    end else begin
+      spare_data <= read_value;
     end
   end
 

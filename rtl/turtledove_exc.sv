@@ -181,6 +181,7 @@ module turtledove_exc #(
   control u_control (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
+    .scan_en             (scan_en),
     .cfg_valid           (cfg_valid),
     .cfg_ready           (cfg_ready),
     .cfg_data            (cfg_data),
