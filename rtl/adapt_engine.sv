@@ -254,24 +254,42 @@ module adapt_engine (
   logic signed [11:0] raw_y_re;
   logic signed [11:0] raw_y_im;
   logic               raw_ovr;
+  logic               raw_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_valid <= 1'b0;
       raw_valid  <= 1'b0;
-      raw_u_re   <= '0;
-      raw_u_im   <= '0;
-      raw_y_re   <= '0;
-      raw_y_im   <= '0;
-      raw_ovr    <= 1'b0;
     end else begin
       read_valid <= read_issue;
       raw_valid  <= read_valid;
-      raw_u_re   <= ref_rdata[27:14];
-      raw_u_im   <= ref_rdata[13:0];
-      raw_y_re   <= fb_rdata[23:12];
-      raw_y_im   <= fb_rdata[11:0];
-      raw_ovr    <= fb_rdata[24];
+    end
+  end
+
+  // Loaded only with the word of a read, because nothing uses the registers
+  // in other cycles. This gate and those of the loop stay open during reset,
+  // so that a clock edge resets their registers also where the synchronized
+  // reset never falls.
+  clock_gate u_raw_gate (
+    .clk         (core_clk),
+    .enable      (read_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      raw_u_re <= '0;
+      raw_u_im <= '0;
+      raw_y_re <= '0;
+      raw_y_im <= '0;
+      raw_ovr  <= 1'b0;
+    end else begin
+      raw_u_re <= ref_rdata[27:14];
+      raw_u_im <= ref_rdata[13:0];
+      raw_y_re <= fb_rdata[23:12];
+      raw_y_im <= fb_rdata[11:0];
+      raw_ovr  <= fb_rdata[24];
     end
   end
 
@@ -307,8 +325,39 @@ module adapt_engine (
   // Update loop
   // ----------------------------------------------------------------------------
 
+  logic loop_clk;
+  logic pair_clk;
+  logic current_clk;
+
+  // The loop runs only in the adapt state. The state ends at the edge that
+  // closes pair 1023, when no pair is left in the fetch pipeline, so both
+  // phases stop at 0 and the loop holds until the next block start.
+  clock_gate u_loop_gate (
+    .clk         (core_clk),
+    .enable      (adapting | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  // Pair registers, on their own load conditions
+  clock_gate u_pair_gate (
+    .clk         (core_clk),
+    .enable      (raw_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  clock_gate u_current_gate (
+    .clk         (core_clk),
+    .enable      (block_start | raw_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
   adapt_loop u_loop (
-    .clk                   (core_clk),
+    .clk                   (loop_clk),
+    .pair_clk              (pair_clk),
+    .current_clk           (current_clk),
     .rst_n                 (core_rst_n),
     .block_start           (block_start),
     .prep_valid            (raw_valid),

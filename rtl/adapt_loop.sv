@@ -4,6 +4,8 @@
 
 module adapt_loop (
   input  logic        clk,
+  input  logic        pair_clk,
+  input  logic        current_clk,
   input  logic        rst_n,
   input  logic        block_start,
 
@@ -82,25 +84,16 @@ module adapt_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // y(n) side
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       index0            <= '0;
-      index1            <= '0;
       y0_re             <= '0;
       y0_im             <= '0;
-      y1_re             <= '0;
-      y1_im             <= '0;
-      u_re              <= '0;
-      u_im              <= '0;
-      pair_ovr          <= 1'b0;
       step0_sum         <= '0;
       exact0_sum        <= 1'b0;
       step0_difference  <= '0;
       exact0_difference <= 1'b0;
-      step1_sum         <= '0;
-      exact1_sum        <= 1'b0;
-      step1_difference  <= '0;
-      exact1_difference <= 1'b0;
     end else if (block_start) begin
       index0            <= '0;
       y0_re             <= '0;
@@ -109,20 +102,37 @@ module adapt_loop (
       exact0_sum        <= 1'b1;
       step0_difference  <= -14'sd1;
       exact0_difference <= 1'b1;
-    end else if (prep_valid) begin
+    end else begin
       index0            <= prep_index;
-      index1            <= index0;
       y0_re             <= prep_y[23:12];
       y0_im             <= prep_y[11:0];
+      step0_sum         <= prep_step_sum;
+      exact0_sum        <= prep_sum_exact;
+      step0_difference  <= prep_step_difference;
+      exact0_difference <= prep_difference_exact;
+    end
+  end
+
+  // y(n-1) side and the pair's reference sample
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index1            <= '0;
+      y1_re             <= '0;
+      y1_im             <= '0;
+      u_re              <= '0;
+      u_im              <= '0;
+      pair_ovr          <= 1'b0;
+      step1_sum         <= '0;
+      exact1_sum        <= 1'b0;
+      step1_difference  <= '0;
+      exact1_difference <= 1'b0;
+    end else begin
+      index1            <= index0;
       y1_re             <= y0_re;
       y1_im             <= y0_im;
       u_re              <= prep_u[27:14];
       u_im              <= prep_u[13:0];
       pair_ovr          <= prep_ovr;
-      step0_sum         <= prep_step_sum;
-      exact0_sum        <= prep_sum_exact;
-      step0_difference  <= prep_step_difference;
-      exact0_difference <= prep_difference_exact;
       step1_sum         <= step0_sum;
       exact1_sum        <= exact0_sum;
       step1_difference  <= step0_difference;
@@ -173,8 +183,8 @@ module adapt_loop (
   assign g1_re_y1_im = g1_re * y1_im;
   assign g1_im_y1_re = g1_im * y1_re;
 
-  // Loaded every cycle. Only the values taken at the end of phase A are
-  // used, which keeps an enable mux off the slowest path.
+  // Loaded on every edge of the loop clock. Only the values taken at the end
+  // of phase A are used, which keeps an enable mux off the slowest path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product0_re <= '0;
