@@ -273,6 +273,87 @@ module adapt_loop_tb;
   end
 
   // ----------------------------------------------------------------------------
+  // Gated registers
+  // ----------------------------------------------------------------------------
+
+  // Free-running copies of the registers that hold between the cycles in
+  // which they are used. A gated register must equal its copy in every cycle
+  // in which it is read: the loop phases always, the products and held gains
+  // in phase B, and the fetched words while raw_valid is high.
+  logic               free_phase_a = 1'b0;
+  logic               free_phase_b = 1'b0;
+  logic signed [24:0] free_product [4];
+  logic signed [11:0] free_held    [4];
+  logic        [52:0] free_raw;
+  int                 gated_reads = 0;
+  int                 gated_misses = 0;
+
+  always @(posedge core_clk) begin
+    logic signed [11:0] gain [4];
+    logic signed [11:0] sample [4];
+    logic signed [23:0] term [8];
+    logic signed [24:0] product [4];
+    logic signed [11:0] held [4];
+
+    product = '{u_adapt_engine.u_loop.product0_re, u_adapt_engine.u_loop.product0_im,
+                u_adapt_engine.u_loop.product1_re, u_adapt_engine.u_loop.product1_im};
+    held    = '{u_adapt_engine.u_loop.held_g0_re, u_adapt_engine.u_loop.held_g0_im,
+                u_adapt_engine.u_loop.held_g1_re, u_adapt_engine.u_loop.held_g1_im};
+
+    if (core_rst_n) begin
+      if (u_adapt_engine.u_loop.phase_a !== free_phase_a || u_adapt_engine.u_loop.phase_b !== free_phase_b) begin
+        fail($sformatf("loop phases %b%b, free copies %b%b", u_adapt_engine.u_loop.phase_a,
+                       u_adapt_engine.u_loop.phase_b, free_phase_a, free_phase_b));
+        gated_misses++;
+      end
+      if (u_adapt_engine.u_loop.phase_b) begin
+        for (int k = 0; k < 4; k++) begin
+          if (product[k] !== free_product[k] || held[k] !== free_held[k]) begin
+            fail($sformatf("loop product %0d holds %07h and gain %03h, free copies %07h and %03h", k,
+                           product[k], held[k], free_product[k], free_held[k]));
+            gated_misses++;
+          end
+        end
+        gated_reads++;
+      end
+      if (u_adapt_engine.raw_valid) begin
+        if ({u_adapt_engine.raw_u_re, u_adapt_engine.raw_u_im, u_adapt_engine.raw_y_re,
+             u_adapt_engine.raw_y_im, u_adapt_engine.raw_ovr} !== free_raw) begin
+          fail("fetched pair differs from its free copy");
+          gated_misses++;
+        end
+        gated_reads++;
+      end
+    end
+
+    // The next values of the copies, from the signals ahead of this edge
+    gain   = '{loop_entry0[23:12], loop_entry0[11:0], loop_entry1[23:12], loop_entry1[11:0]};
+    sample = '{u_adapt_engine.u_loop.y0_re, u_adapt_engine.u_loop.y0_im,
+               u_adapt_engine.u_loop.y1_re, u_adapt_engine.u_loop.y1_im};
+    term[0]         = gain[0] * sample[0];
+    term[1]         = gain[1] * sample[1];
+    term[2]         = gain[0] * sample[1];
+    term[3]         = gain[1] * sample[0];
+    term[4]         = gain[2] * sample[2];
+    term[5]         = gain[3] * sample[3];
+    term[6]         = gain[2] * sample[3];
+    term[7]         = gain[3] * sample[2];
+    free_product[0] = 25'(term[0]) - 25'(term[1]);
+    free_product[1] = 25'(term[2]) + 25'(term[3]);
+    free_product[2] = 25'(term[4]) - 25'(term[5]);
+    free_product[3] = 25'(term[6]) + 25'(term[7]);
+    free_held       = gain;
+    free_raw        = {u_adapt_engine.ref_rdata[27:0], u_adapt_engine.fb_rdata[23:0], u_adapt_engine.fb_rdata[24]};
+    free_phase_b    = core_rst_n && free_phase_a;
+    free_phase_a    = core_rst_n && u_adapt_engine.raw_valid;
+  end
+
+  final begin
+    $display("adapt_loop_tb: %0d reads of gated registers, %0d differed from their free copies", gated_reads,
+             gated_misses);
+  end
+
+  // ----------------------------------------------------------------------------
   // Driver
   // ----------------------------------------------------------------------------
 
@@ -289,6 +370,17 @@ module adapt_loop_tb;
     tbl_write   = 1'b1;
     next_cycle();
     tbl_write = 1'b0;
+  endtask
+
+  // Reset leaves unity tables
+  task automatic pulse_reset();
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      shadow[entry] = (entry < 32) ? {12'd1024, 12'd0} : 24'd0;
+    end
+    core_rst_n = 1'b0;
+    repeat (3) next_cycle();
+    core_rst_n = 1'b1;
+    repeat (3) next_cycle();
   endtask
 
   // One DAC transfer, with random cycles of no valid or no ready in front
@@ -371,14 +463,31 @@ module adapt_loop_tb;
     $readmemh({vector_dir, "/tables_out.hex"}, tables_out, 0, blocks * ENTRIES - 1);
     $readmemh({vector_dir, "/trace.hex"}, trace, 0, blocks * PAIRS * 5 - 1);
 
-    // Reset leaves unity tables
+    pulse_reset();
+
+    // A core reset in mid-block stops the loop with no write left over. The
+    // pairs written before it are counted apart from the full blocks.
+    block = 0;
+    step  = 4'(meta[8]);
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      shadow[entry] = (entry < 32) ? {12'd1024, 12'd0} : 24'd0;
+      write_entry(entry, tables_in[entry]);
     end
-    core_rst_n = 1'b0;
-    repeat (3) next_cycle();
-    core_rst_n = 1'b1;
-    repeat (3) next_cycle();
+    next_cycle();
+    block_armed = 1'b1;
+    send_block(0, PAIRS + 5, PAIRS + 3);
+    wait (adapting);
+    repeat (601) next_cycle();
+    block_armed = 1'b0;
+    adapt_start = -1;
+    pulse_reset();
+    if (capturing || adapting || ovr_count != 11'd0) begin
+      fail("core reset left the engine busy");
+    end
+    $display("adapt_loop_tb: %0d writes at their cycles before a core reset in mid-block", writes_matched);
+    writes_checked = 0;
+    writes_matched = 0;
+    reads_checked  = 0;
+    repeat (200) next_cycle();
 
     // A capture that the converter side drops must not adapt
     block = 0;
