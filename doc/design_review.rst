@@ -148,3 +148,63 @@ threshold at T = 0, 11 and 15 including -2048 and -1536, the skip of both
 entries of a pair, the counts with skipped pairs, writes before, during and
 after a block, core and converter resets in mid-block with the guard on, and
 a budget of about 100 gates.
+
+4 Power plan review
+===================
+
+The power plan of the specification, section 10, and its clock-tree sizing
+in section 9 were given, with the requirements, the specification and the
+interface, to one reviewer who had no part in them, before the RTL changes
+were written. The reviewer worked resets, the first cycle after each reset,
+scan shift and capture through new gates, enables across frame and block
+starts, CLIP_GUARD writes in the ECO revision, and the tree's sizing through
+the plan. The findings below were fixed in the specification or in the flow.
+
+===  ============================================  ========  ========================================  ====================================
+ID   Failing case                                  Severity  Fix                                       Covered by
+===  ============================================  ========  ========================================  ====================================
+P1   The tree stage accepted leaves of seven       medium    One rule, stated once in section 9: a     The tree stage's list of qualifying
+     sinks near control while the ECO stage took             CLIP_GUARD register joins an ungated      leaves, which fails below ten (seen
+     only leaves of six, so a frozen base with               leaf of at most seven sinks. The tree     to fail with the count raised to
+     no six-sink leaf there left the clip guard's            stage and the ECO stage read the same     1,000), and the ECO stage's leaf
+     five registers without a clock.                         limit from the flow settings.             selection in the ECO revision.
+P2   The plan said the ECO changes only logic in   low       The reason for keeping                    The ECO revision's equivalence with
+     front of registers, never a gate's enable,              TABLE_WRITES_IGNORED free is restated,    the patched RTL and its two_blocks
+     but the guard changes the enables of the 64             and the text says that the ECO changes    run.
+     table-entry gates through the loop's write              the entry gates' enables.
+     enable.
+P3   With every pair, or only pair 1023, skipped   medium    The adapt state, and with it the loop's   The ECO revision's loop unit
+     by the guard, a loop gate closed by "the                gate, clears when pair 1023 is            testbench with an all-skipped block
+     block's last write" never closes, and                   processed, decoded from the pair count,   and test=conv_reset with pair 1023
+     CAPTURE bit 2, BLOCKS_DONE and the refusal              whether its write is made or skipped.     skipped, each followed by a commit
+     of commits stay wrong.                                  The ECO patch already ends the block on   that must apply.
+                                                             the pair's write flag before the guard.
+P4   A gate driving a wide group, such as the 64   high      Each gate's subtree is judged by the      The tree stage's report and the
+     read registers along an SRAM's 763 um pin               project's clock check over every          clock check of each sign-off run,
+     edge, adds the gate's delay and its                     core_clk sink, gated or not, on the       with insertion and skew over every
+     subtree's to those registers, about 1 ns                first tree run. Groups are kept whole,    core_clk sink, in the power record.
+     after their free neighbours, against a skew             because the tree builder places the
+     budget of 0.6 ns.                                       gate as one sink and balances its
+                                                             subtree against the free branches.
+P5   The rows with stated sizes cover about        medium    A table of expected savings by group,     The power report on each sign-off
+     1,143 registers, worth about 4.1 mW at the              the missing 0.21 mW of gates and delay    run, compared with the table, in the
+     workload's duty, against 5.56 mW needed,                cells, and how the 4.4 uW per free        power record.
+     and the classes summed to 36.95 of 37.16                register was read, added to section
+     mW.                                                     10.3.
+P6   The filter row allowed either kind of group   low       One row per filter group with its exact   The SRRC and half-band unit
+     for the accumulators, and gating a                      enable. The accumulators take             testbenches at 49, 65 and 81 taps,
+     multiply-accumulate by the flag of its last             pair_issue, which is exact in every       with assertions on the pre-adder
+     issue would skip four of its five                       cycle because an unissued slot adds       pairs and accumulators against free
+     accumulating edges.                                     zero, and only the pre-adder pairs are    copies, each seen to fail on a
+                                                             consumed-value groups.                    planted enable.
+===  ============================================  ========  ========================================  ====================================
+
+The reviewer found these sound: a gate that closes while its unit is in
+reset, with either reset alone, the first cycle after each reset with an
+access in it, scan shift and capture through a newly gated register
+including an enable from the same chain, the frame buffer's read, address,
+write-data and queue groups at a buffer rotation, a restarted fill and a
+zero-body frame, the loop's gate at block_start, at an aborted capture and at
+a core reset in mid-block, CLIP_GUARD writes while idle, capturing and
+adapting, leaves of eight against the fanout limit, the SRAM clocks left
+ungated, and no growth in cell area.

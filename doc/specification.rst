@@ -481,41 +481,78 @@ The project's power report on each sign-off run gives the figures by
 class and unit.
 
 The gates added for this target are listed below. The first column gives the
-unit and the registers, the second the enable, the third the cycle in which
-the enable is decided, and the last the kind of group.
+unit and the registers, the second the enable and the last the kind of group.
+Every enable is a
+register or shallow logic of registers and ports in the cycle before the edge
+that it controls.
 
-=====================================  ======================================  ====================  ==========
-Registers                              Enable                                  Decided               Kind
-=====================================  ======================================  ====================  ==========
-frame_buffer, read register of         the RAM performed a read at the last    registered, one       consumed
-each buffer SRAM (6 x 64)              edge (a new flag per RAM)               cycle ahead           value
-frame_buffer, address and byte         fill, IFFT or drain access to that      combinational, in     load
-masks of each buffer SRAM (6 x 12)     RAM in this cycle                       the cycle before      enable
-frame_buffer, write data of each       fill or IFFT write to that buffer       combinational, in     consumed
-buffer (3 x 32)                        in this cycle                           the cycle before      value
-frame_buffer, drain queue words        a drained word arrives or the body      combinational, in     load
-(2 x 32)                               port takes one                          the cycle before      enable
-frame_buffer, stored mode, boost       a frame start fills that buffer         combinational, in     load
-and capture flag of each buffer                                                the cycle before      enable
-ifft_engine, input bank (7 x 32)       bank write of that index, as now        registered token      load
-                                       inside the busy gate                                          enable
-ifft_engine, group snapshot            snapshot load, as now                   registered token      load
-                                                                                                     enable
-adapt_engine, memory read registers    a pair read was issued at the last      registered            consumed
-of the pair fetch                      edge                                                          value
-adapt_engine, adaptation loop          the engine is in its adapt state        registered state      see below
-predistorter, input, index, product    each stage's existing load condition    combinational, in     load
-operand, sum and queue stages                                                  the cycle before      enable
-control, configuration registers       write strobe to that address            combinational, in     load
-and staged table data                                                          the cycle before      enable
-control, event counters except         that counter's event                    combinational, in     load
-TABLE_WRITES_IGNORED                                                           the cycle before      enable
-control, status queue words            the existing load condition             combinational, in     load
-                                                                               the cycle before      enable
-srrc_filter, halfband_filter,          the existing load condition, or the     registered or         load
-pre-adder, accumulator and output      issue flag whose result is later        combinational         enable or
-stages                                 taken                                                         consumed
-=====================================  ======================================  ====================  ==========
+=====================================  ======================================  ==========
+Registers                              Enable                                  Kind
+=====================================  ======================================  ==========
+frame_buffer, read register of         a new flag per RAM, set in the cycle    consumed
+each buffer SRAM (6 x 64)              after the RAM performed a read          value
+frame_buffer, address and byte         fill, IFFT or drain access to that      load
+masks of each buffer SRAM (6 x 12)     RAM (a read keeps the masks)            enable
+frame_buffer, write data of each       fill or IFFT write to that buffer       consumed
+buffer (3 x 32)                                                                value
+frame_buffer, drain queue head and     a word taken by the body port or        load
+tail words (2 x 32)                    arriving at an empty queue (head), a    enable
+                                       word arriving while another stays
+                                       queued (tail)
+frame_buffer, stored mode, boost       a frame start fills that buffer         load
+and capture flag of each buffer                                                enable
+frame_buffer, fill, issue and          their existing advance and restart      load
+transfer counts, fill and drain        conditions                              enable
+position counters
+ifft_engine, input bank (7 x 32)       bank write of that index, behind the    load
+                                       busy gate                               enable
+ifft_engine, group snapshot            snapshot load, behind the busy gate     load
+                                                                               enable
+ifft_engine, read and write walkers    walk start or walk in progress          load
+                                                                               enable
+ifft_engine, group token pipeline      moved behind the busy gate              steady
+                                                                               input
+adapt_engine, memory read registers    a pair read was issued at the last      consumed
+of the pair fetch (53)                 edge                                    value
+adapt_engine, loop phases, products    the adapt state                         consumed
+and held gains (150)                                                           value
+adapt_engine, the current pair's       block_start or a fetched pair           load
+index, sample and step terms (59)                                              enable
+adapt_engine, the previous pair's      a fetched pair                          load
+terms, reference and over-range                                                enable
+bit (88)
+predistorter, input, index, operand,   each stage's existing load condition    load
+sum, accumulator, head and tail                                                enable
+stages (400)
+control, HDR_BOOST, STEP, FB_DELAY,    write strobe to that address            load
+TBL_ADDR and staged TBL_I                                                      enable
+control, staged TBL_Q                  the table commit                        load
+                                                                               enable
+control, event counters except         that counter's event                    load
+TABLE_WRITES_IGNORED                                                           enable
+control, status head and spare         the existing load conditions            load
+words                                                                          enable
+srrc_filter, halfband_filter,          the issue flag of the slot              consumed
+pre-adder pairs                                                                value
+srrc_filter, halfband_filter,          the pair's issue flag, one stage later  load
+accumulators                           (an unissued slot adds zero)            enable
+srrc_filter output register,           the output move, and the move into      load
+halfband_filter FIFO entries           that entry                              enable
+=====================================  ======================================  ==========
+
+The group token pipeline of the IFFT loads in every cycle, but its input is
+steady in every cycle in which the busy gate is closed, because the last read
+walk ends at least 13 cycles before busy falls and the walkers then hold. At
+the edge that starts a transform the free register would load that same idle
+value, and after reset the idle value is the reset value. HDR_MODE, the
+fb_delay copy and TABLE_WRITES_IGNORED keep the free clock, and so do the
+valid, step and count registers that the enables come from.
+
+The gates in control and in the adaptation engine are also opened by the core
+reset (enable or reset asserted). A simulation whose reset is low from time
+zero applies an asynchronous reset only at a clock edge, and several of those
+registers reset to values other than zero. The other new gates hold
+registers that reset to zero or have no reset.
 
 The savings expected from the table are estimated below from the workload's
 duty of each group, at 4.4 uW a free register, before the gates' own power.
@@ -542,16 +579,20 @@ The target needs 5.56 mW, so the estimate leaves about 1.8 mW for the gates'
 own power and the estimate's error.
 
 The adaptation loop runs only while the engine adapts. Its clock is gated by
-the adapt state, which is set at the edge that also sets block_start and
+the adapt state, which is set at the edge that also sets block_start, so the
+loop's first clocked edge is the one that takes block_start. At that earlier
+edge the free loop held too, because no fetched pair was valid. The state is
 cleared at the edge at which pair 1023 is processed, decoded from the pair
-count, whether its table write is made or, in the ECO revision, skipped. At
-that edge both loop phases
-take 0 from an empty fetch pipeline, because every pair of the block has been
-read, so the loop stops with no pair in flight and no write enabled, and its
-outputs are read by nothing until the next block's block_start clears it. A
-capture that is aborted never reaches the adapt state. The loop's internal
-timing within a block is unchanged, so it stays two cycles long and bit-exact
-with the model's per-pair trace.
+count, whether its table write is made or, in the ECO revision, skipped. That
+edge is still clocked, and both loop phases take 0 at it, because the last
+read was issued four cycles earlier and the fetch stops after 1,024 reads.
+The loop then stops with no pair in flight. Of its outputs only the write
+data differ from a free loop's, and the table takes them only with the write
+flag, which stays 0. The next block_start clears the current pair's terms,
+and the products are loaded again in the first phase A. A capture abort acts
+only before the adapt state, and a core reset clears the loop whatever its
+gate does. The loop's timing within a block is unchanged, so it stays two
+cycles long and bit-exact with the model's per-pair trace.
 
 TABLE_WRITES_IGNORED keeps its free clock because the clip-guard revision of
 section 11 changes its increment, so that revision changes only the logic in
