@@ -562,7 +562,8 @@ module frame_buffer (
   // The read takes most of the period, so its register sits at the macro pins
   // with nothing in front of D. It is clocked only at the end of the cycle
   // after a read of its RAM, and the transform or drain takes the word in the
-  // cycle that follows.
+  // cycle that follows. Each byte has its own gate so that the gate can be
+  // placed among its registers along the pin edge, as a clock leaf.
   logic read_done [RAMS];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -578,17 +579,19 @@ module frame_buffer (
   end
 
   for (genvar q = 0; q < RAMS; q++) begin : g_read
-    logic read_clk;
+    for (genvar k = 0; k < 8; k++) begin : g_byte
+      logic byte_clk;
 
-    clock_gate u_read_gate (
-      .clk         (core_clk),
-      .enable      (read_done[q]),
-      .test_enable (scan_en),
-      .gated_clk   (read_clk)
-    );
+      clock_gate u_byte_gate (
+        .clk         (core_clk),
+        .enable      (read_done[q]),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
 
-    always_ff @(posedge read_clk) begin
-      read_data[q] <= ram_rdata[q];
+      always_ff @(posedge byte_clk) begin
+        read_data[q][8*k+:8] <= ram_rdata[q][8*k+:8];
+      end
     end
   end
 

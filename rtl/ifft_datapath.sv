@@ -6,6 +6,7 @@ module ifft_datapath
   import dsp_constants_pkg::*;
   import ifft_order_pkg::*;
 (
+  input  logic        core_clk,
   input  logic        clk,
   input  logic        scan_en,
   input  logic [2:0]  pass,
@@ -138,19 +139,35 @@ module ifft_datapath
   logic signed [15:0] bank_re [7];
   logic signed [15:0] bank_im [7];
 
-  // One gate per index, below the busy gate
+  // The bank and snapshot gates take core_clk, not the busy clock, to avoid
+  // two gates in series. Their enables come from the tokens, which are clear
+  // whenever busy is low, so they need no busy term.
   for (genvar i = 0; i < 7; i++) begin : g_bank
-    logic bank_clk;
+    logic bank_load;
+    logic real_clk;
+    logic imag_clk;
 
-    clock_gate u_bank_gate (
-      .clk         (clk),
-      .enable      (bank_write & (bank_index == 3'(i))),
+    assign bank_load = bank_write & (bank_index == 3'(i));
+
+    clock_gate u_real_gate (
+      .clk         (core_clk),
+      .enable      (bank_load),
       .test_enable (scan_en),
-      .gated_clk   (bank_clk)
+      .gated_clk   (real_clk)
     );
 
-    always_ff @(posedge bank_clk) begin
+    clock_gate u_imag_gate (
+      .clk         (core_clk),
+      .enable      (bank_load),
+      .test_enable (scan_en),
+      .gated_clk   (imag_clk)
+    );
+
+    always_ff @(posedge real_clk) begin
       bank_re[i] <= read_point[31:16];
+    end
+
+    always_ff @(posedge imag_clk) begin
       bank_im[i] <= read_point[15:0];
     end
   end
@@ -172,7 +189,9 @@ module ifft_datapath
   logic signed [15:0] pair_high_im [3];
   logic               reverse;
   logic [3:0]         twiddle;
-  logic               snapshot_clk;
+  logic               group_clk;
+  logic               base_real_clk;
+  logic               base_imag_clk;
 
   // Input pairs (k, r - k), for radix 4 the pairs (1, 3) and (0, 2)
   always_comb begin
@@ -192,22 +211,90 @@ module ifft_datapath
     high_im[2] = bank_im[4];
   end
 
-  clock_gate u_snapshot_gate (
-    .clk         (clk),
+  // One gate per 16-bit word of the snapshot
+  clock_gate u_group_gate (
+    .clk         (core_clk),
     .enable      (snapshot_load),
     .test_enable (scan_en),
-    .gated_clk   (snapshot_clk)
+    .gated_clk   (group_clk)
   );
 
-  always_ff @(posedge snapshot_clk) begin
-    base_re      <= bank_re[0];
-    base_im      <= bank_im[0];
-    reverse      <= group_reverse;
-    twiddle      <= group_twiddle;
-    pair_low_re  <= low_re;
-    pair_low_im  <= low_im;
-    pair_high_re <= high_re;
-    pair_high_im <= high_im;
+  clock_gate u_base_real_gate (
+    .clk         (core_clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (base_real_clk)
+  );
+
+  clock_gate u_base_imag_gate (
+    .clk         (core_clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (base_imag_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    reverse <= group_reverse;
+    twiddle <= group_twiddle;
+  end
+
+  always_ff @(posedge base_real_clk) begin
+    base_re <= bank_re[0];
+  end
+
+  always_ff @(posedge base_imag_clk) begin
+    base_im <= bank_im[0];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_pair
+    logic low_real_clk;
+    logic low_imag_clk;
+    logic high_real_clk;
+    logic high_imag_clk;
+
+    clock_gate u_low_real_gate (
+      .clk         (core_clk),
+      .enable      (snapshot_load),
+      .test_enable (scan_en),
+      .gated_clk   (low_real_clk)
+    );
+
+    clock_gate u_low_imag_gate (
+      .clk         (core_clk),
+      .enable      (snapshot_load),
+      .test_enable (scan_en),
+      .gated_clk   (low_imag_clk)
+    );
+
+    clock_gate u_high_real_gate (
+      .clk         (core_clk),
+      .enable      (snapshot_load),
+      .test_enable (scan_en),
+      .gated_clk   (high_real_clk)
+    );
+
+    clock_gate u_high_imag_gate (
+      .clk         (core_clk),
+      .enable      (snapshot_load),
+      .test_enable (scan_en),
+      .gated_clk   (high_imag_clk)
+    );
+
+    always_ff @(posedge low_real_clk) begin
+      pair_low_re[k] <= low_re[k];
+    end
+
+    always_ff @(posedge low_imag_clk) begin
+      pair_low_im[k] <= low_im[k];
+    end
+
+    always_ff @(posedge high_real_clk) begin
+      pair_high_re[k] <= high_re[k];
+    end
+
+    always_ff @(posedge high_imag_clk) begin
+      pair_high_im[k] <= high_im[k];
+    end
   end
 
   // Slot within the group window, held at 7 once the groups stop

@@ -280,6 +280,7 @@ module ifft_engine
   // ----------------------------------------------------------------------------
 
   ifft_datapath u_datapath (
+    .core_clk      (core_clk),
     .clk           (datapath_clk),
     .scan_en       (scan_en),
     .pass          (pass),

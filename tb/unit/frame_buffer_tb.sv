@@ -394,7 +394,8 @@ module frame_buffer_tb;
   end
 
   // The read register must match where the bank or the drain queue takes its
-  // word, and the write data at every RAM write
+  // word, and the write data at every RAM write. The bank and snapshot gates
+  // run on core_clk with no busy term, so their tokens must be clear when idle.
   always @(negedge core_clk) begin
     if (core_rst_n) begin
       if (dut.u_ifft.token_valid[3]) begin
@@ -412,6 +413,9 @@ module frame_buffer_tb;
                          dut.read_data[dut.drain_source], dut.drain_source,
                          read_shadow[dut.drain_source]));
         end
+      end
+      if (!dut.u_ifft.busy && (dut.u_ifft.token_valid[3] || dut.u_ifft.token_valid[4])) begin
+        fail("bank or snapshot token while the transform is idle");
       end
       for (int q = 0; q < 6; q++) begin
         if (dut.pin_enable[q] && dut.pin_write[q]) begin
