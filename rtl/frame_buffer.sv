@@ -497,6 +497,7 @@ module frame_buffer (
   // ----------------------------------------------------------------------------
 
   logic [63:0] ram_rdata [RAMS];
+  logic [7:0]  read_byte [8*RAMS];
   logic [63:0] read_data [RAMS];
 
   sram_1024x64 buf0_ram0 (
@@ -590,7 +591,15 @@ module frame_buffer (
       );
 
       always_ff @(posedge byte_clk) begin
-        read_data[q][8*k+:8] <= ram_rdata[q][8*k+:8];
+        read_byte[8*q+k] <= ram_rdata[q][8*k+:8];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < RAMS; q++) begin
+      for (int k = 0; k < 8; k++) begin
+        read_data[q][8*k+:8] = read_byte[8*q+k];
       end
     end
   end
