@@ -459,21 +459,29 @@ module frame_buffer (
       .gated_clk   (pin_clk)
     );
 
+    logic [9:0] address;
+    logic       mask_high;
+    logic       mask_low;
+
     always_ff @(posedge pin_clk) begin
       if (fill_hit[q]) begin
-        pin_address[q]   <= fill_word;
-        pin_mask_high[q] <= fill_half;
-        pin_mask_low[q]  <= ~fill_half;
+        address   <= fill_word;
+        mask_high <= fill_half;
+        mask_low  <= ~fill_half;
       end else if (write_hit[q]) begin
-        pin_address[q]   <= ifft_write_address;
-        pin_mask_high[q] <= ifft_write_half;
-        pin_mask_low[q]  <= ~ifft_write_half;
+        address   <= ifft_write_address;
+        mask_high <= ifft_write_half;
+        mask_low  <= ~ifft_write_half;
       end else if (read_hit[q]) begin
-        pin_address[q]   <= ifft_read_address;
+        address   <= ifft_read_address;
       end else begin
-        pin_address[q]   <= drain_word;
+        address   <= drain_word;
       end
     end
+
+    assign pin_address[q]   = address;
+    assign pin_mask_high[q] = mask_high;
+    assign pin_mask_low[q]  = mask_low;
   end
 
   // Write data, clocked only for a write to the buffer
@@ -487,9 +495,13 @@ module frame_buffer (
       .gated_clk   (data_clk)
     );
 
+    logic [31:0] data;
+
     always_ff @(posedge data_clk) begin
-      pin_data[b] <= fill_here[b] ? fill_point : ifft_write_point;
+      data <= fill_here[b] ? fill_point : ifft_write_point;
     end
+
+    assign pin_data[b] = data;
   end
 
   // ----------------------------------------------------------------------------
@@ -497,7 +509,6 @@ module frame_buffer (
   // ----------------------------------------------------------------------------
 
   logic [63:0] ram_rdata [RAMS];
-  logic [7:0]  read_byte [8*RAMS];
   logic [63:0] read_data [RAMS];
 
   sram_1024x64 buf0_ram0 (
@@ -590,17 +601,13 @@ module frame_buffer (
         .gated_clk   (byte_clk)
       );
 
-      always_ff @(posedge byte_clk) begin
-        read_byte[8*q+k] <= ram_rdata[q][8*k+:8];
-      end
-    end
-  end
+      logic [7:0] value;
 
-  always_comb begin
-    for (int q = 0; q < RAMS; q++) begin
-      for (int k = 0; k < 8; k++) begin
-        read_data[q][8*k+:8] = read_byte[8*q+k];
+      always_ff @(posedge byte_clk) begin
+        value <= ram_rdata[q][8*k+:8];
       end
+
+      assign read_data[q][8*k+:8] = value;
     end
   end
 

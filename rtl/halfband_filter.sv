@@ -390,9 +390,13 @@ module halfband_filter
       .gated_clk   (entry_clk)
     );
 
+    logic [29:0] word;
+
     always_ff @(posedge entry_clk) begin
-      fifo_entry[e] <= fifo_word;
+      word <= fifo_word;
     end
+
+    assign fifo_entry[e] = word;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

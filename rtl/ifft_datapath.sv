@@ -163,13 +163,19 @@ module ifft_datapath
       .gated_clk   (imag_clk)
     );
 
+    logic signed [15:0] real_part;
+    logic signed [15:0] imag_part;
+
     always_ff @(posedge real_clk) begin
-      bank_re[i] <= read_point[31:16];
+      real_part <= read_point[31:16];
     end
 
     always_ff @(posedge imag_clk) begin
-      bank_im[i] <= read_point[15:0];
+      imag_part <= read_point[15:0];
     end
+
+    assign bank_re[i] = real_part;
+    assign bank_im[i] = imag_part;
   end
 
   // ----------------------------------------------------------------------------
@@ -280,21 +286,31 @@ module ifft_datapath
       .gated_clk   (high_imag_clk)
     );
 
+    logic signed [15:0] low_real;
+    logic signed [15:0] low_imag;
+    logic signed [15:0] high_real;
+    logic signed [15:0] high_imag;
+
     always_ff @(posedge low_real_clk) begin
-      pair_low_re[k] <= low_re[k];
+      low_real <= low_re[k];
     end
 
     always_ff @(posedge low_imag_clk) begin
-      pair_low_im[k] <= low_im[k];
+      low_imag <= low_im[k];
     end
 
     always_ff @(posedge high_real_clk) begin
-      pair_high_re[k] <= high_re[k];
+      high_real <= high_re[k];
     end
 
     always_ff @(posedge high_imag_clk) begin
-      pair_high_im[k] <= high_im[k];
+      high_imag <= high_im[k];
     end
+
+    assign pair_low_re[k]  = low_real;
+    assign pair_low_im[k]  = low_imag;
+    assign pair_high_re[k] = high_real;
+    assign pair_high_im[k] = high_imag;
   end
 
   // Slot within the group window, held at 7 once the groups stop
