@@ -139,6 +139,8 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # so the repair at global route keeps more in hand than the one after the tree.
 export ROUTE_HOLD_MARGIN    = 0.15
 export ECO_HOLD_MARGIN      = 0.05
+export ECO_SETUP_MARGIN     = 0.1
+export ECO_TAP_FANOUT       = 8
 
 export ROUTE_BOTTOM_LAYER   = Metal1
 export ROUTE_TOP_LAYER      = Metal5

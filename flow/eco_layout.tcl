@@ -172,6 +172,93 @@ foreach inst $added {
     }
 }
 
+# A new buffer that drives only reset pins and copies a net at the root of a
+# buffer tree, the core reset behind its scan bypass, takes its input from the
+# tree's net nearest its loads instead. The root then keeps its wire, so the
+# base's recovery slack stays, and the new loads see their neighbours'
+# arrival.
+proc tree_nets {root} {
+    global added
+    set nets {}
+    set frontier [list $root]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || [lsearch -exact $added $inst] >= 0} continue
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm X] getNet]
+                if {$output eq "NULL" || [lsearch -exact $nets $output] >= 0} continue
+                lappend nets $output
+                lappend next $output
+            }
+        }
+        set frontier $next
+    }
+    return $nets
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+foreach inst $added {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input_pin [$inst findITerm A]
+    set root [$input_pin getNet]
+    set tree [tree_nets $root]
+    if {[llength $tree] == 0} continue
+
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set resets_only 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+            set resets_only 0
+        }
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0 || !$resets_only} continue
+    set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+    set best NULL
+    set best_distance 1e30
+    foreach net $tree {
+        if {[load_count $net] >= $::env(ECO_TAP_FANOUT)} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [center [$iterm getInst]] x y
+            set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        fail "no net of the tree below [$root getName] has room for [$inst getName]"
+    }
+    touch $root
+    $input_pin disconnect
+    $input_pin connect $best
+    touch $best
+    $inst setLocation {*}$target
+    puts [format "tap %s: from %s to %s, %.0f um from its loads" [$inst getName] [$root getName] \
+        [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
 # Only the new cells move. The base's cells are locked around legalization and
 # placed again after it.
 foreach inst [$block getInsts] {
@@ -376,12 +463,54 @@ global_connect
 # Repair of the new paths
 # ------------------------------------------------------------------------------
 
-# The new registers take their reset from the reset tree, whose removal check
-# at the fast corner needs the delay that the base's registers got from hold
-# repair. Hold repair touches only endpoints under its margin, and its cells
+# The new registers take their reset from a branch of the reset tree near
+# them. Hold repair touches only endpoints under its margin, and its cells
 # are legalized with the base's cells locked. Design repair is left out,
 # because it also buffers and resizes the base's nets.
 estimate_parasitics -placement
+
+# Setup repair may size and buffer the new cells only. Every base cell and
+# every net that no new cell touches is held for it.
+set held {}
+set new_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set new_nets [$net getName] 1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] >= 0 || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+foreach net [$block getNets] {
+    if {[dict exists $new_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+# Sizing, buffering and pin swaps only: no cell moves, no cloning, no rebuilt
+# cones, and none of the last steps that may change the clock tree.
+set added_names {}
+foreach inst $added {
+    lappend added_names [$inst getName]
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size buffer swap" \
+    -skip_buffer_removal -skip_gate_cloning -skip_remap -skip_last_gasp -skip_placing_again
+foreach object $held {
+    $object setDoNotTouch 0
+}
+set added {}
+foreach name $added_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend added $inst
+    }
+}
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 set repaired {}
