@@ -17,9 +17,9 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check
+.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins
 
-own-checks: utilization scan-shift xcheck clock-check feed-check
+own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -117,3 +117,15 @@ feed-check:
 	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/feed/feed.log flow/checks/feed_check.tcl > /dev/null \
 	    || (grep -E 'FAIL|Error' $(CHECKS)/feed/feed.log; exit 1)
 	grep -E 'straps|passed' $(CHECKS)/feed/feed.log
+
+# ------------------------------------------------------------------------------
+# Abstract pins
+# ------------------------------------------------------------------------------
+
+# The chip top placed release 1.0, so every later abstract keeps its size and
+# pins, shape for shape.
+PINS_LEF           ?= build/flow/views/$(DESIGN_NAME).lef
+PINS_REFERENCE      = flow/checks/lef_pins_1.0.txt
+
+lef-pins:
+	python3 flow/checks/lef_pins.py $(PINS_LEF) --against $(PINS_REFERENCE)
