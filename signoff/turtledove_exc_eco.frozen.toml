@@ -7,90 +7,61 @@ except = [
   "u_control.clip_guard[2]$_DFFE_PP0P_",
   "u_control.clip_guard[3]$_DFFE_PP0P_",
   "u_control.clip_guard[4]$_DFFE_PP0P_",
-  "_55646_",
-  "_55667_",
-  "_55685_",
-  "_55702_",
-  "_55715_",
-  "_55759_",
-  "_55763_",
-  "_57301_",
-  "_57305_",
-  "_57307_",
-  "_66524_",
-  "_66525_",
-  "_66527_",
-  "_66529_",
-  "_66531_",
-  "_66533_",
-  "_66535_",
-  "_66542_",
-  "_55660_",
-  "_55661_",
-  "_55664_",
-  "_55666_",
-  "_55700_",
-  "_55701_",
-  "_55709_",
-  "_55711_",
-  "_55712_",
-  "_55714_",
-  "_55758_",
-  "_55762_",
-  "_66540_",
-  "_55645_",
-  "_55656_",
-  "_55657_",
-  "_55658_",
-  "_55659_",
-  "_55662_",
-  "_55663_",
-  "_55684_",
-  "_55691_",
-  "_55696_",
-  "_55697_",
-  "_55699_",
-  "_55705_",
-  "_55706_",
-  "_55707_",
-  "_55708_",
-  "_66538_",
-  "_55616_",
-  "_55636_",
-  "_55640_",
-  "_55644_",
-  "_55678_",
-  "_55679_",
-  "_55682_",
-  "_55683_",
-  "_55694_",
-  "_55698_",
-  "_66536_",
-  "_55596_",
-  "_55601_",
-  "_55609_",
-  "_55615_",
-  "_55635_",
-  "_55673_",
-  "_55674_",
-  "_55676_",
-  "_55677_",
-  "_55680_",
-  "_55681_",
-  "_55693_",
-  "_66534_",
-  "_55631_",
-  "_55634_",
-  "_66532_",
-  "_66530_",
-  "fanout13220",
-  "_66528_",
-  "_66526_",
-  "_57308_",
-  "_57306_",
-  "_57304_",
-  "_57302_",
-  "_57300_",
-  "_57299_",
+  "_37588_",
+  "_37648_",
+  "_38252_",
+  "_38275_",
+  "_38289_",
+  "_38308_",
+  "_38323_",
+  "_42584_",
+  "_42589_",
+  "_42590_",
+  "_42592_",
+  "_42594_",
+  "_42596_",
+  "_42598_",
+  "_42600_",
+  "_42602_",
+  "_42607_",
+  "rebuffer1261",
+  "_37647_",
+  "_38240_",
+  "_38249_",
+  "_38251_",
+  "_38270_",
+  "_38271_",
+  "_38273_",
+  "_38274_",
+  "_38284_",
+  "_38286_",
+  "_38287_",
+  "_38288_",
+  "_38304_",
+  "_38306_",
+  "_38307_",
+  "_38318_",
+  "_38319_",
+  "_38322_",
+  "_42587_",
+  "_42605_",
+  "_42606_",
+  "_37587_",
+  "_38239_",
+  "_38305_",
+  "_42603_",
+  "_38236_",
+  "_38238_",
+  "_42601_",
+  "_42599_",
+  "_42597_",
+  "_42595_",
+  "_42593_",
+  "_42591_",
+  "_42588_",
+  "_42585_",
+  "_42583_",
+  "_42581_",
+  "_42579_",
 ]
 reason = "the new CLIP_GUARD registers are new sinks of existing ungated core_clk leaves, and the cells that the patch left without a load are removed from their places"
