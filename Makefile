@@ -100,7 +100,7 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/libraries.tcl flow/config.mk $(CONSTRAINTS) \
-                 flow/checks/floorplan_check.tcl
+                 flow/checks/floorplan_check.tcl $(PIN_PLAN)
 	$(call run_layout,floorplan)
 	$(call check_layout,floorplan,$@)
 

@@ -125,7 +125,7 @@ feed-check:
 # The chip top placed release 1.0, so every later abstract keeps its size and
 # pins, shape for shape.
 PINS_LEF           ?= build/flow/views/$(DESIGN_NAME).lef
-PINS_REFERENCE      = flow/checks/lef_pins_1.0.txt
+PINS_REFERENCE      = $(PIN_PLAN)
 
 lef-pins:
 	python3 flow/checks/lef_pins.py $(PINS_LEF) --against $(PINS_REFERENCE)

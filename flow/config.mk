@@ -64,8 +64,7 @@ export SOUTH_STRIP      = 150
 export CHANNEL_A_SHARE  = 0.6
 export GAP_MAX_DENSITY  = 40
 
-export IO_PLACER_H      = Metal3
-export IO_PLACER_V      = Metal2
+export PIN_PLAN         = flow/pins_1.0.txt
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -170,36 +170,29 @@ foreach row_y [list $row0_y $row1_y $row2_y] {
 # Pins
 # ------------------------------------------------------------------------------
 
-proc port_names {pattern} {
-    set names {}
-    foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
-    }
-    return $names
+# Every signal pin keeps the place that release 1.0 gave it, where the chip
+# top has wired it. That plan came from the IO placer inside the regions of
+# the specification's pin table (section 7.3) and is read back from the
+# release's abstract.
+set plan [open $::env(PIN_PLAN)]
+set placed 0
+foreach line [split [read $plan] \n] {
+    if {![regexp {^pin (\S+) \S+ SIGNAL (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} continue
+    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
 }
-
-# Clock entries: core_clk at the southwest corner, conv_clk mid-east
-place_pin -pin_name core_clk -layer $::env(IO_PLACER_H) -location [list 0 [expr {$core_ly + 20}]] -force_to_die_boundary
-place_pin -pin_name conv_clk -layer $::env(IO_PLACER_H) -location [list $die_ux [expr {$die_uy / 2}]] -force_to_die_boundary
-
-# West: streams into channel B, the core reset into the south strip
-set channel_b_low  [expr {$row2_y + $ram_height + $::env(SRAM_HALO)}]
-set channel_b_high [expr {$row1_y - $::env(SRAM_HALO)}]
-set_io_pin_constraint -pin_names [concat [port_names sym_*] [port_names sts_*]] \
-    -region left:$channel_b_low-$channel_b_high
-set_io_pin_constraint -pin_names core_rst_n -region left:[expr {$core_ly + 40}]-[expr {$row2_y - $::env(SRAM_HALO)}]
-
-# East: converter ports between the capture SRAMs
-set east_low  [expr {$core_ly + $capture_height + $::env(SRAM_HALO)}]
-set east_high [expr {$capture_top - $::env(SRAM_HALO)}]
-set_io_pin_constraint -pin_names [concat [port_names dac_*] [port_names fb_*] conv_rst_n] \
-    -region right:$east_low-$east_high
-
-# South: scan ports west of fb_ram
-set_io_pin_constraint -pin_names [port_names scan_*] \
-    -region bottom:[expr {$core_lx + 100}]-[expr {$capture_x - $::env(SRAM_HALO)}]
-
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
+close $plan
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {$placed != $signal_pins} {
+    error "the pin plan places $placed of $signal_pins signal pins"
+}
 
 # ------------------------------------------------------------------------------
 # Results
