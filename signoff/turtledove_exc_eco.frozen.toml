@@ -24,7 +24,8 @@ except = [
   "_42600_",
   "_42602_",
   "_42607_",
-  "rebuffer1261",
+  "rebuffer11021",
+  "rebuffer2121",
   "_37647_",
   "_38240_",
   "_38249_",
