@@ -179,13 +179,14 @@ P3   With every pair, or only pair 1023, skipped   medium    The adapt state, an
      CAPTURE bit 2, BLOCKS_DONE and the refusal              whether its write is made or skipped.     skipped, each followed by a commit
      of commits stay wrong.                                  The ECO patch already ends the block on   that must apply.
                                                              the pair's write flag before the guard.
-P4   A gate driving a wide group, such as the 64   high      Each gate's subtree is judged by the      The tree stage's report and the
-     read registers along an SRAM's 763 um pin               project's clock check over every          clock check of each sign-off run,
-     edge, adds the gate's delay and its                     core_clk sink, gated or not, on the       with insertion and skew over every
-     subtree's to those registers, about 1 ns                first tree run. Groups are kept whole,    core_clk sink, in the power record.
-     after their free neighbours, against a skew             because the tree builder places the
-     budget of 0.6 ns.                                       gate as one sink and balances its
-                                                             subtree against the free branches.
+P4   A gate driving a wide group, such as the 64   high      Each gate's subtree is judged by the      The clock check of each layout over
+     read registers along an SRAM's 763 um pin               project's clock check over every          every core_clk sink. The first
+     edge, adds the gate's delay and its                     core_clk sink, gated or not. The first    routed tree had 0.609 ns of skew
+     subtree's to those registers, about 1 ns                routed tree showed the fault, so the      with the read registers latest; the
+     after their free neighbours, against a skew             read registers take one gate a byte,      split tree has 0.524 ns, in the
+     budget of 0.6 ns.                                       the IFFT bank and snapshot one gate a     power record.
+                                                             16-bit word on core_clk, and no gate
+                                                             is behind another gate.
 P5   The rows with stated sizes cover about        medium    A table of expected savings by group,     The power report on each sign-off
      1,143 registers, worth about 4.1 mW at the              the missing 0.21 mW of gates and delay    run, compared with the table, in the
      workload's duty, against 5.56 mW needed,                cells, and how the 4.4 uW per free        power record.

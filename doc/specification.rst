@@ -373,6 +373,13 @@ south  scan_en, scan_mode, scan_in[7:0] and scan_out[7:0], from    18
        100 um east of the west edge to fb_ram
 =====  ==========================================================  ======
 
+At release 1.0 the IO placer chose each pin's place within these spans. Later
+releases must drop into a chip top built for release 1.0, so every later
+layout places each signal pin at its release 1.0 layer, centre and size, read from the pin list that the
+abstract check keeps (flow/pins_1.0.txt). The floorplan fails unless it
+places every signal pin from that list, and the abstract of each revision
+is compared with it shape for shape.
+
 The pins on the west and east edges are on Metal3, and those on the south edge
 on Metal2.
 
@@ -490,7 +497,8 @@ that it controls.
 Registers                              Enable                                  Kind
 =====================================  ======================================  ==========
 frame_buffer, read register of         a new flag per RAM, set in the cycle    consumed
-each buffer SRAM (6 x 64)              after the RAM performed a read          value
+each buffer SRAM (6 x 64), one gate    after the RAM performed a read          value
+a byte
 frame_buffer, address and byte         fill, IFFT or drain access to that      load
 masks of each buffer SRAM (6 x 12)     RAM (a read keeps the masks)            enable
 frame_buffer, write data of each       fill or IFFT write to that buffer       consumed
@@ -504,10 +512,10 @@ and capture flag of each buffer                                                e
 frame_buffer, fill, issue and          their existing advance and restart      load
 transfer counts, fill and drain        conditions                              enable
 position counters
-ifft_engine, input bank (7 x 32)       bank write of that index, behind the    load
-                                       busy gate                               enable
-ifft_engine, group snapshot            snapshot load, behind the busy gate     load
-                                                                               enable
+ifft_engine, input bank (7 x 32), one  bank write of that index                load
+gate a 16-bit word                                                             enable
+ifft_engine, group snapshot, one gate  snapshot load                           load
+a 16-bit word                                                                  enable
 ifft_engine, read and write walkers    walk start or walk in progress          load
                                                                                enable
 ifft_engine, group token pipeline      moved behind the busy gate              steady
@@ -544,7 +552,10 @@ The group token pipeline of the IFFT loads in every cycle, but its input is
 steady in every cycle in which the busy gate is closed, because the last read
 walk ends at least 13 cycles before busy falls and the walkers then hold. At
 the edge that starts a transform the free register would load that same idle
-value, and after reset the idle value is the reset value. HDR_MODE, the
+value, and after reset the idle value is the reset value. The bank and
+snapshot enables come from that pipeline, so they are 0 whenever busy is 0
+and their gates take core_clk without a busy term. No gate is behind another
+gate. HDR_MODE, the
 fb_delay copy and TABLE_WRITES_IGNORED keep the free clock, and so do the
 valid, step and count registers that the enables come from.
 

@@ -465,12 +465,11 @@ global_connect
 
 # The new registers take their reset from a branch of the reset tree near
 # them. Hold repair touches only endpoints under its margin, and its cells
-# are legalized with the base's cells locked. Design repair is left out,
-# because it also buffers and resizes the base's nets.
+# are legalized with the base's cells locked.
 estimate_parasitics -placement
 
-# Setup repair may size and buffer the new cells only. Every base cell and
-# every net that no new cell touches is held for it.
+# Design and setup repair may size and buffer the new cells only. Every base
+# cell and every net that no new cell touches is held for them.
 set held {}
 set new_nets [dict create]
 foreach inst $added {
@@ -497,6 +496,7 @@ set added_names {}
 foreach inst $added {
     lappend added_names [$inst getName]
 }
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size buffer swap" \
     -skip_buffer_removal -skip_gate_cloning -skip_remap -skip_last_gasp -skip_placing_again
 foreach object $held {

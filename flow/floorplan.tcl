@@ -170,10 +170,10 @@ foreach row_y [list $row0_y $row1_y $row2_y] {
 # Pins
 # ------------------------------------------------------------------------------
 
-# Every signal pin keeps the place that release 1.0 gave it, where the chip
-# top has wired it. That plan came from the IO placer inside the regions of
-# the specification's pin table (section 7.3) and is read back from the
-# release's abstract.
+# Every signal pin keeps the place that release 1.0 gave it, so that later
+# releases drop into a chip top built for it. That plan came from the IO
+# placer inside the regions of the specification's pin table (section 7.3)
+# and is read back from the release's abstract.
 set plan [open $::env(PIN_PLAN)]
 set placed 0
 foreach line [split [read $plan] \n] {
