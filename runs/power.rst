@@ -94,3 +94,75 @@ changes it. Restricting the builder to small buffers saved 0.41 mW but took
 the insertion delay over the 2.7 ns limit. The tree therefore stays at
 clusters of six, and the tree's power is recovered by the clock gates, below
 which whole subtrees stop.
+
+3 Clock gates
+=============
+
+The gates of the specification, section 10.3, were added unit by unit, and
+the layout was rebuilt and judged by ``--only power`` after each step. The
+first two steps, the predistorter and filter stages and then the frame
+buffer and IFFT groups, took the design from 37.159 to 30.071 mW. The
+adaptation engine and control groups followed, and then the read registers'
+per-byte gates of section 4 below. The layout with every signal pin at its
+release 1.0 place (commit ``164115b``) gave 27.279 mW, 26.6% below release
+1.0 and 4.32 mW below the goal of 31.6 mW. Its classes are listed below.
+
+========================  ======  =========  =========  ==========
+Class                     Cells   1.0        Gated      Change
+========================  ======  =========  =========  ==========
+registers                 7,062   15.426 mW  8.837 mW   -6.589 mW
+SRAMs                     8       8.679 mW   8.050 mW   -0.629 mW
+clock buffers, inverters  2,302   6.500 mW   4.206 mW   -2.294 mW
+other logic               44,230  6.342 mW   5.700 mW   -0.642 mW
+clock gates               216     0.127 mW   0.422 mW   +0.295 mW
+delay cells               859     0.084 mW   0.063 mW   -0.021 mW
+total                             37.159 mW  27.279 mW  -9.880 mW
+========================  ======  =========  =========  ==========
+
+The registers gave two thirds of the saving. The free core_clk registers fell
+from 2,605 to 458, and a gated register now takes 0.12 uW in the adaptation
+engine, 0.36 uW in control and 0.69 uW in the frame buffer. The clock tree
+gave 2.29 mW with 286 more buffers, because whole subtrees now stop below
+their gates. The buffer SRAMs gave 0.63 mW, because their write data now
+changes only for a write. The gates themselves cost 0.30 mW. The units that
+the workload keeps busy changed least: the IFFT's gated registers take 1.82
+uW each while a transform runs for about 40% of the time, and the half-band
+filter's 2.02 uW.
+
+=================  ===========  ===========
+Unit               1.0          Gated
+=================  ===========  ===========
+frame_buffer       11.750 mW    8.758 mW
+ifft_engine        3.171 mW     2.573 mW
+srrc_filter        1.609 mW     1.445 mW
+predistorter       2.168 mW     1.394 mW
+halfband_filter    1.258 mW     1.101 mW
+adapt_engine       2.022 mW     0.574 mW
+control            1.036 mW     0.249 mW
+=================  ===========  ===========
+
+The figures of the units include their SRAMs and gates, and leave out the
+clock tree and the logic cells, which synthesis names without their unit.
+
+4 Skew of the gated tree
+========================
+
+The first routed tree with every gate had 0.609 ns of skew by the project's
+clock check, over the limit of 0.6 ns, at 2.324 ns of insertion. The latest
+sinks were the frame buffer's read registers, 64 behind one gate along each
+SRAM's 763 um pin edge, so that each gate drove a subtree of its own, and the
+IFFT's input bank and snapshot, whose gates hung behind the busy gate. The
+earliest sinks were the capture SRAMs' clock pins, placed early by design.
+The read registers then took one gate a byte (48 gates of eight), and the
+bank and snapshot one gate a 16-bit word on core_clk, with no gate behind
+another. The skew fell to 0.570 ns, and to 0.524 ns at 2.123 ns of insertion
+once the pins were back at their release 1.0 places.
+
+=====================================  ==========  ==========
+Tree                                   Insertion   Skew
+=====================================  ==========  ==========
+release 1.0                            2.114 ns    0.413 ns
+one gate a group                       2.324 ns    0.609 ns
+read bytes and IFFT words split        2.150 ns    0.570 ns
+same, pins at their release 1.0 places 2.123 ns    0.524 ns
+=====================================  ==========  ==========
