@@ -430,6 +430,44 @@ module frame_buffer_tb;
   end
 
   // ----------------------------------------------------------------------------
+  // RAM enables
+  // ----------------------------------------------------------------------------
+
+  // Accesses asked for by fill, transform and drain, one cycle before the pins
+  logic access_asked [6] = '{default: 1'b0};
+  logic macro_enable [6];
+  int   enable_checks = 0;
+  int   access_count = 0;
+
+  assign macro_enable[0] = dut.buf0_ram0.u_macro.A_MEN;
+  assign macro_enable[1] = dut.buf0_ram1.u_macro.A_MEN;
+  assign macro_enable[2] = dut.buf1_ram0.u_macro.A_MEN;
+  assign macro_enable[3] = dut.buf1_ram1.u_macro.A_MEN;
+  assign macro_enable[4] = dut.buf2_ram0.u_macro.A_MEN;
+  assign macro_enable[5] = dut.buf2_ram1.u_macro.A_MEN;
+
+  always @(posedge core_clk) begin
+    for (int q = 0; q < 6; q++) begin
+      access_asked[q] <= dut.fill_hit[q] | dut.read_hit[q] | dut.write_hit[q] | dut.drain_hit[q];
+    end
+  end
+
+  // An enable without an access burns macro power with correct outputs, so
+  // only this check can see it
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      enable_checks++;
+      for (int q = 0; q < 6; q++) begin
+        access_count += int'(access_asked[q]);
+        if (dut.pin_enable[q] !== access_asked[q] || macro_enable[q] !== access_asked[q]) begin
+          fail($sformatf("RAM %0d enable %b at the pin and %b at the macro, access asked %b", q,
+                         dut.pin_enable[q], macro_enable[q], access_asked[q]));
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Result
   // ----------------------------------------------------------------------------
 
@@ -482,6 +520,8 @@ module frame_buffer_tb;
     $display("frame_buffer_tb: transform %0d core cycles from start to done", transform_worst);
     $display("frame_buffer_tb: gated registers checked at %0d reads and %0d writes", read_checks,
              data_checks);
+    $display("frame_buffer_tb: RAM enables checked in %0d cycles with %0d accesses", enable_checks,
+             access_count);
     $display("frame_buffer_tb: passes of the first transform differ in %0d %0d %0d %0d %0d %0d points",
              pass_mismatches[0], pass_mismatches[1], pass_mismatches[2], pass_mismatches[3],
              pass_mismatches[4], pass_mismatches[5]);
