@@ -144,7 +144,8 @@ KIT_MODELS          = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 UNIT_RUNS           = predistorter adapt_loop frame_buffer halfband halfband_full \
-                      srrc_49 srrc_65 srrc_81 srrc_49_full
+                      srrc_49 srrc_65 srrc_81 srrc_49_full \
+                      frame_position_fill frame_position_drain
 
 predistorter_bench      = predistorter_tb
 predistorter_args       = +vectors=tests/cases/unit_predistorter
@@ -168,6 +169,10 @@ srrc_81_args            = +vectors=tests/cases/unit_srrc/taps81
 srrc_49_full_bench      = srrc_tb
 srrc_49_full_parameters = TAPS=49
 srrc_49_full_args       = +vectors=tests/cases/unit_srrc/taps49 +full_rate +ready_percent=100
+frame_position_fill_bench       = frame_position_counter_tb
+frame_position_fill_parameters  = DIGIT4_STEP=11 REVERSED=0
+frame_position_drain_bench      = frame_position_counter_tb
+frame_position_drain_parameters = DIGIT4_STEP=1 REVERSED=1
 
 # A run passes on a clean exit with its own verdict line, so a bench that
 # stops early without an error still fails.
