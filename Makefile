@@ -181,9 +181,9 @@ UNIT_VERDICT        = [1-9][0-9]* passed, 0 failed$$|: PASS$$
 define unit_run
 	if $(call simulate,$($(1)_bench),$($(1)_parameters),$(KIT_MODELS) $(RTL_SOURCES) tb/unit/$($(1)_bench).sv,$($(1)_args)) \
 	        > $(UNIT_DIR)/$(1).log 2>&1 && grep -Eq '$(UNIT_VERDICT)' $(UNIT_DIR)/$(1).log; then \
-	    printf 'PASS  %-14s %s\n' $(1) "$$(grep -E '$(UNIT_VERDICT)' $(UNIT_DIR)/$(1).log | tail -1)"; \
+	    printf 'PASS  %-20s %s\n' $(1) "$$(grep -E '$(UNIT_VERDICT)' $(UNIT_DIR)/$(1).log | tail -1)"; \
 	else \
-	    printf 'FAIL  %-14s %s (%s)\n' $(1) "$$(grep -Ei 'failed$$|fail|fatal|error' $(UNIT_DIR)/$(1).log | head -1)" \
+	    printf 'FAIL  %-20s %s (%s)\n' $(1) "$$(grep -Ei 'failed$$|fail|fatal|error' $(UNIT_DIR)/$(1).log | head -1)" \
 	        $(UNIT_DIR)/$(1).log; failed=1; \
 	fi;
 endef
