@@ -696,6 +696,16 @@ equal by a SAT check. An endpoint whose change random patterns do not reach
 is found by the equivalence check of the result against the patched RTL,
 which must pass before the revision is routed.
 
+The new cells are then repaired without touching the base. A new buffer that
+drives only reset pins takes its input from the reset tree's branch nearest
+its loads, never from the tree's root, so that the base's reset paths keep
+their wire and slack, and the new registers see their neighbours' reset
+arrival. Design and setup repair may size and buffer the new cells only, with
+every base cell and every net that no new cell touches held, and with no cell
+moves, cloning, remapping or clock-tree steps. Hold repair follows, and any
+delay cell that it adds for the new registers' reset lies on their own
+branch, behind the new buffer.
+
 12 Sizing
 =========
 
