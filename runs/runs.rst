@@ -48,6 +48,23 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      clone of ``e772bf2``               (shift
                                         +0.420 /
                                         +0.177)
+12   power only, release     release    -           -       -                -         -      -               power, sections 1
+     1.0 DEF, clusters of 6  1.0                                                                              and 2
+     and of 8
+13   GDS, power only         gated      -           -       -                0         -      -               power, section 3
+                             filters,
+                             frame
+                             buffer,
+                             IFFT
+14   full sign-off,          every      pass        0       pass             0         not    -               power, section 4
+     stopped after timing    gate                                                      run
+15   GDS, clock check, ECO   gates      +0.315 ns   0       +0.062 ns        0         -      -               power, section 4;
+     stage                   split                          (fast)                                            release 1.1, section 2
+16   full sign-off but the   as run 15  +0.315 ns   0       +0.062 ns        0         0      -               release 1.1, section 3
+     goals                                                  (fast)
+17   GDS, both revisions,    as run     +0.461 /    0       +0.094 /         0         -      907,490 /       power, section 3;
+     timing, power, frozen   15, pins   +0.463 ns           +0.088 ns                         908,840         release 1.1, section 2
+                             of 1.0                         (fast)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -64,3 +81,15 @@ last of the ECO rounds on the routed base, and run 10 the full sign-off of the
 ECO revision with ``--record``, which ended SIGNOFF PASS. Run 11 is the
 release run, ``make signoff`` with the release bars on both revisions in a
 clean clone, which ended SIGNOFF PASS on both with every own check passing.
+
+Runs 12 to 17 belong to release 1.1, the power recovery. Run 12 measured the
+power of release 1.0 and of two clock trees with larger leaf clusters, which
+used more power. Run 13 added the first clock gates. Run 14, with every gate,
+failed the sign-off RTL reading on arrays written under several gated clocks
+and one clock pin's slew, and the project's clock check found 0.609 ns of
+skew. Run 15 split the widest gates and took the arrays apart, so the skew
+fell to 0.570 ns, but the ECO stage missed setup by 1.76 ns on the guard's
+write enable and the IO placer had moved the pins. Run 16 judged that layout
+in full, with mutants at 28 of 30 and 18 of 20. Run 17 placed every pin at
+its release 1.0 place and rebuilt both revisions with the repaired ECO stage.
+
