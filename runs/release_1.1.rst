@@ -125,3 +125,34 @@ Mutant   Change                                         Answer
 
 Each new check was seen to fail with its mutant applied by hand to the RTL,
 and to pass again without it.
+
+5 CI time
+=========
+
+``make ci`` was timed in a fresh clone with an empty HOME, through
+``.ci/run`` at its pinned THREADS=4, with nothing else running on the
+machine. On commit ``f5e8cec`` it passed all nine steps in 26 min 2 s, over
+the aim of 20 minutes. The steps took the times below.
+
+============  ========
+Step          Time
+============  ========
+model         2 s
+unit          13 s
+place         37 s
+check         1 s
+equiv         44 s
+early         78 s
+function      621 s
+eco-unit      6 s
+eco-function  760 s
+============  ========
+
+The function checks of the two revisions took 23 of the 26 minutes, mutants
+above all, since each surviving mutant runs all twelve testbench runs of 56 s
+in all. They now run side by side as one step, each on its four threads, so
+that no check is dropped.
+
+After the change, ``make ci`` in a fresh clone of commit ``48e7595``, again
+alone on the machine at THREADS=4, passed all eight steps in 15 min 19 s, of
+which the two function checks side by side took 738 s.
