@@ -47,34 +47,33 @@ figures that the chip top times against.
 
 The symbol and status budgets count from the block's own clock arrival, so the
 mapper's registers and the status receiver must be clocked with a latency that
-matches the block's mean core_clk arrival, listed below from the clean-clone
-sign-off run of commit ``03240b4`` (the ECO revision's tree is the base's).
+matches the block's mean core_clk arrival, listed below from the port report
+on the release 1.1 sign-off run (the ECO revision's tree is the base's). The
+maximum is the project's clock check on the routed layout.
 
-==================  ==============  ==============  ==============
-Corner              core_clk mean   core_clk max    conv_clk mean
-==================  ==============  ==============  ==============
-slow_1p08V_125C     2.011 ns        2.114 ns        0.672 ns
-typ_1p20V_25C       1.323 ns        -               0.427 ns
-fast_1p32V_m40C     0.926 ns        -               0.289 ns
-==================  ==============  ==============  ==============
+==================  ==============  ==============
+Corner              core_clk mean   core_clk max
+==================  ==============  ==============
+slow_1p08V_125C     2.010 ns        2.123 ns
+fast_1p32V_m40C     0.928 ns        -
+==================  ==============  ==============
 
 The slack that each interface kept against its budget in that run is listed
-below, in ns, for mode func. The tightest is the symbol input, 0.512 ns at
-slow. Both revisions have the same port paths, and the ECO revision's run is
-recorded in the turtledove_exc ECO record.
+below, in ns, for mode func. The tightest is the symbol input, 0.462 ns at
+slow. Both revisions have the same port paths.
 
 ===============  ========  ========  ========  ========
 Interface        Setup     Setup     Hold      Hold
                  slow      fast      slow      fast
 ===============  ========  ========  ========  ========
-sym\_ inputs     +0.512    +3.203    +2.606    +1.062
-sym_ready        +2.708    +4.197    +1.598    +0.516
-sts_ready        +0.648    +3.549    +2.984    +1.178
-sts\_ outputs    +3.065    +4.637    +1.395    +0.459
-dac\_ outputs    +17.012   +18.128   +1.183    +0.477
-fb\_ inputs      +15.962   +16.703   +0.493    +0.148
-scan_in          +3.498    +4.806    +0.885    +0.232
-scan_out         +1.877    +3.983    +2.708    +1.149
+sym\_ inputs     +0.462    +3.155    +2.437    +0.976
+sym_ready        +2.770    +4.243    +1.545    +0.480
+sts_ready        +0.556    +3.475    +2.873    +1.132
+sts\_ outputs    +2.921    +4.617    +1.536    +0.489
+dac\_ outputs    +16.912   +18.099   +1.240    +0.493
+fb\_ inputs      +16.027   +16.724   +0.628    +0.236
+scan_in          +2.216    +4.312    +0.671    +0.165
+scan_out         +1.903    +3.971    +2.738    +1.165
 ===============  ========  ========  ========  ========
 
 3 Pins
@@ -120,9 +119,9 @@ The static IR-drop limit of 3% per rail covers the whole path from the chip's
 supply pads to the cells, so it is shared between the chip and the block, whose
 drops add. The block's sign-off feeds the TopMetal1 pins at the 627 VDD and 646
 VSS crossings of TopMetal2 straps 100 um apart, and its own drop from those
-points is 0.76 mV on VDD and 0.89 mV on VSS (0.064% and 0.074% of 1.2 V) in the
-clean-clone sign-off run of commit ``03240b4``. The chip must keep its own drop
-up to those crossings within the remainder of the 3%.
+points is 0.67 mV on VDD and 0.58 mV on VSS (0.056% and 0.048% of 1.2 V) at
+27.3 mW in the release 1.1 sign-off run. The chip must keep its own drop up to
+those crossings within the remainder of the 3%.
 
 6 Converter-domain ports
 ========================
@@ -144,17 +143,17 @@ of the pin.
 scan_en and scan_mode must be held at 0 in functional operation. In mode shift
 scan_mode is 1, and chains 0 to 6 shift on core_clk and chain 7 on conv_clk, so
 the tester must drive both clocks during shift. The chain lengths are listed
-below. The five CLIP_GUARD registers of the ECO revision lengthen chain 3.
+below. The five CLIP_GUARD registers of the ECO revision lengthen chain 4.
 
 =====  ==========  ============  ============
 Chain  Clock       Base          ECO revision
 =====  ==========  ============  ============
 0      core_clk    964           964
-1      core_clk    963           963
+1      core_clk    965           965
 2      core_clk    964           964
-3      core_clk    963           968
-4      core_clk    964           964
-5      core_clk    963           963
+3      core_clk    965           965
+4      core_clk    964           969
+5      core_clk    965           965
 6      core_clk    964           964
 7      conv_clk    311           311
 =====  ==========  ============  ============
@@ -194,6 +193,37 @@ TABLE_WRITES_IGNORED   TBL_Q commits while adapting    also CLIP_GUARD writes wh
                                                        adapting
 registers              base                            five more, on ungated
                                                        core_clk leaves
-scan chain 3           963 flip-flops                  968 flip-flops
-cells                  56,357 placed                   190 added, 85 removed
+scan chain 4           964 flip-flops                  969 flip-flops
+cells                  as placed                       174 added, 57 removed
 =====================  ==============================  ==============================
+
+10 Release 1.1 against release 1.0
+==================================
+
+Release 1.1 drops into a chip top built for release 1.0. The outline and die
+area, the pin names, sides, order, layers and shapes, the TopMetal1 straps and
+feed points, the SRAM places and orientations, the port budgets, the scan port
+names and the number of chains are unchanged. The abstract of each revision
+is compared with release 1.0's pin list shape for shape by the own checks. The
+items that differ are listed below, for the base, with the ECO revision's
+figure where it differs.
+
+===============================  ==================  ==================
+Item                             Release 1.0         Release 1.1
+===============================  ==================  ==================
+power, typical, workload         37.16 mW (ECO       27.28 mW (ECO
+                                 37.19 mW)           27.31 mW)
+clock gates                      85                  216
+scan chains 0 to 6               963 to 964          964 to 965
+                                 flip-flops          flip-flops
+ECO revision's longer chain      chain 3, 968        chain 4, 969
+core_clk mean arrival, slow      2.011 ns            2.010 ns
+core_clk insertion and skew,     2.114 ns, 0.413 ns  2.123 ns, 0.524 ns
+slow
+standard-cell area               914,946 um2         907,492 um2
+===============================  ==================  ==================
+
+The symbol and status budgets count from the mean core_clk arrival, so the
+chip top's clock latency to the mapper and the status receiver should follow
+the release 1.1 figure in section 2. The timing views of release 1.1 replace
+those of release 1.0.

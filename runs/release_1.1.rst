@@ -96,6 +96,44 @@ cell was needed on it, so the shift-mode recovery of the ECO revision now
 equals the base's. The new registers joined three ungated core_clk leaves of
 the centre region, which then held seven or eight sinks, and chain 4.
 
+3 Sign-off runs
+===============
+
+Run 16 of the run table judged the base in full on the layout whose pins the
+IO placer had moved. Every check passed until it was stopped during DRC,
+once the moved pins were found. Its mutation results are those of section 4.
+
+Run 18 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the working
+tree on the layout of run 17 (base DEF ``114557b12dbc291aa3200ec2d269b036``,
+ECO revision ``66932a0ce00be0684406ab243fbc8e66``). It rebuilt both revisions,
+ran both sign-off configurations side by side on 7 threads each, wrote the
+moved figures into ``runs/signoff.csv``, and ran the own checks of both. The
+last lines were::
+
+    turtledove_exc       SIGNOFF PASS turtledove_exc: 29 passed; not applicable:
+                         frozen, rebuilt, levels, faults, record
+    turtledove_exc_eco   SIGNOFF PASS turtledove_exc_eco: 31 passed; not
+                         applicable: levels, faults, record
+    own_checks           PASS
+    eco_checks           PASS
+
+The main figures of both revisions are listed below.
+
+================================  ==============  ==============
+Figure                            Base            ECO revision
+================================  ==============  ==============
+power_mw (typical, workload)      27.279          27.305
+cell_area_um2                     907,492         908,844
+setup_slack_ns (worst mode)       0.461           0.463
+hold_slack_ns                     0.094           0.088
+lines, branches covered           99.3%, 98.5%    99.4%, 98.5%
+mutants caught (all, control)     28/30, 18/20    28/30, 19/20
+static IR drop, VDD and VSS       0.056%, 0.048%  0.056%, 0.048%
+core_clk insertion, skew (own)    2.123, 0.524    2.123, 0.525
+                                  ns              ns
+eco_cells_added_moved             -               174
+================================  ==============  ==============
+
 4 Mutants
 =========
 

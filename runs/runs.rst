@@ -65,6 +65,9 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 17   GDS, both revisions,    as run     +0.461 /    0       +0.094 /         0         -      907,490 /       power, section 3;
      timing, power, frozen   15, pins   +0.463 ns           +0.088 ns                         908,840         release 1.1, section 2
                              of 1.0                         (fast)
+18   full sign-off of both   as run 17  +0.461 /    0       +0.094 /         0         0      907,492 /       release 1.1, section 3
+     revisions, record                  +0.463 ns           +0.088 ns                         908,844
+                                                            (fast)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -92,4 +95,6 @@ fell to 0.570 ns, but the ECO stage missed setup by 1.76 ns on the guard's
 write enable and the IO placer had moved the pins. Run 16 judged that layout
 in full, with mutants at 28 of 30 and 18 of 20. Run 17 placed every pin at
 its release 1.0 place and rebuilt both revisions with the repaired ECO stage.
+Run 18 is ``make signoff`` with ``--record`` on that layout, which ended
+SIGNOFF PASS on both revisions with every own check passing.
 
