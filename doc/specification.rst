@@ -776,6 +776,14 @@ Every run also checks the port rules of the turtledove_exc interface, and every
 run at the nominal clocks requires zero underruns. A unit testbench holds the
 adaptation loop to the model's per-pair trace.
 
+The unit testbenches also hold the clock gates of section 10 to their
+intent. Each consumed-value group is compared with a free-running copy in
+every cycle in which it is read (the SRAM read and write-data registers, the
+pair fetch, the loop's products, and the filters' pre-adder pairs and
+accumulators), every buffer SRAM enable must match an access that fill,
+transform or drain asked for, and a testbench of the position counter
+restarts it in mid-walk at both of its parameter sets.
+
 The ECO revision's testbench keeps the same twelve runs, with the guard cases
 in four of them, as listed below. The other eight use the base's vectors
 unchanged, so they show that the guard is off by default, and every run reads

@@ -194,3 +194,29 @@ that no check is dropped.
 After the change, ``make ci`` in a fresh clone of commit ``48e7595``, again
 alone on the machine at THREADS=4, passed all eight steps in 15 min 19 s, of
 which the two function checks side by side took 738 s.
+
+6 New checks seen to fail
+=========================
+
+Each check that release 1.1 added was run once on a bad input and failed, as
+listed below.
+
+=============================  ====================================  ===================================================
+Check                          Bad input                             Result
+=============================  ====================================  ===================================================
+``make power-groups``          no power table; a row of five         ``FAIL: power table ... can't be read``; ``line
+                               fields; a value that is not a number  1001 has 5 fields``; ``has a value that is not a
+                                                                     number``
+``make lef-pins``              a reference with one strap end moved  ``FAIL ... differs from ... in 122 rows``
+                               by 10 nm
+tree stage, clip-guard leaves  ECO_LEAF_COUNT raised to 1,000        ``only 135 ungated leaves near control have room
+                                                                     for the clip guard``, stage stopped
+``make python-packages``       a package list naming a module that   ``missing Python packages: no-such-package`` and
+                               is not installed                      the pip command, exit 2
+``make functions``             a design name with no configuration   both verdicts ``FAIL``, exit 2
+floorplan pin plan             none run: the floorplan stops unless  not seen to fail
+                               it places every signal pin
+=============================  ====================================  ===================================================
+
+The floorplan's own count of placed pins was not run on a bad plan, so it is
+listed here as unchecked.
