@@ -214,9 +214,6 @@ tree stage, clip-guard leaves  ECO_LEAF_COUNT raised to 1,000        ``only 135 
 ``make python-packages``       a package list naming a module that   ``missing Python packages: no-such-package`` and
                                is not installed                      the pip command, exit 2
 ``make functions``             a design name with no configuration   both verdicts ``FAIL``, exit 2
-floorplan pin plan             none run: the floorplan stops unless  not seen to fail
-                               it places every signal pin
+floorplan pin plan             a pin list without sym_valid          ``the pin plan places 116 of 117 signal pins``,
+                                                                     stage stopped
 =============================  ====================================  ===================================================
-
-The floorplan's own count of placed pins was not run on a bad plan, so it is
-listed here as unchecked.
