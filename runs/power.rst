@@ -144,6 +144,14 @@ control            1.036 mW     0.249 mW
 The figures of the units include their SRAMs and gates, and leave out the
 clock tree and the logic cells, which synthesis names without their unit.
 
+No separate operand isolation was added. The shared multipliers of the SRRC
+and half-band filters, the predistorter and the IFFT take their operands from
+registers that are now gated (the pre-adder pairs, the MAC operand stage, the
+bank and snapshot), so their inputs stop with the clock when the unit is
+idle. Other logic fell from 6.34 to 5.70 mW, and the report shows no single
+multiplier large enough to pay for isolation gates in front of it, whose
+cells would also count against the area goal.
+
 4 Skew of the gated tree
 ========================
 
