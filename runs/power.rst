@@ -148,9 +148,10 @@ No separate operand isolation was added. The shared multipliers of the SRRC
 and half-band filters, the predistorter and the IFFT take their operands from
 registers that are now gated (the pre-adder pairs, the MAC operand stage, the
 bank and snapshot), so their inputs stop with the clock when the unit is
-idle. Other logic fell from 6.34 to 5.70 mW, and the report shows no single
-multiplier large enough to pay for isolation gates in front of it, whose
-cells would also count against the area goal.
+idle. Other logic fell from 6.34 to 5.70 mW. Synthesis names the logic
+cells without their unit, so the report can't split that figure by
+multiplier, and with the goal met by 4.3 mW no isolation gates, which would
+count against the area goal, were tried.
 
 4 Skew of the gated tree
 ========================
