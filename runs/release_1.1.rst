@@ -134,6 +134,40 @@ core_clk insertion, skew (own)    2.123, 0.524    2.123, 0.525
 eco_cells_added_moved             -               174
 ================================  ==============  ==============
 
+The release run is ``make signoff THREADS=8`` in a fresh clone of commit
+``459bf4b`` under /work, beside the locked limits so that the lock was
+compared, with an empty HOME. It rebuilt both revisions from the sources to
+GDS, pictures and views, with routed DEFs identical to run 18's, ran
+``signoff run --release`` on both configurations side by side on 7 threads
+each, and then the own checks of both, in 44 min 22 s. The record check
+passed against the figures that run 18 had written. The last lines were::
+
+    turtledove_exc       SIGNOFF PASS turtledove_exc: 30 passed; not applicable:
+                         frozen, rebuilt, levels, faults
+    turtledove_exc_eco   SIGNOFF PASS turtledove_exc_eco: 32 passed; not
+                         applicable: levels, faults
+    own_checks           PASS
+    eco_checks           PASS
+
+Every figure of the table above came out the same in the release run. The
+goals read as follows.
+
+================================  ==============  ==============  ==========
+Goal                              Base            ECO revision    Bound
+================================  ==============  ==============  ==========
+power_mw                          27.279          27.305          31.6
+cell_area_um2                     907,492         908,844         916,200
+die_area_um2                      4,965,276       4,965,276       4,965,300
+bench_underruns                   0               0               0
+bench_cycles_per_sample           3.000           3.000           3.4
+eco_cells_added_moved             -               174             250
+================================  ==============  ==============  ==========
+
+Not checked: LVS treats the SRAMs as the kit's black boxes, the DRC run does
+not check density, the power figure leaves out glitch power (a run without
+cell delays), and two mutants survive that no stimulus the interface allows
+can show (section 4).
+
 4 Mutants
 =========
 

@@ -68,6 +68,9 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 18   full sign-off of both   as run 17  +0.461 /    0       +0.094 /         0         0      907,492 /       release 1.1, section 3
      revisions, record                  +0.463 ns           +0.088 ns                         908,844
                                                             (fast)
+19   release run, both       release    +0.461 /    0       +0.094 /         0         0      907,492 /       release 1.1, section 3
+     revisions, clean        1.1        +0.463 ns           +0.088 ns                         908,844
+     clone of ``459bf4b``                                   (fast)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -85,7 +88,7 @@ ECO revision with ``--record``, which ended SIGNOFF PASS. Run 11 is the
 release run, ``make signoff`` with the release bars on both revisions in a
 clean clone, which ended SIGNOFF PASS on both with every own check passing.
 
-Runs 12 to 17 belong to release 1.1, the power recovery. Run 12 measured the
+Runs 12 to 19 belong to release 1.1, the power recovery. Run 12 measured the
 power of release 1.0 and of two clock trees with larger leaf clusters, which
 used more power. Run 13 added the first clock gates. Run 14, with every gate,
 failed the sign-off RTL reading on arrays written under several gated clocks
@@ -96,5 +99,7 @@ write enable and the IO placer had moved the pins. Run 16 judged that layout
 in full, with mutants at 28 of 30 and 18 of 20. Run 17 placed every pin at
 its release 1.0 place and rebuilt both revisions with the repaired ECO stage.
 Run 18 is ``make signoff`` with ``--record`` on that layout, which ended
-SIGNOFF PASS on both revisions with every own check passing.
+SIGNOFF PASS on both revisions with every own check passing. Run 19 is the
+release run of release 1.1, ``make signoff`` with the release bars in a clean
+clone, which ended SIGNOFF PASS on both with every own check passing.
 

@@ -16,35 +16,40 @@ specification is in `doc/` (`specification.rst`, `interface.rst`,
 
 ## Status
 
-This commit is the release 1.1 candidate. Release 1.1 recovers power at the outline, pins and
+Release 1.1 is commit `459bf4b`. It recovers power at the outline, pins and
 grid of release 1.0 and is a drop-in replacement for it, with the same
 function and timing targets. 216 clock gates, planned in the specification
 (section 10) and reviewed before the RTL was written, took the power from
 37.16 to 27.28 mW at the typical corner with the workload's activity, 4.3 mW
-under the goal of 31.6 mW, and the standard-cell area fell by 7,456 um2.
+under the goal of 31.6 mW, and the standard-cell area fell by 7,454 um2.
 Every signal pin sits at its release 1.0 place, and both abstracts equal
 release 1.0's pin list shape for shape.
 
-A full `make signoff` of this commit's content in the working tree, with
-`--record` (run 18 of `runs/runs.rst`), ended SIGNOFF PASS for
-`turtledove_exc` (29 checks) and `turtledove_exc_eco` (31 checks), and every
-own check of both revisions passed. The clean-clone release run with the
-release bars is recorded in the commit that follows.
+One `make signoff THREADS=8` in a clean clone of that commit (under the
+locked limits, with an empty HOME) rebuilt both revisions from the sources to
+GDS, pictures and views, judged both with the sign-off command's release bars
+side by side, and ran the own checks of both, in 44 minutes: **SIGNOFF PASS**
+for `turtledove_exc` (30 checks) and for `turtledove_exc_eco` (32 checks),
+with the power and area goals judged, and every own check passed
+(`runs/release_1.1.rst`, section 3). Its figures equal those of the record
+run before it (run 18), whose moved figures the release commit carries in
+`runs/signoff.csv`. Commits after `459bf4b` add only records and documents.
 
 Release 1.0 (commit `e772bf2`) stays buildable at its commit, and its records
 (`runs/signoff.rst`, `runs/eco.rst`, `runs/loop_closure.rst`,
 `runs/port_hold_ir.rst`) are as they were. The records of release 1.1 are
 `runs/power.rst`, `runs/release_1.1.rst` and rows 12 onward of
 `runs/runs.rst`. The routed DEFs of release 1.1 were rebuilt identically in
-every run that the records name (base `114557b12dbc291aa3200ec2d269b036`, ECO
-revision `66932a0ce00be0684406ab243fbc8e66`).
+runs 17 and 18 and in the release run (base
+`114557b12dbc291aa3200ec2d269b036`, ECO revision
+`66932a0ce00be0684406ab243fbc8e66`).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column. "Release run"
 is the clean-clone `make signoff` of the release 1.1 commit; its sign-off
-reports and the own reports are summarized in `runs/signoff.rst`,
-`runs/power.rst` and `runs/release_1.1.rst`. Release 1.0's figures are those
+reports and the own reports are summarized in `runs/release_1.1.rst` and
+`runs/power.rst`. Release 1.0's figures are those
 of its own release run (commit `e772bf2`).
 
 | target | specification | base 1.1 | ECO revision 1.1 | release 1.0 (base / ECO) | run |
