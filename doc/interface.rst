@@ -265,6 +265,8 @@ Addr     Name                  Access    Reset  Bits     Function
 0x08     CLIP_GUARD            reserved  0               base revision: reads 0, writes ignored
                                RW        0      [4:0]    ECO revision: [4] enable, [3:0] threshold
                                                          (section 13.6)
+                               RW        0      [5:0]    second ECO revision: [5] successor,
+                                                         [4] enable, [3:0] threshold
 0x10     FRAMES_OUT            R         0      [15:0]   frames started (section 6)
 0x11     FRAMES_MISSED         R         0      [15:0]   frames sent with a zero body
 0x12     SHORT_FRAMES          R         0      [15:0]   fills abandoned by an early sof
@@ -497,6 +499,8 @@ It is 0 after a core reset, so the guard is off by default.
 =====  =========  =============================================================
 Bit    Name       Function
 =====  =========  =============================================================
+5      successor  second ECO revision only: with bit 4 set, 1 also skips a
+                  pair whose previous sample y(n-1) was clipped
 4      enable     1 turns the guard on
 3:0    threshold  T, in steps of 128 of the 12-bit feedback scale
 =====  =========  =============================================================
@@ -510,10 +514,18 @@ T = 15 only at -2048.
 With the guard on, a pair whose y(n) is clipped writes neither
 G0[a(Y(n))] nor G1[a(Y(n-1))], so both entries keep their values for the next
 pair. Everything else goes on as for any other pair. y(n) is still the y(n-1)
-of the next pair, so that pair's error and its G1 update use it. The guard
-judges each pair by its own sample only, because holding the next pair as
-well would need y(n-1)'s over-range bit, a sixth flip-flop beyond the five
-that the ECO allows. The skipped pair
+of the next pair, so that pair's error and its G1 update use it. In the ECO
+revision the guard judges each pair by its own sample only, and bit 5 reads 0
+and ignores writes.
+
+In the second ECO revision, with the guard on and bit 5 set, pair n is also
+skipped when y(n-1) was clipped by the same rule and threshold. The rule is
+applied to y(n-1) itself, whether pair n-1 was skipped or not, so a single
+clipped sample skips exactly the two pairs that use it. Pair 0 of a block has
+y(-1) = 0, which is never clipped, so pair 0 is judged by its own sample
+only, and a clipped pair 1023 has no effect on the next block. A pair skipped
+by this rule is handled exactly as one skipped by its own sample. With bit 5
+at 0 the second ECO revision behaves exactly as the ECO revision. The skipped pair
 counts towards the block's 1024 pairs, OVR_COUNT counts it if its fb_ovr is 1
 whether it was skipped or not, and the block ends, counts in BLOCKS_DONE and
 clears CAPTURE bit 2 at the pair 1023 as usual. No counter counts skipped
@@ -523,7 +535,8 @@ A CLIP_GUARD write while a block adapts (CAPTURE bit 2 set) is ignored and
 counted in TABLE_WRITES_IGNORED, in the same way as a TBL_Q commit, so every
 pair of a block is judged with the same setting. A write accepted before
 CAPTURE bit 2 sets applies to the whole block. A CLIP_GUARD read returns the
-register.
+register. In the second ECO revision bit 5 is written, refused and counted
+together with bits 4:0, and it is 0 after a core reset.
 
 14 Converter port
 =================

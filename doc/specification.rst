@@ -37,6 +37,8 @@ Item                                     Name
 =======================================  ==========================================
 top module and sign-off configuration    turtledove_exc
 ECO revision and its configuration       turtledove_exc_eco
+second ECO revision (metal-only) and     turtledove_exc_eco2
+its configuration
 clocks (SDC names equal the ports)       core_clk, conv_clk
 modes                                    func, shift
 resets, active low, asynchronous         core_rst_n, conv_rst_n
@@ -629,9 +631,10 @@ the base ships without the guard.
 
 Each pair is judged by its own feedback sample y(n). A clipped y(n) is still
 the y(n-1) of the next pair, whose G1 update then uses it. Holding that pair
-as well would need y(n-1)'s over-range bit, a sixth flip-flop beyond the five
-of the requirement, so it is left to a later revision if the PA maker wants
-it.
+as well needs a record of y(n-1)'s judgement, a sixth flip-flop beyond the
+five of the requirement, so the ECO revision leaves it out. The second ECO
+revision of section 11.6 adds it as a run-time option on the spare cells of
+section 11.5.
 
 11.2 Provision in the base
 --------------------------
@@ -705,6 +708,128 @@ every base cell and every net that no new cell touches held, and with no cell
 moves, cloning, remapping or clock-tree steps. Hold repair follows, and any
 delay cell that it adds for the new registers' reset lies on their own
 branch, behind the new buffer.
+
+11.5 Spare cells
+----------------
+
+The base carries spare cells, so that a change after masks can be made in the
+lower metal and via layers alone. The kinds and their counts follow what the
+block's late changes have needed. The clip guard took five registers, 137
+logic cells (a magnitude compare, an address decode, a write-enable gate and a
+counter's increment, built from NAND, NOR, AOI, OAI and XOR cells) and 32
+buffers to drive its wires. Spares therefore come in clusters of the kinds
+listed below, with every input tied and every output open.
+
+========================  =====================  =====  ======  ==========================================
+Kind                      Cell                   Dense  Sparse  Use
+========================  =====================  =====  ======  ==========================================
+scan register with reset  sg13g2_sdfrbp_1        2      1       new state, scanned in its chain
+two-input NAND            sg13g2_nand2_1         4      2       decode, enables
+two-input NOR             sg13g2_nor2_1          4      2       decode, enables
+AND-OR-invert             sg13g2_a21oi_1         2      1       a gate inserted into an enable
+OR-AND-invert             sg13g2_o21ai_1         2      1       a gate inserted into an enable
+two-input multiplexer     sg13g2_mux2_1          2      1       a new register's hold or a read select
+two-input XOR             sg13g2_xor2_1          2      1       compares and counters
+inverter                  sg13g2_inv_1           4      2       polarity
+buffer                    sg13g2_buf_8           1      1       a long wire or a wide fan-out
+delay cell                sg13g2_dlygate4sd3_1   2      1       hold repair of a new path
+tie cells                 sg13g2_tielo,          1, 1   1, 1    the cluster's tied inputs
+                          sg13g2_tiehi
+========================  =====================  =====  ======  ==========================================
+
+A dense cluster holds 25 spare cells and a sparse one 13, besides its two tie
+cells. Spare gates are dont_touch, so that no repair step sizes, buffers or
+removes them. Spare registers are left free, because the tree builder has to
+connect their clock pins. Each register's D is tied low and RESET_B high, its
+clock pin is a sink of the free core_clk tree, and the stitching step puts it
+into the nearest chain of chains 0 to 6 like any other register. A change that
+uses a spare register therefore adds no clock sink, and the register stays
+scanned. The chain count and the scan ports are unchanged, and the chain
+lengths are listed in the turtledove_exc integration notes, section 7.
+
+The cluster distance follows from how far a gate reaches within the period. A
+spare gate that joins a path adds the wire from the path to the cluster and
+back. At the slow corner a drive-1 gate's delay grows by 4.3 ps per fF of load
+(the NAND2 and inverter tables), and a signal wire carries 0.173 fF per um, so
+each um of wire costs 0.75 ps at the spare gate and as much at the driver in
+front of it. A detour of d um each way thus costs about 1.5 ps per um of d.
+It must fit into 5% of the 9.708 ns period, 0.485 ns, which is also about the
+worst function-mode setup slack of release 1.1 (+0.461 ns), so that a spare
+gate can join any path of the block. That gives d of about 320 um, and the
+cluster distance is set to 300 um, measured as Manhattan distance.
+
+The clusters are placed in two sets after the first global and detailed
+placement, before the chains are stitched.
+
+* Dense: every register of the adaptation loop and of the control unit and
+  every one of the 64 table-entry clock gates has a dense cluster within
+  150 um, half the general distance. These are the places of the clip guard
+  and of every register-interface change.
+* Sparse: every point of the standard-cell rows and every pin edge of a
+  macro has a cluster of either set within 300 um. The inside of a macro
+  holds no cell and no pin, so it is not counted. The farthest point of the
+  core from any cluster, inside the north row of buffer SRAMs, is reported
+  with the check.
+
+The spare stage chooses cluster sites on a 30 um lattice of free row area by
+greedy cover, the dense set first, and places each cluster's cells side by
+side at its site before legalization. The release 1.2 build places 19 dense
+and 34 sparse clusters. The counts are settings of the flow, and the stage
+fails when the cover needs a different number, so that a netlist change that
+moves the loop or the control unit shows up before routing. The own spare
+check lists the spares of the routed layout by kind and set, holds every
+cluster to its kinds and counts, every tied input to its tie cell and every
+output to no load, and measures both distances again.
+
+The set holds 72 spare registers. A free core_clk register took 4.2 to 5.7 uW
+in release 1.0, nearly all of it at its clock pin, so the spare registers and
+their share of the leaves are expected to take about 0.45 mW, which the power
+goal of at most 28.0 mW allows over the 27.28 mW of release 1.1. The sign-off
+power table shows them as a class of their own (spare registers, spare gates
+and ties). Their area is about 0.02 mm2, inside the cell-area goal.
+
+11.6 Successor hold on spare cells
+----------------------------------
+
+The second ECO revision (turtledove_exc_eco2) makes the hold of the pair
+after a clipped sample a run-time option. CLIP_GUARD gains bit 5
+(successor), defined in the turtledove_exc interface, section 13.6. With the
+guard on and bit 5 set, a pair whose previous sample y(n-1) was clipped by the
+guard's own rule is skipped as well. With bit 5 at 0 the revision is
+cycle-exact with turtledove_exc_eco.
+
+The changes against the ECO revision are listed below.
+
+=================  ===========================================================
+Unit               Change
+=================  ===========================================================
+control            CLIP_GUARD bit 5, written, refused and counted with bits 4:0
+                   and read back
+adapt_loop         a register that keeps the judgement of the previous
+                   pair's sample, cleared by block_start and loaded at each
+                   pair's write phase, and a table write enable that it can
+                   hold low when bit 5 is set
+=================  ===========================================================
+
+The register keeps y(n)'s own judgement (fb_ovr or a rail magnitude over the
+threshold), not whether pair n was skipped, so a run of clipped samples skips
+each pair once and the hold never chains through unclipped samples. Pair 0
+of a block has y(-1) = 0, which is never clipped, so block_start clears the
+register and pair 0 is judged by its own sample only. A clipped pair 1023
+does not reach the next block.
+
+The revision is built on the routed ECO revision by a scripted metal-only
+change. Two spare registers of the dense clusters near the loop and the
+control unit take the new state, and spare gates of the same clusters take
+the logic. The change only connects spare pins to existing nets, moves loads
+between nets and routes the changed nets. It adds, removes and moves no cell,
+keeps the clock tree, and holds Metal4, Via3, Via4, Metal5, TopVia1 and
+TopMetal1 (the grid and the upper signal layers), so that only the masks of
+Metal1 to Metal3, Via1 and Via2 change. A net whose wires reach Metal4 or above
+keeps them, and a new load joins it by a branch on the lower layers from one
+of its pins. A net that loses loads is cut by removing the branch to those
+loads, or is routed again when its old wires stay below Metal4. Timing and
+hold are repaired with spare buffers and delay cells only.
 
 12 Sizing
 =========
