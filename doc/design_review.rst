@@ -109,12 +109,11 @@ kept with the reason given.
 ===  ============================================  ========  ========================================  ====================================
 ID   Failing case                                  Severity  Fix                                       Covered by
 ===  ============================================  ========  ========================================  ====================================
-E1   Guard on, y(n) = (-2048, 0) with fb_ovr = 1   medium    Kept. The requirement names the sample    Loop unit testbench with a skipped
-     skips pair n, but y(n) is the y(n-1) of pair            of each update, and holding pair n+1      pair followed by a written one, and
-     n+1, whose error and G1[31] update still use            too needs y(n-1)'s over-range bit, a      the model self-check of a skipped
-     it.                                                     sixth flip-flop. The reason is written    pair's successor.
-                                                             in both documents and the question is
-                                                             left to the PA maker.
+E1   Guard on, y(n) = (-2048, 0) with fb_ovr = 1   medium    Kept in the ECO revision, which has five  Loop unit testbench with a skipped
+     skips pair n, but y(n) is the y(n-1) of pair            flip-flops only. The second ECO           pair followed by a written one, and
+     n+1, whose error and G1[31] update still use            revision adds the hold of pair n+1 as     the model self-check of a skipped
+     it.                                                     CLIP_GUARD bit 5, on spare registers of   pair's successor. The second ECO
+                                                             the base (section 5).                     revision's runs of section 5.
 E2   With every pair, or only pair 1023, skipped,  medium    CAPTURE bit 2 clears when pair 1023 is    Loop unit testbench with a block of
      CAPTURE bit 2, cleared at the last table                processed, its write made or skipped.     1024 skipped pairs, and
      write, never clears or clears a pair early.                                                       test=conv_reset with pair 1023
@@ -209,3 +208,61 @@ zero-body frame, the loop's gate at block_start, at an aborted capture and at
 a core reset in mid-block, CLIP_GUARD writes while idle, capturing and
 adapting, leaves of eight against the fanout limit, the SRAM clocks left
 ungated, and no growth in cell area.
+
+5 Spare-cell and successor-hold review
+======================================
+
+The spare-cell plan and the successor hold of the specification, sections
+11.5 and 11.6, with interface section 13.6, were given with the requirements
+and the change request to one reviewer who had no part in them, before the
+layout and RTL work. The reviewer worked the runs of the second ECO revision,
+an unused spare register in scan shift, a hold miss with only spare delay cells
+near it, the tree with the added sinks, and the area and power goals with the
+set in place, and recomputed the plan's figures from the kit's Liberty and LEF.
+The findings below were fixed in the specification and the flow.
+
+===  ============================================  ========  ========================================  ====================================
+ID   Failing case                                  Severity  Fix                                       Covered by
+===  ============================================  ========  ========================================  ====================================
+S1   Clusters of 390 and 214 um2 (two and one      high      The set is sized from the area left:      Sign-off cell area of all three
+     registers) took 14,691 um2. With 907,492                one register in each dense cluster,       revisions, and the spare check's
+     um2 in release 1.1 the base came to 922,183             none in the sparse ones, which hold a     counts by kind.
+     um2, over the goal of 916,200, before the               NAND2, a NOR2, an AOI, an inverter and a
+     ECO revision's 1,352 um2.                               buf_4. The set takes 6,567 um2, and the
+                                                             specification says that a change of
+                                                             the clip guard's size no longer fits.
+S2   The reach was taken from the NAND2's rise     high      A table of the detour's delay by          The spare check's distances, and the
+     slope alone (0.75 ps per um), without the               distance and kind. The general distance   second ECO revision's timing at
+     slew that the wire passes on or the spare's             is set where the detour costs 10% of      sign-off.
+     own delay. Worked with slew carried, a                  the period (280 um), and the text says
+     spare at 300 um adds 1.02 ns, so it cannot              which slack each distance serves. Dense
+     join the worst path (+0.461 ns) as the                  clusters stay within 150 um (0.55 ns).
+     plan claimed.
+S3   No run of the second ECO revision was         medium    The runs are listed in section 13, the    The second ECO revision's bench and
+     listed, the ECO bench expects CLIP_GUARD to             second revision's bench expects bits      loop unit testbench.
+     read back five bits, and "held low when bit             5:0, a block at CLIP_GUARD 0x20 must
+     5 is set" would let a clipped sample with               write every pair, and the enable is
+     the guard off skip its successor.                       held low only with bits 5 and 4 set.
+S4   Routing the change on the database destroys   medium    The changed nets are routed in a          The second revision's frozen check
+     each touched net's wires and lets the                   session of their own from the DEF, with   with Metal4 to TopMetal1 held, and
+     router move neighbours and the clock                    every other net held as special wiring    its antenna check.
+     trunks on Metal4 and Metal5, and a branch               and Metal1 to Metal3 only, and copied
+     that reaches its driver only through held               back. A new load joins a net by a
+     Metal4 leaves the new gate without a                    branch from the driver's pin.
+     diode while the lower layers are made.
+S5   The ECO stage may reuse a spare's constant    low       The ECO stage leaves spare cells and      The spare check on the ECO revision.
+     output or tie net for a constant of the                 their tie nets out of endpoints, reuse
+     patched cone, or sweep a spare gate that has            and sweeping.
+     no load.
+===  ============================================  ========  ========================================  ====================================
+
+The reviewer found these sound: the counts of the first set, 0.173 fF per um
+of signal wire, the power of the spare registers against the 28.0 mW goal,
+the successor rule at pair 0, at a clipped pair 1023, at a core reset in
+mid-block, at a converter reset during capture, with bit 5 changed between
+blocks and with runs of clipped samples, cycle-exact behaviour with bit 5 at
+0, a CLIP_GUARD read in the first cycle after a core reset once the spare
+register takes the core reset, an unused spare register in scan shift, two
+delay cells against a hold miss of about 0.37 ns, and no new clock sink in the
+second ECO revision. The chain lengths and the skew with the added sinks were
+left to the layout runs.

@@ -713,33 +713,43 @@ branch, behind the new buffer.
 ----------------
 
 The base carries spare cells, so that a change after masks can be made in the
-lower metal and via layers alone. The kinds and their counts follow what the
-block's late changes have needed. The clip guard took five registers, 137
-logic cells (a magnitude compare, an address decode, a write-enable gate and a
-counter's increment, built from NAND, NOR, AOI, OAI and XOR cells) and 32
-buffers to drive its wires. Spares therefore come in clusters of the kinds
-listed below, with every input tied and every output open.
+lower metal and via layers alone. The kinds follow what the block's late
+changes have needed. The clip guard took five registers, 137 logic cells (a
+magnitude compare, an address decode, a write-enable gate and a counter's
+increment, built from NAND, NOR, AOI, OAI and XOR cells) and 32 buffers to
+drive its wires. The cell-area goal of at most 916,200 um2 sets the size of the
+set. Release 1.1 took 907,492 um2 in the base and 1,352 um2 more in the ECO
+revision, so about 7,300 um2 are left, of which the set takes 6,567 um2 and the
+leaf buffers of its registers and the repair of a new placement the rest. A
+change the size of the clip guard therefore cannot be made on spares a second
+time, while a change of a few registers and gates near the loop or the
+control unit can.
+
+Spares come in two kinds of cluster, listed below, with every input tied and
+every output open.
 
 ========================  =====================  =====  ======  ==========================================
 Kind                      Cell                   Dense  Sparse  Use
 ========================  =====================  =====  ======  ==========================================
-scan register with reset  sg13g2_sdfrbp_1        2      1       new state, scanned in its chain
-two-input NAND            sg13g2_nand2_1         4      2       decode, enables
-two-input NOR             sg13g2_nor2_1          4      2       decode, enables
-AND-OR-invert             sg13g2_a21oi_1         2      1       a gate inserted into an enable
-OR-AND-invert             sg13g2_o21ai_1         2      1       a gate inserted into an enable
-two-input multiplexer     sg13g2_mux2_1          2      1       a new register's hold or a read select
-two-input XOR             sg13g2_xor2_1          2      1       compares and counters
-inverter                  sg13g2_inv_1           4      2       polarity
-buffer                    sg13g2_buf_8           1      1       a long wire or a wide fan-out
-delay cell                sg13g2_dlygate4sd3_1   2      1       hold repair of a new path
-tie cells                 sg13g2_tielo,          1, 1   1, 1    the cluster's tied inputs
+scan register with reset  sg13g2_sdfrbpq_1       1      0       new state, scanned in its chain
+two-input NAND            sg13g2_nand2_1         2      1       decode, enables
+two-input NOR             sg13g2_nor2_1          2      1       decode, enables
+AND-OR-invert             sg13g2_a21oi_1         1      1       a gate inserted into an enable
+OR-AND-invert             sg13g2_o21ai_1         1      0       a gate inserted into an enable
+two-input multiplexer     sg13g2_mux2_1          1      0       a new register's hold or a read select
+two-input XOR             sg13g2_xor2_1          1      0       compares and counters
+inverter                  sg13g2_inv_1           2      1       polarity
+buffer                    sg13g2_buf_8,          1      1       a long wire or a wide fan-out
+                          sg13g2_buf_4
+delay cell                sg13g2_dlygate4sd3_1   1      0       hold repair of a new path
+tie cells                 sg13g2_tielo,          1, 1   1, 0    the cluster's tied inputs
                           sg13g2_tiehi
+cell area                                        208.7  50.8    um2, tie cells included
 ========================  =====================  =====  ======  ==========================================
 
-A dense cluster holds 25 spare cells and a sparse one 13, besides its two tie
-cells. Spare gates are dont_touch, so that no repair step sizes, buffers or
-removes them. Spare registers are left free, because the tree builder has to
+Spare gates and tie cells are dont_touch, so that no repair step sizes,
+buffers or removes them, and the ECO stage of section 11.4 neither reuses nor
+sweeps them. Spare registers are left free, because the tree builder has to
 connect their clock pins. Each register's D is tied low and RESET_B high, its
 clock pin is a sink of the free core_clk tree, and the stitching step puts it
 into the nearest chain of chains 0 to 6 like any other register. A change that
@@ -748,45 +758,56 @@ scanned. The chain count and the scan ports are unchanged, and the chain
 lengths are listed in the turtledove_exc integration notes, section 7.
 
 The cluster distance follows from how far a gate reaches within the period. A
-spare gate that joins a path adds the wire from the path to the cluster and
-back. At the slow corner a drive-1 gate's delay grows by 4.3 ps per fF of load
-(the NAND2 and inverter tables), and a signal wire carries 0.173 fF per um, so
-each um of wire costs 0.75 ps at the spare gate and as much at the driver in
-front of it. A detour of d um each way thus costs about 1.5 ps per um of d.
-It must fit into 5% of the 9.708 ns period, 0.485 ns, which is also about the
-worst function-mode setup slack of release 1.1 (+0.461 ns), so that a spare
-gate can join any path of the block. That gives d of about 320 um, and the
-cluster distance is set to 300 um, measured as Manhattan distance.
+spare gate that joins a path adds a wire from the path to the cluster and one
+back. The delay added for a drive-1 driver, a drive-1 spare and a drive-1 load
+is listed below. It was computed from the slow Liberty tables with the
+slew carried from stage to stage, 0.173 fF and 2.07 ohm per um of signal wire
+and Elmore delay on both wires, for the worse of the two edges.
 
-The clusters are placed in two sets after the first global and detailed
-placement, before the chains are stitched.
+========  ========  ========  ========  ========  ========  ========
+Spare     50 um     100 um    150 um    200 um    280 um    300 um
+========  ========  ========  ========  ========  ========  ========
+NAND2     0.21 ns   0.38 ns   0.55 ns   0.71 ns   0.97 ns   1.02 ns
+inverter  0.20 ns   0.37 ns   0.54 ns   0.70 ns   0.95 ns   1.02 ns
+NOR2      0.31 ns   0.51 ns   0.71 ns   0.90 ns   1.21 ns   1.29 ns
+buf_8     0.19 ns   0.29 ns   0.39 ns   0.49 ns   0.64 ns   0.68 ns
+========  ========  ========  ========  ========  ========  ========
 
-* Dense: every register of the adaptation loop and of the control unit and
-  every one of the 64 table-entry clock gates has a dense cluster within
-  150 um, half the general distance. These are the places of the clip guard
-  and of every register-interface change.
-* Sparse: every point of the standard-cell rows and every pin edge of a
-  macro has a cluster of either set within 300 um. The inside of a macro
-  holds no cell and no pin, so it is not counted. The farthest point of the
-  core from any cluster, inside the north row of buffer SRAMs, is reported
-  with the check.
+A gate's reach at 9.708 ns is taken as the distance at which this detour costs
+10% of the period, 0.97 ns, which a NAND2 or an inverter reaches at 285 um.
+Every point of the standard-cell rows and every pin edge of a macro therefore
+has a cluster within 280 um, Manhattan distance. Such a spare serves a path
+with about 1.0 ns of slack, or 1.3 ns for a NOR2. Every register of the
+adaptation loop and of the control unit and every one of the 64 table-entry
+clock gates has a dense cluster within 150 um, which costs 0.55 ns, so that
+the tighter paths there can take a spare (the clip guard's write enable keeps
++1.129 ns). A path with less slack than its cluster's detour needs a spare
+buffer on the wire as well, or it cannot be changed on spares. The inside of a
+macro, its halo and the column gaps between the buffer SRAMs hold no cell and
+no pin, so they are not counted. The farthest point of the core from any
+cluster lies inside fb_ram and is reported by the check.
 
-The spare stage chooses cluster sites on a 30 um lattice of free row area by
-greedy cover, the dense set first, and places each cluster's cells side by
-side at its site before legalization. The release 1.2 build places 19 dense
-and 34 sparse clusters. The counts are settings of the flow, and the stage
-fails when the cover needs a different number, so that a netlist change that
-moves the loop or the control unit shows up before routing. The own spare
-check lists the spares of the routed layout by kind and set, holds every
-cluster to its kinds and counts, every tied input to its tie cell and every
-output to no load, and measures both distances again.
+The clusters are placed after the first global and detailed placement, before
+the chains are stitched. The spare stage chooses cluster sites on a 20 um
+lattice of free row area by greedy cover, the dense set first, 10 um inside
+each distance because legalization moves a cluster's centre by a few um. It
+places each cluster's cells side by side at its site before legalization.
+The release 1.2 build places 21 dense and 43 sparse clusters. The counts are
+settings of the flow, and the stage fails when the cover needs a different
+number, so that a netlist change that moves the loop or the control unit
+shows up before routing. The own spare check lists the spares of the routed
+layout by kind and set, holds every cluster to its kinds and counts, every
+tied input to its tie cell and every output to no load, and measures both
+distances again from each cluster's centre. It runs on every revision, and
+on the second ECO revision it allows exactly the spares that the change
+lists as used.
 
-The set holds 72 spare registers. A free core_clk register took 4.2 to 5.7 uW
+The set holds 21 spare registers. A free core_clk register took 4.2 to 5.7 uW
 in release 1.0, nearly all of it at its clock pin, so the spare registers and
-their share of the leaves are expected to take about 0.45 mW, which the power
-goal of at most 28.0 mW allows over the 27.28 mW of release 1.1. The sign-off
-power table shows them as a class of their own (spare registers, spare gates
-and ties). Their area is about 0.02 mm2, inside the cell-area goal.
+their share of the leaves are expected to take about 0.13 mW, which the power
+goal of at most 28.0 mW allows over the 27.28 mW of release 1.1. The power
+groups report shows them as a class of their own (spare registers, and spare
+gates with their ties).
 
 11.6 Successor hold on spare cells
 ----------------------------------
@@ -805,10 +826,10 @@ Unit               Change
 =================  ===========================================================
 control            CLIP_GUARD bit 5, written, refused and counted with bits 4:0
                    and read back
-adapt_loop         a register that keeps the judgement of the previous
-                   pair's sample, cleared by block_start and loaded at each
-                   pair's write phase, and a table write enable that it can
-                   hold low when bit 5 is set
+adapt_loop         a register on the free core_clk that keeps the judgement
+                   of the previous pair's sample, cleared by block_start and
+                   loaded at each pair's write phase, and a table write
+                   enable that it can hold low when bits 5 and 4 are set
 =================  ===========================================================
 
 The register keeps y(n)'s own judgement (fb_ovr or a rail magnitude over the
@@ -825,11 +846,18 @@ the logic. The change only connects spare pins to existing nets, moves loads
 between nets and routes the changed nets. It adds, removes and moves no cell,
 keeps the clock tree, and holds Metal4, Via3, Via4, Metal5, TopVia1 and
 TopMetal1 (the grid and the upper signal layers), so that only the masks of
-Metal1 to Metal3, Via1 and Via2 change. A net whose wires reach Metal4 or above
-keeps them, and a new load joins it by a branch on the lower layers from one
-of its pins. A net that loses loads is cut by removing the branch to those
-loads, or is routed again when its old wires stay below Metal4. Timing and
-hold are repaired with spare buffers and delay cells only.
+Metal1 to Metal3, Via1 and Via2 change.
+
+The router would move neighbours and clock trunks if it routed on the
+database itself, so the changed nets are routed in a separate session read
+from the DEF. There every unchanged net is held as special wiring, and the
+changed nets may use Metal1 to Metal3 only. Their wiring is then copied into
+the revision's DEF. A net that gains a load keeps its wires, and the new load
+joins it by a branch from the driver's pin, so that the driver's diffusion
+protects the new gate while the lower layers are made. A net that loses a
+load is routed again on Metal1 to Metal3, which needs its old wires to lie
+below Metal4, and the stage fails otherwise. Timing and hold are repaired
+with spare buffers and delay cells only.
 
 12 Sizing
 =========
@@ -937,3 +965,28 @@ conv_reset       a block at threshold 0 whose pair 1023 is skipped, with
 The loop unit testbench of the ECO revision adds guarded blocks with samples
 at both sides of the limit, at -2048, with fb_ovr on a small sample, with the
 first and the last pair skipped, and a block in which every pair is skipped.
+
+The second ECO revision's testbench is the ECO revision's, in which CLIP_GUARD
+reads back six bits. Every run that the ECO revision has keeps bit 5 at 0 and
+must give the ECO revision's results, and the runs below add the successor
+hold.
+
+===============  =============================================================
+Run              Successor content in the second ECO revision
+===============  =============================================================
+two_blocks       a block with bits 5 and 4 set and a clipped sample in the
+                 middle of the block, so that its successor is skipped, a
+                 block at CLIP_GUARD 0x20 (guard off) in which every pair is
+                 written, and bit 5 set and cleared between blocks
+registers        CLIP_GUARD read-back of bit 5, a bit 5 write during
+                 adaptation refused and counted
+core_reset       a core reset in mid-block with bit 5 set, then a CLIP_GUARD
+                 read in the first cycle after the reset ends (0)
+conv_reset       a block with bits 5 and 4 set whose pair 1023 is clipped,
+                 followed by a block whose pair 0 is written, and a converter
+                 reset during a capture with bit 5 set
+===============  =============================================================
+
+The loop unit testbench of the second ECO revision adds blocks with bit 5
+set: runs of one to three clipped samples, a clipped sample as pair 1023
+followed by the next block's pair 0, and a block at CLIP_GUARD 0x20.
