@@ -718,12 +718,11 @@ changes have needed. The clip guard took five registers, 137 logic cells (a
 magnitude compare, an address decode, a write-enable gate and a counter's
 increment, built from NAND, NOR, AOI, OAI and XOR cells) and 32 buffers to
 drive its wires. The cell-area goal of at most 916,200 um2 sets the size of the
-set. Release 1.1 took 907,492 um2 in the base and 1,352 um2 more in the ECO
-revision, so about 7,300 um2 are left, of which the set takes 6,567 um2 and the
-leaf buffers of its registers and the repair of a new placement the rest. A
-change the size of the clip guard therefore cannot be made on spares a second
-time, while a change of a few registers and gates near the loop or the
-control unit can.
+set. The base without spares takes about 908,600 um2 at this placement and the
+ECO revision about 1,350 um2 more, so about 6,200 um2 are left, of which the
+set takes 5,027 um2. A change the size of the clip guard therefore cannot be
+made on spares a second time, while a change of a few registers and gates near
+the loop, the tables or the control unit can.
 
 Spares come in two kinds of cluster, listed below, with every input tied and
 every output open.
@@ -732,10 +731,10 @@ every output open.
 Kind                      Cell                   Dense  Sparse  Use
 ========================  =====================  =====  ======  ==========================================
 scan register with reset  sg13g2_sdfrbpq_1       1      0       new state, scanned in its chain
-two-input NAND            sg13g2_nand2_1         2      1       decode, enables
-two-input NOR             sg13g2_nor2_1          2      1       decode, enables
-AND-OR-invert             sg13g2_a21oi_1         1      1       a gate inserted into an enable
-OR-AND-invert             sg13g2_o21ai_1         1      0       a gate inserted into an enable
+two-input NAND            sg13g2_nand2_1         1      1       decode, enables
+two-input NOR             sg13g2_nor2_1          1      1       decode, enables
+AND-OR-invert             sg13g2_a21oi_1         1      0       a gate inserted into an enable
+OR-AND-invert             sg13g2_o21ai_1         0      1       a gate inserted into an enable
 two-input multiplexer     sg13g2_mux2_1          1      0       a new register's hold or a read select
 two-input XOR             sg13g2_xor2_1          1      0       compares and counters
 inverter                  sg13g2_inv_1           2      1       polarity
@@ -744,18 +743,19 @@ buffer                    sg13g2_buf_8,          1      1       a long wire or a
 delay cell                sg13g2_dlygate4sd3_1   1      0       hold repair of a new path
 tie cells                 sg13g2_tielo,          1, 1   1, 0    the cluster's tied inputs
                           sg13g2_tiehi
-cell area                                        208.7  50.8    um2, tie cells included
+cell area                                        185.1  50.8    um2, tie cells included
 ========================  =====================  =====  ======  ==========================================
 
 Spare gates and tie cells are dont_touch, so that no repair step sizes,
 buffers or removes them, and the ECO stage of section 11.4 neither reuses nor
 sweeps them. Spare registers are left free, because the tree builder has to
-connect their clock pins. Each register's D is tied low and RESET_B high, its
-clock pin is a sink of the free core_clk tree, and the stitching step puts it
-into the nearest chain of chains 0 to 6 like any other register. A change that
-uses a spare register therefore adds no clock sink, and the register stays
-scanned. The chain count and the scan ports are unchanged, and the chain
-lengths are listed in the turtledove_exc integration notes, section 7.
+connect their clock pins, so a repair step may size one. Each register's D is
+tied low and RESET_B high, its clock pin is a sink of the free core_clk tree,
+and the stitching step puts it into the nearest chain of chains 0 to 6 like
+any other register. A change that uses a spare register therefore adds no
+clock sink, and the register stays scanned. The chain count and the scan ports
+are unchanged, and the chain lengths are listed in the turtledove_exc
+integration notes, section 7.
 
 The cluster distance follows from how far a gate reaches within the period. A
 spare gate that joins a path adds a wire from the path to the cluster and one
@@ -765,46 +765,51 @@ slew carried from stage to stage, 0.173 fF and 2.07 ohm per um of signal wire
 and Elmore delay on both wires, for the worse of the two edges.
 
 ========  ========  ========  ========  ========  ========  ========
-Spare     50 um     100 um    150 um    200 um    280 um    300 um
+Spare     50 um     100 um    150 um    200 um    250 um    280 um
 ========  ========  ========  ========  ========  ========  ========
-NAND2     0.21 ns   0.38 ns   0.55 ns   0.71 ns   0.97 ns   1.02 ns
-inverter  0.20 ns   0.37 ns   0.54 ns   0.70 ns   0.95 ns   1.02 ns
-NOR2      0.31 ns   0.51 ns   0.71 ns   0.90 ns   1.21 ns   1.29 ns
-buf_8     0.19 ns   0.29 ns   0.39 ns   0.49 ns   0.64 ns   0.68 ns
+NAND2     0.21 ns   0.38 ns   0.55 ns   0.71 ns   0.87 ns   0.97 ns
+inverter  0.20 ns   0.37 ns   0.54 ns   0.70 ns   0.86 ns   0.95 ns
+NOR2      0.31 ns   0.51 ns   0.71 ns   0.90 ns   1.10 ns   1.21 ns
+buf_8     0.19 ns   0.29 ns   0.39 ns   0.49 ns   0.59 ns   0.64 ns
 ========  ========  ========  ========  ========  ========  ========
 
 A gate's reach at 9.708 ns is taken as the distance at which this detour costs
 10% of the period, 0.97 ns, which a NAND2 or an inverter reaches at 285 um.
 Every point of the standard-cell rows and every pin edge of a macro therefore
-has a cluster within 280 um, Manhattan distance. Such a spare serves a path
-with about 1.0 ns of slack, or 1.3 ns for a NOR2. Every register of the
-adaptation loop and of the control unit and every one of the 64 table-entry
-clock gates has a dense cluster within 150 um, which costs 0.55 ns, so that
-the tighter paths there can take a spare (the clip guard's write enable keeps
-+1.129 ns). A path with less slack than its cluster's detour needs a spare
-buffer on the wire as well, or it cannot be changed on spares. The inside of a
-macro, its halo and the column gaps between the buffer SRAMs hold no cell and
-no pin, so they are not counted. The farthest point of the core from any
-cluster lies inside fb_ram and is reported by the check.
+has a cluster within 280 um, Manhattan distance, and such a spare serves a
+path with about 1.0 ns of slack, or 1.2 ns for a NOR2. Every register of the
+adaptation loop, of the control unit and of the gain tables has a dense
+cluster within 250 um (0.87 ns). The dense clusters are the only ones with a
+register, a multiplexer, an XOR and a delay cell, and they stand only in the
+east, so the loop, tables and control have 17 of the 54 clusters and most of
+the spare area. The clip guard's write enable keeps +1.129 ns, enough for a
+spare gate from its cluster. A path with less slack than its detour needs a
+spare buffer on the wire as well, or it cannot be changed on spares. The
+64 table-entry gates are moved by the tree stage after the spares are placed,
+so they are held to the general distance like every other cell, and the
+check reports their distance from a dense cluster. The inside of a macro, its
+halo and the column gaps between the buffer SRAMs hold no cell and no pin, so
+they are not counted. The farthest point of the core from any cluster lies
+inside a buffer SRAM of the north row and is reported by the check.
 
 The clusters are placed after the first global and detailed placement, before
 the chains are stitched. The spare stage chooses cluster sites on a 20 um
-lattice of free row area by greedy cover, the dense set first, 10 um inside
-each distance because legalization moves a cluster's centre by a few um. It
-places each cluster's cells side by side at its site before legalization.
-The release 1.2 build places 21 dense and 43 sparse clusters. The counts are
+lattice of free row area by greedy cover, the dense set first, 15 um inside
+each distance, and drops sites that the others make redundant. It centres
+each cluster's cells on its site in rows of up to 40 um before legalization.
+The release 1.2 build places 17 dense and 37 sparse clusters. The counts are
 settings of the flow, and the stage fails when the cover needs a different
-number, so that a netlist change that moves the loop or the control unit
-shows up before routing. The own spare check lists the spares of the routed
-layout by kind and set, holds every cluster to its kinds and counts, every
-tied input to its tie cell and every output to no load, and measures both
-distances again from each cluster's centre. It runs on every revision, and
-on the second ECO revision it allows exactly the spares that the change
-lists as used.
+number, so that a netlist change that moves the loop, the tables or the
+control unit shows up before routing. The own spare check lists the spares of
+the routed layout by kind and set, holds every cluster to its kinds and
+counts, every tied input to its tie cell, every output to no load and every
+register to a scan chain, and measures both distances again from each
+cluster's centre. It runs on every revision, and on the second ECO revision it
+allows exactly the spares that the change lists as used.
 
-The set holds 21 spare registers. A free core_clk register took 4.2 to 5.7 uW
+The set holds 17 spare registers. A free core_clk register took 4.2 to 5.7 uW
 in release 1.0, nearly all of it at its clock pin, so the spare registers and
-their share of the leaves are expected to take about 0.13 mW, which the power
+their share of the leaves are expected to take about 0.1 mW, which the power
 goal of at most 28.0 mW allows over the 27.28 mW of release 1.1. The power
 groups report shows them as a class of their own (spare registers, and spare
 gates with their ties).
@@ -826,15 +831,17 @@ Unit               Change
 =================  ===========================================================
 control            CLIP_GUARD bit 5, written, refused and counted with bits 4:0
                    and read back
-adapt_loop         a register on the free core_clk that keeps the judgement
-                   of the previous pair's sample, cleared by block_start and
-                   loaded at each pair's write phase, and a table write
-                   enable that it can hold low when bits 5 and 4 are set
+adapt_loop         a register on the free core_clk that keeps the previous
+                   pair's own skip (bit 4 and its sample clipped), cleared by
+                   block_start and loaded at each pair's write phase, and a
+                   table write enable that it holds low with bit 5 set
 =================  ===========================================================
 
-The register keeps y(n)'s own judgement (fb_ovr or a rail magnitude over the
-threshold), not whether pair n was skipped, so a run of clipped samples skips
-each pair once and the hold never chains through unclipped samples. Pair 0
+The register keeps pair n's own skip (bit 4 set and y(n) clipped by fb_ovr or
+a rail magnitude over the threshold), not whether pair n was skipped by its
+predecessor, so the hold never chains through unclipped samples. CLIP_GUARD
+is constant within a block, so with the guard on the register holds y(n-1)'s
+judgement, and with the guard off it stays 0. Pair 0
 of a block has y(-1) = 0, which is never clipped, so block_start clears the
 register and pair 0 is judged by its own sample only. A clipped pair 1023
 does not reach the next block.
