@@ -27,12 +27,32 @@ VIEWER              = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -ex
 .PHONY: stitch cts grt route gds picture
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+export SPARE_DB     = $(STAGES)/spares/$(DESIGN_NAME).odb
+export SPARE_PLAN   = $(STAGES)/spares/plan.txt
+
+.PHONY: spares
+spares: $(SPARE_DB)
+
+$(SPARE_PLAN): $(PLACED_DB) flow/spare_plan.py flow/config.mk | python-packages
+	mkdir -p $(@D)
+	python3 flow/spare_plan.py --def $(STAGES)/place/$(DESIGN_NAME).def --lef $(MACRO_LEFS) \
+	    --dense $(SPARE_DENSE_CLUSTERS) --sparse $(SPARE_SPARSE_CLUSTERS) --out $@ > $(@D)/plan.log 2>&1 \
+	    || (cat $(@D)/plan.log; exit 1)
+	cat $(@D)/plan.log
+
+$(SPARE_DB): $(SPARE_PLAN) flow/spares.tcl
+	$(call run_layout,spares)
+
+# ------------------------------------------------------------------------------
 # Scan stitching
 # ------------------------------------------------------------------------------
 
 stitch: $(STITCH_DB)
 
-$(STITCH_DB): $(PLACED_DB) flow/scan_stitch.tcl flow/config.mk
+$(STITCH_DB): $(SPARE_DB) flow/scan_stitch.tcl flow/config.mk
 	$(call run_layout,scan_stitch)
 
 # ------------------------------------------------------------------------------

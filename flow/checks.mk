@@ -17,9 +17,9 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins
+.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check
 
-own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins
+own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -129,3 +129,18 @@ PINS_REFERENCE      = $(PIN_PLAN)
 
 lef-pins:
 	python3 flow/checks/lef_pins.py $(PINS_LEF) --against $(PINS_REFERENCE)
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Kinds, counts, ties and distances of the spare clusters; a change that uses
+# spares names them in SPARE_USED.
+SPARE_DEF          ?= $(FLOW_STAGES)/final/$(DESIGN_NAME).def
+SPARE_CHAINS       ?= $(FLOW_STAGES)/stitch/chains.txt
+SPARE_USED         ?=
+
+spare-check:
+	python3 flow/checks/spares.py $(SPARE_DEF) --chains $(SPARE_CHAINS) --lef $(MACRO_LEFS) \
+	    --dense $(SPARE_DENSE_CLUSTERS) --sparse $(SPARE_SPARSE_CLUSTERS) $(if $(SPARE_USED),--used $(SPARE_USED))
+

@@ -97,6 +97,15 @@ export SETUP_SLACK_MARGIN   = 0.0
 export TNS_END_PERCENT      = 100
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Cluster counts of the greedy cover (specification, section 11.5). The stage
+# fails when the placed netlist needs other counts.
+export SPARE_DENSE_CLUSTERS  = 17
+export SPARE_SPARSE_CLUSTERS = 37
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 

@@ -154,13 +154,14 @@ ECO_VIEWS           = $(ECO_DIR)/views
 
 # The base's own checks on the ECO layout: scan shift through the new chain
 # lengths, the four-state reset check on the patched synthesis and the ECO
-# netlist, insertion delay and skew, utilization at the floorplan (unchanged)
-# and the feed points
+# netlist, insertion delay and skew, utilization at the floorplan (unchanged),
+# the feed points, the abstract's pins and the untouched spare cells
 eco-checks: $(ECO_ROUTE_DB)
 	$(MAKE) --no-print-directory -k own-checks CHECKS=$(ECO_CHECKS) \
 	    SCAN_NETLIST=$(ECO_ROUTE_DIR)/$(DESIGN_NAME).v SCAN_CHAIN_FILE=$(ECO_ROUTE_DIR)/chains.txt \
 	    XCHECK_NETLISTS="$(ECO_SYNTH_NETLIST) $(ECO_ROUTE_DIR)/$(DESIGN_NAME).v" \
-	    CLOCK_DB=$(ECO_ROUTE_DB) FEED_DB=$(ECO_ROUTE_DB) PINS_LEF=$(ECO_VIEWS)/$(DESIGN_NAME).lef
+	    CLOCK_DB=$(ECO_ROUTE_DB) FEED_DB=$(ECO_ROUTE_DB) PINS_LEF=$(ECO_VIEWS)/$(DESIGN_NAME).lef \
+	    SPARE_DEF=$(ECO_FINAL_DEF) SPARE_CHAINS=$(ECO_ROUTE_DIR)/chains.txt
 
 eco-views: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS) VIEWS_DB=$(ECO_ROUTE_DB) VIEWS_GDS=$(ECO_FINAL_GDS)

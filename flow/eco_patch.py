@@ -307,10 +307,17 @@ def simulate(netlist, held, seed):
     return signature
 
 
+def is_spare(instance):
+    """Spare cells of the base, which a functional patch leaves as they are"""
+    return instance.startswith('spare_')
+
+
 def endpoints(netlist):
     """Functional endpoints by name: register D, clock-gate enable, macro inputs, outputs."""
     points = {}
     for name, (master, pins) in netlist.instances.items():
+        if is_spare(name):
+            continue
         kind = netlist.kind(name)
         if kind == 'flop' and 'D' in pins:
             points[f'{name}/D'] = (name, 'D')
@@ -509,7 +516,7 @@ class Patch:
         for net, value in base_signature.items():
             if net in CONSTANTS:
                 continue
-            if net in base.driver or net in base.inputs:
+            if net in base.inputs or (net in base.driver and not is_spare(base.driver[net][0])):
                 self.by_signature[value].append(net)
         self.realized = {}
         self.extra_loads = collections.Counter()
@@ -881,7 +888,7 @@ class Patch:
             self.base.index()
             dead = []
             for name, (master, pins) in self.base.instances.items():
-                if self.base.kind(name) != 'logic':
+                if self.base.kind(name) != 'logic' or is_spare(name):
                     continue
                 outputs = [net for pin, net in pins.items() if pin in self.base.library[master]['outputs']]
                 if outputs and all(not self.base.loads.get(net) and net not in self.base.outputs for net in outputs):

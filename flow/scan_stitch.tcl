@@ -6,7 +6,7 @@ set output_dir $::env(STAGE_DIR)
 file mkdir $output_dir
 
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(PLACE_DB)
+read_db $::env(SPARE_DB)
 read_sdc $::env(FLOW_SDC)
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 set_dont_use $::env(DONT_USE_CELLS)

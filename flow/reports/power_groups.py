@@ -27,7 +27,7 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 CLOCK_PORTS = ["core_clk", "conv_clk"]
 CLASSES = [
     "register", "sram", "clock buffer or inverter", "clock gate", "delay cell", "other logic",
-    "fill and antenna",
+    "fill and antenna", "spare register", "spare gate or tie",
 ]
 
 
@@ -151,6 +151,8 @@ def trace_clocks(components, nets, pin_net):
 # ------------------------------------------------------------------------------
 
 def classify(inst, cell, components, clock_nets, pin_net):
+    if inst.startswith("spare_"):
+        return "spare register" if re.match(r"sg13g2_s?df", cell) else "spare gate or tie"
     if cell.startswith("RM_"):
         return "sram"
     if re.match(r"sg13g2_s?df|sg13g2_dl[lh]", cell):
@@ -210,12 +212,13 @@ def main():
         by_class[group][0] += 1
         by_class[group][1] += power
         unit = unit_of(inst)
-        if group == "register":
+        if group in ("register", "spare register"):
             clock_net = pin_net.get((inst, "CLK"))
             if clock_net not in clock_nets:
                 fail(f"register {inst} has a clock pin on no traced clock net ({clock_net})")
             clock, gate = clock_nets[clock_net]
-            group = f"{clock} register, {'gated' if gate else 'free'}"
+            kind = "spare register" if group == "spare register" else "register"
+            group = f"{clock} {kind}, {'gated' if gate else 'free'}"
             if gate:
                 gates[gate] += 1
         by_unit[unit][group][0] += 1
