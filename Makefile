@@ -8,6 +8,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco2.mk
 include flow/reports.mk
 
 BUILD               = build/flow
@@ -31,7 +32,7 @@ SRRC_TAPS           = 49 65 81
 .PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean \
         model unit function eco-function functions equiv ci python-packages
 
-all: python-packages gds views timing check eco-gds eco-views
+all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-views
 
 # ------------------------------------------------------------------------------
 # Python packages
@@ -229,24 +230,27 @@ equiv: $(SYNTH_NETLIST) $(PLACE_NETLIST)
 # CI
 # ------------------------------------------------------------------------------
 
-CI_STEPS            = model unit place check equiv early eco-unit functions
+CI_STEPS            = model unit place check equiv early eco-unit eco2-unit functions
 CI_AFTER_PLACE      = check equiv early
 
-# The function checks of both revisions take most of CI's time, mutants above
-# all, so they run side by side, each on THREADS cores.
+# The function checks of the three revisions take most of CI's time, mutants
+# above all, so they run side by side, each on THREADS cores.
 functions:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco_function.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco2-function > $(CI_DIR)/eco2_function.log 2>&1 & eco2=$$!; \
 	wait $$base; base_status=$$?; \
 	wait $$eco; eco_status=$$?; \
-	grep -E '^(PASS|FAIL|ERROR)|^SIGNOFF' $(CI_DIR)/function.log; \
-	grep -E '^(PASS|FAIL|ERROR)|^SIGNOFF' $(CI_DIR)/eco_function.log; \
-	for entry in function:$$base_status eco-function:$$eco_status; do \
+	wait $$eco2; eco2_status=$$?; \
+	for log in function eco_function eco2_function; do \
+	    grep -E '^(PASS|FAIL|ERROR)|^SIGNOFF' $(CI_DIR)/$$log.log; \
+	done; \
+	for entry in function:$$base_status eco-function:$$eco_status eco2-function:$$eco2_status; do \
 	    if [ $${entry#*:} -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	    printf '%-14s %s\n' $${entry%%:*} $$verdict; \
 	done; \
-	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco2_status -eq 0 ]
 
 # Every step runs, and a step after a failed placement counts as failed
 # without a second attempt at the layout.

@@ -397,10 +397,8 @@ class Prover:
             return None
         return f'{kind}:{instance}:{pin}'
 
-    def equal(self, base_net, target_net):
-        key = (base_net, target_net)
-        if key in self.cache:
-            return self.cache[key]
+    def encoder(self):
+        """Clause builder over both netlists, with shared sources"""
         variables = {}
         clauses = []
         counter = [0]
@@ -479,14 +477,25 @@ class Prover:
                 stack.pop()
             return literal[net]
 
+        return encode, new_variable, clauses
+
+    def solve(self, clauses):
+        """True if satisfiable, False if not, None if the budget ran out"""
+        with self.solver_class(name='cd15', bootstrap_with=clauses) as solver:
+            solver.conf_budget(self.budget)
+            return solver.solve_limited()
+
+    def equal(self, base_net, target_net):
+        key = (base_net, target_net)
+        if key in self.cache:
+            return self.cache[key]
+        encode, new_variable, clauses = self.encoder()
         left = encode('base', base_net)
         right = encode('target', target_net)
         difference = new_variable()
         clauses.extend([[-difference, left, right], [-difference, -left, -right],
                         [difference, -left, right], [difference, left, -right], [difference]])
-        with self.solver_class(name='cd15', bootstrap_with=clauses) as solver:
-            solver.conf_budget(self.budget)
-            answer = solver.solve_limited()
+        answer = self.solve(clauses)
         if answer is None:
             self.undecided += 1
             result = False

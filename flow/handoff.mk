@@ -98,17 +98,17 @@ views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_S
 # ------------------------------------------------------------------------------
 
 SIGNOFF_DIR_OUT     = build/signoff
-REVISIONS           = $(DESIGN_NAME) $(DESIGN_NAME)_eco
+REVISIONS           = $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_eco2
 
-# Both revisions are judged at the same time, each on half the cores, with
-# the release bars, so that nothing may stay open.
+# The three revisions are judged at the same time, each on a third of the
+# cores, with the release bars, so that nothing may stay open.
 SIGNOFF_FLAGS      ?= --release
-SIGNOFF_THREADS    ?= 7
+SIGNOFF_THREADS    ?= 5
 
 # The verdict is read from each log, so a run that stops before its last line
 # fails too. The own checks of both revisions run after sign-off whatever its
 # verdict, and every one of them runs.
-signoff: python-packages gds picture views eco-gds eco-views eco-picture
+signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gds eco2-views
 	mkdir -p $(SIGNOFF_DIR_OUT)
 	rm -f $(SIGNOFF_DIR_OUT)/*.failed
 	for revision in $(REVISIONS); do \
@@ -119,13 +119,14 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture
 	for revision in $(REVISIONS); do tail -12 $(SIGNOFF_DIR_OUT)/$$revision.log; done
 	$(MAKE) --no-print-directory -k own-checks || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
 	$(MAKE) --no-print-directory -k eco-checks || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed
+	$(MAKE) --no-print-directory -k eco2-checks || touch $(SIGNOFF_DIR_OUT)/eco2_checks.failed
 	@failed=0; \
 	for revision in $(REVISIONS); do \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR_OUT)/$$revision.log | tail -1); \
 	    printf '%-20s %s\n' $$revision "$${verdict:-no verdict}"; \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1;; esac; \
 	done; \
-	for check in own_checks eco_checks; do \
+	for check in own_checks eco_checks eco2_checks; do \
 	    if test -f $(SIGNOFF_DIR_OUT)/$$check.failed; then printf '%-20s FAIL\n' $$check; failed=1; \
 	    else printf '%-20s PASS\n' $$check; fi; \
 	done; \

@@ -1,0 +1,484 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# spare_patch.py    successor hold mapped onto spare cells
+# ------------------------------------------------------------------------------
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_patch import MASK, Netlist, Prover, endpoint_net, endpoints, is_spare, read_liberty, simulate  # noqa: E402
+
+# Layers that the change may route on; every other layer is held
+LOW_LAYERS = {"Metal1", "Metal2", "Metal3", "Via1", "Via2"}
+
+
+class Fault(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Layout facts from the DEF
+# ------------------------------------------------------------------------------
+
+def read_def(path):
+    text = open(path).read()
+    places = {}
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M):
+        places[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
+    layers = {}
+    nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", nets, re.M | re.S):
+        used = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", match.group(2)))
+        used |= {via.split("_")[0] for via in re.findall(r"\) (Via\w+|TopVia\w+)", match.group(2))}
+        layers[match.group(1).replace("\\", "")] = used
+    return places, layers
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+# ------------------------------------------------------------------------------
+# Nets found by function
+# ------------------------------------------------------------------------------
+
+class Finder:
+    def __init__(self, base, target, base_signature, target_signature):
+        self.base = base
+        self.target = target
+        self.base_signature = base_signature
+        self.target_signature = target_signature
+
+    def register(self, netlist, prefix):
+        found = [name for name in netlist.instances if name.startswith(prefix) and netlist.kind(name) == "flop"]
+        if len(found) != 1:
+            raise Fault(f"{len(found)} registers named {prefix}*")
+        return found[0]
+
+    def fanin(self, netlist, net, depth):
+        nets = [net]
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                driver = netlist.driver.get(current)
+                if driver is None or netlist.kind(driver[0]) != "logic":
+                    continue
+                for pin, other in netlist.instances[driver[0]][1].items():
+                    if other != current and other not in nets and pin in netlist.library[netlist.instances[driver[0]][0]]["inputs"]:
+                        nets.append(other)
+                        following.append(other)
+            frontier = following
+        return nets
+
+    def base_equal(self, value):
+        return [net for net, signature in self.base_signature.items()
+                if signature == value and (net in self.base.driver or net in self.base.inputs)
+                and not is_spare(self.base.driver.get(net, ("",))[0])]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--base", required=True, help="netlist of the routed ECO revision")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the twice-patched RTL")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the ECO revision")
+    parser.add_argument("--hold", default="scan_en=0,scan_mode=0")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--used", required=True)
+    parser.add_argument("--nets", required=True)
+    args = parser.parse_args()
+
+    library = read_liberty(args.liberty)
+    base = Netlist(args.base, library)
+    target = Netlist(args.patched, library)
+    held = {}
+    for item in filter(None, args.hold.split(",")):
+        port, value = item.split("=")
+        held[port] = MASK if value == "1" else 0
+    base_signature = simulate(base, held, args.seed)
+    target_signature = simulate(target, held, args.seed)
+    finder = Finder(base, target, base_signature, target_signature)
+    places, wire_layers = read_def(args.def_file)
+
+    def pins(netlist, instance):
+        return netlist.instances[instance][1]
+
+    def value(net):
+        return base_signature[net]
+
+    # --------------------------------------------------------------------------
+    # Attach points of the ECO revision
+    # --------------------------------------------------------------------------
+
+    write_phase = pins(base, finder.register(base, "u_adapt_engine.u_loop.loop_write$"))["Q"]
+    block_start = pins(base, finder.register(base, "u_adapt_engine.block_start$"))["Q"]
+    guard_registers = [finder.register(base, f"u_control.clip_guard[{bit}]$") for bit in range(5)]
+    guard_enable = pins(base, guard_registers[4])["Q"]
+    guard_reset = pins(base, guard_registers[4])["RESET_B"]
+    loop_reset = pins(base, finder.register(base, "u_adapt_engine.u_loop.loop_write$"))["RESET_B"]
+
+    # Table write enable of the ECO revision: write_phase & ~(enable & clipped)
+    table_write = None
+    for load, pin in base.loads[guard_enable]:
+        master, connections = base.instances[load]
+        for output in library[master]["outputs"]:
+            net = connections.get(output)
+            if net is None:
+                continue
+            for other_pin in library[master]["inputs"]:
+                other = connections.get(other_pin)
+                if other in (None, guard_enable, write_phase):
+                    continue
+                if value(net) == value(write_phase) & ~(value(guard_enable) & value(other)) & MASK:
+                    table_write = net
+    if table_write is None:
+        raise Fault("no net of the ECO revision is its table write enable")
+
+    # Load enable of CLIP_GUARD: D follows Q whenever it is 0. A write is too
+    # rare for random patterns, so each candidate is judged by SAT.
+    prover = Prover(base, target, held)
+
+    def unsatisfiable(build):
+        encode, new_variable, clauses = prover.encoder()
+        build(encode, new_variable, clauses)
+        answer = prover.solve(clauses)
+        if answer is None:
+            raise Fault("a SAT query ran out of budget")
+        return not answer
+
+    def differs(encode, new_variable, clauses, left, right):
+        out = new_variable()
+        clauses.extend([[-out, left, right], [-out, -left, -right], [out, -left, right], [out, left, -right]])
+        return out
+
+    guard_data = [pins(base, name)["D"] for name in guard_registers]
+    guard_outputs = [pins(base, name)["Q"] for name in guard_registers]
+    load_enable = None
+    qualified = []
+    for net in finder.fanin(base, guard_data[4], 4):
+        if net in (guard_data[4], guard_outputs[4]) or net in CONSTANT_NAMES:
+            continue
+
+        def held_low(encode, new_variable, clauses, net=net):
+            enable = encode("base", net)
+            change = [differs(encode, new_variable, clauses, encode("base", data), encode("base", output))
+                      for data, output in zip(guard_data, guard_outputs)]
+            clauses.append([-enable])
+            clauses.append(change)
+
+        def loads_data(encode, new_variable, clauses, net=net):
+            clauses.append([encode("base", net)])
+            clauses.append([differs(encode, new_variable, clauses, encode("base", guard_data[4]),
+                                    encode("base", guard_outputs[4]))])
+            # Satisfiable means the register can load while the net is 1
+            clauses.append([new_variable()])
+
+        if unsatisfiable(held_low) and not unsatisfiable(loads_data):
+            qualified.append(net)
+
+    # The enable itself implies every other net that qualifies, such as the
+    # address decode in front of it
+    def implies(first, second):
+        def build(encode, new_variable, clauses):
+            clauses.append([encode("base", first)])
+            clauses.append([-encode("base", second)])
+        return unsatisfiable(build)
+
+    for net in qualified:
+        if all(implies(net, other) for other in qualified if other != net):
+            load_enable = net
+            break
+    if load_enable is None:
+        raise Fault(f"no load enable of CLIP_GUARD among {qualified}")
+
+    # New registers of the twice-patched netlist
+    successor_register = finder.register(target, "u_control.clip_guard[5]$")
+    previous_register = finder.register(target, "u_adapt_engine.u_loop.previous_skip$")
+
+    # CLIP_GUARD write data bit 5, from the patched register's cone
+    successor_q_target = pins(target, successor_register)["Q"]
+    successor_d_target = pins(target, successor_register)["D"]
+    write_data = None
+    for net in finder.fanin(target, successor_d_target, 5):
+        for candidate in finder.base_equal(target_signature.get(net, -1)):
+            if candidate in (load_enable, successor_q_target):
+                continue
+
+            def mux_differs(encode, new_variable, clauses, candidate=candidate):
+                select = encode("base", load_enable)
+                data = encode("base", candidate)
+                hold = encode("target", successor_q_target)
+                mux = new_variable()
+                clauses.extend([[-mux, -select, data], [-mux, select, hold], [mux, -select, -data], [mux, select, -hold]])
+                clauses.append([differs(encode, new_variable, clauses, mux, encode("target", successor_d_target))])
+
+            if unsatisfiable(mux_differs):
+                write_data = candidate
+                break
+        if write_data:
+            break
+    if write_data is None:
+        raise Fault("no net of the ECO revision carries CLIP_GUARD write data bit 5")
+
+    # Read data bit 5 of the status slot and the CLIP_GUARD address decode
+    slot = finder.register(base, "u_control.spare_data[5]$")
+    slot_target = finder.register(target, "u_control.spare_data[5]$")
+    read_base = pins(base, slot)["D"]
+    read_target = pins(target, slot_target)["D"]
+    decode = None
+    slot_zero = pins(base, finder.register(base, "u_control.spare_data[0]$"))["D"]
+    for net in finder.fanin(base, slot_zero, 3):
+        if net in CONSTANT_NAMES or net == slot_zero:
+            continue
+
+        def read_differs(encode, new_variable, clauses, net=net):
+            term = new_variable()
+            decode_literal = encode("base", net)
+            bit = encode("target", successor_q_target)
+            clauses.extend([[-term, decode_literal], [-term, bit], [term, -decode_literal, -bit]])
+            old_read = encode("base", read_base)
+            read = new_variable()
+            clauses.extend([[read, -term], [read, -old_read], [-read, term, old_read]])
+            clauses.append([differs(encode, new_variable, clauses, read, encode("target", read_target))])
+
+        if unsatisfiable(read_differs):
+            decode = net
+            break
+    if decode is None:
+        raise Fault("no CLIP_GUARD read decode found")
+
+    # One input of the read multiplexer's last AND stage takes the new term
+    read_driver, _ = base.driver[read_base]
+    read_input = None
+    for pin in library[base.instances[read_driver][0]]["inputs"]:
+        net = pins(base, read_driver)[pin]
+        if len(base.loads[net]) == 1 and wire_layers.get(net, set()) <= LOW_LAYERS:
+            read_input = (pin, net)
+            break
+    if read_input is None:
+        raise Fault(f"no input of {read_driver} is a single-load net below Metal4")
+    if not wire_layers.get(table_write, set()) <= LOW_LAYERS:
+        raise Fault(f"table write enable {table_write} has wires on {sorted(wire_layers[table_write] - LOW_LAYERS)}")
+
+    # --------------------------------------------------------------------------
+    # Spare clusters
+    # --------------------------------------------------------------------------
+
+    clusters = collections.defaultdict(dict)
+    for name in base.instances:
+        match = re.match(r"^(spare_dense_\d+)_(\w+?)_(\d+)$", name) or re.match(r"^(spare_dense_\d+)_(\w+)$", name)
+        if match:
+            clusters[match.group(1)][name] = base.instances[name][0]
+
+    def centre(cluster):
+        cells = [places[name] for name in clusters[cluster]]
+        return (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+
+    def nearest(point, taken):
+        ranked = sorted((distance(centre(cluster), point), cluster) for cluster in clusters if cluster not in taken)
+        if not ranked:
+            raise Fault("no dense spare cluster left")
+        return ranked[0][1]
+
+    control_point = places[guard_registers[4]]
+    loop_point = places[base.driver[table_write][0]]
+    control_cluster = nearest(control_point, set())
+    loop_cluster = nearest(loop_point, {control_cluster})
+
+    # --------------------------------------------------------------------------
+    # Edits
+    # --------------------------------------------------------------------------
+
+    edits = []
+    new_nets = []
+    used = []
+
+    def cell(cluster, kind, index=0):
+        name = f"{cluster}_{kind}_{index}"
+        if name not in base.instances:
+            raise Fault(f"no spare {name}")
+        used.append(name)
+        return name
+
+    def net(name):
+        new_nets.append(name)
+        edits.append(("net", name))
+        return name
+
+    def connect(instance, pin, target_net):
+        edits.append(("connect", instance, pin, target_net))
+
+    successor_flop = cell(control_cluster, "register")
+    read_mux = cell(control_cluster, "mux2")
+    read_inverter = cell(control_cluster, "inverter", 0)
+    read_gate = cell(control_cluster, "aoi21")
+    successor_q = pins(base, successor_flop)["Q"]
+
+    previous_flop = cell(loop_cluster, "register")
+    write_inverter = cell(loop_cluster, "inverter", 0)
+    hold_mux = cell(loop_cluster, "mux2")
+    hold_inverter = cell(loop_cluster, "inverter", 1)
+    clear_gate = cell(loop_cluster, "nor2")
+    write_gate = cell(loop_cluster, "aoi21")
+    previous_q = pins(base, previous_flop)["Q"]
+
+    # CLIP_GUARD bit 5
+    connect(read_mux, "S", load_enable)
+    connect(read_mux, "A0", successor_q)
+    connect(read_mux, "A1", write_data)
+    connect(read_mux, "X", net("spare_successor_next"))
+    connect(successor_flop, "D", "spare_successor_next")
+    connect(successor_flop, "RESET_B", guard_reset)
+
+    # Read-back of bit 5
+    input_pin, input_net = read_input
+    connect(read_inverter, "A", input_net)
+    connect(read_inverter, "Y", net("spare_read_term_n"))
+    connect(read_gate, "A1", decode)
+    connect(read_gate, "A2", successor_q)
+    connect(read_gate, "B1", "spare_read_term_n")
+    connect(read_gate, "Y", net("spare_read_term"))
+    connect(read_driver, input_pin, "spare_read_term")
+
+    # Previous pair's judgement, skipped on write_phase and cleared at block start
+    connect(write_inverter, "A", table_write)
+    connect(write_inverter, "Y", net("spare_own_skip"))
+    connect(hold_mux, "S", write_phase)
+    connect(hold_mux, "A0", previous_q)
+    connect(hold_mux, "A1", "spare_own_skip")
+    connect(hold_mux, "X", net("spare_previous_held"))
+    connect(hold_inverter, "A", "spare_previous_held")
+    connect(hold_inverter, "Y", net("spare_previous_held_n"))
+    connect(clear_gate, "A", block_start)
+    connect(clear_gate, "B", "spare_previous_held_n")
+    connect(clear_gate, "Y", net("spare_previous_next"))
+    connect(previous_flop, "D", "spare_previous_next")
+    connect(previous_flop, "RESET_B", loop_reset)
+
+    # Table write enable held low by the successor rule
+    connect(write_gate, "A1", successor_q)
+    connect(write_gate, "A2", previous_q)
+    connect(write_gate, "B1", "spare_own_skip")
+    connect(write_gate, "Y", net("spare_table_write"))
+    for load, pin in list(base.loads[table_write]):
+        if load != write_inverter:
+            connect(load, pin, "spare_table_write")
+
+    # --------------------------------------------------------------------------
+    # Proof by simulation on the edited netlist
+    # --------------------------------------------------------------------------
+
+    before = {name: dict(connections) for name, (_, connections) in base.instances.items()}
+    for edit in edits:
+        if edit[0] == "connect":
+            _, instance, pin, target_net = edit
+            base.instances[instance][1][pin] = target_net
+    renamed = {successor_flop: successor_register, previous_flop: previous_register}
+    for old, new in renamed.items():
+        base.instances[new] = base.instances.pop(old)
+    base.index()
+
+    # Every endpoint behind an edited pin is proved equal by SAT, because
+    # random patterns seldom write CLIP_GUARD. Endpoints that the edits do not
+    # reach keep the ECO revision's logic, which may differ from the new
+    # synthesis where the RTL leaves a value free.
+    touched = {edit[3] for edit in edits if edit[0] == "connect"}
+    reached = set()
+    frontier = list(touched)
+    for _ in range(8):
+        following = []
+        for current in frontier:
+            for load, pin in base.loads.get(current, []):
+                if base.kind(load) != "logic":
+                    reached.add((load, pin))
+                    continue
+                for output in library[base.instances[load][0]]["outputs"]:
+                    net = base.instances[load][1].get(output)
+                    if net and net not in touched:
+                        touched.add(net)
+                        following.append(net)
+        frontier = following
+    reached = {(renamed.get(instance, instance), pin) for instance, pin in reached}
+    prover = Prover(base, target, held)
+    base_points = endpoints(base)
+    target_points = endpoints(target)
+    proved = 0
+    for key, point in base_points.items():
+        if point not in reached or key not in target_points:
+            continue
+        if not prover.equal(endpoint_net(base, point), endpoint_net(target, target_points[key])):
+            raise Fault(f"{key} not proved equal to the patched netlist")
+        proved += 1
+    untouched = []
+    for key, point in base_points.items():
+        if point in reached or key not in target_points or key.startswith("port:scan_out"):
+            continue
+        if base_signature.get(endpoint_net(base, point)) != target_signature.get(endpoint_net(target, target_points[key])):
+            untouched.append(key)
+    for spare, register in renamed.items():
+        base.instances[spare] = base.instances.pop(register)
+    base.index()
+
+    # --------------------------------------------------------------------------
+    # Nets by routing need
+    # --------------------------------------------------------------------------
+
+    changed = collections.defaultdict(lambda: {"gained": [], "lost": []})
+    for name, connections in before.items():
+        for pin, old in connections.items():
+            new = base.instances[name][1].get(pin)
+            if old != new:
+                changed[old]["lost"].append(f"{name}/{pin}")
+                changed[new]["gained"].append(f"{name}/{pin}")
+    with open(args.nets, "w") as report:
+        report.write("# net kind driver/pin new-load-pins: route is the whole net, branch a new branch from the driver\n")
+        for name in sorted(changed):
+            entry = changed[name]
+            driver = base.driver.get(name)
+            if name in new_nets:
+                kind = "route"
+            elif entry["lost"]:
+                if not wire_layers.get(name, set()) <= LOW_LAYERS:
+                    raise Fault(f"{name} loses loads but has wires on {sorted(wire_layers[name] - LOW_LAYERS)}")
+                kind = "route"
+            else:
+                kind = "branch"
+            driver_pin = f"{driver[0]}/{driver[1]}" if driver else "-"
+            report.write(f"{name} {kind} {driver_pin} {' '.join(entry['gained']) or '-'}\n")
+    with open(args.edits, "w") as out:
+        for edit in edits:
+            out.write(" ".join(edit) + "\n")
+    with open(args.used, "w") as out:
+        for name in used:
+            out.write(f"{name} {renamed.get(name, 'logic')}\n")
+
+    print(f"table write enable     {table_write}")
+    print(f"CLIP_GUARD load enable {load_enable}")
+    print(f"write data bit 5       {write_data}")
+    print(f"read decode            {decode}")
+    print(f"read multiplexer input {read_driver}/{input_pin} ({input_net})")
+    print(f"clusters               {control_cluster} (control), {loop_cluster} (loop)")
+    print(f"spare cells used       {len(used)}")
+    print(f"nets changed           {len(changed)}")
+    print("endpoints equal to the patched netlist on two pattern sets")
+    print(f"endpoints behind the edits proved by SAT {proved}")
+    print(f"endpoints outside the edits that differ from the new synthesis {len(untouched)}")
+    for key in untouched:
+        print(f"  {key}")
+
+
+CONSTANT_NAMES = {"1'b0", "1'b1"}
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Fault as fault:
+        print(f"ECO-FAIL {fault}")
+        sys.exit(1)

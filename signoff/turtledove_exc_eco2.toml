@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------------------
+# turtledove_exc_eco2.toml    sign-off of the successor-hold revision
+# ------------------------------------------------------------------------------
+
+include = [
+  "signoff/turtledove_exc.limits.toml",
+  "signoff/turtledove_exc.feed.toml",
+]
+name    = "turtledove_exc_eco2"
+design  = "build/eco2/src/design.json"
+
+[files]
+synth = "build/eco2/synth/turtledove_exc.v"
+def   = "build/eco2/final/turtledove_exc.def"
+gds   = "build/eco2/final/turtledove_exc.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement, so the RTL ties scan_out low and leaves scan_in open"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "conv_rst_n"]
+reason = "scan_mode bypasses the reset synchronizers in shift mode, so the tester drives every register's reset, and the reset-held table clock gates, straight from the ports while the clocks are stopped around a reset change"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "conv_rst_n", "u_core_reset.stage2"]
+reason = "every domain releases the resets through its own reset synchronizer, and the converter port ANDs the synchronized core reset with the converter reset ahead of its two synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+  "u_converter_port.u_dac_fifo.write_gray*",
+  "u_converter_port.u_dac_fifo.read_gray*",
+  "u_converter_port.u_feedback_fifo.write_gray*",
+  "u_converter_port.u_feedback_fifo.read_gray*",
+]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_converter_port.underrun_toggle"]
+reason = "toggle per underrun, at most one per conv_clk cycle, edge-detected after the synchronizer in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+  "u_converter_port.u_dac_fifo.g_slot*word*",
+  "u_converter_port.u_feedback_fifo.g_slot*word*",
+]
+reason = "FIFO words, read only after the Gray write pointer that covers them has passed the read side's synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_control.fb_delay*"]
+reason = "FB_DELAY copy that control updates only while CAPTURE reads 0, so it is stable from the trigger until the converter loads its delay count at the marked word"
+
+# ------------------------------------------------------------------------------
+# Frozen against the routed ECO revision
+# ------------------------------------------------------------------------------
+
+# A metal-only change: the same cells in the same places, and the masks of
+# Metal4 and everything above it unchanged
+[frozen]
+start  = "build/eco/final/turtledove_exc.def"
+keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal4", "Via3", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+
+[[goal]]
+figure = "eco2_cells_changed"
+value  = "cells_added + cells_removed + cells_moved + cells_resized"
+max    = 0
