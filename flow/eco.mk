@@ -58,20 +58,21 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(CONSTRAINTS) tools/synth.tcl flow/config.m
 ECO_UNIT_DIR        = $(ECO_DIR)/unit
 ECO_UNIT_RUNS       = adapt_loop
 
+# $(call eco_unit_run,RUN,SOURCES,LOGS) runs a unit testbench in a patched copy
 define eco_unit_run
-	if (cd $(ECO_SRC) && $(call simulate,$($(1)_bench),$($(1)_parameters),$(KIT_MODELS) $(RTL_SOURCES) tb/unit/$($(1)_bench).sv,$($(1)_args))) \
-	        > $(ECO_UNIT_DIR)/$(1).log 2>&1 && grep -Eq '$(UNIT_VERDICT)' $(ECO_UNIT_DIR)/$(1).log; then \
-	    printf 'PASS  %-14s %s\n' $(1) "$$(grep -E '$(UNIT_VERDICT)' $(ECO_UNIT_DIR)/$(1).log | tail -1)"; \
+	if (cd $(2) && $(call simulate,$($(1)_bench),$($(1)_parameters),$(KIT_MODELS) $(RTL_SOURCES) tb/unit/$($(1)_bench).sv,$($(1)_args))) \
+	        > $(3)/$(1).log 2>&1 && grep -Eq '$(UNIT_VERDICT)' $(3)/$(1).log; then \
+	    printf 'PASS  %-14s %s\n' $(1) "$$(grep -E '$(UNIT_VERDICT)' $(3)/$(1).log | tail -1)"; \
 	else \
-	    printf 'FAIL  %-14s %s (%s)\n' $(1) "$$(grep -Ei 'failed$$|fail|fatal|error' $(ECO_UNIT_DIR)/$(1).log | head -1)" \
-	        $(ECO_UNIT_DIR)/$(1).log; failed=1; \
+	    printf 'FAIL  %-14s %s (%s)\n' $(1) "$$(grep -Ei 'failed$$|fail|fatal|error' $(3)/$(1).log | head -1)" \
+	        $(3)/$(1).log; failed=1; \
 	fi;
 endef
 
 eco-unit: $(ECO_DESIGN)
 	@mkdir -p $(ECO_UNIT_DIR)
 	@failed=0; \
-	$(foreach run,$(ECO_UNIT_RUNS),$(call eco_unit_run,$(run))) \
+	$(foreach run,$(ECO_UNIT_RUNS),$(call eco_unit_run,$(run),$(ECO_SRC),$(ECO_UNIT_DIR))) \
 	exit $$failed
 
 # ------------------------------------------------------------------------------

@@ -53,7 +53,9 @@ ECO2_UNIT_DIR       = $(ECO2_DIR)/unit
 
 eco2-unit: $(ECO2_DESIGN)
 	@mkdir -p $(ECO2_UNIT_DIR)
-	@$(MAKE) --no-print-directory eco-unit ECO_SRC=$(ECO2_SRC) ECO_DESIGN=$(ECO2_DESIGN) ECO_UNIT_DIR=$(ECO2_UNIT_DIR)
+	@failed=0; \
+	$(foreach run,$(ECO_UNIT_RUNS),$(call eco_unit_run,$(run),$(ECO2_SRC),$(ECO2_UNIT_DIR))) \
+	exit $$failed
 
 eco2-function: eco2-source
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
