@@ -45,6 +45,9 @@ while {[gets $edits line] >= 0} {
             $iterm connect $net
             $inst setDoNotTouch [lindex $held 1]
         }
+        rename {
+            [$block findNet [lindex $words 1]] rename [lindex $words 2]
+        }
         default {
             error "ECO-FAIL unknown edit: $line"
         }

@@ -138,8 +138,22 @@ def main():
                     continue
                 if value(net) == value(write_phase) & ~(value(guard_enable) & value(other)) & MASK:
                     table_write = net
+                    clipped = other
+                    write_gate_cell = load
     if table_write is None:
         raise Fault("no net of the ECO revision is its table write enable")
+
+    # The gate's input that carries the inverted write phase takes the
+    # successor term, which keeps the late compare off the new cells
+    block_pin = None
+    for pin in library[base.instances[write_gate_cell][0]]["inputs"]:
+        net = pins(base, write_gate_cell)[pin]
+        if value(net) == MASK & ~value(write_phase):
+            block_pin = (pin, net)
+    if block_pin is None:
+        raise Fault(f"{write_gate_cell} has no input of the inverted write phase")
+    if not wire_layers.get(block_pin[1], set()) <= LOW_LAYERS:
+        raise Fault(f"{block_pin[1]} has wires on {sorted(wire_layers[block_pin[1]] - LOW_LAYERS)}")
 
     # Load enable of CLIP_GUARD: D follows Q whenever it is 0. A write is too
     # rare for random patterns, so each candidate is judged by SAT.
@@ -207,7 +221,8 @@ def main():
     successor_d_target = pins(target, successor_register)["D"]
     write_data = None
     for net in finder.fanin(target, successor_d_target, 5):
-        for candidate in finder.base_equal(target_signature.get(net, -1)):
+        signature = target_signature.get(net, -1)
+        for candidate in finder.base_equal(signature) + finder.base_equal(MASK ^ signature):
             if candidate in (load_enable, successor_q_target):
                 continue
 
@@ -264,8 +279,6 @@ def main():
             break
     if read_input is None:
         raise Fault(f"no input of {read_driver} is a single-load net below Metal4")
-    if not wire_layers.get(table_write, set()) <= LOW_LAYERS:
-        raise Fault(f"table write enable {table_write} has wires on {sorted(wire_layers[table_write] - LOW_LAYERS)}")
 
     # --------------------------------------------------------------------------
     # Spare clusters
@@ -288,9 +301,10 @@ def main():
         return ranked[0][1]
 
     control_point = places[guard_registers[4]]
-    loop_point = places[base.driver[table_write][0]]
+    loop_point = places[write_gate_cell]
     control_cluster = nearest(control_point, set())
     loop_cluster = nearest(loop_point, {control_cluster})
+    second_cluster = nearest(loop_point, {control_cluster, loop_cluster})
 
     # --------------------------------------------------------------------------
     # Edits
@@ -322,11 +336,12 @@ def main():
     successor_q = pins(base, successor_flop)["Q"]
 
     previous_flop = cell(loop_cluster, "register")
-    write_inverter = cell(loop_cluster, "inverter", 0)
+    hold_nand = cell(loop_cluster, "nand2")
+    block_gate = cell(loop_cluster, "aoi21")
+    previous_inverter = cell(loop_cluster, "inverter", 0)
     hold_mux = cell(loop_cluster, "mux2")
-    hold_inverter = cell(loop_cluster, "inverter", 1)
     clear_gate = cell(loop_cluster, "nor2")
-    write_gate = cell(loop_cluster, "aoi21")
+    skip_nand = cell(second_cluster, "nand2")
     previous_q = pins(base, previous_flop)["Q"]
 
     # CLIP_GUARD bit 5
@@ -347,29 +362,32 @@ def main():
     connect(read_gate, "Y", net("spare_read_term"))
     connect(read_driver, input_pin, "spare_read_term")
 
-    # Previous pair's judgement, skipped on write_phase and cleared at block start
-    connect(write_inverter, "A", table_write)
-    connect(write_inverter, "Y", net("spare_own_skip"))
+    # Previous pair's own skip, held outside the write phase and cleared at
+    # block start: next = ~block_start & (write_phase ? own : previous)
+    connect(skip_nand, "A", guard_enable)
+    connect(skip_nand, "B", clipped)
+    connect(skip_nand, "Y", net("spare_own_skip_n"))
+    connect(previous_inverter, "A", previous_q)
+    connect(previous_inverter, "Y", net("spare_previous_n"))
     connect(hold_mux, "S", write_phase)
-    connect(hold_mux, "A0", previous_q)
-    connect(hold_mux, "A1", "spare_own_skip")
-    connect(hold_mux, "X", net("spare_previous_held"))
-    connect(hold_inverter, "A", "spare_previous_held")
-    connect(hold_inverter, "Y", net("spare_previous_held_n"))
+    connect(hold_mux, "A0", "spare_previous_n")
+    connect(hold_mux, "A1", "spare_own_skip_n")
+    connect(hold_mux, "X", net("spare_previous_held_n"))
     connect(clear_gate, "A", block_start)
     connect(clear_gate, "B", "spare_previous_held_n")
     connect(clear_gate, "Y", net("spare_previous_next"))
     connect(previous_flop, "D", "spare_previous_next")
     connect(previous_flop, "RESET_B", loop_reset)
 
-    # Table write enable held low by the successor rule
-    connect(write_gate, "A1", successor_q)
-    connect(write_gate, "A2", previous_q)
-    connect(write_gate, "B1", "spare_own_skip")
-    connect(write_gate, "Y", net("spare_table_write"))
-    for load, pin in list(base.loads[table_write]):
-        if load != write_inverter:
-            connect(load, pin, "spare_table_write")
+    # Table write enable held low by the successor rule: the inverted write
+    # phase at the ECO revision's gate becomes ~(write_phase & ~(bit 5 & previous))
+    connect(hold_nand, "A", successor_q)
+    connect(hold_nand, "B", previous_q)
+    connect(hold_nand, "Y", net("spare_successor_hold_n"))
+    connect(block_gate, "A1", write_phase)
+    connect(block_gate, "A2", "spare_successor_hold_n")
+    connect(block_gate, "Y", net("spare_write_block"))
+    connect(write_gate_cell, block_pin[0], "spare_write_block")
 
     # --------------------------------------------------------------------------
     # Proof by simulation on the edited netlist
@@ -392,7 +410,7 @@ def main():
     touched = {edit[3] for edit in edits if edit[0] == "connect"}
     reached = set()
     frontier = list(touched)
-    for _ in range(8):
+    for _ in range(40):
         following = []
         for current in frontier:
             for load, pin in base.loads.get(current, []):
@@ -437,6 +455,12 @@ def main():
             if old != new:
                 changed[old]["lost"].append(f"{name}/{pin}")
                 changed[new]["gained"].append(f"{name}/{pin}")
+    # The used spare registers' outputs take the RTL registers' names, by
+    # which the comparison with the RTL pairs them; the cells keep theirs.
+    net_names = {pins(base, successor_flop)["Q"]: pins(target, successor_register)["Q"],
+                 pins(base, previous_flop)["Q"]: pins(target, previous_register)["Q"]}
+    for old_name, new_name in net_names.items():
+        edits.append(("rename", old_name, new_name))
     with open(args.nets, "w") as report:
         report.write("# net kind driver/pin new-load-pins: route is the whole net, branch a new branch from the driver\n")
         for name in sorted(changed):
@@ -451,7 +475,7 @@ def main():
             else:
                 kind = "branch"
             driver_pin = f"{driver[0]}/{driver[1]}" if driver else "-"
-            report.write(f"{name} {kind} {driver_pin} {' '.join(entry['gained']) or '-'}\n")
+            report.write(f"{net_names.get(name, name)} {kind} {driver_pin} {' '.join(entry['gained']) or '-'}\n")
     with open(args.edits, "w") as out:
         for edit in edits:
             out.write(" ".join(edit) + "\n")
@@ -464,10 +488,10 @@ def main():
     print(f"write data bit 5       {write_data}")
     print(f"read decode            {decode}")
     print(f"read multiplexer input {read_driver}/{input_pin} ({input_net})")
-    print(f"clusters               {control_cluster} (control), {loop_cluster} (loop)")
+    print(f"table write gate       {write_gate_cell}/{block_pin[0]} ({block_pin[1]})")
+    print(f"clusters               {control_cluster} (control), {loop_cluster} and {second_cluster} (loop)")
     print(f"spare cells used       {len(used)}")
     print(f"nets changed           {len(changed)}")
-    print("endpoints equal to the patched netlist on two pattern sets")
     print(f"endpoints behind the edits proved by SAT {proved}")
     print(f"endpoints outside the edits that differ from the new synthesis {len(untouched)}")
     for key in untouched:

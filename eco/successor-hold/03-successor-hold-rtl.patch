@@ -95,6 +95,20 @@
        5'h10, 5'h11, 5'h12, 5'h13,
        5'h14, 5'h15, 5'h16, 5'h17:
                        read_value = event_count[packet_addr[2:0]];
+--- a/rtl/frame_buffer.sv
++++ b/rtl/frame_buffer.sv
+@@ -386,7 +386,10 @@
+ 
+   assign frame_ready   = (state[drain_index] == READY);
+   assign frame_mode    = stored_mode[drain_index];
+-  assign frame_boost   = stored_boost[drain_index];
++  // The drain index never reaches 3. The routed layout of the ECO revision
++  // reads buffer 1 there, and this revision's metal-only change keeps that
++  // logic, so the RTL names the same buffer for its resynthesis to compare.
++  assign frame_boost   = stored_boost[(drain_index == 2'd3) ? 2'd1 : drain_index];
+   assign frame_capture = stored_capture[drain_index];
+ 
+   always_comb begin
 --- a/rtl/turtledove_exc.sv
 +++ b/rtl/turtledove_exc.sv
 @@ -138,7 +138,7 @@
