@@ -247,9 +247,9 @@ S4   Routing the change on the database destroys   medium    The changed nets ar
      each touched net's wires and lets the                   session of their own from the DEF, with   with Metal4 to TopMetal1 held, and
      router move neighbours and the clock                    every other net held as special wiring    its antenna check.
      trunks on Metal4 and Metal5, and a branch               and Metal1 to Metal3 only, and copied
-     that reaches its driver only through held               back. A new load joins a net by a
-     Metal4 leaves the new gate without a                    branch from the driver's pin.
-     diode while the lower layers are made.
+     that reaches its driver only through held               back. The stage fails if a net's
+     Metal4 leaves the new gate without a                    shapes on Metal4 or above moved, and
+     diode while the lower layers are made.                  the antenna checks run on the result.
 S5   The ECO stage may reuse a spare's constant    low       The ECO stage leaves spare cells and      The spare check on the ECO revision.
      output or tie net for a constant of the                 their tie nets out of endpoints, reuse
      patched cone, or sweep a spare gate that has            and sweeping.

@@ -143,27 +143,32 @@ of the pin.
 scan_en and scan_mode must be held at 0 in functional operation. In mode shift
 scan_mode is 1, and chains 0 to 6 shift on core_clk and chain 7 on conv_clk, so
 the tester must drive both clocks during shift. The chain lengths are listed
-below. The five CLIP_GUARD registers of the ECO revision lengthen chain 4.
+below. They include the 17 spare registers of the base, which the stitching
+step places in the nearest chain like any other register (the specification,
+section 11.5). The five CLIP_GUARD registers of the ECO revision lengthen
+chain 4. The second ECO revision uses two spare registers in place, so its
+chains are the ECO revision's.
 
-=====  ==========  ============  ============
-Chain  Clock       Base          ECO revision
-=====  ==========  ============  ============
-0      core_clk    964           964
-1      core_clk    965           965
-2      core_clk    964           964
-3      core_clk    965           965
-4      core_clk    964           969
-5      core_clk    965           965
-6      core_clk    964           964
-7      conv_clk    311           311
-=====  ==========  ============  ============
+=====  ==========  ============  ============  ==============
+Chain  Clock       Base          ECO revision  Spare registers
+=====  ==========  ============  ============  ==============
+0      core_clk    967           967           0
+1      core_clk    967           967           0
+2      core_clk    967           967           1
+3      core_clk    966           966           2
+4      core_clk    967           972           5
+5      core_clk    967           967           5
+6      core_clk    967           967           4
+7      conv_clk    311           311           0
+=====  ==========  ============  ============  ==============
 
 8 Hand-off views
 ================
 
 Each revision is handed over as the views below. ``make views`` writes the
-base's into build/flow/views and ``make eco-views`` the ECO revision's into
-build/eco/views.
+base's into build/flow/views, ``make eco-views`` the ECO revision's into
+build/eco/views and ``make eco2-views`` the second ECO revision's into
+build/eco2/views.
 
 =============  ================================================================
 View           Content
@@ -181,21 +186,31 @@ SDC            constraints of the block in modes func and shift
 9 Revisions
 ===========
 
-The two revisions differ only as listed below. Outline, pins, macros, clock
-tree, power grid and port budgets are the same, and the ECO revision's sign-off
-holds them frozen against the base.
+The three revisions differ only as listed below. Outline, pins, macros, clock
+tree, power grid and port budgets are the same. The ECO revision's sign-off
+holds them frozen against the base, and the second ECO revision's holds every
+cell and place, the clock tree and the masks from Metal4 up frozen against
+the ECO revision.
 
-=====================  ==============================  ==============================
-Item                   Base                            ECO revision
-=====================  ==============================  ==============================
-CLIP_GUARD (0x08)      reads 0, writes ignored         clip guard, interface 13.6
-TABLE_WRITES_IGNORED   TBL_Q commits while adapting    also CLIP_GUARD writes while
-                                                       adapting
-registers              base                            five more, on ungated
-                                                       core_clk leaves
-scan chain 4           964 flip-flops                  969 flip-flops
-cells                  as placed                       174 added, 57 removed
-=====================  ==============================  ==============================
+=====================  ===================  ===================  ===================
+Item                   Base                 ECO revision         Second ECO revision
+=====================  ===================  ===================  ===================
+CLIP_GUARD (0x08)      reads 0, writes      clip guard, bits     clip guard and
+                       ignored              4:0, interface 13.6  successor hold, bits
+                                                                 5:0
+TABLE_WRITES_IGNORED   TBL_Q commits while  also CLIP_GUARD      also CLIP_GUARD
+                       adapting             writes while         writes while
+                                            adapting             adapting
+registers              base, with 17 spare  five more, on        two spare registers
+                       registers tied       ungated core_clk     put to use
+                                            leaves
+scan chain 4           967 flip-flops       972 flip-flops       972 flip-flops
+cells                  as placed, 426       175 added, 57        none added, removed
+                       spare cells          removed, spares      or moved, 11 spare
+                                            untouched            cells connected
+masks                  all                  all but TopMetal1    Metal1 to Metal3,
+                                            and TopVia1          Via1 and Via2
+=====================  ===================  ===================  ===================
 
 10 Release 1.1 against release 1.0
 ==================================

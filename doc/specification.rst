@@ -847,24 +847,52 @@ register and pair 0 is judged by its own sample only. A clipped pair 1023
 does not reach the next block.
 
 The revision is built on the routed ECO revision by a scripted metal-only
-change. Two spare registers of the dense clusters near the loop and the
-control unit take the new state, and spare gates of the same clusters take
-the logic. The change only connects spare pins to existing nets, moves loads
-between nets and routes the changed nets. It adds, removes and moves no cell,
-keeps the clock tree, and holds Metal4, Via3, Via4, Metal5, TopVia1 and
-TopMetal1 (the grid and the upper signal layers), so that only the masks of
-Metal1 to Metal3, Via1 and Via2 change.
+change. It only connects spare pins to existing nets, moves loads between nets
+and routes the changed nets. It adds, removes and moves no cell, keeps the
+clock tree, and holds Metal4, Via3, Via4, Metal5, TopVia1 and TopMetal1 (the
+grid and the upper signal layers), so that only the masks of Metal1 to
+Metal3, Via1 and Via2 change.
+
+The mapping script finds its attach points in the ECO revision's netlist by
+function. Random patterns find the write phase, the clip compare and the ECO
+gate that holds the table write enable, and SAT finds the CLIP_GUARD load
+enable, its write data and the read decode, because a CLIP_GUARD write is too
+rare for random patterns. The successor term enters the ECO gate at its
+inverted write-phase input, which becomes NOT(write phase AND NOT(bit 5 AND
+previous skip)), so the late clip compare keeps its path and the new cells
+lie on early paths only. The cells and their clusters are listed below.
+
+===================  =========================================================
+Cluster              Spare cells and function
+===================  =========================================================
+nearest to control   register (CLIP_GUARD bit 5), MUX2 (its load), inverter and
+                     AOI21 (bit 5 into the read multiplexer)
+nearest to the loop  register (previous skip), inverter, MUX2 and NOR2 (hold
+gate                 and clear at block_start), NAND2 and AOI21 (successor
+                     term)
+second nearest       NAND2 (own skip of the pair)
+===================  =========================================================
+
+Every endpoint behind an edited pin is proved equal to the synthesized
+netlist of the twice-patched RTL by SAT before the layout is touched. The used
+registers' output nets take the names of the RTL registers, by which the
+comparison with the RTL pairs them, while the cells keep their spare names.
+The RTL leaves frame_boost free for a drain index of 3, which the buffer
+rotation never reaches. The ECO revision's layout reads buffer 1 there, and a
+fresh synthesis chose buffer 0, so the second revision's RTL names buffer 1
+for that index. The function at every reachable state is unchanged.
 
 The router would move neighbours and clock trunks if it routed on the
 database itself, so the changed nets are routed in a separate session read
-from the DEF. There every unchanged net is held as special wiring, and the
-changed nets may use Metal1 to Metal3 only. Their wiring is then copied into
-the revision's DEF. A net that gains a load keeps its wires, and the new load
-joins it by a branch from the driver's pin, so that the driver's diffusion
-protects the new gate while the lower layers are made. A net that loses a
-load is routed again on Metal1 to Metal3, which needs its old wires to lie
-below Metal4, and the stage fails otherwise. Timing and hold are repaired
-with spare buffers and delay cells only.
+from the DEF. There every unchanged net within 60 um of a changed pin is held
+as special wiring, and the changed nets may use Metal1 to Metal3 only. A net
+that gains a load keeps its wires, and the router joins the new load to them
+on the lower layers. The stage fails if any of its shapes on Metal4 or above
+moved. A net that loses a load is routed again on Metal1 to Metal3, which
+needs its old wires to lie below Metal4, and the stage fails otherwise. The
+routed nets are then copied into the revision's DEF, which is read back,
+checked for opens, rules and antennas, and timed. Timing and hold are repaired
+with spare buffers and delay cells only. None was needed.
 
 12 Sizing
 =========
@@ -975,25 +1003,28 @@ first and the last pair skipped, and a block in which every pair is skipped.
 
 The second ECO revision's testbench is the ECO revision's, in which CLIP_GUARD
 reads back six bits. Every run that the ECO revision has keeps bit 5 at 0 and
-must give the ECO revision's results, and the runs below add the successor
-hold.
+gives the ECO revision's results, and the runs below add the successor hold
+after them. Each added block was checked in the vector generator to give
+other tables under a wrong successor rule.
 
 ===============  =============================================================
 Run              Successor content in the second ECO revision
 ===============  =============================================================
-two_blocks       a block with bits 5 and 4 set and a clipped sample in the
-                 middle of the block, so that its successor is skipped, a
-                 block at CLIP_GUARD 0x20 (guard off) in which every pair is
-                 written, and bit 5 set and cleared between blocks
-registers        CLIP_GUARD read-back of bit 5, a bit 5 write during
+two_blocks       blocks at CLIP_GUARD 0x35, 0x15 and 0x20, so that bit 5 is
+                 set, cleared and set again between blocks, with clipped
+                 samples in mid-block; at 0x20 (guard off) every pair is
+                 written
+registers        bit 5 read-back, and a write of bit 5 alone during
                  adaptation refused and counted
-core_reset       a core reset in mid-block with bit 5 set, then a CLIP_GUARD
-                 read in the first cycle after the reset ends (0)
-conv_reset       a block with bits 5 and 4 set whose pair 1023 is clipped,
-                 followed by a block whose pair 0 is written, and a converter
-                 reset during a capture with bit 5 set
+core_reset       a second core reset while a block at 0x33 adapts, followed
+                 by a CLIP_GUARD read in the first cycle after the reset
+                 ends (0)
+conv_reset       a block at 0x30 whose pair 1023 is clipped, a capture at
+                 0x33 dropped by a converter reset, and a block at 0x33
+                 whose pair 0 is written
 ===============  =============================================================
 
-The loop unit testbench of the second ECO revision adds blocks with bit 5
-set: runs of one to three clipped samples, a clipped sample as pair 1023
-followed by the next block's pair 0, and a block at CLIP_GUARD 0x20.
+The loop unit testbench of the second ECO revision adds blocks at 0x35, 0x33
+and 0x20, with runs of one to three clipped samples, a clipped pair 1023
+followed by the next block's pair 0, and a sample at 511 that does not hold
+its successor. The model's self-test holds the same cases.
