@@ -12,9 +12,9 @@ FAST_CORNER         = fast_1p32V_m40C
 SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups
+.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths
 
-reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups
+reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups worst-paths
 
 # $(call run_report,SCRIPT,MODE,CORNER,LIBRARIES,LOG,EXTRA)
 define run_report
@@ -70,3 +70,14 @@ ir-summary:
 power-groups:
 	mkdir -p $(REPORT_DIR)
 	python3 $(REPORT_SCRIPTS)/power_groups.py $(REPORT_RUN) --output $(REPORT_DIR)/power_groups.rpt
+
+# ------------------------------------------------------------------------------
+# Worst path of each check class
+# ------------------------------------------------------------------------------
+
+worst-paths:
+	mkdir -p $(REPORT_DIR)
+	python3 $(REPORT_SCRIPTS)/worst_paths.py $(REPORT_RUN) > $(REPORT_DIR)/worst_paths.rpt \
+	    || (cat $(REPORT_DIR)/worst_paths.rpt; exit 1)
+	cat $(REPORT_DIR)/worst_paths.rpt
+

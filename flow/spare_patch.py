@@ -304,7 +304,9 @@ def main():
     loop_point = places[write_gate_cell]
     control_cluster = nearest(control_point, set())
     loop_cluster = nearest(loop_point, {control_cluster})
-    second_cluster = nearest(loop_point, {control_cluster, loop_cluster})
+    # The own-skip NAND2 loads the late clip compare, so it takes the free
+    # NAND2 nearest that net's driver
+    skip_cluster = nearest(places[base.driver[clipped][0]], {loop_cluster})
 
     # --------------------------------------------------------------------------
     # Edits
@@ -341,7 +343,7 @@ def main():
     previous_inverter = cell(loop_cluster, "inverter", 0)
     hold_mux = cell(loop_cluster, "mux2")
     clear_gate = cell(loop_cluster, "nor2")
-    skip_nand = cell(second_cluster, "nand2")
+    skip_nand = cell(skip_cluster, "nand2")
     previous_q = pins(base, previous_flop)["Q"]
 
     # CLIP_GUARD bit 5
@@ -489,7 +491,7 @@ def main():
     print(f"read decode            {decode}")
     print(f"read multiplexer input {read_driver}/{input_pin} ({input_net})")
     print(f"table write gate       {write_gate_cell}/{block_pin[0]} ({block_pin[1]})")
-    print(f"clusters               {control_cluster} (control), {loop_cluster} and {second_cluster} (loop)")
+    print(f"clusters               {control_cluster} (control), {loop_cluster} (loop), {skip_cluster} (own skip)")
     print(f"spare cells used       {len(used)}")
     print(f"nets changed           {len(changed)}")
     print(f"endpoints behind the edits proved by SAT {proved}")

@@ -28,6 +28,18 @@ set path_sets [list \
     [list write_enable $loop     [pins_named $gates GATE]] \
     [list forward_read $entries  [pins_named $forward D]]]
 
+# The second ECO revision keeps the successor hold on two spare registers,
+# found by the RTL names that their outputs carry
+set successor_nets [get_nets -quiet {u_adapt_engine.u_loop.previous_skip u_control.clip_guard[5]}]
+if {[llength $successor_nets] > 0} {
+    set successor [get_cells -of_objects [get_pins -of_objects $successor_nets -filter "direction == output"]]
+    lappend path_sets \
+        [list successor_enable $successor [pins_named $gates GATE]] \
+        [list successor_state  $loop      [pins_named $successor D]]
+} else {
+    puts "loop_timing: no successor-hold registers in this revision"
+}
+
 # ------------------------------------------------------------------------------
 # Worst paths of each set
 # ------------------------------------------------------------------------------
@@ -35,7 +47,7 @@ set path_sets [list \
 set report [file join $report_dir loop_timing_$corner.rpt]
 set file [open $report w]
 puts $file "loop and table paths, mode $mode, corner $corner, run [file normalize $run]"
-puts $file [format "%-13s %-5s %8s %5s %8s %6s %6s  %s" set check slack depth data_ns cell% wire% "start -> end"]
+puts $file [format "%-16s %-5s %8s %5s %8s %6s %6s  %s" set check slack depth data_ns cell% wire% "start -> end"]
 
 set worst_paths {}
 foreach side $sides {
@@ -53,7 +65,7 @@ foreach side $sides {
             if {$data <= 0} {
                 error "$label path to $end has no data delay"
             }
-            puts $file [format "%-13s %-5s %8.3f %5d %8.3f %6.1f %6.1f  %s -> %s" $label $check $slack $depth \
+            puts $file [format "%-16s %-5s %8.3f %5d %8.3f %6.1f %6.1f  %s -> %s" $label $check $slack $depth \
                             $data [expr {100.0 * $cell / $data}] [expr {100.0 * $wire / $data}] $start $end]
         }
         lappend worst_paths [list $label $side $starts [get_property [lindex $path_ends 0] endpoint]]
