@@ -48,32 +48,32 @@ figures that the chip top times against.
 The symbol and status budgets count from the block's own clock arrival, so the
 mapper's registers and the status receiver must be clocked with a latency that
 matches the block's mean core_clk arrival, listed below from the port report
-on the release 1.1 sign-off run (the ECO revision's tree is the base's). The
-maximum is the project's clock check on the routed layout.
+on the release 1.2 record run of the base (the ECO revisions' tree is the
+base's). The maximum is the project's clock check on the routed layout.
 
 ==================  ==============  ==============
 Corner              core_clk mean   core_clk max
 ==================  ==============  ==============
-slow_1p08V_125C     2.010 ns        2.123 ns
-fast_1p32V_m40C     0.928 ns        -
+slow_1p08V_125C     1.990 ns        2.112 ns
+fast_1p32V_m40C     0.914 ns        -
 ==================  ==============  ==============
 
 The slack that each interface kept against its budget in that run is listed
-below, in ns, for mode func. The tightest is the symbol input, 0.462 ns at
-slow. Both revisions have the same port paths.
+below, in ns, for mode func. The tightest is the symbol input, 0.573 ns at
+slow. The three revisions have the same port paths.
 
 ===============  ========  ========  ========  ========
 Interface        Setup     Setup     Hold      Hold
                  slow      fast      slow      fast
 ===============  ========  ========  ========  ========
-sym\_ inputs     +0.462    +3.155    +2.437    +0.976
-sym_ready        +2.770    +4.243    +1.545    +0.480
-sts_ready        +0.556    +3.475    +2.873    +1.132
-sts\_ outputs    +2.921    +4.617    +1.536    +0.489
-dac\_ outputs    +16.912   +18.099   +1.240    +0.493
-fb\_ inputs      +16.027   +16.724   +0.628    +0.236
-scan_in          +2.216    +4.312    +0.671    +0.165
-scan_out         +1.903    +3.971    +2.738    +1.165
+sym\_ inputs     +0.573    +3.192    +2.707    +1.048
+sym_ready        +2.746    +4.237    +1.550    +0.478
+sts_ready        +0.959    +3.711    +3.189    +1.232
+sts\_ outputs    +2.963    +4.635    +1.427    +0.449
+dac\_ outputs    +16.931   +18.106   +1.230    +0.489
+fb\_ inputs      +16.034   +16.727   +0.626    +0.235
+scan_in          +2.288    +4.344    +0.793    +0.217
+scan_out         +1.462    +3.828    +2.758    +1.171
 ===============  ========  ========  ========  ========
 
 3 Pins
@@ -242,3 +242,37 @@ The symbol and status budgets count from the mean core_clk arrival, so the
 chip top's clock latency to the mapper and the status receiver should follow
 the release 1.1 figure in section 2. The timing views of release 1.1 replace
 those of release 1.0.
+
+11 Release 1.2 against release 1.1
+==================================
+
+Release 1.2 drops into a chip top built for release 1.1. The outline and die
+area, the pins, the TopMetal1 straps and feed points, the SRAM places and
+orientations, the port budgets, the scan port names and the number of chains
+are unchanged, and each revision's abstract is compared with release 1.0's pin
+list shape for shape by the own checks. The items that differ are listed
+below, for the base, with the revisions' figures where they differ.
+
+===============================  ==================  ==================
+Item                             Release 1.1         Release 1.2
+===============================  ==================  ==================
+revisions                        base, ECO           base, ECO, second
+                                                     ECO (metal-only)
+power, typical, workload         27.28 mW (ECO       27.94 mW (ECO and
+                                 27.31 mW)           second ECO 27.96 mW)
+spare cells                      none                426, 17 of them
+                                                     registers
+scan chains 0 to 6               964 to 965          966 to 967
+                                 flip-flops          flip-flops
+ECO revisions' longer chain      chain 4, 969        chain 4, 972
+core_clk mean arrival, slow      2.010 ns            1.990 ns
+core_clk mean arrival, fast      0.928 ns            0.914 ns
+core_clk insertion and skew,     2.123 ns, 0.524 ns  2.112 ns, 0.453 ns
+slow
+standard-cell area               907,492 um2         913,968 um2
+===============================  ==================  ==================
+
+The symbol and status budgets count from the mean core_clk arrival, so the
+chip top's clock latency to the mapper and the status receiver should follow
+the release 1.2 figures in section 2. The timing views of release 1.2 replace
+those of release 1.1, and the second ECO revision has views of its own.
