@@ -152,3 +152,21 @@ eco2-checks: $(ECO2_ROUTE_DB)
 
 eco2-views: $(ECO2_FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO2_VIEWS) VIEWS_DB=$(ECO2_ROUTE_DB) VIEWS_GDS=$(ECO2_FINAL_GDS)
+
+# Picture of the spare clusters over the whole core, the used spares apart
+SPARE_PICTURE       = runs/spare_cells.jpg
+
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_FINAL_GDS)
+	awk '/^COMPONENTS/, /^END COMPONENTS/ {if ($$1 == "-" && $$2 ~ /^spare_/) print $$2}' $(ECO2_FINAL_DEF) \
+	    | awk 'NR == FNR {used[$$1] = 1; next} \
+	           {group = ($$1 ~ /^spare_dense_/) ? "dense" : "sparse"; if ($$1 in used) group = "used"; print group, $$1}' \
+	        $(ECO2_USED) - > $(ECO2_FINAL_DIR)/spare_cells.txt
+	echo "area 0 0 2535.84 1958.04" > $(ECO2_FINAL_DIR)/spare_bounds.txt
+	IMAGE_DEF=$(ECO2_FINAL_DEF) IMAGE_CELLS=$(ECO2_FINAL_DIR)/spare_cells.txt \
+	    IMAGE_BOUNDS=$(ECO2_FINAL_DIR)/spare_bounds.txt IMAGE_GROUPS="dense sparse used" \
+	    IMAGE_FILE=$(ECO2_FINAL_DIR)/spare_cells.png IMAGE_WIDTH=1200 \
+	    $(VIEWER) -gui flow/reports/loop_image.tcl > $(ECO2_FINAL_DIR)/spare_picture.log 2>&1 \
+	    || (tail -20 $(ECO2_FINAL_DIR)/spare_picture.log; exit 1)
+	convert $(ECO2_FINAL_DIR)/spare_cells.png -resize 800x -quality 85 $(SPARE_PICTURE)
