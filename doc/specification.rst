@@ -809,10 +809,12 @@ allows exactly the spares that the change lists as used.
 
 The set holds 17 spare registers. A free core_clk register took 4.2 to 5.7 uW
 in release 1.0, nearly all of it at its clock pin, so the spare registers and
-their share of the leaves are expected to take about 0.1 mW, which the power
-goal of at most 28.0 mW allows over the 27.28 mW of release 1.1. The power
+their share of the leaves were expected to take about 0.1 mW. The power
 groups report shows them as a class of their own (spare registers, and spare
-gates with their ties).
+gates with their ties). The release 1.2 build measured 0.076 mW at the spare
+registers, but 0.656 mW for the set in all, because the tree builder rebuilt
+the clock tree over the placement that the spare stage changed, with 54 more
+buffers. The power goal of at most 28.0 mW still holds in every revision.
 
 11.6 Successor hold on spare cells
 ----------------------------------
@@ -870,7 +872,8 @@ nearest to control   register (CLIP_GUARD bit 5), MUX2 (its load), inverter and
 nearest to the loop  register (previous skip), inverter, MUX2 and NOR2 (hold
 gate                 and clear at block_start), NAND2 and AOI21 (successor
                      term)
-second nearest       NAND2 (own skip of the pair)
+nearest to the       NAND2 (own skip of the pair), which loads the late
+compare's driver     compare, so its branch is kept short
 ===================  =========================================================
 
 Every endpoint behind an edited pin is proved equal to the synthesized

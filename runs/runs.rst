@@ -71,6 +71,30 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 19   release run, both       release    +0.461 /    0       +0.094 /         0         0      907,492 /       release 1.1, section 3
      revisions, clean        1.1        +0.463 ns           +0.088 ns                         908,844
      clone of ``459bf4b``                                   (fast)
+20   base with the reviewed  spares     +0.557 ns   0       +0.124 ns        0         0      915,170         release 1.2, section 2
+     spare set, detailed     21 + 43                        (fast)
+     route
+21   base with 17 dense and  spares     +0.686 ns   0       +0.109 ns        0         0      913,970         release 1.2, sections 2
+     37 sparse clusters,     17 + 37                        (fast)                                            and 3
+     ECO revision rebuilt
+22   second ECO revision,    successor  -0.092 ns   -0.092  +0.084 ns        0         0      915,347         release 1.2, section 4
+     first mapping, slack
+     and frozen
+23   second ECO revision,    as run 22  +0.160 ns   0       +0.084 ns        0         0      915,347         release 1.2, section 4
+     remapped, equiv and                                    (fast)
+     rtl failed
+24   second ECO revision,    frame_     +0.160 ns   0       +0.084 ns        0         0      915,347         release 1.2, section 4
+     equiv and rtl passed    boost                          (fast)
+                             index 3
+25   full sign-off of three  release    +0.573 /    0       +0.084 ns        0         0      913,968 /       release 1.2, section 5
+     revisions, record       1.2        +0.572 /            (fast)                            915,347 /
+                                        +0.160 ns                                             915,347
+26   second ECO revision,    as run 25  +0.505 ns   0       +0.084 ns        0         0      915,347         release 1.2, sections 4
+     own skip from the                                      (fast)                                            and 5
+     nearest NAND2, record
+27   base without spares,    as run 25  not judged  -       -                0         0      -               release 1.2, section 5
+     scratch clone, power
+     only (27.279 mW)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -102,4 +126,16 @@ Run 18 is ``make signoff`` with ``--record`` on that layout, which ended
 SIGNOFF PASS on both revisions with every own check passing. Run 19 is the
 release run of release 1.1, ``make signoff`` with the release bars in a clean
 clone, which ended SIGNOFF PASS on both with every own check passing.
+
+Runs 20 onward belong to release 1.2, the spare cells and the second ECO
+revision. Run 20 placed the spare set as reviewed, whose area left too little
+for the ECO revision, and run 21 the smaller set of the release. Runs 22 to 24
+mapped the successor hold onto spares: the first mapping missed setup at
+sign-off, the second met it but failed the equivalence and RTL comparisons on
+a value that the RTL leaves free and on the spare registers' names, and the
+third passed both. Run 25 is ``make signoff`` with ``--record`` on the three
+revisions, which ended SIGNOFF PASS on each with every own check passing. Run
+26 moved the own-skip NAND2 nearer the clip compare and repeated the second
+ECO revision's record run. Run 27 built the same netlist without spares in a
+scratch clone to measure what the set costs in power.
 
