@@ -27,10 +27,12 @@ other rows, planned in the specification (section 11.5) and reviewed before
 the layout work (design review, section 5). It stays a drop-in for release
 1.1: the outline, the pins (equal to release 1.0's, shape for shape), the
 grid and feed points, the SRAMs and the port budgets are unchanged, and every
-timing target holds. The second ECO revision connects 11 spare cells and
-reroutes 23 nets on Metal1 to Metal3 only, with every cell, the clock tree
-and the masks from Metal4 up held by sign-off's frozen check against the
-ECO revision.
+timing target holds. The second ECO revision connects 11 spare cells (two
+registers, two NAND2, two AOI21, two inverters, two MUX2 and a NOR2) and
+reroutes 28 nets on Metal1 to Metal3 only, so the masks that change are
+Metal1, Via1, Metal2, Via2 and Metal3. Every cell and place, the clock tree
+and Metal4, Via3, Via4, Metal5, TopVia1 and TopMetal1 are held by sign-off's
+frozen check against the ECO revision.
 
 The record runs (runs 25 and 26) ended **SIGNOFF PASS** for all three
 revisions with every own check passing. The release run in a clean clone
