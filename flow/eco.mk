@@ -137,7 +137,8 @@ eco-equiv: $(ECO_SYNTH_NETLIST) $(ECO_ROUTE_DB)
 	rm -rf $(ECO_EQUIV_DIR)
 	mkdir -p $(ECO_EQUIV_DIR)/synthesis $(ECO_EQUIV_DIR)/placement
 	python3 flow/checks/remove_ports.py $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/synthesis/$(DESIGN_NAME).v scan_out
-	python3 flow/checks/remove_ports.py $(ECO_ROUTE_DIR)/$(DESIGN_NAME).v $(ECO_EQUIV_DIR)/placement/$(DESIGN_NAME).v scan_out
+	python3 flow/checks/spare_netlist.py $(ECO_ROUTE_DIR)/$(DESIGN_NAME).v $(ECO_EQUIV_DIR)/spares_resolved.v
+	python3 flow/checks/remove_ports.py $(ECO_EQUIV_DIR)/spares_resolved.v $(ECO_EQUIV_DIR)/placement/$(DESIGN_NAME).v scan_out
 	EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_SOURCES="$(ECO_RTL_SOURCES)" EQUIV_STAGES=$(ECO_DIR)/synth/stages \
 	    EQUIV_SYNTH_NETLIST=$(ECO_EQUIV_DIR)/synthesis/$(DESIGN_NAME).v \
 	    EQUIV_NETLIST=$(ECO_EQUIV_DIR)/placement/$(DESIGN_NAME).v \

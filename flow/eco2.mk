@@ -135,7 +135,8 @@ eco2-equiv: $(ECO2_SYNTH_NETLIST) $(ECO2_ROUTE_DB)
 	rm -rf $(ECO2_EQUIV_DIR)
 	mkdir -p $(ECO2_EQUIV_DIR)/synthesis $(ECO2_EQUIV_DIR)/placement
 	python3 flow/checks/remove_ports.py $(ECO2_SYNTH_NETLIST) $(ECO2_EQUIV_DIR)/synthesis/$(DESIGN_NAME).v scan_out
-	python3 flow/checks/remove_ports.py $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).v $(ECO2_EQUIV_DIR)/placement/$(DESIGN_NAME).v scan_out
+	python3 flow/checks/spare_netlist.py $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).v $(ECO2_EQUIV_DIR)/spares_resolved.v --used $(ECO2_USED)
+	python3 flow/checks/remove_ports.py $(ECO2_EQUIV_DIR)/spares_resolved.v $(ECO2_EQUIV_DIR)/placement/$(DESIGN_NAME).v scan_out
 	EQUIV_DIR=$(ECO2_EQUIV_DIR) EQUIV_SOURCES="$(ECO2_RTL_SOURCES)" EQUIV_STAGES=$(ECO2_DIR)/synth/stages \
 	    EQUIV_SYNTH_NETLIST=$(ECO2_EQUIV_DIR)/synthesis/$(DESIGN_NAME).v \
 	    EQUIV_NETLIST=$(ECO2_EQUIV_DIR)/placement/$(DESIGN_NAME).v \
