@@ -167,6 +167,15 @@ because the two used spare registers had no partner by name. Their output
 nets now carry the RTL registers' names (u_control.clip_guard[5] and
 u_adapt_engine.u_loop.previous_skip), and both checks pass.
 
+The project's own equivalence targets (``make eco-equiv``, ``make
+eco2-equiv``) first ended inconclusive on the routed netlists, because the
+spare registers had no partner in the synthesized netlist. They now compare
+a copy without the unused spare cells, whose chain nets are tied low with
+scan_en held at 0, and with the used spare registers under their RTL names.
+Both revisions then prove equivalent to their synthesis, register by
+register, and their synthesis to the patched RTL. These targets are not part
+of ``make signoff``, and they were run after the release commit.
+
 The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Metal4,
 Via3, Via4, Metal5, TopVia1 and TopMetal1 are held, and sign-off's frozen
 check holds them, every cell and place, the clock tree, the pins and the
@@ -201,7 +210,7 @@ Class and revision         Slack       Start                                    
 =========================  ==========  =============================================  ========================================================
 func setup, base           +0.573 ns   sym_data[13]                                   u_stream_in.slot[35]
 func setup, ECO            +0.572 ns   sym_data[13]                                   u_stream_in.slot[35]
-func setup, second ECO     +0.505 ns u_adapt_engine.u_loop.y0_re[2]                 u_predistorter.u_gain_table.g_entry[20].u_gate1 (GATE)
+func setup, second ECO     +0.505 ns   u_adapt_engine.u_loop.y0_re[2]                 u_predistorter.u_gain_table.g_entry[20].u_gate1 (GATE)
 shift setup, all three     +17.17 ns   scan_en                                        u_converter_port.dac_q[3]
 reset bound, shift, base   +0.841 ns   core_rst_n                                     u_srrc_filter.line_q[77]
 reset bound, shift, ECO    +0.834 ns   core_rst_n                                     u_srrc_filter.line_q[77]
@@ -241,7 +250,27 @@ every revision, by 0.037 mW in the second ECO revision.
 6 CI
 ====
 
-CI is timed on an idle machine after the record runs.
+``make ci`` ran once in a clean clone of commit ``5977d89`` with an empty HOME
+and THREADS=4, alone on the machine, through ``.ci/run``. It passed all nine
+steps in 12 min 25 s, against 15 min 19 s in release 1.1 with two revisions.
+The steps took the times below. The function checks of the three revisions
+run side by side, and the second ECO revision's mutants (610 s) set their
+time. The two function checks of release 1.1 took 738 s side by side; why
+three took less here was not looked into.
+
+==========  ======  ==========
+Step        Result  Time
+==========  ======  ==========
+model       PASS    1 s
+unit        PASS    12 s
+place       PASS    27 s
+check       PASS    0 s
+equiv       PASS    24 s
+early       PASS    58 s
+eco-unit    PASS    4 s
+eco2-unit   PASS    6 s
+functions   PASS    612 s
+==========  ======  ==========
 
 7 Checks written here, seen to fail
 ===================================
@@ -263,6 +292,8 @@ spare stage                     a plan asking for 19 dense and 34       ``the pl
                                 enable
 second ECO revision stage       the first routing session, with the     ``ECO-FAIL spare_dense_01_high has no wire``
                                 single-pin tie nets asked to route      and 29 router violations, stage stopped
+``spare_netlist.py``            the placed base netlist, which has no   ``no spare cell in ...``, exit 1
+                                spare cell
 ``make worst-paths``            a report with a reset max-delay path    ``FAIL: a path ... could not be read``
                                 (first version), and a missing folder   ``FAIL: no report ...``
 ==============================  ======================================  ==============================================

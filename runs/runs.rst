@@ -83,9 +83,9 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 23   second ECO revision,    as run 22  +0.160 ns   0       +0.084 ns        0         0      915,347         release 1.2, section 4
      remapped, equiv and                                    (fast)
      rtl failed
-24   second ECO revision,    frame_     +0.160 ns   0       +0.084 ns        0         0      915,347         release 1.2, section 4
-     equiv and rtl passed    boost                          (fast)
-                             index 3
+24   second ECO revision,    boost      +0.160 ns   0       +0.084 ns        0         0      915,347         release 1.2, section 4
+     equiv and rtl passed    index 3                        (fast)
+                             named
 25   full sign-off of three  release    +0.573 /    0       +0.084 ns        0         0      913,968 /       release 1.2, section 5
      revisions, record       1.2        +0.572 /            (fast)                            915,347 /
                                         +0.160 ns                                             915,347

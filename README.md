@@ -74,7 +74,7 @@ commit. Release 1.1's figures are those of its release run (commit `459bf4b`).
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | record run |
 | ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | 174 added | record run (frozen, goals) |
 | frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | same | record run (frozen) |
-| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | not yet timed | (included) | (included) | 15 min 19 s | `runs/release_1.2.rst` |
+| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s | (included) | (included) | 15 min 19 s | `runs/release_1.2.rst` |
 | cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,871 | synthesis log |
 
 ## Open items
