@@ -198,7 +198,28 @@ and ran the own checks of all three:
    eco2_checks          PASS
 
 The second ECO revision changed after it (section 4), and its own record run
-(run 26) and own checks followed. The worst path of each check class, from
+(run 26) and own checks followed, with SIGNOFF PASS (30 checks) and every own
+check passing.
+
+Run 28 is the release run: ``make signoff THREADS=8`` in a clean clone of the
+release commit ``46d24d2`` under /work, with an empty HOME. It rebuilt the
+three revisions from the sources to GDS, pictures and views, judged them with
+the release bars side by side and ran the own checks of all three, in 40 min
+3 s:
+
+::
+
+   turtledove_exc       SIGNOFF PASS turtledove_exc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   turtledove_exc_eco   SIGNOFF PASS turtledove_exc_eco: 32 passed; not applicable: levels, faults
+   turtledove_exc_eco2  SIGNOFF PASS turtledove_exc_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   own_checks           PASS
+   eco_checks           PASS
+   eco2_checks          PASS
+
+Its figures equal those of runs 25 and 26, and its routed DEFs equal those of
+the working tree (base ``e3070b3640c2981023c3f84cad3566c4``, ECO revision
+``1e9279653145b6da307dd97714267b4f``, second ECO revision
+``16dd053e5cbed61f09c161300c76916d``). The worst path of each check class, from
 ``make worst-paths`` on the record folders, is listed below. Every path is
 at slow_1p08V_125C for setup and the reset bound and at fast_1p32V_m40C for
 hold. In shift mode the resets have no recovery check, because scan_mode

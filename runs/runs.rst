@@ -95,6 +95,9 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 27   base without spares,    as run 25  not judged  -       -                0         0      -               release 1.2, section 5
      scratch clone, power
      only (27.279 mW)
+28   release run, three      release    +0.573 /    0       +0.084 ns        0         0      913,968 /       release 1.2, section 5
+     revisions, clean        1.2        +0.572 /            (fast)                            915,347 /
+     clone of ``46d24d2``               +0.505 ns                                             915,347
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -137,5 +140,7 @@ third passed both. Run 25 is ``make signoff`` with ``--record`` on the three
 revisions, which ended SIGNOFF PASS on each with every own check passing. Run
 26 moved the own-skip NAND2 nearer the clip compare and repeated the second
 ECO revision's record run. Run 27 built the same netlist without spares in a
-scratch clone to measure what the set costs in power.
+scratch clone to measure what the set costs in power. Run 28 is the release
+run of release 1.2, ``make signoff`` with the release bars in a clean clone,
+which ended SIGNOFF PASS on the three revisions with every own check passing.
 

@@ -34,9 +34,21 @@ Metal1, Via1, Metal2, Via2 and Metal3. Every cell and place, the clock tree
 and Metal4, Via3, Via4, Metal5, TopVia1 and TopMetal1 are held by sign-off's
 frozen check against the ECO revision.
 
-The record runs (runs 25 and 26) ended **SIGNOFF PASS** for all three
-revisions with every own check passing. The release run in a clean clone
-follows.
+Release 1.2 is commit `46d24d2`. One `make signoff THREADS=8` in a clean
+clone of that commit (under the locked limits, with an empty HOME) rebuilt
+the three revisions from the sources to GDS, pictures and views, judged them
+with the sign-off command's release bars side by side, and ran the own checks
+of all three, in 40 minutes: **SIGNOFF PASS** for `turtledove_exc` (30
+checks), `turtledove_exc_eco` (32 checks) and `turtledove_exc_eco2` (31
+checks), with the power and area goals judged, and every own check passed
+(`runs/release_1.2.rst`, section 5). Its figures equal those of the record
+runs (runs 25 and 26), whose figures the release commit carries in
+`runs/signoff.csv`, and its routed DEFs equal theirs (base
+`e3070b3640c2981023c3f84cad3566c4`, ECO revision
+`1e9279653145b6da307dd97714267b4f`, second ECO revision
+`16dd053e5cbed61f09c161300c76916d`). Later commits add records, documents
+and the spare handling of the own equivalence targets, which `make signoff`
+does not run.
 
 Release 1.1 (commit `459bf4b`) and release 1.0 (commit `e772bf2`) stay
 buildable at their commits, and their records are as they were. The records
@@ -48,8 +60,9 @@ of release 1.2 are `runs/release_1.2.rst` and rows 20 onward of
 The figures below come from the runs named in the last column. "Record run"
 is run 25, `make signoff` with `--record` on the release 1.2 layout (the
 second ECO revision's figures from its own record run, run 26, after its last
-change), and "release run" the clean-clone `make signoff` of the release
-commit. Release 1.1's figures are those of its release run (commit `459bf4b`).
+change). The release run (run 28, the clean-clone `make signoff` of commit
+`46d24d2`) gave the same figures. Release 1.1's figures are those of its
+release run (commit `459bf4b`).
 
 | target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | release 1.1 (base / ECO) | run |
 |---|---|---|---|---|---|---|
