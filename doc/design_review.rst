@@ -215,7 +215,9 @@ ungated, and no growth in cell area.
 The spare-cell plan and the successor hold of the specification, sections
 11.5 and 11.6, with interface section 13.6, were given with the requirements
 and the change request to one reviewer who had no part in them, before the
-layout and RTL work. The reviewer worked the runs of the second ECO revision,
+RTL work. The first spare stage was written and routed while the review ran,
+and the findings replaced its set before it was judged. The reviewer worked
+the runs of the second ECO revision,
 an unused spare register in scan shift, a hold miss with only spare delay cells
 near it, the tree with the added sinks, and the area and power goals with the
 set in place, and recomputed the plan's figures from the kit's Liberty and LEF.

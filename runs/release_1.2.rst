@@ -18,7 +18,8 @@ were made in this order.
 - The locked power goal became at most 28.0 mW, copied in its own commit.
 - The spare plan and the successor hold were written into the
   specification (sections 11.5 and 11.6, interface 13.6) and reviewed before
-  the layout and RTL work. The five findings S1 to S5 are in the design
+  the RTL work. The first spare stage was written and routed while the
+  review ran. The five findings S1 to S5 are in the design
   review, section 5. Two were high: the first set broke the cell-area goal,
   and its distance rested on a delay model without slew.
 - A spare stage after placement places 17 dense and 37 sparse clusters

@@ -23,8 +23,8 @@ Release 1.2 adds spare cells to the base and a third revision,
 option (CLIP_GUARD bit 5) by a metal-only change on those spares. The base
 carries 17 dense spare clusters around the loop, the gain tables and the
 control registers, each with a scan register, and 37 sparse ones over the
-other rows, planned in the specification (section 11.5) and reviewed before
-the layout work (design review, section 5). It stays a drop-in for release
+other rows, planned in the specification (section 11.5) and reviewed
+(design review, section 5) before the set was judged. It stays a drop-in for release
 1.1: the outline, the pins (equal to release 1.0's, shape for shape), the
 grid and feed points, the SRAMs and the port budgets are unchanged, and every
 timing target holds. The second ECO revision connects 11 spare cells (two
