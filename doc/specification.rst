@@ -1031,3 +1031,226 @@ The loop unit testbench of the second ECO revision adds blocks at 0x35, 0x33
 and 0x20, with runs of one to three clipped samples, a clipped pair 1023
 followed by the next block's pair 0, and a sample at 511 that does not hold
 its successor. The model's self-test holds the same cases.
+
+14 Compact derivative
+=====================
+
+14.1 Level and outline
+----------------------
+
+A cost-reduced product needs the block in a smaller slot. The derivative
+turtledove_exc_compact takes the base's RTL, its synthesized netlist, ports,
+clocks, modes, scan ports, chain count and spare rules unchanged, carries no
+ECO, and is laid out again in a die of at most 4.2 mm2 at 1.3:1. Every timing,
+port, insertion-delay, skew, IR-drop, power and cell-area target of the base
+holds. The base, the ECO revision and the second ECO revision keep their
+release 1.2 layouts.
+
+The outline is derived below on the site and row grid, with the base's core
+margins. It is the largest core of 1.3:1 whose die stays within the limit.
+
+==================================================  ===================
+Term                                                Value
+==================================================  ===================
+die area limit                                      4,200,000 um2
+core height, 470 rows of 3.78 um                    1776.60 um
+core width, 1.3 x 1776.60 on the 0.48 um site       2309.76 um
+core aspect                                         1.3001
+core margin, 21 sites and 3 rows                    10.08 um, 11.34 um
+die                                                 2329.92 x 1799.28 um
+die area                                            4,192,178 um2
+die aspect                                          1.2949
+core area                                           4,103,520 um2
+synthesized cells and macros                        2,558,407 um2
+starting utilization on the synthesized netlist     62.35%
+==================================================  ===================
+
+One more row (471) gives a die of 4,209,655 um2, over the limit. The
+synthesized netlist is the one that every level builds from (694,365 um2 of
+cells and 1,864,042 um2 of macros at the base's floorplan).
+
+14.2 Floorplan
+--------------
+
+The buffer block cannot shrink. Two 1024x64 SRAMs and the 200 um column gap
+take 1,769 um of the 2,310 um core width, and three rows take 1,009 um of the
+1,777 um height. The base's gap of 80 um overflowed (section 7.2), so the gap
+stays at 200 um. The east keeps 541 um, which holds one capture SRAM
+(416.64 um) beside a strip of 124 um, so the capture SRAMs stay one above the
+other at the east edge, flush with the north-east and south-east corners of
+the core as in the base. The data flow is unchanged: ref_ram and fb_ram face
+the loop between them, and the east pins lie between them.
+
+The south strip shrinks from 147 um to 117 um, because it holds only the clock
+root, the reset synchronizers and 0.06 mm2 of logic (release 1.2, run 25).
+The remaining 646 um are split 60 to 40 between channel A, which serves the
+pins of four buffer SRAMs, and channel B, which serves two. The macro places
+below are those that the floorplan stage computes from these figures.
+
+==========  ==================  ===================  ===========  ==========
+SRAM        Macro               Lower left (um)      Orientation  Pins face
+==========  ==================  ===================  ===========  ==========
+buf0_ram0   1024x64             10.08, 1447.74       R0           south
+buf0_ram1   1024x64             994.56, 1447.74      R0           south
+buf1_ram0   1024x64             10.08, 721.98        MX           north
+buf1_ram1   1024x64             994.56, 721.98       MX           north
+buf2_ram0   1024x64             10.08, 128.52        MX           north
+buf2_ram1   1024x64             994.56, 128.52       MX           north
+ref_ram     1024x32             1902.72, 1447.74     R0           south
+fb_ram      1024x32             1902.72, 11.34       MX           north
+==========  ==================  ===================  ===========  ==========
+
+The sketch below shows the result with north up.
+
+::
+
+   +------------------------------------------------------------------+
+   | [buf0_ram0 R0]   gap   [buf0_ram1 R0]   strip  [ref_ram R0]      |
+   |  channel A 389 um: buf0 and buf1 ports, ifft_engine,   adapt_engine|
+   | [buf1_ram0 MX]   gap   [buf1_ram1 MX]   srrc   gain tables       |
+   |  channel B 257 um: buf2 ports, stream_in, halfband      predistorter|
+   | [buf2_ram0 MX]   gap   [buf2_ram1 MX]          converter_port    |
+   |  south strip 117 um: clock root, reset synchronizers              |
+   | core_clk                 scan_ pins      strip  [fb_ram MX]       |
+   +------------------------------------------------------------------+
+
+Every macro keeps the 10 um halo and the rows are cut under it. The three gaps
+keep the partial blockage of 40% density, because every north-south wire
+between the buffer rows crosses one of them. There is no other blockage. The
+table below sets the placeable area of each region, after the halos, against
+the cells that lived in the same region of the routed base (release 1.2,
+run 25). The east region is the rectangle between the capture SRAMs and the
+buffer block, and the strips beside the capture SRAMs are counted with it.
+
+================================  ===========  ===========  ==========  ==========
+Region                            Base area    Compact      Base cells  Compact
+                                  (mm2)        area (mm2)   (mm2)       share
+================================  ===========  ===========  ==========  ==========
+channel A                         0.787        0.653        0.260       40%
+channel B                         0.513        0.419        0.195       47%
+south strip                       0.243        0.190        0.061       32%
+east, with the capture strips     1.130        0.647        0.398       62%
+three column gaps at 40%          0.073        0.073        0           0%
+all regions                       2.746        1.982        0.914       46%
+================================  ===========  ===========  ==========  ==========
+
+The east loses 43% of its area while its cells stay, so it would reach 62%
+alone. Channels A and B open into the east region at their east ends, and the
+shaping filters and the predistorter's forward path already sit there in the
+base, so global placement spreads the east's logic west into them. The
+placement density target stays the logic's own density plus 0.10 (about 0.46
+for 0.75 mm2 of placed cells over 2.09 mm2 of rows, the gaps included), which
+keeps every region near or below that share. The loop's registers stay in the east between the
+capture SRAMs, where its two SRAMs face it.
+
+14.3 Routing
+------------
+
+Over an SRAM only Metal5 is free, so every north-south wire crosses a column
+gap or passes east of the buffer block. The counts below are nets of the routed
+base with pins on both sides of a cut, counted from its DEF. The tracks are
+those of the signal layers that run across the cut (Metal2 and Metal4 at
+0.48 um for a north-south crossing, Metal3 and Metal5 at 0.42 um for an
+east-west one), before the global router's reduction of 15 to 30%.
+
+===================================  ==========  ===============  ===============
+Cut                                  Nets        Tracks, base     Tracks, compact
+===================================  ==========  ===============  ===============
+middle buffer row, channel A to B    335         833 (gap)        833 (gap)
+channel A, east-west at 400, 894,    629 to 718  2,214            1,854
+1,300 um
+channel B, east-west at the same     443 to 522  1,476            1,224
+cuts
+buffer block to east region,         219 (A),    2,214 (A),       1,854 (A),
+at the buffer block's east end       144 (B)     1,476 (B)        1,224 (B)
+===================================  ==========  ===============  ===============
+
+The middle-row crossing needs 40% of the gap's tracks, where the 80 um gap
+offered 333 and overflowed. Every channel cut needs at most 39% (channel A) and
+43% (channel B) of its tracks. Channel B is the tightest cut, and the global
+router's overflow map of the first placement is judged there first.
+
+14.4 Clock tree
+---------------
+
+The trunk keeps its structure: a root buffer beside core_clk at the south-west
+corner, a hub halfway between the buffer block and the capture SRAMs at
+mid-height (about 1,841 um, 900 um), and one tap per region at the centroid of
+its sinks. The root-to-hub distance falls from 2,876 um to 2,694 um, so the
+trunk keeps one repeater on the spine, and the regions below the taps are up
+to 17% shorter. The base's mean arrival below the taps was 2.06 to 2.14 ns and
+its insertion 2.112 ns with 0.453 ns of skew (release 1.2). The derivative is
+planned at about 2.0 ns of insertion and at most 0.5 ns of skew, against the
+limits of 2.7 ns and 0.6 ns at the slow corner. The SRAM clock pins keep their
+lead of up to 0.25 ns, and the leaves keep clusters of six and the control
+unit's leaves with room for later registers.
+
+14.5 Power grid
+---------------
+
+The grid keeps the base's layers, widths and pitch: Metal1 rails, TopMetal1
+straps of 2.2 um every 75.6 um from an offset of 13.6 um, and Metal5 straps
+over the SRAMs. The core width of 2,309.76 um holds 61 TopMetal1 straps, 31 of
+VSS and 30 of VDD, against 67 in the base. The feed points lie on the straps at
+the chip's TopMetal2 crossings, 100 um apart as for the base (turtledove_exc
+integration notes, section 5), and the feed check of the routed layout writes
+them into the derivative's sign-off configuration.
+
+The drop at the point farthest from a feed is set by the strap pitch and the
+feed pitch, which stay, and by the current per unit area, which rises with
+the die area's ratio of 4.97 to 4.19 mm2 for the same power. The base measured
+0.056% on VDD and 0.111% on VSS (release 1.2), so the derivative is estimated at
+about 0.07% and 0.13%, against the limit of 3% shared with the chip.
+
+14.6 Pins
+---------
+
+Every signal pin keeps its side, its order along the edge, its layer and its
+shape from release 1.0, and core_clk stays at the south-west corner. The
+position along the edge follows the new outline piecewise: the edges of the
+core and of the macros beside that die edge divide it into segments, and a
+pin keeps its relative place within its segment. Each pin therefore stays in
+the same gap between macros as in release 1.0. Positions are then rounded to
+the pin's track, and a pin that comes closer to the one before it than the
+smallest spacing of that edge at release 1.0 moves on by whole tracks. The
+segment ends used are listed below.
+
+=====  ========================================  ========================================
+Edge   Segment ends, release 1.0 (um)            Segment ends, derivative (um)
+=====  ========================================  ========================================
+west   11.34, 158.76, 495.22, 805.14, 1141.60,   11.34, 128.52, 464.98, 721.98, 1058.44,
+       1606.50, 1942.96, 1946.70                 1447.74, 1784.20, 1787.94
+east   11.34, 347.80, 1606.50, 1946.70           11.34, 347.80, 1447.74, 1787.94
+south  10.08, 794.56, 994.56, 1779.04, 2109.12,  10.08, 794.56, 994.56, 1779.04, 1902.72,
+       2525.76                                   2319.84
+=====  ========================================  ========================================
+
+The stream and status pins stay beside channel B (about 642 to 714 um), the
+converter pins between the capture SRAMs (about 377 to 1,358 um), core_clk and
+core_rst_n in the south strip, and the scan pins keep their x positions up to
+the buffer block's east end, where scan_mode and scan_en move to 1,885 um and
+1,896 um, west of fb_ram. Pins on the west and east edges stay on Metal3, and
+those on the south edge on Metal2.
+
+14.7 Port budgets
+-----------------
+
+The budgets of section 6.5 hold unchanged. The stream registers sit within
+about 100 um of their pins in the base, and the pins and their channel move
+together, so the distances do not grow. The converter pins move up to 145 um
+towards the middle of the east edge, where converter_port sits. The worst port
+path of the base (sym_data to the input slot register, +0.573 ns) is the first
+path to check at placement.
+
+14.8 Scan and spares
+--------------------
+
+The derivative keeps seven core_clk chains and one conv_clk chain, with the
+base's scan port names, stitched by location after placement. The chain
+lengths follow from the register count and are listed in the derivative's
+record. The spare set keeps the kinds of section 11.5, the dense rule (a
+cluster within 250 um of every loop, control and table register) and the
+sparse rule (within 280 um of every logic cell). Its cluster counts are those
+of the greedy cover on the derivative's own placement, which the spare stage
+reports, and become the derivative's settings. The smaller regions need fewer
+sparse clusters than the base's 37, in proportion to their area about 29.
