@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/config.mk
+include flow/compact.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
@@ -11,9 +12,9 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/reports.mk
 
-BUILD               = build/flow
-export SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
-export SYNTH_STAGES = $(BUILD)/synth/stages
+BUILD               = $(LEVEL_DIR)
+export SYNTH_NETLIST = $(SYNTH_BUILD)/$(DESIGN_NAME).v
+export SYNTH_STAGES = $(SYNTH_BUILD)/stages
 export FLOW_SDC     = constraints/flow.sdc
 
 RTL_SOURCES        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -32,7 +33,7 @@ SRRC_TAPS           = 49 65 81
 .PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean \
         model unit function eco-function functions equiv ci python-packages
 
-all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-views
+all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-views compact
 
 # ------------------------------------------------------------------------------
 # Python packages
@@ -126,7 +127,7 @@ $(BUILD)/place/timing_%.rpt: $(PLACE_DB) flow/report_timing.tcl $(CONSTRAINTS)
 # ------------------------------------------------------------------------------
 
 early: $(PLACE_DEF)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/early
 
 check: $(FLOORPLAN_DB) $(PLACE_DB)
 	$(call check_layout,floorplan,$(FLOORPLAN_DB))
@@ -136,7 +137,6 @@ check: $(FLOORPLAN_DB) $(PLACE_DB)
 # Model and testbenches
 # ------------------------------------------------------------------------------
 
-CI_DIR              = build/ci
 UNIT_DIR            = $(CI_DIR)/unit
 
 KIT_MODELS          = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -230,8 +230,12 @@ equiv: $(SYNTH_NETLIST) $(PLACE_NETLIST)
 # CI
 # ------------------------------------------------------------------------------
 
-CI_STEPS            = model unit place check equiv early eco-unit eco2-unit functions
-CI_AFTER_PLACE      = check equiv early
+CI_STEPS            = model unit place check equiv early compact-place compact-check compact-equiv \
+                      compact-early eco-unit eco2-unit functions
+
+# Each pair names a placement and a step that needs it
+CI_AFTER_PLACE      = place:check place:equiv place:early compact-place:compact-check \
+                      compact-place:compact-equiv compact-place:compact-early
 
 # The function checks of the three revisions take most of CI's time, mutants
 # above all, so they run side by side, each on THREADS cores.
@@ -256,17 +260,22 @@ functions:
 # without a second attempt at the layout.
 ci:
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; placement=done; summary=; \
+	@passed=0; failed=0; failed_steps=; summary=; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
 	    echo "==== $$step"; \
-	    case "$$placement $(CI_AFTER_PLACE) " in \
-	        failed*" $$step "*) verdict="FAIL (no placement)";; \
-	        *) if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi;; \
-	    esac; \
-	    if [ $$step = place ] && [ "$$verdict" != PASS ]; then placement=failed; fi; \
+	    verdict=; \
+	    for pair in $(CI_AFTER_PLACE); do \
+	        case "$$pair $$failed_steps " in \
+	            *":$$step "*" $${pair%%:*} "*) verdict="FAIL (no placement)";; \
+	        esac; \
+	    done; \
+	    if [ -z "$$verdict" ]; then \
+	        if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	    fi; \
+	    if [ "$$verdict" != PASS ]; then failed_steps="$$failed_steps $$step"; fi; \
 	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	    summary="$$summary$$(printf '%-10s %-20s %6d s' $$step "$$verdict" $$(($$(date +%s) - start)))\n"; \
+	    summary="$$summary$$(printf '%-14s %-20s %6d s' $$step "$$verdict" $$(($$(date +%s) - start)))\n"; \
 	done; \
 	echo "==== summary"; \
 	printf "$$summary"; \

@@ -6,7 +6,7 @@
 # paths in full and keeps the Makefile's first target as the default.
 .DEFAULT_GOAL := all
 
-STAGES              = build/flow
+STAGES              = $(LEVEL_DIR)
 PLACED_DB           = $(STAGES)/place/$(DESIGN_NAME).odb
 
 export STITCH_DB    = $(STAGES)/stitch/$(DESIGN_NAME).odb

@@ -6,8 +6,8 @@
 # stage paths in full. Each check runs afresh on the latest stage that exists
 # and fails when there is none.
 
-CHECKS              = build/checks
-FLOW_STAGES         = build/flow
+CHECKS              = $(CHECKS_DIR)
+FLOW_STAGES         = $(LEVEL_DIR)
 
 LATEST_NETLIST     ?= $(firstword $(wildcard $(foreach stage,final route cts stitch,$(FLOW_STAGES)/$(stage)/$(DESIGN_NAME).v)))
 SYNTH_NETLIST_FILE  = $(FLOW_STAGES)/synth/$(DESIGN_NAME).v
@@ -124,11 +124,13 @@ feed-check:
 
 # The chip top placed release 1.0, so every later abstract keeps its size and
 # pins, shape for shape.
-PINS_LEF           ?= build/flow/views/$(DESIGN_NAME).lef
+PINS_LEF           ?= $(LEVEL_DIR)/views/$(DESIGN_NAME).lef
 PINS_REFERENCE      = $(PIN_PLAN)
+LEF_PINS_FLAGS     ?=
 
 lef-pins:
-	python3 flow/checks/lef_pins.py $(PINS_LEF) --against $(PINS_REFERENCE)
+	python3 flow/checks/lef_pins.py $(PINS_LEF) --against $(PINS_REFERENCE) $(LEF_PINS_FLAGS) \
+	    --order-against $(PIN_ORDER_PLAN)
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -10,6 +10,14 @@ FLOW_HOME              ?= /opt/orfs/flow
 PDK_ROOT               ?= /opt/pdk
 
 export DESIGN_NAME      = turtledove_exc
+SIGNOFF_CONFIG          = signoff/$(DESIGN_NAME).toml
+
+# Build folders of the level. The compact derivative has its own and shares
+# the synthesized netlist.
+SYNTH_BUILD             = build/flow/synth
+LEVEL_DIR               = build/flow
+CHECKS_DIR              = build/checks
+CI_DIR                  = build/ci
 export RTL_DIR          = rtl
 export PLATFORM_DIR     = $(FLOW_HOME)/platforms/ihp-sg13g2
 export KIT_DIR          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -59,12 +67,15 @@ export CORE_ASPECT      = 1.3
 export PLACE_SITE       = CoreSite
 
 export SRAM_COLUMN_GAP  = 200
+export CAPTURE_GAP_MIN  = $(SRAM_COLUMN_GAP)
 export SRAM_HALO        = 10
 export SOUTH_STRIP      = 150
 export CHANNEL_A_SHARE  = 0.6
 export GAP_MAX_DENSITY  = 40
 
 export PIN_PLAN         = flow/pins_1.0.txt
+export PIN_ORDER_PLAN   = flow/pins_1.0.txt
+export PIN_KEEPOUT      = 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

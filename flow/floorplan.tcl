@@ -134,7 +134,7 @@ set placements [list \
 
 # Capture SRAMs in the east corners, facing the loop between them
 set capture_x [expr {floor(($core_ux - $capture_width) / $site_width) * $site_width}]
-if {$capture_x < [lindex $column_x 1] + $buffer_width + $::env(SRAM_COLUMN_GAP)} {
+if {$capture_x < [lindex $column_x 1] + $buffer_width + $::env(CAPTURE_GAP_MIN)} {
     error "the core is too narrow for the capture SRAMs east of the buffers"
 }
 set capture_top [snap [expr {$core_uy - $capture_height}] $core_ly $row_height]

@@ -2,7 +2,7 @@
 # handoff.mk    hand-off views and the full sign-off run
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR          ?= build/flow/views
+VIEWS_DIR          ?= $(LEVEL_DIR)/views
 VIEWS_DB           ?= $(ROUTE_DB)
 VIEWS_GDS          ?= $(FINAL_GDS)
 VIEWS_WORK          = $(VIEWS_DIR)/work
@@ -98,17 +98,19 @@ views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_S
 # ------------------------------------------------------------------------------
 
 SIGNOFF_DIR_OUT     = build/signoff
-REVISIONS           = $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_eco2
+REVISIONS           = $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_eco2 $(DESIGN_NAME)_compact
 
-# The three revisions are judged at the same time, each on a third of the
-# cores, with the release bars, so that nothing may stay open.
+# The three revisions and the compact derivative are judged at the same time,
+# each on a quarter of the cores, with the release bars, so that nothing may
+# stay open.
 SIGNOFF_FLAGS      ?= --release
-SIGNOFF_THREADS    ?= 5
+SIGNOFF_THREADS    ?= 4
 
 # The verdict is read from each log, so a run that stops before its last line
 # fails too. The own checks of both revisions run after sign-off whatever its
 # verdict, and every one of them runs.
-signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gds eco2-views
+signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gds eco2-views \
+         compact-gds compact-picture compact-views
 	mkdir -p $(SIGNOFF_DIR_OUT)
 	rm -f $(SIGNOFF_DIR_OUT)/*.failed
 	for revision in $(REVISIONS); do \
@@ -120,13 +122,14 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	$(MAKE) --no-print-directory -k own-checks || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
 	$(MAKE) --no-print-directory -k eco-checks || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed
 	$(MAKE) --no-print-directory -k eco2-checks || touch $(SIGNOFF_DIR_OUT)/eco2_checks.failed
+	$(MAKE) --no-print-directory -k compact-checks || touch $(SIGNOFF_DIR_OUT)/compact_checks.failed
 	@failed=0; \
 	for revision in $(REVISIONS); do \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR_OUT)/$$revision.log | tail -1); \
 	    printf '%-20s %s\n' $$revision "$${verdict:-no verdict}"; \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1;; esac; \
 	done; \
-	for check in own_checks eco_checks eco2_checks; do \
+	for check in own_checks eco_checks eco2_checks compact_checks; do \
 	    if test -f $(SIGNOFF_DIR_OUT)/$$check.failed; then printf '%-20s FAIL\n' $$check; failed=1; \
 	    else printf '%-20s PASS\n' $$check; fi; \
 	done; \

@@ -201,6 +201,100 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Every level keeps the release 1.0 order of the pins along each edge, and
+# each pin's layer and shape.
+set plan_file [open $::env(PIN_ORDER_PLAN)]
+set reference_die {}
+set reference [dict create]
+foreach line [split [read $plan_file] \n] {
+    if {[regexp {^size (\S+) (\S+)$} $line -> width height]} {
+        set reference_die [list $width $height]
+    } elseif {[regexp {^pin (\S+) \S+ SIGNAL (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} {
+        dict set reference $name [list $layer $x1 $y1 $x2 $y2]
+    }
+}
+close $plan_file
+if {[llength $reference_die] != 2 || [dict size $reference] == 0} {
+    fault "pin plan $::env(PIN_ORDER_PLAN) has no size line or no signal pins"
+}
+
+set reference_order [dict create]
+set layout_order [dict create]
+dict for {name entry} $reference {
+    lassign $entry layer x1 y1 x2 y2
+    lassign $reference_die width height
+    if {$x1 <= 0.0005} {
+        dict lappend reference_order west [list [expr {$y1 + $y2}] $name]
+    } elseif {$x2 >= $width - 0.0005} {
+        dict lappend reference_order east [list [expr {$y1 + $y2}] $name]
+    } elseif {$y1 <= 0.0005} {
+        dict lappend reference_order south [list [expr {$x1 + $x2}] $name]
+    } else {
+        dict lappend reference_order north [list [expr {$x1 + $x2}] $name]
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        fault "port $name of the pin plan is missing"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set placed_layer [[$box getTechLayer] getName]
+    set size [format "%.2f x %.2f" [microns [$box getDX]] [microns [$box getDY]]]
+    set planned_size [format "%.2f x %.2f" [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    if {$placed_layer ne $layer || $size ne $planned_size} {
+        fault "port $name is $size um on $placed_layer, $planned_size um on $layer at release 1.0"
+    }
+    set side [pin_side $bterm]
+    set along [expr {$side in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    dict lappend layout_order $side [list $along $name]
+}
+# No signal pin stands beside a macro that is flush with its edge, or within
+# PIN_KEEPOUT of one, because the cells that the pin needs could not be
+# placed there.
+set keepout [expr {round($::env(PIN_KEEPOUT) * $dbu)}]
+set flush   [expr {$keepout + round(1.0 * $dbu)}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
+    set side [pin_side $bterm]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach macro $macros {
+        set mbox [$macro getBBox]
+        switch $side {
+            west  { set gap [expr {[$mbox xMin] - [$core xMin]}] }
+            east  { set gap [expr {[$core xMax] - [$mbox xMax]}] }
+            south { set gap [expr {[$mbox yMin] - [$core yMin]}] }
+            default { continue }
+        }
+        if {$gap > $flush} continue
+        if {$side eq "south"} {
+            set near [expr {[$box xMax] > [$mbox xMin] - $keepout && [$box xMin] < [$mbox xMax] + $keepout}]
+        } else {
+            set near [expr {[$box yMax] > [$mbox yMin] - $keepout && [$box yMin] < [$mbox yMax] + $keepout}]
+        }
+        if {$near} {
+            fault "port [$bterm getName] lies within $::env(PIN_KEEPOUT) um of [$macro getName] along the $side edge"
+        }
+    }
+}
+
+foreach side {west east south north} {
+    set planned {}
+    set placed {}
+    if {[dict exists $reference_order $side]} {
+        set planned [lmap entry [lsort -real -index 0 [dict get $reference_order $side]] {lindex $entry 1}]
+    }
+    if {[dict exists $layout_order $side]} {
+        set placed [lmap entry [lsort -real -index 0 [dict get $layout_order $side]] {lindex $entry 1}]
+    }
+    if {$planned ne $placed} {
+        set index 0
+        while {[lindex $planned $index] eq [lindex $placed $index]} {
+            incr index
+        }
+        fault "pin order on the $side edge differs from release 1.0 at position $index ([lindex $placed $index], [lindex $planned $index] planned)"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
