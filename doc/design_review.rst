@@ -268,3 +268,63 @@ register takes the core reset, an unused spare register in scan shift, two
 delay cells against a hold miss of about 0.37 ns, and no new clock sink in the
 second ECO revision. The chain lengths and the skew with the added sinks were
 left to the layout runs.
+
+6 Compact derivative review
+===========================
+
+The plan of the compact derivative, specification section 14, was given with
+the requirements to one reviewer who had no part in it, before any placement
+of the derivative. The reviewer recomputed the outline, the macro places from
+the floorplan script's formulas, the region areas and crossings from the
+routed base, the trunk, the strap count, the mapped pin list and a model of
+the spare cover, and worked the worst port path of the base through the new
+figures. The findings below were fixed in the specification and the flow
+before the first placement.
+
+===  ============================================  ========  ========================================  ====================================
+ID   Failing case                                  Severity  Fix                                       Covered by
+===  ============================================  ========  ========================================  ====================================
+C1   The floorplan script put the capture SRAMs    medium    A setting of its own (CAPTURE_GAP_MIN,    The derivative's floorplan report
+     at x = 1903.20 um and then required them to             100 um for the derivative, the column     lists the planned places, and the
+     stand 200 um (the column gap) east of the               gap for the base).                        base's routed DEF is unchanged.
+     buffer block, 1979.04 um, so it stopped
+     before placing any macro.
+C2   The plan gave the capture SRAMs and the       low       Places and segment end set to 1903.20     The derivative's floorplan report
+     south segment end at 1902.72 um. The script             um, and the pin list regenerated.         and pin list.
+     gives 1903.20 um, flush with the core's
+     east edge.
+C3   The requirements set a starting utilization   high      Specification 14.1 states the conflict:   The floorplan check holds the
+     of 53%. The same netlist needs a core of                the die limit sets the derivative's       derivative to 62.35% and fails at
+     4,827,183 um2 for that, a die of 4.93 mm2,              outline, it starts at 62.35%, and the     53% (turtledove_exc own checks on
+     against the derivative's limit of 4.2 mm2,              base keeps 53%. The item stays open for   faults, section 1). Open item in the README.
+     while the plan said every target of the                 the derivative.
+     base holds.
+C4   Five mapped pins fell within a macro's        low       A pin that lands within the 10 um halo    The floorplan check's pin keep-out
+     10 um halo along their edge (core_rst_n,                of a macro's end moves back into its      rule, seen to fail on the five pins
+     sym_data[8], [13] and [9], scan_en), because            segment by whole tracks with its          of the unadjusted list.
+     the segment ends are the macro edges.                   neighbours, and the floorplan check
+                                                             holds every pin of the derivative out
+                                                             of the halo bands.
+C5   The port budget rested on stream registers    medium    Section 14.7 budgets the path from its    Port path at the first placement and
+     "within 100 um" of their pins. They stand               three terms (1.25 mm wire, 2.4 ns of      after the tree stage, in the
+     1.25 mm away, and the worst port path                   shift-hold delay cells, capture clock     derivative's record.
+     (+0.573 ns) also carries 2.4 ns of hold                 0.226 ns before the mean) and checks it
+     cells and a capture clock 0.226 ns early.               at placement and after the tree.
+C6   Power (0.065 mW margin) and cell area         medium    Section 14.8 estimates the tree and the   Cell area at the tree stage, power by
+     (2,232 um2) were claimed to hold with no                spare set and gates the tree stage at     the sign-off power check on the first
+     figure, while a new placement of the same               906,000 um2 of cells, with power judged   routed layout, then the release run.
+     netlist moved the tree by 0.59 mW.                      on the first routed layout.
+C7   The placement density used 0.75 mm2 of        low       Density restated from the placement       The derivative's density report and
+     placed cells (0.796 mm2 in the base report,             report (target about 0.48), the spare     spare stage report, and the chain
+     a target of 0.48), the region table mixed               rule restated as the stage applies it,    lengths of its record.
+     routed and placed cells, and the sparse                 counts and chain lengths taken from the
+     rule was restated unlike the spare stage.               first run.
+===  ============================================  ========  ========================================  ====================================
+
+The reviewer found these sound: the outline and the 471-row alternative, the
+macro rows and orientations, every SRAM pin on the edge that faces a channel,
+the region areas and the base's cells by region, the track counts (routed
+crossings in the base are below the plan's counts), the nets crossing the
+strip beside fb_ram, the trunk with one spine repeater, the 61 straps and the
+IR estimate, the mapped pins' order, spacing, tracks and layers, and the scan
+chain count and port names.

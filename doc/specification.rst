@@ -1069,6 +1069,12 @@ One more row (471) gives a die of 4,209,655 um2, over the limit. The
 synthesized netlist is the one that every level builds from (694,365 um2 of
 cells and 1,864,042 um2 of macros at the base's floorplan).
 
+The requirements' starting utilization of 53% cannot hold in this die. At 53%
+the same netlist needs a core of 4,827,183 um2, a die of about 4.93 mm2, so
+the derivative's die limit sets its outline and its start is 62.35%. The base
+keeps 53%. The floorplan check holds the derivative to 62.35% within a point,
+and the difference stays listed as an open item of the derivative.
+
 14.2 Floorplan
 --------------
 
@@ -1096,8 +1102,8 @@ buf1_ram0   1024x64             10.08, 721.98        MX           north
 buf1_ram1   1024x64             994.56, 721.98       MX           north
 buf2_ram0   1024x64             10.08, 128.52        MX           north
 buf2_ram1   1024x64             994.56, 128.52       MX           north
-ref_ram     1024x32             1902.72, 1447.74     R0           south
-fb_ram      1024x32             1902.72, 11.34       MX           north
+ref_ram     1024x32             1903.20, 1447.74     R0           south
+fb_ram      1024x32             1903.20, 11.34       MX           north
 ==========  ==================  ===================  ===========  ==========
 
 The sketch below shows the result with north up.
@@ -1138,9 +1144,12 @@ The east loses 43% of its area while its cells stay, so it would reach 62%
 alone. Channels A and B open into the east region at their east ends, and the
 shaping filters and the predistorter's forward path already sit there in the
 base, so global placement spreads the east's logic west into them. The
-placement density target stays the logic's own density plus 0.10 (about 0.46
-for 0.75 mm2 of placed cells over 2.09 mm2 of rows, the gaps included), which
-keeps every region near or below that share. The loop's registers stay in the east between the
+placement density target stays the logic's own density plus 0.10. The base
+placed 796,872 um2 of cells, which over the derivative's 2.09 mm2 of rows (the
+gaps included) gives a logic density of 0.38 and a target of about 0.48. The
+shares in the table count routed cells, which are about 15% more than the
+placed ones, so the east's 62% is the share after routing and the placement
+target is reached there first. The loop's registers stay in the east between the
 capture SRAMs, where its two SRAMs face it.
 
 14.3 Routing
@@ -1212,7 +1221,11 @@ core and of the macros beside that die edge divide it into segments, and a
 pin keeps its relative place within its segment. Each pin therefore stays in
 the same gap between macros as in release 1.0. Positions are then rounded to
 the pin's track, and a pin that comes closer to the one before it than the
-smallest spacing of that edge at release 1.0 moves on by whole tracks. The
+smallest spacing of that edge at release 1.0 moves on by whole tracks. A pin
+that lands within the 10 um halo of a macro's end is moved back into its
+segment by whole tracks, taking its neighbours with it at the same spacing,
+so the cells beside every pin can be placed. The floorplan check holds every
+signal pin of the derivative outside the halo bands along its edge. The
 segment ends used are listed below.
 
 =====  ========================================  ========================================
@@ -1221,36 +1234,61 @@ Edge   Segment ends, release 1.0 (um)            Segment ends, derivative (um)
 west   11.34, 158.76, 495.22, 805.14, 1141.60,   11.34, 128.52, 464.98, 721.98, 1058.44,
        1606.50, 1942.96, 1946.70                 1447.74, 1784.20, 1787.94
 east   11.34, 347.80, 1606.50, 1946.70           11.34, 347.80, 1447.74, 1787.94
-south  10.08, 794.56, 994.56, 1779.04, 2109.12,  10.08, 794.56, 994.56, 1779.04, 1902.72,
+south  10.08, 794.56, 994.56, 1779.04, 2109.12,  10.08, 794.56, 994.56, 1779.04, 1903.20,
        2525.76                                   2319.84
 =====  ========================================  ========================================
 
-The stream and status pins stay beside channel B (about 642 to 714 um), the
+The stream and status pins stay beside channel B (about 640 to 712 um), the
 converter pins between the capture SRAMs (about 377 to 1,358 um), core_clk and
 core_rst_n in the south strip, and the scan pins keep their x positions up to
-the buffer block's east end, where scan_mode and scan_en move to 1,885 um and
-1,896 um, west of fb_ram. Pins on the west and east edges stay on Metal3, and
+the buffer block's east end, where scan_mode and scan_en move to about
+1,882 um and 1,893 um, west of fb_ram's halo. Pins on the west and east edges stay on Metal3, and
 those on the south edge on Metal2.
 
 14.7 Port budgets
 -----------------
 
-The budgets of section 6.5 hold unchanged. The stream registers sit within
-about 100 um of their pins in the base, and the pins and their channel move
-together, so the distances do not grow. The converter pins move up to 145 um
-towards the middle of the east edge, where converter_port sits. The worst port
-path of the base (sym_data to the input slot register, +0.573 ns) is the first
-path to check at placement.
+The budgets of section 6.5 hold unchanged. The stream pins and channel B move
+together, so the pin-to-register distances stay near the base's. In the base
+the stream registers stand at x = 1,238 to 1,383 um, about 1.3 mm from their
+pins, and the worst port path (sym_data[13] to the input slot register
+u_stream_in.slot[35], +0.573 ns at slow) is made of three terms: a wire of
+about 1,250 um driven by the input buffer (0.86 ns), about 2.4 ns of delay
+cells that hold in shift mode needs against the pin, and a capture clock
+0.226 ns earlier than the mean arrival that the budget counts from. The
+derivative keeps the registers within 1.3 mm of the pins, sizes the hold
+cells at its own insertion, and keeps the channel B leaves within 0.3 ns of
+the mean. The path is checked at the first placement (slack and wire) and
+after the tree stage (slack, delay cells and the capture clock's offset from
+the mean), before routing.
 
-14.8 Scan and spares
+14.8 Power and cell area
+------------------------
+
+The base meets its goals by 0.065 mW and 2,232 um2, and release 1.2 showed
+that a new placement of the same netlist moves the tree's power by about
+0.6 mW. The derivative's tree spans about 15% less wire, because the sinks
+stand in 28% less placeable area (the square root of 1.98 over 2.75 mm2), and
+the clock buffers and inverters took 4.79 mW in the base, so the tree is
+estimated near 4.1 mW and the whole near 27.3 mW. The spare set's cover of the
+smaller area is modelled at 14 dense and 30 sparse clusters, about 4,100 um2
+against 5,027 um2. The cell area grew by 9,867 um2 in the base after the tree
+stage (hold repair at global route and routing), so the derivative's tree
+stage must stay at most 906,000 um2 to keep the goal. Power is judged by the
+sign-off power check on the first routed layout, before the full run.
+
+14.9 Scan and spares
 --------------------
 
 The derivative keeps seven core_clk chains and one conv_clk chain, with the
-base's scan port names, stitched by location after placement. The chain
-lengths follow from the register count and are listed in the derivative's
-record. The spare set keeps the kinds of section 11.5, the dense rule (a
-cluster within 250 um of every loop, control and table register) and the
-sparse rule (within 280 um of every logic cell). Its cluster counts are those
+base's scan port names, stitched by location after placement. The spare set
+keeps the kinds of section 11.5 and its two distances as the spare stage
+applies them: a dense cluster within 250 um of every register of the loop,
+the control unit and the gain tables, and a cluster within 280 um of every
+point of the standard-cell rows and every pin edge of a macro, both on the
+stage's lattice and 15 um inside each distance. The cluster counts are those
 of the greedy cover on the derivative's own placement, which the spare stage
-reports, and become the derivative's settings. The smaller regions need fewer
-sparse clusters than the base's 37, in proportion to their area about 29.
+reports at the first run, and become the derivative's settings. A model of
+the cover gives about 14 dense and 30 sparse clusters. Each dense cluster
+holds one scan register, so the count sets the chain lengths, which are
+listed in the derivative's record.

@@ -58,6 +58,13 @@ view check                  fast model written with slow and fast         failed
                             loaded, abstract without VDD,                 3.82), on the missing pin, and the constraint
                             set_driving_cell inside a loop                step stopped
 GDS merge                   missing SRAM GDS                              failed
+floorplan check, compact    derivative's floorplan judged against a die   failed on the die and on utilization (62.35%
+derivative                  of 2334.72 x 1803.06 um and 53%               against 53%)
+floorplan check, pin        derivative floorplan with the pin list        failed on core_rst_n, sym_data[8], [13], [9]
+keep-out                    mapped without the halo rule                  and scan_en, 5 faults
+floorplan check, pin order  base floorplan against a release 1.0 list     failed at west position 21 (sym_sof,
+                            with sym_sof and sym_type swapped             sym_type planned)
+``make lef-pins``, order    base abstract against the same swapped list   failed, 1 place on the west edge
 ==========================  ============================================  ================================================
 
 2 Not checked
