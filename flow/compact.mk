@@ -49,6 +49,15 @@ $(PIN_PLAN): $(PIN_REFERENCE_PLAN) flow/pin_map.py flow/compact.mk
 	    --output $@
 
 # ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The east holds its own logic at a higher density. At the base's margin of
+# 0.10 its tables spilled into the south strip, whose only way north is the
+# strip beside fb_ram, and global routing overflowed there.
+export PLACE_DENSITY_MARGIN = 0.15
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 
@@ -58,8 +67,9 @@ LAYOUT_PICTURE          = runs/compact_layout.jpg
 # Spare cells
 # ------------------------------------------------------------------------------
 
-export SPARE_DENSE_CLUSTERS  = 17
-export SPARE_SPARSE_CLUSTERS = 37
+# Counts of the greedy cover on the derivative's placement (section 14.9)
+export SPARE_DENSE_CLUSTERS  = 14
+export SPARE_SPARSE_CLUSTERS = 30
 
 endif
 

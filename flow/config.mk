@@ -72,7 +72,6 @@ export SRAM_HALO        = 10
 export SOUTH_STRIP      = 150
 export CHANNEL_A_SHARE  = 0.6
 export GAP_MAX_DENSITY  = 40
-export JUNCTION_MAX_DENSITY =
 
 export PIN_PLAN         = flow/pins_1.0.txt
 export PIN_ORDER_PLAN   = flow/pins_1.0.txt

@@ -166,25 +166,6 @@ foreach row_y [list $row0_y $row1_y $row2_y] {
     $blockage setMaxDensity $::env(GAP_MAX_DENSITY)
 }
 
-# The strip beside fb_ram is the only way north out of the south strip east
-# of the column gap. Where it is narrow, the cells that global placement
-# spills there from the east crowd it, so its rows and the south strip below
-# the second column hold only a light load too.
-if {$::env(JUNCTION_MAX_DENSITY) ne ""} {
-    set junction_lx [expr {[lindex $column_x 1] + $buffer_width + $::env(SRAM_HALO)}]
-    set junction_ux [expr {$capture_x - $::env(SRAM_HALO)}]
-    set junction_uy [expr {$core_ly + $capture_height + $::env(SRAM_HALO)}]
-    set strip_uy    [expr {$row2_y - $::env(SRAM_HALO)}]
-    foreach {lx ly ux uy} [list \
-            [lindex $column_x 1] $core_ly $junction_lx $strip_uy \
-            $junction_lx $core_ly $junction_ux $junction_uy] {
-        set blockage [odb::dbBlockage_create $block \
-            [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
-            [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
-        $blockage setMaxDensity $::env(JUNCTION_MAX_DENSITY)
-    }
-}
-
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
