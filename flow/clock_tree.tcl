@@ -77,6 +77,7 @@ set clock_net  [$clock_port getNet]
 
 set sinks      [dict create]
 set ram_clocks {}
+set spare_clocks {}
 foreach region $regions {
     dict set sinks $region {}
 }
@@ -84,6 +85,10 @@ foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         lappend ram_clocks $iterm
+        continue
+    }
+    if {$::env(SPARE_CLOCKS_AFTER_TREE) && [string match spare_* [$inst getName]]} {
+        lappend spare_clocks $iterm
         continue
     }
     lassign [center $inst] x y
@@ -215,6 +220,13 @@ foreach inst $trunk_cells {
 # The SRAM clocks wait off the tree until it is built, and then join it at the
 # point that gives them the planned lead.
 foreach iterm $ram_clocks {
+    $iterm disconnect
+}
+
+# Spare registers wait off the tree as well where SPARE_CLOCKS_AFTER_TREE is
+# set. As sinks they gave the builder a south tap of their own and moved it to
+# a dearer tree, about 0.57 mW in release 1.2.
+foreach iterm $spare_clocks {
     $iterm disconnect
 }
 
@@ -417,6 +429,76 @@ foreach iterm $ram_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Spare register clocks
+# ------------------------------------------------------------------------------
+
+# A leaf counts as ungated when buffers and inverters alone lead from it to
+# core_clk.
+proc ungated_leaf {net} {
+    for {set steps 0} {$steps < 64} {incr steps} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Each spare register joins the nearest ungated leaf below the fanout limit.
+set room {}
+if {[llength $spare_clocks] > 0} {
+    foreach net [$block getNets] {
+        set flops 0
+        set loads 0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            incr loads
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+        if {$flops == 0 || $driver eq "NULL" || $loads >= $::env(ECO_LEAF_LIMIT)} continue
+        if {![ungated_leaf $net]} continue
+        lappend room [list $net $loads [center $driver]]
+    }
+}
+set spare_report {}
+foreach iterm $spare_clocks {
+    set point [center [$iterm getInst]]
+    set best -1
+    set best_distance Inf
+    for {set index 0} {$index < [llength $room]} {incr index} {
+        lassign [lindex $room $index] net loads driver_point
+        if {$loads >= $::env(ECO_LEAF_LIMIT)} continue
+        set reach [distance $point $driver_point]
+        if {$reach < $best_distance} {
+            set best_distance $reach
+            set best $index
+        }
+    }
+    if {$best < 0} {
+        error "no ungated leaf has room for [[$iterm getInst] getName]"
+    }
+    lassign [lindex $room $best] net loads driver_point
+    $iterm connect $net
+    lset room $best 1 [expr {$loads + 1}]
+    lappend spare_report [list [[$iterm getInst] getName] [$net getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
 # Tree results
 # ------------------------------------------------------------------------------
 
@@ -467,6 +549,9 @@ foreach entry $ram_report {
     lassign $entry name region mean target net
     puts $tree_report [format "%-44s %-10s mean %.3f target %.3f on %s" $name $region $mean $target $net]
 }
+foreach entry $spare_report {
+    puts $tree_report [format "%-44s on %s, %.1f um from its driver" {*}$entry]
+}
 report_tree $tree_report "after the tree, slow corner, placement parasitics"
 close $tree_report
 
@@ -476,25 +561,6 @@ close $tree_report
 
 # The ECO revision hangs five registers on ungated core_clk leaves near the
 # control unit, so enough leaves there must stay below the fanout limit.
-proc ungated_leaf {net} {
-    for {set steps 0} {$steps < 64} {incr steps} {
-        if {[llength [$net getBTerms]] > 0} {
-            return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-
 set control_points {}
 foreach inst [$block getInsts] {
     if {[string match u_control.* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {

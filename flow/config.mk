@@ -134,6 +134,8 @@ export ECO_LEAF_LIMIT       = 8
 export ECO_LEAF_REACH       = 150
 export ECO_LEAF_COUNT       = 10
 export CTS_MAX_SKEW         = 0.25
+# Spare registers join the built tree instead of being its sinks (1 or 0)
+export SPARE_CLOCKS_AFTER_TREE = 0
 export SRAM_CLOCK_LEAD      = 0.25
 export HOLD_SLACK_MARGIN    = 0.1
 
@@ -158,6 +160,8 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # so the repair at global route keeps more in hand than the one after the tree.
 export ROUTE_HOLD_MARGIN    = 0.15
 export ECO_HOLD_MARGIN      = 0.05
+# Setup repair on the extracted wires after routing, off where empty
+export ROUTE_SETUP_MARGIN   =
 export ECO_SETUP_MARGIN     = 0.1
 export ECO_TAP_FANOUT       = 8
 

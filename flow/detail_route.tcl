@@ -46,14 +46,32 @@ proc logic_cells {} {
     return $count
 }
 
+# A cell counts as changed when it moved, or when setup repair gave it
+# another size.
+proc cell_state {inst} {
+    if {$::env(ROUTE_SETUP_MARGIN) eq ""} {
+        return [$inst getLocation]
+    }
+    list [$inst getLocation] [[$inst getMaster] getName]
+}
+
 set locations [dict create]
 foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+    dict set locations [$inst getName] [cell_state $inst]
 }
 set cells_before [logic_cells]
 
 remove_fillers
 global_route -start_incremental
+
+# Where ROUTE_SETUP_MARGIN is set, setup is repaired first on the extracted
+# wires, by sizing and buffering only, so that no cell is taken away from
+# under its routes. The margin covers the difference to sign-off's own
+# extraction.
+if {$::env(ROUTE_SETUP_MARGIN) ne ""} {
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {size buffer} \
+        -repair_tns $::env(TNS_END_PERCENT)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 
@@ -61,7 +79,7 @@ set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
-    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [cell_state $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
