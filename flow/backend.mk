@@ -19,7 +19,7 @@ FINAL_GDS           = $(FINAL_DIR)/$(DESIGN_NAME).gds
 LAYOUT_SDC          = $(wildcard constraints/*.sdc)
 
 LAYOUT_IMAGE        = $(FINAL_DIR)/layout.png
-LAYOUT_PICTURE      = runs/layout.jpg
+LAYOUT_PICTURE     ?= runs/layout.jpg
 
 STREAM              = klayout -zz
 VIEWER              = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit

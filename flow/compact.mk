@@ -58,6 +58,19 @@ $(PIN_PLAN): $(PIN_REFERENCE_PLAN) flow/pin_map.py flow/compact.mk
 export PLACE_DENSITY_MARGIN = 0.15
 
 # ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+# Spare registers join the built tree (specification, section 14.8). As sinks
+# they gave the tree a south tap of its own with eight pad buffers and moved
+# the builder to a dearer tree.
+export SPARE_CLOCKS_AFTER_TREE = 1
+
+# The flow's routed timing read 0.14 ns more setup slack on the stream input
+# paths than sign-off's, so setup is repaired once more after routing.
+export ROUTE_SETUP_MARGIN   = 0.25
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 
