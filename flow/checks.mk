@@ -10,7 +10,7 @@ CHECKS              = $(CHECKS_DIR)
 FLOW_STAGES         = $(LEVEL_DIR)
 
 LATEST_NETLIST     ?= $(firstword $(wildcard $(foreach stage,final route cts stitch,$(FLOW_STAGES)/$(stage)/$(DESIGN_NAME).v)))
-SYNTH_NETLIST_FILE  = $(FLOW_STAGES)/synth/$(DESIGN_NAME).v
+SYNTH_NETLIST_FILE  = $(SYNTH_BUILD)/$(DESIGN_NAME).v
 
 CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

@@ -53,6 +53,14 @@ def pin_table(path):
     return sorted(rows)
 
 
+def normal(row):
+    """A row with its coordinates written alike, whatever wrote them"""
+    words = row.split()
+    if words[0] == "size":
+        return "size " + " ".join(f"{float(value):.3f}" for value in words[1:])
+    return " ".join(words[:5] + [f"{float(value):.3f}" for value in words[5:]])
+
+
 def edge_order(rows):
     size = [row for row in rows if row.startswith("size ")]
     if len(size) != 1:
@@ -105,8 +113,10 @@ def main():
             reference = [row for row in reference if row.startswith("size ") or row.split()[3] == "SIGNAL"]
         if not reference:
             fail(f"{arguments.against} lists nothing")
-        missing = sorted(set(reference) - set(rows))
-        extra = sorted(set(rows) - set(reference))
+        reference = [normal(row) for row in reference]
+        found = [normal(row) for row in rows]
+        missing = sorted(set(reference) - set(found))
+        extra = sorted(set(found) - set(reference))
         for row in missing:
             print(f"missing: {row}")
         for row in extra:
