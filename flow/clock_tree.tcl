@@ -432,6 +432,39 @@ foreach iterm $ram_clocks {
 # Spare register clocks
 # ------------------------------------------------------------------------------
 
+# Each spare register joins the tree like an SRAM clock, at the net that
+# gives its region's mean arrival at the least reach, with no lead. Joined at
+# the nearest leaf with room instead, a spare took up to 300 um of wire and
+# 168 ps of clock slew against 150 ps, because the loop's and the tables'
+# leaves near the dense clusters are gated.
+set spare_report {}
+foreach iterm $spare_clocks {
+    set point [center [$iterm getInst]]
+    set region [region_of {*}$point]
+    set target [mean_arrival [tree_registers [$block findNet clock_tap_$region]]]
+    set best {}
+    set best_cost Inf
+    foreach entry [tree_nets [$block findNet clock_tap_$region]] {
+        lassign $entry net arrival loads
+        if {$loads >= $::env(ECO_LEAF_LIMIT)} continue
+        set far 0
+        foreach load [$net getITerms] {
+            set load_box [$load getBBox]
+            set far [expr {max($far, [distance $point [list [$load_box xMin] [$load_box yMin]]])}]
+        }
+        set cost [expr {abs($arrival - $target) / 0.1 + double($far) / [um 200]}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        error "no tree net in $region has room for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    lappend spare_report [list [[$iterm getInst] getName] $region $target [$best getName]]
+}
+
 # A leaf counts as ungated when buffers and inverters alone lead from it to
 # core_clk.
 proc ungated_leaf {net} {
@@ -451,51 +484,6 @@ proc ungated_leaf {net} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return 0
-}
-
-# Each spare register joins the nearest ungated leaf below the fanout limit.
-set room {}
-if {[llength $spare_clocks] > 0} {
-    foreach net [$block getNets] {
-        set flops 0
-        set loads 0
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                continue
-            }
-            incr loads
-            if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-                incr flops
-            }
-        }
-        if {$flops == 0 || $driver eq "NULL" || $loads >= $::env(ECO_LEAF_LIMIT)} continue
-        if {![ungated_leaf $net]} continue
-        lappend room [list $net $loads [center $driver]]
-    }
-}
-set spare_report {}
-foreach iterm $spare_clocks {
-    set point [center [$iterm getInst]]
-    set best -1
-    set best_distance Inf
-    for {set index 0} {$index < [llength $room]} {incr index} {
-        lassign [lindex $room $index] net loads driver_point
-        if {$loads >= $::env(ECO_LEAF_LIMIT)} continue
-        set reach [distance $point $driver_point]
-        if {$reach < $best_distance} {
-            set best_distance $reach
-            set best $index
-        }
-    }
-    if {$best < 0} {
-        error "no ungated leaf has room for [[$iterm getInst] getName]"
-    }
-    lassign [lindex $room $best] net loads driver_point
-    $iterm connect $net
-    lset room $best 1 [expr {$loads + 1}]
-    lappend spare_report [list [[$iterm getInst] getName] [$net getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -550,7 +538,7 @@ foreach entry $ram_report {
     puts $tree_report [format "%-44s %-10s mean %.3f target %.3f on %s" $name $region $mean $target $net]
 }
 foreach entry $spare_report {
-    puts $tree_report [format "%-44s on %s, %.1f um from its driver" {*}$entry]
+    puts $tree_report [format "%-44s %-10s mean %.3f on %s" {*}$entry]
 }
 report_tree $tree_report "after the tree, slow corner, placement parasitics"
 close $tree_report
