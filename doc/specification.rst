@@ -1149,7 +1149,15 @@ placed 796,872 um2 of cells, which over the derivative's 2.09 mm2 of rows (the
 gaps included) gives a logic density of 0.38 and a target of about 0.48. The
 shares in the table count routed cells, which are about 15% more than the
 placed ones, so the east's 62% is the share after routing and the placement
-target is reached there first. The loop's registers stay in the east between the
+target is reached there first.
+
+The first placement at the base's margin showed what the table leaves out.
+The east's tables spilled into the south strip, whose only way north is the
+124 um strip beside fb_ram, and global routing overflowed there on Metal4
+(release 1.3 record, section 2). The derivative's margin is therefore 0.15,
+a target of 0.53, at which the east holds its own logic, the wire length
+falls by 7% and global routing has no overflow. A partial blockage on the
+strip moved the overflow to the corner of a column gap and is not used. The loop's registers stay in the east between the
 capture SRAMs, where its two SRAMs face it.
 
 14.3 Routing
@@ -1193,6 +1201,12 @@ planned at about 2.0 ns of insertion and at most 0.5 ns of skew, against the
 limits of 2.7 ns and 0.6 ns at the slow corner. The SRAM clock pins keep their
 lead of up to 0.25 ns, and the leaves keep clusters of six and the control
 unit's leaves with room for later registers.
+
+The spare registers are not sinks of the tree builder in the derivative. As
+in release 1.2, spares as sinks move the builder to a dearer tree (release 1.3
+record, section 4), so they wait off the tree with the SRAM clocks and then
+join the nearest ungated leaf below the fanout limit. The south strip keeps
+its tap for the reset synchronizers.
 
 14.5 Power grid
 ---------------
@@ -1260,7 +1274,10 @@ derivative keeps the registers within 1.3 mm of the pins, sizes the hold
 cells at its own insertion, and keeps the channel B leaves within 0.3 ns of
 the mean. The path is checked at the first placement (slack and wire) and
 after the tree stage (slack, delay cells and the capture clock's offset from
-the mean), before routing.
+the mean), before routing. The flow's routed timing read about 0.14 ns more
+slack on these paths than sign-off's own extraction, so the derivative
+repairs setup once more on the extracted wires after routing, by sizing and
+buffering, with a margin of 0.25 ns.
 
 14.8 Power and cell area
 ------------------------

@@ -61,10 +61,11 @@ export PLACE_DENSITY_MARGIN = 0.15
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
-# Spare registers join the built tree (specification, section 14.8). As sinks
-# they gave the tree a south tap of its own with eight pad buffers and moved
-# the builder to a dearer tree.
-export SPARE_CLOCKS_AFTER_TREE = 1
+# The spare registers stay sinks of the tree builder. Joined after the tree
+# (SPARE_CLOCKS_AFTER_TREE), they saved 0.17 mW of clock power but the tree
+# built without them had 0.585 to 0.609 ns of skew against 0.483 ns
+# (release 1.3 record, section 4).
+export SPARE_CLOCKS_AFTER_TREE = 0
 
 # The flow's routed timing read 0.14 ns more setup slack on the stream input
 # paths than sign-off's, so setup is repaired once more after routing.
