@@ -1202,11 +1202,13 @@ limits of 2.7 ns and 0.6 ns at the slow corner. The SRAM clock pins keep their
 lead of up to 0.25 ns, and the leaves keep clusters of six and the control
 unit's leaves with room for later registers.
 
-The spare registers are not sinks of the tree builder in the derivative. As
-in release 1.2, spares as sinks move the builder to a dearer tree (release 1.3
-record, section 4), so they wait off the tree with the SRAM clocks and then
-join the nearest ungated leaf below the fanout limit. The south strip keeps
-its tap for the reset synchronizers.
+The spare registers stay sinks of the tree builder, as in the base. In
+release 1.2 spares as sinks moved the builder to a dearer tree, and the
+derivative tried them off the tree, joined afterwards like the SRAM clocks.
+That saved 0.17 mW of clock power, but the trees built without them had 0.585
+to 0.609 ns of skew against 0.486 ns (release 1.3 record, section 4), so the
+join stays a candidate for later work. The south strip keeps its tap for the
+reset synchronizers.
 
 14.5 Power grid
 ---------------
