@@ -12,7 +12,8 @@ FAST_CORNER         = fast_1p32V_m40C
 SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths
+.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths \
+        clock-tree-compare
 
 reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups worst-paths
 
@@ -81,3 +82,20 @@ worst-paths:
 	    || (cat $(REPORT_DIR)/worst_paths.rpt; exit 1)
 	cat $(REPORT_DIR)/worst_paths.rpt
 
+
+# ------------------------------------------------------------------------------
+# Clock trees of two routed builds
+# ------------------------------------------------------------------------------
+
+TREE_BEFORE        ?= build/flow/final/$(DESIGN_NAME).def
+TREE_AFTER         ?= build/compact/final/$(DESIGN_NAME).def
+TREE_POWER         ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv build/signoff/$(DESIGN_NAME)_compact/power/instances.tsv
+TREE_LABELS        ?= base compact
+
+clock-tree-compare:
+	mkdir -p $(REPORT_DIR)
+	python3 $(REPORT_SCRIPTS)/clock_tree_compare.py $(TREE_BEFORE) $(TREE_AFTER) \
+	    $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) --labels $(TREE_LABELS) \
+	    $(if $(TREE_POWER),--power $(TREE_POWER)) > $(REPORT_DIR)/clock_tree_compare.rpt \
+	    || (cat $(REPORT_DIR)/clock_tree_compare.rpt; exit 1)
+	sed -n '/Clock trees/,/conv_clk  clock nets/p' $(REPORT_DIR)/clock_tree_compare.rpt

@@ -65,6 +65,10 @@ keep-out                    mapped without the halo rule                  and sc
 floorplan check, pin order  base floorplan against a release 1.0 list     failed at west position 21 (sym_sof,
                             with sym_sof and sym_type swapped             sym_type planned)
 ``make lef-pins``, order    base abstract against the same swapped list   failed, 1 place on the west edge
+clock tree comparison       routed DEFs with the NETS section cut short   failed on each, naming the file and line
+(clock_tree_compare.py)     or missing, a corrupted component line and
+                            a corrupted wire, a missing DEF and a
+                            missing power table
 ==========================  ============================================  ================================================
 
 2 Not checked
