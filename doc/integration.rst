@@ -276,3 +276,78 @@ The symbol and status budgets count from the mean core_clk arrival, so the
 chip top's clock latency to the mapper and the status receiver should follow
 the release 1.2 figures in section 2. The timing views of release 1.2 replace
 those of release 1.1, and the second ECO revision has views of its own.
+
+12 Compact derivative
+=====================
+
+turtledove_exc_compact is the base's function, netlist and spare set in a
+smaller die, for a cost-reduced chip. Its ports, budgets, clocks, modes, scan
+ports and chain count are the base's, and it carries no ECO. The items that
+a chip top must take from the derivative instead of the base are listed
+below.
+
+================================  ==================================================
+Item                              Derivative
+================================  ==================================================
+die                               2329.92 x 1799.28 um, 4,192,178 um2
+core                              10.08, 11.34 to 2319.84, 1787.94 um
+SRAMs                             buffer SRAMs at x = 10.08 and 994.56 um, rows at
+                                  y = 1447.74 (R0), 721.98 and 128.52 um (MX);
+                                  ref_ram at 1903.20, 1447.74 um (R0), fb_ram at
+                                  1903.20, 11.34 um (MX)
+TopMetal1 straps                  61, 2.2 um wide, VDD and VSS pairs every 75.6 um
+                                  from x = 23.68 um, over the full core height
+feed points                       1,067 crossings of TopMetal2 straps every 100 um
+                                  from y = 50 um (540 VDD, 527 VSS)
+scan chains                       core_clk 966 or 967 flip-flops each, conv_clk 311
+================================  ==================================================
+
+The pins keep the sides, the order along each edge, the layers and the
+shapes of release 1.0. Their positions follow the shorter edges, each pin
+staying in the same gap between the macros beside its edge (turtledove_exc
+specification, section 14.6). The spans are listed below, and the
+derivative's abstract gives every pin.
+
+=====  ==================================================  ===================
+Edge   Pins                                                Span (um)
+=====  ==================================================  ===================
+west   core_clk, core_rst_n                                27.3, 118.0
+west   sym\_ and sts\_ ports                               641.8 to 711.5
+east   conv_rst_n, DAC and feedback ports, conv_clk at     376.7 to 1357.9
+       899.2 um
+south  scan ports                                          110.9 to 1892.6
+=====  ==================================================  ===================
+
+The mapper's and status receiver's clock latency must follow the
+derivative's own mean core_clk arrival, listed below from the port report on
+the derivative's record run (release 1.3), with the maximum from the
+project's clock check.
+
+==================  ==============  ==============
+Corner              core_clk mean   core_clk max
+==================  ==============  ==============
+slow_1p08V_125C     1.970 ns        2.015 ns
+fast_1p32V_m40C     0.927 ns        -
+==================  ==============  ==============
+
+The slack that each interface kept against its budget in that run is listed
+below, in ns, for mode func. The tightest is again the symbol input, 0.247 ns
+at slow, and the scan input's hold at fast, 0.068 ns.
+
+===============  ========  ========  ========  ========
+Interface        Setup     Setup     Hold      Hold
+                 slow      fast      slow      fast
+===============  ========  ========  ========  ========
+sym\_ inputs     +0.247    +2.995    +2.514    +1.006
+sym_ready        +2.990    +4.317    +1.355    +0.416
+sts_ready        +0.931    +3.608    +2.424    +0.971
+sts\_ outputs    +3.306    +4.753    +0.825    +0.254
+dac\_ outputs    +16.625   +18.007   +1.335    +0.525
+fb\_ inputs      +16.115   +16.766   +0.540    +0.191
+scan_in          +3.551    +4.898    +0.524    +0.068
+scan_out         +1.192    +3.702    +2.745    +1.156
+===============  ========  ========  ========  ========
+
+The derivative has hand-off views of its own (GDS, LEF, Liberty for each
+corner, netlist, SPEF and SDC), built by ``make compact-views`` into
+build/compact/views/, with the base's constraints.

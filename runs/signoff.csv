@@ -14,6 +14,21 @@ turtledove_exc,setup_slack_ns,0.57258
 turtledove_exc,synth_cells,42863
 turtledove_exc,timed_endpoints,47918
 turtledove_exc,wire_length_um,3.94128e+06
+turtledove_exc_compact,bench_cycles_per_sample,3
+turtledove_exc_compact,bench_underruns,0
+turtledove_exc_compact,cell_area_um2,909270
+turtledove_exc_compact,core_area_um2,4.10352e+06
+turtledove_exc_compact,die_area_um2,4.19218e+06
+turtledove_exc_compact,excepted_endpoints,10524
+turtledove_exc_compact,exceptions,9
+turtledove_exc_compact,hold_slack_ns,0.068014
+turtledove_exc_compact,max_delays_ns,9.7
+turtledove_exc_compact,period_ns,9.708
+turtledove_exc_compact,power_mw,27.0631
+turtledove_exc_compact,setup_slack_ns,0.174426
+turtledove_exc_compact,synth_cells,42863
+turtledove_exc_compact,timed_endpoints,47909
+turtledove_exc_compact,wire_length_um,3.42466e+06
 turtledove_exc_eco,bench_cycles_per_sample,3
 turtledove_exc_eco,bench_underruns,0
 turtledove_exc_eco,cell_area_um2,915347
