@@ -98,6 +98,34 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 28   release run, three      release    +0.573 /    0       +0.084 ns        0         0      913,968 /       release 1.2, section 5
      revisions, clean        1.2        +0.572 /            (fast)                            915,347 /
      clone of ``46d24d2``               +0.505 ns                                             915,347
+29   compact derivative,     release    +0.507 ns   0       -                4,        -      908,209         release 1.3, section 2
+     margin 0.10, global     1.2        (flow)                               Metal4
+     route
+30   as 29, blockage beside  as 29      +0.117 ns   0       -                3         -      903,138         release 1.3, section 2
+     fb_ram, global route               (flow)
+31   margin 0.15, routed,    as 29      -0.134 ns   -0.280  +0.071 ns        0         0      -               release 1.3, sections
+     sign-off slack and                                     (fast)                                            2 and 3
+     power (27.039 mW)
+32   as 31 with the          as 29      +0.593 ns   0       -                2         -      899,460         release 1.3, section 2
+     blockage, global route             (flow)
+33   spare clocks after the  as 29      +0.350 ns   0       +0.091 ns        0         0      -               release 1.3, sections
+     tree, setup repair                                     (fast)                                            3 and 4
+     after routing, power
+     26.986 mW
+34   spare clocks at the     as 29      +0.273 ns   0       +0.113 ns        0         0      -               release 1.3, section 4
+     nearest pin, routed                (flow)              (flow)
+35   as 34 with leaf copies  as 29      +0.279 ns   0       +0.121 ns        0         0      -               release 1.3, section 4
+     beyond 100 um, routed              (flow)              (flow)
+36   spare clocks at the     as 29      +0.395 ns   0       +0.120 ns        0         0      -               release 1.3, section 4
+     region mean, routed                (flow)              (flow)
+37   spares as sinks, setup  as 29      +0.174 ns   0       +0.068 ns        0         0      909,270         release 1.3, section 5
+     repair after routing,                                  (fast)
+     record run
+38   release run, four       release    +0.573 /    0       +0.084 /         0         0      913,968 /       release 1.3, section 6
+     levels, clean clone of  1.3        +0.572 /            +0.084 /                          915,347 /
+     ``924aa57``                        +0.505 /            +0.084 /                          915,347 /
+                                        +0.174 ns           +0.068 ns                         909,270
+                                                            (fast)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -143,4 +171,17 @@ ECO revision's record run. Run 27 built the same netlist without spares in a
 scratch clone to measure what the set costs in power. Run 28 is the release
 run of release 1.2, ``make signoff`` with the release bars in a clean clone,
 which ended SIGNOFF PASS on the three revisions with every own check passing.
+
+Runs 29 onward belong to release 1.3, the compact derivative. Runs 29 to 32
+judged the floorplan at global route: the base's placement margin overflowed
+beside fb_ram, a partial blockage there moved the overflow to a column gap's
+corner, and a margin of 0.15 routed with no overflow. Run 31 missed setup at
+sign-off on the stream inputs, which a setup repair after routing fixed in
+run 33. Runs 33 to 36 kept the spare registers off the tree builder and
+joined them afterwards in three ways, which either broke the clock slew
+limit at the spares or left 0.58 to 0.61 ns of skew. Run 37 keeps the spares
+as sinks with the setup repair and is the derivative's record run. Run 38
+is the release run of release 1.3, ``make signoff`` with the release bars
+in a clean clone, which ended SIGNOFF PASS on the four levels with every own
+check passing.
 

@@ -7,16 +7,49 @@ stream with a root-raised-cosine and a half-band interpolator to 30.24 MS/s,
 and drives the DAC through a two-tap memory-polynomial predistorter whose gain
 tables adapt by sign-error LMS from captured feedback. It is one flat IHP
 SG13G2 block at 103 MHz with eight SRAM macros, delivered in three
-revisions: the base, with spare cells; the ECO revision, which adds the clip
-guard (CLIP_GUARD, interface section 13.6) by a functional ECO on the routed
-base; and the second ECO revision, which adds the guard's successor hold by a
-metal-only change on the spare cells. The
-specification is in `doc/` (`specification.rst`, `interface.rst`,
-`integration.rst`, `design_review.rst`).
+revisions and one derivative: the base, with spare cells; the ECO revision,
+which adds the clip guard (CLIP_GUARD, interface section 13.6) by a
+functional ECO on the routed base; the second ECO revision, which adds the
+guard's successor hold by a metal-only change on the spare cells; and the
+compact derivative, turtledove_exc_compact, the base in a die of 4.19 mm2
+instead of 4.97 mm2. The specification is in `doc/` (`specification.rst`,
+`interface.rst`, `integration.rst`, `design_review.rst`).
 
 ![Routed layout](runs/layout.jpg)
 
 ## Status
+
+Release 1.3 adds the compact derivative, `turtledove_exc_compact`: the
+base's netlist, function and spare set laid out again in a die of
+2329.92 x 1799.28 um (4,192,178 um2, limit 4,200,000 um2) at 1.3:1, for a
+cost-reduced chip, with every timing, port, clock, IR-drop, power and
+cell-area target of the base. Its plan is in the specification (section 14)
+and was reviewed before placement (design review, section 6). The same
+scripts build both outlines: the derivative's settings are in
+`flow/compact.mk`, its build folder is `build/compact/`, and its pins are the
+release 1.0 pins mapped onto the shorter edges in the same order, layers and
+shapes. The three released revisions rebuild to the DEFs of release 1.2.
+Its runs, the floorplan ideas judged at global route, and the cause of the
+spare set's clock-tree cost in release 1.2 are in `runs/release_1.3.rst`.
+
+![Compact derivative](runs/compact_layout.jpg)
+
+Release 1.3 is commit `924aa57`. One `make signoff THREADS=8` in a clean
+clone of that commit (under the locked limits, with an empty HOME) rebuilt
+the three revisions and the derivative from the sources to GDS, pictures and
+views, judged the four with the sign-off command's release bars side by side,
+and ran the own checks of all four, in 48 minutes: **SIGNOFF PASS** for
+`turtledove_exc` (30 checks), `turtledove_exc_eco` (32 checks),
+`turtledove_exc_eco2` (31 checks) and `turtledove_exc_compact` (30 checks),
+with the power, area and die-area goals judged, and every own check passed
+(`runs/release_1.3.rst`, section 6). Its figures equal those of the record
+runs in `runs/signoff.csv`, and its routed DEFs equal the working tree's:
+the three revisions' those of release 1.2 (base
+`e3070b3640c2981023c3f84cad3566c4`, ECO revision
+`1e9279653145b6da307dd97714267b4f`, second ECO revision
+`16dd053e5cbed61f09c161300c76916d`) and the derivative's
+`71375c20ee8ac1f79bc0e00ece681bbc`. Later commits add records and
+documents only.
 
 Release 1.2 adds spare cells to the base and a third revision,
 `turtledove_exc_eco2`, which makes the clip guard's successor hold a run-time
@@ -61,37 +94,56 @@ The figures below come from the runs named in the last column. "Record run"
 is run 25, `make signoff` with `--record` on the release 1.2 layout (the
 second ECO revision's figures from its own record run, run 26, after its last
 change). The release run (run 28, the clean-clone `make signoff` of commit
-`46d24d2`) gave the same figures. Release 1.1's figures are those of its
-release run (commit `459bf4b`).
+`46d24d2`) gave the same figures. The compact derivative's figures come from
+its own record run, run 37, and its own checks on that layout, and the
+release run of release 1.3 (run 38) gave the same figures for all four
+levels. Release 1.1's figures are those of its release run (commit
+`459bf4b`). The limits of the derivative equal the base's but for the die
+area, at most 4,200,000 um2.
 
-| target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | release 1.1 (base / ECO) | run |
-|---|---|---|---|---|---|---|
-| power, typical, workload activity | at most 28.0 mW | 27.935 mW | 27.962 mW | 27.963 mW | 27.28 / 27.31 mW | record run (power, goals) |
-| standard-cell area | at most 916,200 um2 | 913,968 um2 | 915,347 um2 | 915,347 um2 | 907,492 / 908,844 um2 | record run (placement, goals) |
-| setup, func, slow_1p08V_125C, 5% OCV, 0.29 ns uncertainty | slack >= 0 at 9.708 ns | +0.573 ns | +0.572 ns | +0.505 ns | +0.461 / +0.463 ns | record run (slack) |
-| reset bound in shift mode (9.7 ns) | slack >= 0 | +0.841 ns | +0.834 ns | +0.834 ns | +1.034 / +1.038 ns | record run (slack) |
-| hold, slow and fast, both modes | slack >= 0 | +0.084 ns (fast) | +0.084 ns (fast) | +0.084 ns (fast) | +0.094 / +0.088 ns | record run (slack) |
-| loop paths closed with no multicycle or false-path exception | slack >= 0 | +1.454 ns setup, +0.221 ns hold (fast) | write enable +0.841 ns | write enable +0.504 ns, successor paths +4.789 setup, +0.770 hold (fast); previous-skip register +2.380 setup, +0.373 hold (fast) ns | guard's write enable +1.129 ns | `make loop-timing` on the record folders |
-| loop trace cycle-exact with the reference model | every pair at its cycle | 4,096 pairs (`make unit`) | 7,168 pairs (`make eco-unit`) | 10,240 pairs (`make eco2-unit`) | same | CI |
-| core_clk insertion delay, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.123 ns | own checks (`make clock-check`) |
-| core_clk skew, slow, registers and SRAM clock pins | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.524 ns | same |
-| outline and die area | 1.3:1, at most 4,965,300 um2 | 2535.84 x 1958.04 um, 4,965,276 um2 | same (frozen) | same (frozen) | same | record run (goals, frozen) |
-| pins, sides, order, shapes | those of release 1.0 | equal | equal | equal | equal | own checks (`make lef-pins`) |
-| spare set: kinds, counts, ties, distances | specification 11.5 | 17 dense (within 250 um of every loop, table and control register, 236 um worst), 37 sparse (every row point within 280 um, 267 um worst) | untouched | 11 used, the rest untouched | - | own checks (`make spare-check`) |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | same | same, change on Metal1 to Metal3 | same | record run (routing, frozen) |
-| static IR drop per rail | at most 3% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | 0.056%, 0.048% | record run (ir) |
-| DRC, LVS | clean | DRC 0 (density not checked), LVS pass | same | same | same | record run |
-| FIGURE underruns, nominal clocks | 0 | 0 | 0 | 0 | 0 | test=workload |
-| FIGURE cycles_per_sample, conv_clk 27.8 ns | at most 3.4 | 3.000 | 3.000 | 3.000 | 3.000 | test=capacity |
-| coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.3%, 98.5% | record run |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | record run |
-| ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | 174 added | record run (frozen, goals) |
-| frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | same | record run (frozen) |
-| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s | (included) | (included) | 15 min 19 s | `runs/release_1.2.rst` |
-| cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,871 | synthesis log |
+| target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | compact 1.3 | release 1.1 (base / ECO) | run |
+|---|---|---|---|---|---|---|---|
+| power, typical, workload activity | at most 28.0 mW | 27.935 mW | 27.962 mW | 27.963 mW | 27.063 mW | 27.28 / 27.31 mW | record run (power, goals) |
+| standard-cell area | at most 916,200 um2 | 913,968 um2 | 915,347 um2 | 915,347 um2 | 909,270 um2 | 907,492 / 908,844 um2 | record run (placement, goals) |
+| setup, func, slow_1p08V_125C, 5% OCV, 0.29 ns uncertainty | slack >= 0 at 9.708 ns | +0.573 ns | +0.572 ns | +0.505 ns | +0.174 ns | +0.461 / +0.463 ns | record run (slack) |
+| reset bound in shift mode (9.7 ns) | slack >= 0 | +0.841 ns | +0.834 ns | +0.834 ns | +2.300 ns | +1.034 / +1.038 ns | record run (slack) |
+| hold, slow and fast, both modes | slack >= 0 | +0.084 ns (fast) | +0.084 ns (fast) | +0.084 ns (fast) | +0.068 ns (fast) | +0.094 / +0.088 ns | record run (slack) |
+| loop paths closed with no multicycle or false-path exception | slack >= 0 | +1.454 ns setup, +0.221 ns hold (fast) | write enable +0.841 ns | write enable +0.504 ns, successor paths +4.789 setup, +0.770 hold (fast); previous-skip register +2.380 setup, +0.373 hold (fast) ns | +1.472 ns setup, +0.220 ns hold (fast) | guard's write enable +1.129 ns | `make loop-timing` on the record folders |
+| loop trace cycle-exact with the reference model | every pair at its cycle | 4,096 pairs (`make unit`) | 7,168 pairs (`make eco-unit`) | 10,240 pairs (`make eco2-unit`) | same netlist as the base | same | CI |
+| core_clk insertion delay, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.015 ns | 2.123 ns | own checks (`make clock-check`) |
+| core_clk skew, slow, registers and SRAM clock pins | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.486 ns | 0.524 ns | same |
+| outline and die area | 1.3:1, at most 4,965,300 um2 | 2535.84 x 1958.04 um, 4,965,276 um2 | same (frozen) | same (frozen) | 2329.92 x 1799.28 um, 4,192,178 um2 (limit 4,200,000) | same | record run (goals, frozen) |
+| pins, sides, order, shapes | those of release 1.0 | equal | equal | equal | sides, order, layers and shapes equal; places mapped onto the shorter edges | equal | own checks (`make lef-pins`) |
+| spare set: kinds, counts, ties, distances | specification 11.5 | 17 dense (within 250 um of every loop, table and control register, 236 um worst), 37 sparse (every row point within 280 um, 267 um worst) | untouched | 11 used, the rest untouched | 14 dense (242 um worst), 30 sparse (266 um worst) | - | own checks (`make spare-check`) |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | same | same, change on Metal1 to Metal3 | Metal1 to Metal5 | same | record run (routing, frozen) |
+| static IR drop per rail | at most 3% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.060%, VSS 0.059% | 0.056%, 0.048% | record run (ir) |
+| DRC, LVS | clean | DRC 0 (density not checked), LVS pass | same | same | DRC 0 (density not checked), LVS pass | same | record run |
+| FIGURE underruns, nominal clocks | 0 | 0 | 0 | 0 | 0 | 0 | test=workload |
+| FIGURE cycles_per_sample, conv_clk 27.8 ns | at most 3.4 | 3.000 | 3.000 | 3.000 | 3.000 | 3.000 | test=capacity |
+| coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.35%, 98.47% | 99.3%, 98.5% | record run |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | record run |
+| ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | - (no ECO) | 174 added | record run (frozen, goals) |
+| frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | - | same | record run (frozen) |
+| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s | (included) | (included) | (included) | 15 min 19 s | `runs/release_1.2.rst` |
+| cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,863 after synthesis, 348 spare cells | 42,871 | synthesis log |
 
 ## Open items
 
+- The compact derivative starts at 62.35% utilization, not the
+  requirements' 53%, because 53% needs a die of about 4.93 mm2 against its
+  limit of 4.2 mm2 (design review, finding C3). The base keeps 53%.
+- The derivative's narrowest margins are 0.486 ns of skew against 0.6 ns and
+  +0.068 ns of hold at the fast corner on a scan input. Its global route
+  needed a placement margin of 0.15 and its stream inputs a setup repair
+  after routing (`runs/release_1.3.rst`, sections 2 and 3).
+- The spare registers' clock cost in release 1.2 is explained
+  (`runs/release_1.3.rst`, section 4): 0.076 mW at their clock pins,
+  0.096 mW for a south branch that two spares create, and 0.49 mW because
+  the tree builder, given the spares as sinks, settles in its dearer
+  solution. Joining the spares after the tree is the fix at the cause, but
+  in the derivative it either broke the clock slew limit at the spares or
+  left 0.58 to 0.61 ns of skew, so it is not used. It stays a candidate for
+  the base, which does not change in release 1.3.
 - The power goal of at most 28.0 mW holds by 0.065 mW in the base and
   0.037 mW in the ECO revisions. The spare set costs 0.656 mW against the
   plan's estimate of about 0.1 mW: 0.076 mW at the spare registers and about
@@ -154,13 +206,15 @@ and the ECO stage first run `make python-packages`, which stops with the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, unit testbenches, synthesis through placement, floorplan check, equivalence of the placed netlist, early sign-off on the placed DEF, both ECO revisions' loop unit runs, and the function checks (lock, design, bench, coverage, mutants) of the three revisions side by side |
-| `make` | the three revisions to GDS and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), under `build/flow/`, `build/eco/` and `build/eco2/` |
-| `make signoff` | rebuilds every stage of the three revisions, runs `signoff run --release` on `signoff/turtledove_exc.toml`, `signoff/turtledove_exc_eco.toml` and `signoff/turtledove_exc_eco2.toml` side by side, and the own checks of all three |
+| `make ci` | the test command: model self-checks, unit testbenches, synthesis through placement, floorplan check, equivalence of the placed netlist and early sign-off on the placed DEF, each for the base and the compact derivative, both ECO revisions' loop unit runs, and the function checks (lock, design, bench, coverage, mutants) of the three revisions side by side |
+| `make` | the three revisions and the compact derivative to GDS and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), under `build/flow/`, `build/eco/`, `build/eco2/` and `build/compact/` |
+| `make signoff` | rebuilds every stage of the three revisions and the derivative, runs `signoff run --release` on `signoff/turtledove_exc.toml`, `signoff/turtledove_exc_eco.toml`, `signoff/turtledove_exc_eco2.toml` and `signoff/turtledove_exc_compact.toml` side by side, and the own checks of all four |
+| `make compact-TARGET`, `make compact-checks` | any flow target of the compact derivative (for example `compact-place`, `compact-gds`), and its own checks with its loop report and worst paths |
 | `make spares`, `make spare-check` | the spare stage of the base, and the own spare check on a routed DEF |
 | `make eco-route`, `make eco-equiv`, `make eco-checks` | the ECO revision's patch and layout, its equivalence with the patched RTL, its own checks |
 | `make eco2-route`, `make eco2-equiv`, `make eco2-checks` | the second ECO revision's spare mapping and metal-only layout, its equivalence, its own checks |
 | `make reports REPORT_RUN=DIR` | loop, port, hold, IR, power and worst-path reports on a sign-off run's output folder |
+| `make clock-tree-compare` | the clock trees of two routed builds compared by cell, leaf, wire and region, with their power (base and derivative by default) |
 | `python3 model/gen_vectors.py` | rewrites the test vectors under `tests/cases/` from the reference model |
 
 `build/` holds every generated file and is never committed.
@@ -175,8 +229,8 @@ and the ECO stage first run `make python-packages`, which stops with the
 | `model/` | bit-exact reference model, its self-checks and the vector generator |
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and their shared parts |
-| `flow/` | layout scripts by stage, settings (`config.mk`), the release 1.0 pin list, spare stage, both ECO stages, own checks (`flow/checks/`) and reports (`flow/reports/`) |
+| `flow/` | layout scripts by stage, settings (`config.mk`, and `compact.mk` for the derivative), the release 1.0 pin list and its mapping onto other outlines, spare stage, both ECO stages, own checks (`flow/checks/`) and reports (`flow/reports/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the three revisions, locked limits, feed points, frozen exceptions |
+| `signoff/` | sign-off configurations of the three revisions and the derivative, locked limits, feed points, frozen exceptions |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and pictures |
