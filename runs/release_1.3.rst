@@ -326,6 +326,30 @@ record runs': power 27.935, 27.962, 27.963 and 27.063 mW, setup +0.573,
 +0.572, +0.505 and +0.174 ns, hold +0.084, +0.084, +0.084 and +0.068 ns,
 cell area 913,968, 915,347, 915,347 and 909,270 um2.
 
+CI (``.ci/run``, which calls ``make ci``) ran in a clean clone of commit
+``0bf2d71`` with an empty HOME on an idle machine at THREADS=4 and passed its
+13 steps in 13 min 1 s, the four steps of the derivative taking 76 s of it.
+Its summary is listed below. The layout and simulation tools keep results of
+identical earlier runs on this machine, so a machine without them takes
+longer for the steps before the function checks.
+
+::
+
+   model          PASS                      1 s
+   unit           PASS                      9 s
+   place          PASS                     24 s
+   check          PASS                      1 s
+   equiv          PASS                     23 s
+   early          PASS                     44 s
+   compact-place  PASS                     13 s
+   compact-check  PASS                      1 s
+   compact-equiv  PASS                     21 s
+   compact-early  PASS                     41 s
+   eco-unit       PASS                      3 s
+   eco2-unit      PASS                      5 s
+   functions      PASS                    594 s
+   13 passed, 0 failed
+
 
 7 Not checked, and open
 =======================
