@@ -80,6 +80,18 @@ Run 32 combined both and overflowed again at the gap's corner. The
 derivative uses run 31's margin of 0.15 without a blockage, and the blockage
 setting was taken out of the floorplan script again.
 
+A timing report on each global-route database, with placement parasitics
+and the flow's constraints (which release scan_mode so that the reset bypass
+is built and timed), names the worst path of each attempt. In runs 30 and 31
+it is the reset tree into a register (u_converter_port.underrun_seen_last
+at -0.207 ns and u_frame_buffer.u_ifft.pass[2] at -0.160 ns, both reset
+recovery from the synchronizer), in run 32 a DAC FIFO word's reset at
++0.441 ns, and the worst clock-gate enable keeps +1.8 to +2.6 ns in each.
+Those reset paths are repaired after the tree and at global route, and the
+sign-off of run 37 gives them +2.243 ns in func and +2.300 ns against the
+shift-mode bound. Run 29's database was rebuilt over and was not reported
+this way.
+
 The global router's report of run 31 is listed below.
 
 ::
