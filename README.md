@@ -30,9 +30,8 @@ scripts build both outlines: the derivative's settings are in
 release 1.0 pins mapped onto the shorter edges in the same order, layers and
 shapes. The three released revisions rebuild to the DEFs of release 1.2.
 Its runs, the floorplan ideas judged at global route, and the cause of the
-spare set's clock-tree cost in release 1.2 are in `runs/release_1.3.rst`.
-
-![Compact derivative](runs/compact_layout.jpg)
+spare set's clock-tree cost in release 1.2 are in `runs/release_1.3.rst`,
+and its layout picture is `runs/compact_layout.jpg`.
 
 Release 1.3 is commit `924aa57`. One `make signoff THREADS=8` in a clean
 clone of that commit (under the locked limits, with an empty HOME) rebuilt
