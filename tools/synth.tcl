@@ -54,7 +54,8 @@ if {$::env(SYNTH_KEEP_MODULES) ne ""} {
     set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
 }
 
-read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
+# A level's constraints may source the shared files one folder up.
+read_sdc -read_dir $::env(SIGNOFF_DIR) -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -10,6 +10,10 @@ export THREADS ?= 8
 
 SYNTHESIS       = gatesyn tools/synth.tcl
 
+# A constraint that synthesis cannot read is only a warning there, and the
+# netlist is then built for area alone.
+SYNTH_LOG_FAILURES = SDC-002|no path is timed
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
