@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/config.mk
 include flow/compact.mk
+include flow/fast.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
@@ -15,10 +16,9 @@ include flow/reports.mk
 BUILD               = $(LEVEL_DIR)
 export SYNTH_NETLIST = $(SYNTH_BUILD)/$(DESIGN_NAME).v
 export SYNTH_STAGES = $(SYNTH_BUILD)/stages
-export FLOW_SDC     = constraints/flow.sdc
 
 RTL_SOURCES        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS         = $(wildcard constraints/*.sdc)
+CONSTRAINTS         = $(wildcard constraints/*.sdc) $(LEVEL_CONSTRAINTS)
 
 export FLOORPLAN_DB = $(BUILD)/floorplan/$(DESIGN_NAME).odb
 export SCAN_DB   = $(BUILD)/scan/$(DESIGN_NAME).odb
@@ -64,6 +64,7 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl flow/config.mk
 	mkdir -p $(@D)
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_DIR=$(@D) SYNTH_SOURCES="$(RTL_SOURCES)" \
 	    $(SYNTHESIS) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
+	! grep -E '$(SYNTH_LOG_FAILURES)' $(@D).log
 
 # Cell counts by unit, from a run that keeps each unit's hierarchy
 synth-units:
@@ -284,3 +285,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# A level's own settings file holds stage settings too, so every layout stage
+# of that level depends on it.
+$(FLOORPLAN_DB) $(SCAN_DB) $(PDN_DB) $(PLACE_DB) $(SPARE_PLAN) $(STITCH_DB) $(CTS_DB) $(GRT_DB) $(ROUTE_DB): $(LEVEL_SETTINGS)

@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------------------
 
 set crossing_bound 9.7
+if {[info exists speed_grade_crossing_bound]} {
+    set crossing_bound $speed_grade_crossing_bound
+}
 
 # ------------------------------------------------------------------------------
 # Resets

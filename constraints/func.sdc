@@ -8,7 +8,12 @@ set constraint_dir [file dirname [info script]]
 # Clocks
 # ------------------------------------------------------------------------------
 
+# A speed grade's own constraint file sets speed_grade_period and sources this
+# one, so that every other constraint stays shared.
 set core_clk_period 9.708
+if {[info exists speed_grade_period]} {
+    set core_clk_period $speed_grade_period
+}
 set conv_clk_period 33.068
 source [file join $constraint_dir clocks.sdc]
 

@@ -16,7 +16,7 @@ export ROUTE_DB     = $(STAGES)/route/$(DESIGN_NAME).odb
 FINAL_DIR           = $(STAGES)/final
 FINAL_DEF           = $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS           = $(FINAL_DIR)/$(DESIGN_NAME).gds
-LAYOUT_SDC          = $(wildcard constraints/*.sdc)
+LAYOUT_SDC          = $(wildcard constraints/*.sdc) $(LEVEL_CONSTRAINTS)
 
 LAYOUT_IMAGE        = $(FINAL_DIR)/layout.png
 LAYOUT_PICTURE     ?= runs/layout.jpg

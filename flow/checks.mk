@@ -77,7 +77,7 @@ CLOCK_DB           ?= $(firstword $(wildcard $(foreach stage,route cts,$(FLOW_ST
 clock-check:
 	@test -n "$(CLOCK_DB)" || (echo "clock-check: no clock-tree database yet"; exit 1)
 	mkdir -p $(CHECKS)/clock
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CHECKS)/clock/clock_check.spef \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(CHECKS)/clock/clock_check.spef \
 	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/clock/clock.log flow/checks/clock_check.tcl > /dev/null \
 	    || (grep -v INFO $(CHECKS)/clock/clock.log | tail -30; exit 1)
 	sed -n '/^database/,$$p' $(CHECKS)/clock/clock.log

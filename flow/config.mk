@@ -18,6 +18,8 @@ SYNTH_BUILD             = build/flow/synth
 LEVEL_DIR               = build/flow
 CHECKS_DIR              = build/checks
 CI_DIR                  = build/ci
+# Settings file of a level other than the base, which its stages depend on
+LEVEL_SETTINGS          =
 export RTL_DIR          = rtl
 export PLATFORM_DIR     = $(FLOW_HOME)/platforms/ihp-sg13g2
 export KIT_DIR          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -46,7 +48,14 @@ export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold
 # Scan flops stay out of synthesis, so that every scan enable is free for the
 # scan swap after the floorplan.
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
-export SYNTH_SDC        = constraints/func.sdc
+# Functional and layout constraints of the level
+FUNC_SDC                = constraints/func.sdc
+export FLOW_SDC         = constraints/flow.sdc
+LEVEL_CONSTRAINTS       =
+export SYNTH_SDC        = $(FUNC_SDC)
+export SYNTH_SDC_DIR    = constraints
+# Folder of the level's mode files (func.sdc, shift.sdc)
+export MODE_SDC_DIR     = constraints
 export SYNTH_PARAMETERS =
 export SYNTH_KEEP_MODULES =
 export SIGNOFF_DIR      = /opt/signoff
@@ -104,6 +113,11 @@ export PDN_SRAM_M5_OFFSET = 12.0
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY_MARGIN = 0.10
+# Box (x0 y0 x1 y1 in um) that port-facing registers are set in ahead of
+# global placement, their name patterns and their pitch, none where empty
+export PORT_REGISTERS_BOX   =
+export PORT_REGISTERS       =
+export PORT_REGISTERS_PITCH = 30
 export SETUP_SLACK_MARGIN   = 0.0
 export TNS_END_PERCENT      = 100
 
@@ -137,6 +151,21 @@ export CTS_MAX_SKEW         = 0.25
 # Spare registers join the built tree instead of being its sinks (1 or 0)
 export SPARE_CLOCKS_AFTER_TREE = 0
 export SRAM_CLOCK_LEAD      = 0.25
+# Arrival step that weighs as much as 200 um of reach when an SRAM joins
+export SRAM_JOIN_STEP       = 0.1
+# Tree drivers that an SRAM clock pin never joins
+export SRAM_JOIN_SKIPPED_DRIVERS =
+# Buffer of each SRAM's own between the tree and its clock pin, and the delay
+# that the join allows for it, none where empty
+export SRAM_CLOCK_BUFFER    =
+export SRAM_CLOCK_BUFFER_DELAY = 0.15
+# Least clock lag of an SRAM's read-capture registers behind the SRAM, off
+# where empty
+export SRAM_CAPTURE_LAG     =
+# Latest capture register allowed after the earliest sink
+export SRAM_CAPTURE_SPREAD  = 0.5
+# Registers whose clock takes one buffer more, none where empty
+export CLOCK_LAG_REGISTERS  =
 export HOLD_SLACK_MARGIN    = 0.1
 
 # ------------------------------------------------------------------------------

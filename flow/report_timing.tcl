@@ -7,7 +7,7 @@ set mode       $::env(TIMING_MODE)
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(PLACE_DB)
-read_sdc [file join constraints $mode.sdc]
+read_sdc [file join $::env(MODE_SDC_DIR) $mode.sdc]
 source [file join [file dirname [info script]] constraints_check.tcl]
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 

@@ -13,7 +13,7 @@ SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
 .PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths \
-        clock-tree-compare
+        clock-tree-compare path-classes
 
 reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups worst-paths
 
@@ -99,3 +99,22 @@ clock-tree-compare:
 	    $(if $(TREE_POWER),--power $(TREE_POWER)) > $(REPORT_DIR)/clock_tree_compare.rpt \
 	    || (cat $(REPORT_DIR)/clock_tree_compare.rpt; exit 1)
 	sed -n '/Clock trees/,/conv_clk  clock nets/p' $(REPORT_DIR)/clock_tree_compare.rpt
+
+# ------------------------------------------------------------------------------
+# Worst path of each class on a layout stage
+# ------------------------------------------------------------------------------
+
+# CLASS_STAGE is place, cts or grt of the level's build folder.
+CLASS_STAGE        ?= place
+CLASS_DIR           = $(LEVEL_DIR)/$(CLASS_STAGE)
+
+path-classes:
+	for mode in func shift; do \
+	    CLASS_DB=$(CLASS_DIR)/$(DESIGN_NAME).odb CLASS_MODE=$$mode CLASS_REPORT=$(CLASS_DIR)/path_classes_$$mode.rpt \
+	    CLASS_PARASITICS=$(if $(filter grt,$(CLASS_STAGE)),global_routing,placement) \
+	    CLASS_CLOCK_TREE=$(if $(filter place,$(CLASS_STAGE)),0,1) \
+	    $(LAYOUT) $(LAYOUT_LOG) $(CLASS_DIR)/path_classes_$$mode.log $(REPORT_SCRIPTS)/path_classes.tcl > /dev/null \
+	    || (tail -20 $(CLASS_DIR)/path_classes_$$mode.log; exit 1); \
+	    ! grep -E '$(LAYOUT_LOG_FAILURES)' $(CLASS_DIR)/path_classes_$$mode.log || exit 1; \
+	done
+	cat $(CLASS_DIR)/path_classes_func.rpt $(CLASS_DIR)/path_classes_shift.rpt

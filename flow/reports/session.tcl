@@ -38,7 +38,7 @@ set spef [input_file [file join $run parasitics $corner.spef]]
 read_spef $spef
 
 set clock_tree_built 1
-source [input_file [file join constraints $mode.sdc]]
+source [input_file [file join $::env(MODE_SDC_DIR) $mode.sdc]]
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
