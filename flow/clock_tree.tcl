@@ -396,6 +396,15 @@ proc tree_nets {tap_net} {
     return $nets
 }
 
+proc net_driver_master {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    return ""
+}
+
 set lead $::env(SRAM_CLOCK_LEAD)
 set ram_report {}
 foreach iterm $ram_clocks {
@@ -404,27 +413,46 @@ foreach iterm $ram_clocks {
     set region [region_of {*}$pin_point]
     set mean [mean_arrival [tree_registers [$block findNet clock_tap_$region]]]
     set target [expr {$mean - $lead}]
+    # With SRAM_CLOCK_BUFFER set, a buffer of its own drives the pin, so that
+    # the pin's slew is the buffer's and the joined net carries one input.
+    set net_target $target
+    if {$::env(SRAM_CLOCK_BUFFER) ne ""} {
+        set net_target [expr {$target - $::env(SRAM_CLOCK_BUFFER_DELAY)}]
+    }
 
-    # Each net is priced by its miss of the target in steps of 0.1 ns and by
-    # the reach from the pin to its farthest load in steps of 200 um. Nets
-    # already at the fanout limit are left out.
+    # Each net is priced by its miss of the target in steps of SRAM_JOIN_STEP
+    # and by the reach from the pin to its farthest load in steps of 200 um.
+    # Nets already at the fanout limit are left out.
     set best {}
     set best_cost Inf
     foreach entry [tree_nets [$block findNet clock_tap_$region]] {
         lassign $entry net arrival loads
         if {$loads >= 8} continue
+        if {[lsearch -exact $::env(SRAM_JOIN_SKIPPED_DRIVERS) [net_driver_master $net]] >= 0} continue
         set far 0
         foreach load [$net getITerms] {
             set load_box [$load getBBox]
             set far [expr {max($far, [distance $pin_point [list [$load_box xMin] [$load_box yMin]]])}]
         }
-        set cost [expr {abs($arrival - $target) / 0.1 + double($far) / [um 200]}]
+        set cost [expr {abs($arrival - $net_target) / $::env(SRAM_JOIN_STEP) + double($far) / [um 200]}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $net
         }
     }
-    $iterm connect $best
+    if {$::env(SRAM_CLOCK_BUFFER) ne ""} {
+        set role [lindex [split [[$iterm getInst] getName] .] end-1]
+        set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_buffer_$role]
+        $buffer setLocation {*}$pin_point
+        $buffer setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block sram_clock_$role]
+        $pin_net setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $pin_net
+        $iterm connect $pin_net
+    } else {
+        $iterm connect $best
+    }
     lappend ram_report [list [[$iterm getInst] getName] $region $mean $target [$best getName]]
 }
 
@@ -463,6 +491,224 @@ foreach iterm $spare_clocks {
     }
     $iterm connect $best
     lappend spare_report [list [[$iterm getInst] getName] $region $target [$best getName]]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM read capture
+# ------------------------------------------------------------------------------
+
+# An SRAM's read data has one cycle less the access time, and the tree may
+# clock its gated capture registers before the SRAM. With SRAM_CAPTURE_LAG
+# set, the clock pins that feed those registers (their clock gate's, or their
+# own) get up to two buffers in front of them, each group of one net at a
+# time, while their earliest register stays more than half a buffer short of
+# that lag behind the SRAM. The paths that these registers start have slack.
+proc capture_pins {ram} {
+    set pins [dict create]
+    foreach iterm [$ram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set pin $clock_pin
+            foreach clock_iterm [[$clock_pin getNet] getITerms] {
+                if {![$clock_iterm isOutputSignal]} continue
+                set driver [$clock_iterm getInst]
+                if {[string match *gcp* [[$driver getMaster] getName]]} {
+                    set pin [$driver findITerm CLK]
+                } elseif {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                    foreach upper [[[$driver findITerm A] getNet] getITerms] {
+                        if {[$upper isOutputSignal] && [string match *gcp* [[[$upper getInst] getMaster] getName]]} {
+                            set pin [[$upper getInst] findITerm CLK]
+                        }
+                    }
+                }
+            }
+            set key "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            if {![dict exists $pins $key]} {
+                dict set pins $key [list $pin {}]
+            }
+            set entry [dict get $pins $key]
+            dict set pins $key [list $pin [concat [lindex $entry 1] [list [sta_pin $clock_pin]]]]
+        }
+    }
+    dict values $pins
+}
+
+set capture_report {}
+set capture_count 0
+set ram_sta_pins {}
+foreach ram_iterm $ram_clocks {
+    lappend ram_sta_pins [sta_pin $ram_iterm]
+}
+if {$::env(SRAM_CAPTURE_LAG) ne ""} {
+    set lag $::env(SRAM_CAPTURE_LAG)
+    set capture_registers [dict create]
+    foreach ram_iterm $ram_clocks {
+        foreach entry [capture_pins [$ram_iterm getInst]] {
+            foreach register [lindex $entry 1] {
+                dict set capture_registers [get_full_name $register] 1
+            }
+        }
+    }
+
+    # No capture register may pass the latest register of the tree as built,
+    # or SRAM_CAPTURE_SPREAD after the earliest sink where that is later, so
+    # that the skew stays within its limit.
+    set latest 0.0
+    set earliest_sink Inf
+    foreach pin [concat [register_clock_pins core_clk] $ram_sta_pins] {
+        set latest [expr {max($latest, [late_arrival $pin])}]
+        set earliest_sink [expr {min($earliest_sink, [late_arrival $pin])}]
+    }
+    set latest [expr {max($latest, $earliest_sink + $::env(SRAM_CAPTURE_SPREAD))}]
+
+    foreach ram_iterm $ram_clocks {
+        set ram [$ram_iterm getInst]
+        set groups [dict create]
+        foreach entry [capture_pins $ram] {
+            lassign $entry pin registers
+            # A gate that also clocks other registers keeps its place.
+            if {[string match *gcp* [[[$pin getInst] getMaster] getName]]} {
+                set below [tree_registers [[[$pin getInst] findITerm GCLK] getNet]]
+                set others 0
+                foreach register $below {
+                    if {![dict exists $capture_registers [get_full_name $register]]} {
+                        incr others
+                    }
+                }
+                if {$others > 0} {
+                    lappend capture_report [list [$ram getName] [get_full_name [sta_pin $pin]] 0 0.0 0.0 "kept, $others other registers"]
+                    continue
+                }
+            }
+            dict lappend groups [[$pin getNet] getName] $entry
+        }
+        dict for {net_name entries} $groups {
+            for {set round 0} {$round < 2} {incr round} {
+                set ram_arrival [late_arrival [sta_pin $ram_iterm]]
+                set earliest Inf
+                set last 0.0
+                set load_pins {}
+                foreach entry $entries {
+                    lassign $entry pin registers
+                    lappend load_pins [sta_pin $pin]
+                    foreach register $registers {
+                        set earliest [expr {min($earliest, [late_arrival $register])}]
+                        set last [expr {max($last, [late_arrival $register])}]
+                    }
+                }
+                set shortfall [expr {$ram_arrival + $lag - $earliest}]
+                if {$shortfall < 0.08} break
+                set location [center [[lindex $entries 0 0] getInst]]
+                set name capture_[incr capture_count]
+                insert_buffer -net $net_name -load_pins $load_pins -buffer_cell $::env(CLOCK_PAD_CELL) \
+                    -buffer_name $name -net_name $name \
+                    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+                estimate_parasitics -placement
+                set moved_last 0.0
+                foreach entry $entries {
+                    foreach register [lindex $entry 1] {
+                        set moved_last [expr {max($moved_last, [late_arrival $register])}]
+                    }
+                }
+                if {$moved_last > $latest} {
+                    # Past the latest register the buffer would widen the skew.
+                    # The inserted buffer drives the moved pins; its name carries a suffix.
+                    set buffer {}
+                    foreach iterm [[[lindex $entries 0 0] getNet] getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set buffer [$iterm getInst]
+                        }
+                    }
+                    set input_net [[$buffer findITerm A] getNet]
+                    set output_net [[$buffer findITerm X] getNet]
+                    foreach entry $entries {
+                        set pin [lindex $entry 0]
+                        $pin disconnect
+                        $pin connect $input_net
+                    }
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $output_net
+                    estimate_parasitics -placement
+                    lappend capture_report [list [$ram getName] $net_name [llength $entries] $earliest $shortfall "taken back"]
+                    break
+                }
+                set net_name [[[lindex $entries 0 0] getNet] getName]
+                lappend capture_report [list [$ram getName] $net_name [llength $entries] $earliest $shortfall "buffer $name"]
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock lag of named registers
+# ------------------------------------------------------------------------------
+
+# Registers named in CLOCK_LAG_REGISTERS take their clock one buffer later,
+# one leaf net at a time, where their incoming paths are short of time and
+# their outgoing paths have it. The same bound as for the capture registers
+# keeps the skew.
+set lag_report {}
+if {$::env(CLOCK_LAG_REGISTERS) ne ""} {
+    set lag_groups [dict create]
+    foreach pin [register_clock_pins core_clk] {
+        set name [get_full_name [get_property $pin instance]]
+        foreach pattern $::env(CLOCK_LAG_REGISTERS) {
+            if {[string match $pattern $name]} {
+                dict lappend lag_groups [get_full_name [get_nets -of_objects $pin]] $pin
+                break
+            }
+        }
+    }
+    if {[dict size $lag_groups] == 0} {
+        error "no register matches CLOCK_LAG_REGISTERS"
+    }
+    set lag_buffers {}
+    dict for {net_name pins} $lag_groups {
+        set first [$block findInst [get_full_name [get_property [lindex $pins 0] instance]]]
+        set location [center $first]
+        set name clock_lag_[incr capture_count]
+        insert_buffer -net $net_name -load_pins $pins -buffer_cell $::env(CLOCK_PAD_CELL) \
+            -buffer_name $name -net_name $name \
+            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+        lappend lag_buffers [list $net_name $pins]
+    }
+    estimate_parasitics -placement
+
+    # A group that would pass the bound is taken back.
+    set bound [expr {$::env(SRAM_CAPTURE_LAG) ne "" ? $latest : Inf}]
+    foreach entry $lag_buffers {
+        lassign $entry net_name pins
+        set group_latest 0.0
+        foreach pin $pins {
+            set group_latest [expr {max($group_latest, [late_arrival $pin])}]
+        }
+        set register [$block findInst [get_full_name [get_property [lindex $pins 0] instance]]]
+        set clock_net [[$register findITerm CLK] getNet]
+        if {$group_latest <= $bound} {
+            lappend lag_report [list $net_name [llength $pins] $group_latest "lagged"]
+            continue
+        }
+        set buffer {}
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        foreach pin $pins {
+            set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm CLK]
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $clock_net
+        lappend lag_report [list $net_name [llength $pins] $group_latest "taken back"]
+    }
+    estimate_parasitics -placement
 }
 
 # A leaf counts as ungated when buffers and inverters alone lead from it to
@@ -539,6 +785,12 @@ foreach entry $ram_report {
 }
 foreach entry $spare_report {
     puts $tree_report [format "%-44s %-10s mean %.3f on %s" {*}$entry]
+}
+foreach entry $lag_report {
+    puts $tree_report [format "lag %-40s %2d registers, latest %.3f ns, %s" {*}$entry]
+}
+foreach entry $capture_report {
+    puts $tree_report [format "capture %-34s %-40s %2d pins, earliest %.3f ns, %.3f ns short, %s" {*}$entry]
 }
 report_tree $tree_report "after the tree, slow corner, placement parasitics"
 close $tree_report

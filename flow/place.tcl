@@ -37,7 +37,47 @@ set logic_density [expr {$cell_area / $row_area}]
 set density [expr {min(0.95, $logic_density + $::env(PLACE_DENSITY_MARGIN))}]
 puts [format "logic density %.3f, placement density %.3f" $logic_density $density]
 
+# Registers that face a port budget may be set beside their pins ahead of
+# global placement, held there while it places the rest, and legalized with
+# everything else. They are laid out in a grid from the box's lower left.
+if {$::env(PORT_REGISTERS_BOX) ne ""} {
+    lassign $::env(PORT_REGISTERS_BOX) x0 y0 x1 y1
+    set pitch_x [expr {round($::env(PORT_REGISTERS_PITCH) * $dbu)}]
+    set pitch_y [expr {round(2 * 3.78 * $dbu)}]
+    set x [expr {round($x0 * $dbu)}]
+    set y [expr {round($y0 * $dbu)}]
+    set port_registers {}
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(PORT_REGISTERS) {
+            if {[string match $pattern [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+                if {$y > round($y1 * $dbu)} {
+                    error "the port register box holds fewer registers than match"
+                }
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                lappend port_registers $inst
+                set x [expr {$x + $pitch_x}]
+                if {$x > round($x1 * $dbu)} {
+                    set x [expr {round($x0 * $dbu)}]
+                    set y [expr {$y + $pitch_y}]
+                }
+                break
+            }
+        }
+    }
+    if {[llength $port_registers] == 0} {
+        error "no register matches the port register patterns"
+    }
+    puts "port registers: [llength $port_registers] in $::env(PORT_REGISTERS_BOX) um"
+}
+
 global_placement -timing_driven -density $density
+
+if {$::env(PORT_REGISTERS_BOX) ne ""} {
+    foreach inst $port_registers {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Repair
