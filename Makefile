@@ -232,30 +232,35 @@ equiv: $(SYNTH_NETLIST) $(PLACE_NETLIST)
 # ------------------------------------------------------------------------------
 
 CI_STEPS            = model unit place check equiv early compact-place compact-check compact-equiv \
-                      compact-early eco-unit eco2-unit functions
+                      compact-early fast-place fast-check fast-equiv fast-early eco-unit eco2-unit functions
 
 # Each pair names a placement and a step that needs it
 CI_AFTER_PLACE      = place:check place:equiv place:early compact-place:compact-check \
-                      compact-place:compact-equiv compact-place:compact-early
+                      compact-place:compact-equiv compact-place:compact-early fast-place:fast-check \
+                      fast-place:fast-equiv fast-place:fast-early
 
-# The function checks of the three revisions take most of CI's time, mutants
-# above all, so they run side by side, each on THREADS cores.
+# The function checks of the three revisions and the speed grade take most
+# of CI's time, mutants above all, so they run side by side, each on THREADS
+# cores.
 functions:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco_function.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory eco2-function > $(CI_DIR)/eco2_function.log 2>&1 & eco2=$$!; \
+	$(MAKE) --no-print-directory fast-function > $(CI_DIR)/fast_function.log 2>&1 & fast=$$!; \
 	wait $$base; base_status=$$?; \
 	wait $$eco; eco_status=$$?; \
 	wait $$eco2; eco2_status=$$?; \
-	for log in function eco_function eco2_function; do \
+	wait $$fast; fast_status=$$?; \
+	for log in function eco_function eco2_function fast_function; do \
 	    grep -E '^(PASS|FAIL|ERROR)|^SIGNOFF' $(CI_DIR)/$$log.log; \
 	done; \
-	for entry in function:$$base_status eco-function:$$eco_status eco2-function:$$eco2_status; do \
+	for entry in function:$$base_status eco-function:$$eco_status eco2-function:$$eco2_status \
+	             fast-function:$$fast_status; do \
 	    if [ $${entry#*:} -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	    printf '%-14s %s\n' $${entry%%:*} $$verdict; \
 	done; \
-	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco2_status -eq 0 ]
+	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco2_status -eq 0 ] && [ $$fast_status -eq 0 ]
 
 # Every step runs, and a step after a failed placement counts as failed
 # without a second attempt at the layout.

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] timing_reports.tcl]
 read_db $::env(STITCH_DB)
 read_sdc $::env(FLOW_SDC)
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set db    [ord::get_db]
@@ -429,6 +430,7 @@ foreach iterm $ram_clocks {
         lassign $entry net arrival loads
         if {$loads >= 8} continue
         if {[lsearch -exact $::env(SRAM_JOIN_SKIPPED_DRIVERS) [net_driver_master $net]] >= 0} continue
+        if {$::env(SRAM_CLOCK_BUFFER) ne "" && [string match sram_clock_* [$net getName]]} continue
         set far 0
         foreach load [$net getITerms] {
             set load_box [$load getBBox]
@@ -454,6 +456,54 @@ foreach iterm $ram_clocks {
         $iterm connect $best
     }
     lappend ram_report [list [[$iterm getInst] getName] $region $mean $target [$best getName]]
+}
+
+# A buffered SRAM clock that lands more than 0.05 ns from its target joins
+# the net that its miss points to, once, with reach weighed five times less.
+if {$::env(SRAM_CLOCK_BUFFER) ne ""} {
+    estimate_parasitics -placement
+    set rejoined {}
+    foreach entry $ram_report iterm $ram_clocks {
+        lassign $entry name region mean target joined
+        if {[catch {late_arrival [sta_pin $iterm]} arrival]} {
+            puts "rejoin: $name has no arrival yet ($arrival), joined to $joined"
+            continue
+        }
+        set miss [expr {$arrival - $target}]
+        puts [format "rejoin: %s at %.3f ns, target %.3f ns" $name $arrival $target]
+        if {abs($miss) <= 0.05} continue
+        set buffer_input [[$block findInst sram_clock_buffer_[lindex [split $name .] end-1]] findITerm A]
+        set joined_net [$buffer_input getNet]
+        set joined_arrival [late_arrival [sta_pin [lindex [lmap i [$joined_net getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]]]
+        set net_target [expr {$joined_arrival - $miss}]
+        set box [$iterm getBBox]
+        set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set best {}
+        set best_cost Inf
+        foreach tree_entry [tree_nets [$block findNet clock_tap_$region]] {
+            lassign $tree_entry net arrival loads
+            if {$loads >= 8 && $net ne $joined_net} continue
+            if {[string match sram_clock_* [$net getName]]} continue
+            if {[lsearch -exact $::env(SRAM_JOIN_SKIPPED_DRIVERS) [net_driver_master $net]] >= 0} continue
+            set far 0
+            foreach load [$net getITerms] {
+                set load_box [$load getBBox]
+                set far [expr {max($far, [distance $pin_point [list [$load_box xMin] [$load_box yMin]]])}]
+            }
+            # The buffer's input is one small load, so reach weighs less here.
+            set cost [expr {abs($arrival - $net_target) / $::env(SRAM_JOIN_STEP) + double($far) / [um 1000]}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $net
+            }
+        }
+        if {$best ne "" && $best ne $joined_net} {
+            $buffer_input disconnect
+            $buffer_input connect $best
+            lappend rejoined [list $name $miss [$best getName]]
+        }
+    }
+    estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------
@@ -785,6 +835,11 @@ foreach entry $ram_report {
 }
 foreach entry $spare_report {
     puts $tree_report [format "%-44s %-10s mean %.3f on %s" {*}$entry]
+}
+if {[info exists rejoined]} {
+    foreach entry $rejoined {
+        puts $tree_report [format "%-44s rejoined, %.3f ns from its target, on %s" {*}$entry]
+    }
 }
 foreach entry $lag_report {
     puts $tree_report [format "lag %-40s %2d registers, latest %.3f ns, %s" {*}$entry]

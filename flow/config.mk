@@ -192,8 +192,12 @@ export ECO_HOLD_MARGIN      = 0.05
 # Setup repair on the extracted wires after routing, off where empty
 export ROUTE_SETUP_MARGIN   =
 export ECO_SETUP_MARGIN     = 0.1
+# Hold cells on setup-failing paths redone at ECO_HOLD_MARGIN after routing
+export ROUTE_HOLD_TRADE     = 0
 export ECO_TAP_FANOUT       = 8
 
 export ROUTE_BOTTOM_LAYER   = Metal1
 export ROUTE_TOP_LAYER      = Metal5
 export RCX_RULES            = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# Cut resistance of the technology LEF for estimates and extraction (1 or 0)
+export CUT_RESISTANCE_FROM_LEF = 0

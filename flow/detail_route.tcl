@@ -11,6 +11,7 @@ read_db $::env(GRT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 set block [ord::get_db_block]
 
@@ -71,6 +72,39 @@ global_route -start_incremental
 if {$::env(ROUTE_SETUP_MARGIN) ne ""} {
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {size buffer} \
         -repair_tns $::env(TNS_END_PERCENT)
+}
+
+# With ROUTE_HOLD_TRADE set, the hold cells on the worst path of each
+# endpoint that still misses setup are taken out, and hold repair puts back
+# only what ECO_HOLD_MARGIN needs. The earlier repairs padded with the wider
+# margins of the tree and global route, which the port inputs cannot afford.
+set hold_cells_taken 0
+if {$::env(ROUTE_HOLD_TRADE)} {
+    set taken [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 10000 \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            if {[string match hold* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+                dict set taken [$inst getName] $inst
+            }
+        }
+    }
+    dict for {name inst} $taken {
+        set input_net  [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm X] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr hold_cells_taken
+    }
+    puts "hold cells taken out of setup-failing paths: $hold_cells_taken"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement

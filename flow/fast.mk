@@ -68,7 +68,7 @@ export CLOCK_LAG_REGISTERS  = u_adapt_engine.u_loop.product*
 # The SRAM clocks lead their region's mean by less, so that the lead and the
 # capture lag fit the skew limit, and never hang on a weak tree driver, whose
 # slew broke the SRAM's clock pin limit and lengthened its access.
-export SRAM_CLOCK_LEAD      = 0.15
+export SRAM_CLOCK_LEAD      = 0.25
 export SRAM_JOIN_SKIPPED_DRIVERS = sg13g2_buf_1 sg13g2_buf_2
 # Each SRAM clock pin gets a buffer of its own, placed at the pin. Joined
 # straight to a leaf, the east SRAMs landed 0.23 ns after their target, and
@@ -76,17 +76,27 @@ export SRAM_JOIN_SKIPPED_DRIVERS = sg13g2_buf_1 sg13g2_buf_2
 export SRAM_CLOCK_BUFFER    = sg13g2_buf_8
 export SRAM_CLOCK_BUFFER_DELAY = 0.15
 
+# The flow's wire estimates and extraction take the LEF's resistance per cut,
+# as sign-off does. With the platform's tenth of it, the flow read the IFFT
+# datapath 0.32 ns better than sign-off and left it unrepaired.
+export CUT_RESISTANCE_FROM_LEF = 1
+
 # Setup is repaired with margin after the tree and once more after routing.
 export SETUP_SLACK_MARGIN   = 0.1
 export ROUTE_SETUP_MARGIN   = 0.25
+
+# The symbol inputs need about 1.9 ns of hold padding for shift mode within a
+# 3.1 ns window, and the margins of the earlier hold repairs took 0.4 ns more.
+# Their padding is redone after routing at the ECO margin.
+export ROUTE_HOLD_TRADE     = 1
 
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 
 # Counts of the greedy cover on the speed grade's placement
-export SPARE_DENSE_CLUSTERS  = 18
-export SPARE_SPARSE_CLUSTERS = 42
+export SPARE_DENSE_CLUSTERS  = 16
+export SPARE_SPARSE_CLUSTERS = 38
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -122,8 +132,14 @@ $(FAST_DESIGN): $$(ECO2_DESIGN) $(FAST_CONSTRAINTS) flow/speed_grade.py flow/fas
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: fast fast-source fast-checks
+.PHONY: fast fast-source fast-checks fast-function
 fast-source: $(FAST_DESIGN)
+
+# Function checks of the speed grade's sources at its period. The target's
+# name is its own, so that fast-% does not take it.
+fast-function: fast-source
+	signoff run signoff/$(DESIGN_NAME)_fast.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_DIR)/fast_function
 
 # fast-TARGET builds TARGET of the speed grade, for example fast-place.
 fast: python-packages

@@ -10,6 +10,7 @@ read_db $::env(PDN_DB)
 read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] constraints_check.tcl]
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

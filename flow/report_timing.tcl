@@ -10,6 +10,7 @@ read_db $::env(PLACE_DB)
 read_sdc [file join $::env(MODE_SDC_DIR) $mode.sdc]
 source [file join [file dirname [info script]] constraints_check.tcl]
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 estimate_parasitics -placement
 

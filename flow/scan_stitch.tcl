@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(SPARE_DB)
 read_sdc $::env(FLOW_SDC)
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

@@ -21,6 +21,7 @@ proc fault {text} {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+source [file join [file dirname [info script]] .. cut_resistance.tcl]
 
 set routed 0
 foreach net [$block getNets] {

@@ -19,10 +19,16 @@ set read_ends [need_objects [registers_matching {u_adapt_engine.u_loop.product* 
 set gates     [need_objects [get_cells u_predistorter.u_gain_table.g_entry*.u_gate*.u_cell] "table clock gates"]
 set forward   [need_objects [registers_matching {u_predistorter.*} {u_predistorter.u_gain_table.*}] \
                    "forward path registers"]
+# The read index, the loop's read strobe and control's table address select
+# the entries that the products take.
+set selects   [need_objects [registers_matching {u_adapt_engine.u_loop.*index* u_adapt_engine.u_loop.loop_read*
+                                                 u_adapt_engine.u_loop.phase_a* u_control.tbl_addr*}] \
+                   "read select registers"]
 
 # name, start cells, end pins
 set path_sets [list \
     [list table_read   $entries  [pins_named $read_ends D]] \
+    [list read_select  $selects  [pins_named $read_ends D]] \
     [list error_sign   $products [pins_named $entries D]] \
     [list write_data   $loop     [pins_named $entries D]] \
     [list write_enable $loop     [pins_named $gates GATE]] \

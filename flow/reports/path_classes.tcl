@@ -72,6 +72,7 @@ proc class_objects {patterns kind} {
 set ::clock_tree_built $::env(CLASS_CLOCK_TREE)
 read_sdc [file join $::env(MODE_SDC_DIR) $mode.sdc]
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+source [file join [file dirname [info script]] .. cut_resistance.tcl]
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
 } else {
