@@ -118,6 +118,9 @@ export PLACE_DENSITY_MARGIN = 0.10
 export PORT_REGISTERS_BOX   =
 export PORT_REGISTERS       =
 export PORT_REGISTERS_PITCH = 30
+# Distance from their box that the floorplan check allows the placed port
+# registers
+export PORT_REGISTERS_REACH = 20
 export SETUP_SLACK_MARGIN   = 0.0
 export TNS_END_PERCENT      = 100
 

@@ -34,6 +34,7 @@ FUNC_SDC                = constraints/fast/func.sdc
 export FLOW_SDC         = constraints/fast/flow.sdc
 LEVEL_CONSTRAINTS       = $(FAST_CONSTRAINTS)
 export MODE_SDC_DIR     = constraints/fast
+HANDOFF_LEVEL_SDC       = fast
 
 $(RTL_SOURCES): $(FAST_DESIGN) ;
 

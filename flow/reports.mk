@@ -13,7 +13,7 @@ SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
 .PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths \
-        clock-tree-compare path-classes
+        clock-tree-compare path-classes congestion-map
 
 reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups worst-paths
 
@@ -118,3 +118,29 @@ path-classes:
 	    ! grep -E '$(LAYOUT_LOG_FAILURES)' $(CLASS_DIR)/path_classes_$$mode.log || exit 1; \
 	done
 	cat $(CLASS_DIR)/path_classes_func.rpt $(CLASS_DIR)/path_classes_shift.rpt
+
+# ------------------------------------------------------------------------------
+# Routing congestion map of a global route
+# ------------------------------------------------------------------------------
+
+# The router's usage is not kept in the stage's database, so the global route
+# is redone from the clock tree stage with the stage's layers and adjustments.
+# MAP_STAGE names the route that the map stands for.
+MAP_STAGE          ?= grt
+MAP_DIR             = $(LEVEL_DIR)/$(MAP_STAGE)_map
+MAP_INPUT           = $(LEVEL_DIR)/cts/$(DESIGN_NAME)
+
+congestion-map:
+	mkdir -p $(MAP_DIR)
+	CONGESTION_DB=$(MAP_INPUT).odb CONGESTION_GUIDES=$(MAP_DIR)/route.guide \
+	    CONGESTION_REPORT=$(MAP_DIR)/congestion.rpt CONGESTION_GRID=$(MAP_DIR)/gcells.txt \
+	    $(LAYOUT) $(LAYOUT_LOG) $(MAP_DIR)/congestion_guides.log $(REPORT_SCRIPTS)/congestion_guides.tcl > /dev/null \
+	    || (tail -20 $(MAP_DIR)/congestion_guides.log; exit 1)
+	! grep -E '$(LAYOUT_LOG_FAILURES)' $(MAP_DIR)/congestion_guides.log
+	python3 $(REPORT_SCRIPTS)/congestion_map.py $(MAP_DIR)/route.guide $(MAP_INPUT).def $(MAP_DIR)/congestion.rpt \
+	    --grid $(MAP_DIR)/gcells.txt --tech-lef $(TECH_LEF) $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef)) \
+	    --adjust Metal2=$(GRT_ADJUST_METAL2) --adjust Metal3=$(GRT_ADJUST_METAL3) \
+	    --adjust Metal4=$(GRT_ADJUST_UPPER) --adjust Metal5=$(GRT_ADJUST_UPPER) \
+	    --image $(MAP_DIR)/congestion.jpg --width 800 > $(MAP_DIR)/congestion_map.rpt \
+	    || (cat $(MAP_DIR)/congestion_map.rpt; exit 1)
+	cat $(MAP_DIR)/congestion_map.rpt

@@ -415,6 +415,40 @@ if {$stage ne "floorplan"} {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Where the level sets port-facing registers beside their pins, each of them
+# stands within PORT_REGISTERS_REACH um of that box once placed.
+if {$stage ne "floorplan" && $::env(PORT_REGISTERS_BOX) ne ""} {
+    lassign $::env(PORT_REGISTERS_BOX) x0 y0 x1 y1
+    set reach $::env(PORT_REGISTERS_REACH)
+    set port_registers 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_*df* $master]} continue
+        set matched 0
+        foreach pattern $::env(PORT_REGISTERS) {
+            if {[string match $pattern [$inst getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} continue
+        incr port_registers
+        lassign [$inst getLocation] x y
+        set x [microns $x]
+        set y [microns $y]
+        if {$x < $x0 - $reach || $x > $x1 + $reach || $y < $y0 - $reach || $y > $y1 + $reach} {
+            fault [format "port register %s at %.2f, %.2f um lies over %s um from its box" \
+                [$inst getName] $x $y $reach]
+        }
+    }
+    if {$port_registers == 0} {
+        fault "no register matches the port register patterns $::env(PORT_REGISTERS)"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
