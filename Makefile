@@ -33,7 +33,7 @@ SRRC_TAPS           = 49 65 81
 .PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean \
         model unit function eco-function functions equiv ci python-packages
 
-all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-views compact
+all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-views compact fast
 
 # ------------------------------------------------------------------------------
 # Python packages

@@ -328,3 +328,63 @@ crossings in the base are below the plan's counts), the nets crossing the
 strip beside fb_ram, the trunk with one spine repeater, the 61 straps and the
 IR estimate, the mapped pins' order, spacing, tracks and layers, and the scan
 chain count and port names.
+
+7 Speed grade review
+====================
+
+The plan of the speed grade, specification section 15, was given with the
+requirements to one reviewer who had no part in it. It was written from the
+first synthesis, placement and global route at 8.267 ns, and the reviewer
+worked it while the first routed attempts ran, so some failing cases below
+quote those attempts. The loop path, the worst port path, power scaled with
+the clock, the reset bound in shift mode and the SRAM read path were worked
+through. Every finding was fixed in the plan and the flow before the routed
+layout that the release uses.
+
+===  ============================================  ========  ==========================================  ====================================
+ID   Failing case                                  Severity  Fix                                         Covered by
+===  ============================================  ========  ==========================================  ====================================
+F1   SRAM read path. 8.267 - 0.29 - 7.80 - 0.32    high      The read registers take their clock after   Sign-off setup of every SRAM read
+     ns leaves -0.143 ns before wire and clock               the SRAM's by up to two buffers, bounded    path on the record run (speed grade
+     OCV, the capture lag stopped after two                  so that the skew holds, and each SRAM       record, section 3).
+     buffers without an error, and registers                 clock pin joins the tree through a buffer
+     behind a DOUT repair buffer got no lag. The             of its own (F2).
+     first routed attempt missed by 0.168 ns.
+F2   SRAM clock slew. The join took a net driven   high      SRAM clock pins never join a net driven by  Sign-off electrical (slew) on the
+     by sg13g2_buf_1 with 71 fF, and sign-off                buf_1 or buf_2, and each has an             record run.
+     failed the SRAM clock pin slew (0.685 and               sg13g2_buf_8 of its own at the pin.
+     0.606 ns against 0.595 ns), which also
+     lengthened the access by 0.136 ns.
+F3   Skew limit of 0.6 ns over registers and SRAM  high      The capture lag and the clock lag of named  The project's clock check on the
+     pins. Lead, lag and join error had no                   registers stop at the latest register of    routed speed grade.
+     budget, and the project's clock check failed            the tree or 0.52 ns after the earliest
+     at 0.660 ns on a routed attempt.                        sink, and an SRAM pin that misses its
+                                                             target by over 0.05 ns is rejoined once.
+F4   The loop report had no set for the read       medium    Loop report set read_select (index, read    Loop report of the record run.
+     select (index and control's table address               strobe and tbl_addr into the product and
+     into the product registers), which missed at            held registers), and the product
+     global route by 0.068 ns, so the claim that             registers' clock takes one buffer more.
+     every loop path closes was not shown.
+F5   The capacity run's 27.8 ns converter is       medium    The speed grade's capacity run drives       bench_cycles_per_sample of the
+     slower than the core at 8.267 ns (24.80 ns a            conv_clk at 23.674 ns, the base's ratio of  record run.
+     word), so cycles_per_sample read 3.362 =                the two clocks.
+     27.8 / 8.267 and measured the converter.
+F6   Reset bound in shift mode. The base's reset   medium    Watched at every stage with the path class  Sign-off slack and crossings in
+     network would miss 8.26 ns by 0.599 ns, and             reset_shift. The routed speed grade keeps   shift mode on the record run.
+     the plan had no step for it.                            the bound with +0.242 ns.
+F7   The symbol input window is 3.03 ns, not 3.87  low       Section 15.2 states the window and its      Port report of the record run.
+     ns, with uncertainty, setup and the capture             parts, and the stream registers are set
+     clock's early arrival, and hold padding                 beside their pins before placement.
+     takes 1.87 ns of it.
+F8   Spare cluster counts disagreed between the    low       Counts taken from the placement that the    Spare check of the record run.
+     plan (14 and 38), the settings (18 and 35)              release builds on (16 dense, 38 sparse),
+     and the placement's cover.                              in both places.
+===  ============================================  ========  ==========================================  ====================================
+
+The reviewer found these sound: the loop's data paths at global route
+(+0.687, +0.538 and +1.080 ns), no exception on any loop path, the power
+estimate (29.24 mW with the clock-driven parts scaled, 32.84 mW with
+everything scaled), hold at the capture registers' scan inputs, the symbol
+pins inside the port register box, cell area after the tree (911,208 um2),
+the registers run's clock ratio, the comparison window at 4:1, and the scan
+chains.

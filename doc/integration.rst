@@ -351,3 +351,55 @@ scan_out         +1.192    +3.702    +2.745    +1.156
 The derivative has hand-off views of its own (GDS, LEF, Liberty for each
 corner, netlist, SPEF and SDC), built by ``make compact-views`` into
 build/compact/views/, with the base's constraints.
+
+13 Speed grade
+==============
+
+turtledove_exc_fast runs core_clk at 120.96 MHz (8.267 ns) with the second
+ECO revision's function (CLIP_GUARD bits 5:0). It drops into the base's
+slot: the die, core, SRAM places, TopMetal1 straps and feed points, the pins
+of release 1.0 (equal shape for shape), the scan ports and the chain count
+are the base's. conv_clk stays at 30.24 MHz.
+
+One PLL may feed both clocks at the ratio of four. The block still treats
+them as asynchronous: every crossing passes its synchronizers or Gray-coded
+FIFO pointers as in the base (section 4), so the chip needs no phase relation
+between them, and none may be assumed in timing the top. The reset and
+crossing bounds are 8.26 ns in both modes.
+
+The mapper's and status receiver's clock latency must follow the speed
+grade's mean core_clk arrival, listed below from the port report on its
+record run (run 49), with the maximum from the project's clock check.
+
+==================  ==============  ==============
+Corner              core_clk mean   core_clk max
+==================  ==============  ==============
+slow_1p08V_125C     2.086 ns        2.203 ns
+fast_1p32V_m40C     0.956 ns        -
+==================  ==============  ==============
+
+The slack that each interface kept against its budget in that run is listed
+below, in ns, for mode func. The tightest are the symbol and status inputs,
+about 0.1 ns at slow, and the scan input's hold at fast, 0.258 ns.
+
+===============  ========  ========  ========  ========
+Interface        Setup     Setup     Hold      Hold
+                 slow      fast      slow      fast
+===============  ========  ========  ========  ========
+sym\_ inputs     +0.103    +2.140    +2.286    +0.896
+sym_ready        +2.314    +3.082    +0.820    +0.278
+sts_ready        +0.101    +2.444    +2.692    +1.064
+sts\_ outputs    +1.780    +3.274    +1.107    +0.342
+dac\_ outputs    +16.935   +18.100   +1.285    +0.511
+fb\_ inputs      +15.996   +16.724   +0.605    +0.217
+scan_in          +2.268    +3.783    +0.789    +0.258
+scan_out         +0.654    +2.976    +2.712    +1.137
+===============  ========  ========  ========  ========
+
+Power at 120.96 MHz with the workload's activity, typical corner, is
+29.658 mW on the record run (limit 33.0 mW). The scan chains hold 968 or 967
+flip-flops on core_clk (16 spare registers among them) and 311 on conv_clk. The speed grade
+has hand-off views of its own (GDS, LEF, Liberty for each corner, netlist,
+SPEF and SDC), built by ``make fast-views`` into build/fast/views/. Its SDC
+folder holds the shared mode files and, in fast/, the speed grade's func.sdc
+and shift.sdc, which set the period and the bound and source them.

@@ -1311,3 +1311,193 @@ reports at the first run, and become the derivative's settings. A model of
 the cover gives about 14 dense and 30 sparse clusters. Each dense cluster
 holds one scan register, so the count sets the chain lengths, which are
 listed in the derivative's record.
+
+15 Faster speed grade
+=====================
+
+15.1 Level and sources
+----------------------
+
+The chip can take both clocks from one PLL if the core runs at four times the
+converter clock, 120.96 MHz (8.267 ns). The speed grade turtledove_exc_fast is
+a new mask set in the base's slot. It carries the function of the second ECO
+revision (the clip guard with its successor hold) and the base's spare plan,
+and keeps the base's outline, pins of release 1.0, grid, feed points, chain
+count and scan ports. conv_clk, shift mode at 25 MHz, the uncertainties, the
+port budgets in nanoseconds, insertion delay and skew hold. The reset and
+crossing bounds shrink to 8.26 ns in both modes, power is bounded at 33.0 mW
+at the signed-off period and cell area at 1,000,000 um2.
+
+The level builds from a copy of the second revision's sources, the base's RTL
+with the two patch sets of the ECO revisions applied. The copy differs in its
+design description alone, which gives core_clk 8.267 ns for the benches and
+power and names the speed grade's constraints. Those set the period and the
+bound and source the base's constraint files, so every other constraint stays
+shared. The level's settings live in flow/fast.mk (LEVEL=fast, build/fast),
+and every setting that it adds is off for the other levels.
+
+Two bench runs keep the base's ratio of the clocks, because their stimulus
+is placed in core cycles against converter events. The registers run places
+its commit race a fixed number of core cycles after a DAC word, and at the
+nominal clocks the race lands after the block that it must straddle, which
+the bench reports as a race that needs adjusting. It drives conv_clk at
+28.160 ns. The capacity run must drive conv_clk faster than the core can
+supply, and its 27.8 ns no longer is (the core supplies a word every 24.80 ns),
+so it drives 23.674 ns. The bench, its cases and every other run, the workload
+for power included, are those of the second revision at the nominal clocks.
+
+The first synthesis at 8.267 ns gave 43,531 cells by its own count (43,523 as
+sign-off counts them, against 42,919 for the second revision at 9.708 ns),
+met by the synthesis estimate with 0.09 ns to spare on a buffer SRAM's read
+path. No RTL was changed for the speed grade.
+
+15.2 Budget
+-----------
+
+The table gives the worst setup path of each class at the first placement
+(ideal clocks, placement parasitics) and at the first global route, both at
+the slow corner with scan flops, clock gates, 5% OCV and 0.29 ns of
+uncertainty, from make path-classes, and the planned fix.
+
+====================  =========  ==========  ==================================================
+class                 placement  global      planned fix
+                      slack ns   route ns
+====================  =========  ==========  ==================================================
+loop table read       +0.853     +0.687      none
+loop error sign       +0.662     +0.538      none
+loop write enable     +1.769     +1.080      none
+control table access  +0.066     -0.068      product registers' clock one buffer later (15.5)
+predistorter          +0.268     +0.473      none
+IFFT datapath         +0.095     +0.295      repair on extracted wires with via resistance
+SRRC                  -0.086     +0.209      repair at placement
+half-band             +0.184     +0.439      none
+buffer SRAM read      -0.024     -0.258      read registers clocked after their SRAM (15.5)
+capture SRAM read     -0.018     -0.091      as the buffer SRAMs
+symbol stream input   +1.113     -0.025      registers set beside the west pins (15.4)
+status stream input   +2.259     +0.023      none
+stream outputs        +1.763     +1.759      none
+reset, functional     +6.651     +5.123      none
+reset bound, shift    +2.089     +0.299      watched at every stage
+====================  =========  ==========  ==================================================
+
+The SRAMs' read paths bind. The access takes 7.33 ns at the slow corner with
+a 0.1 ns clock slew, 7.70 ns with the 5% derate, and the capture register's
+setup 0.32 ns, so 8.267 - 0.29 - 7.70 - 0.32 = -0.04 ns remains before the
+wire and the clock's own variation. The read registers must take their clock
+after their SRAM's. A slow SRAM clock pin lengthens the access, by 0.14 ns at
+0.6 ns of slew. The tree gave the gated read registers their clock up to
+0.22 ns before their SRAM's, and their own paths onward have 2.2 ns of slack.
+
+The symbol inputs have 8.267 - 4.4 - 0.29 - 0.33 = 3.25 ns inside for setup,
+less the stream registers' clock ahead of the mean (0.2 ns), about 3.03 ns.
+Shift mode holds the same inputs at 0 ns against the clock pin, so the data
+needs about 1.9 ns of hold padding at the slow corner, and the path's logic,
+input buffer and wire get the remaining 1.1 ns.
+
+15.3 Adaptation loop
+--------------------
+
+The recurrence keeps the restructure of section 6.4: the four candidate
+updates of each rail are formed beside the error sum and selected by the two
+error signs, so the write path after the product register is one 27-bit
+three-operand sum, a sign and a four-way select. The loop's RTL is not
+changed, and no register or exception is added. The read select (the loop
+index, the read strobe and control's table address, through the entry
+multiplexer into the products) is the deepest loop-side path, 42 to 45
+cells. It missed at global route by 0.068 ns, and the products' own paths
+into the tables keep 1.0 ns, so the product registers take their clock one
+buffer later (15.5). The loop report at 8.267 ns (make fast-checks) holds
+every loop set, read_select among them, with no exception. The loop unit
+testbench, which compares the loop's per-cycle trace with the model's, runs
+on the speed grade's sources (they are the second revision's), and the
+routed netlist is proved equal to the RTL by sign-off's equivalence check.
+
+15.4 Floorplan
+--------------
+
+The outline, pins, SRAM places and grid are the base's (section 7). The data
+flow is unchanged, so every macro keeps its place and orientation. The loop,
+the gain tables and the predistorter stay together in the east between the
+capture SRAMs, where the timing-driven placer keeps them. The symbol stream's
+49 registers were placed about 1,350 um from their west pins, drawn to the
+control unit, and the input paths missed by 0.2 ns on a 181 fF wire. They are
+set in a grid beside the pins before global placement, in the box
+20.16 to 320.16 um by 702.24 to 790.00 um of channel B, held there while the
+rest is placed, and legalized with everything else (settings
+PORT_REGISTERS_BOX and PORT_REGISTERS). A placement region over channel B was
+tried first and took the place of buf2_ram0's read registers, which then
+missed by 1.2 ns. The floorplan check holds the placed registers within 20 um
+of their box.
+
+15.5 Clock tree
+---------------
+
+The tree is the base's, with the insertion limit of 2.7 ns and the skew limit
+of 0.6 ns over every register and SRAM clock pin. Four steps follow the tree
+builder, each off for the other levels:
+
+- Each SRAM clock pin gets an sg13g2_buf_8 of its own at the pin, and the
+  buffer joins the tree net whose arrival is 0.15 ns before the pin's target,
+  0.25 ns before its region's mean, never on a net driven by buf_1 or buf_2.
+  A pin that lands more than 0.05 ns from its target is rejoined once.
+- The clock pins that feed each SRAM's read registers (their clock gate's, or
+  their own) get up to two buffers in front of them, one net at a time, while
+  the earliest of those registers is more than 0.08 ns short of 0.25 ns behind
+  the SRAM. A gate that clocks other registers too keeps its place.
+- The loop's product registers take their clock one buffer later, one leaf
+  net at a time.
+- A buffer of the last two steps that would put a register after the latest
+  register of the tree, or more than 0.52 ns after the earliest sink, is
+  taken back, so the skew stays that of the tree.
+
+The skew budget is then the lead of 0.25 ns, the join's error of up to
+0.1 ns and the spread of the registers above their mean, about 0.25 ns.
+
+The spare registers stay sinks of the tree builder. Joined after the tree
+(SPARE_CLOCKS_AFTER_TREE), they broke the clock slew limit or the skew in the
+compact derivative, and the speed grade's power fits without the saving.
+
+15.6 Extraction and repair
+--------------------------
+
+The platform's wire estimates give a via a tenth of the technology LEF's
+resistance per cut (2 against 20 ohm on Via1 to Via4), and the flow's
+extraction did not apply the LEF's values, so the flow read the IFFT datapath
+0.32 ns better than sign-off and left it unrepaired. The speed grade applies
+the LEF's cut resistance to the estimates and to extraction
+(CUT_RESISTANCE_FROM_LEF), and setup is repaired with 0.1 ns of margin after
+the tree and 0.25 ns after routing.
+
+The tree and global-route repairs pad hold with 0.1 and 0.15 ns of margin,
+which cost the symbol inputs 0.4 ns of their window. After routing, the hold
+cells on the worst path of each endpoint that still misses setup are taken
+out, and hold repair puts back only what the ECO margin of 0.05 ns needs
+(ROUTE_HOLD_TRADE).
+
+15.7 Power and cell area
+------------------------
+
+Only the clock and the registers that load every cycle scale with the core
+clock. The workload's data rate is set by the DAC, so the data paths, the SRAM
+accesses and the gated registers switch as often per second as in the base.
+Of the second revision's 27.963 mW, the clock tree (4.798 mW), clock gates
+(0.421 mW) and ungated core_clk registers (2.126 mW) scale by 120.96/103,
+which gives about 29.2 mW, and 32.8 mW is the bound if everything scaled.
+Both fit 33.0 mW. Power is judged by the sign-off power check on each routed
+attempt. The levers, were it short, are the spare-clock join (about 0.6 mW)
+and leaf clusters of five. Cell area was 915,347 um2 at the second revision,
+and the shorter period adds repair, so the tree stage must stay under
+990,000 um2.
+
+15.8 Hold, scan and spares
+--------------------------
+
+Hold is repaired at the fast corner with the base's margins, and after
+routing as section 15.6 states. The read registers' later clock takes hold
+from their scan inputs, which the repair after the tree covers. The seven
+core_clk chains and one conv_clk chain are stitched by location after
+placement, with the base's scan ports. The spare set keeps the kinds and the
+two distances of section 11.5. The distances were derived for the base's
+period and are kept, which favours reach over the shorter period's detour
+cost. The cluster counts are those of the greedy cover on the speed grade's
+placement, 16 dense and 38 sparse.

@@ -126,6 +126,39 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      ``924aa57``                        +0.505 /            +0.084 /                          915,347 /
                                         +0.174 ns           +0.068 ns                         909,270
                                                             (fast)
+39   speed grade, first      release    -0.258 ns   -       (tree not        0, 0, 0,  -      -               release 1.4, section 2
+     synthesis, placement    1.3 with   (global             judged)          1
+     and global route at     ECO        route)
+     8.267 ns                patches
+40   read registers moved    as 39      -           -       skew 1.28 to     -         -      -               release 1.4, section 2
+     to later tree nets,                                    1.45 ns,
+     tree stage                                             insertion up to
+                                                            3.1 ns
+41   capture buffers, SRAM   as 39      -0.201 ns   -10.58  +0.112 ns        not kept  -      -               release 1.4, section 3
+     join by arrival,                                       (fast)
+     routed
+42   placement region for    as 39      -0.879 ns   -27.60  +0.126 ns        not kept  -      -               release 1.4, section 2
+     the stream registers,              (flow)              (flow)
+     routed
+43   stream registers        as 39      -0.145 ns   -8.29   +0.060 ns        not kept  -      -               release 1.4, section 3
+     beside pins, capture
+     lag bounded, routed
+44   SRAM clock buffers,     as 39      -0.161 ns   -2.72   +0.032 ns        not kept  -      -               release 1.4, section 3
+     routed
+45   product registers'      as 39      -0.208 ns   -2.22   +0.051 ns        9, 0, 1,  -      -               release 1.4, section 3
+     clock one buffer                                                        0
+     later, routed
+46   cut resistance of the   as 39      -0.223 ns   -1.99   +0.091 ns        not kept  -      -               release 1.4, section 3
+     LEF in estimates and
+     extraction
+47   hold cells of failing   as 39      -0.223 ns   -1.71   +0.034 ns        not kept  -      -               release 1.4, section 3
+     paths redone after
+     routing
+48   SRAM lead 0.25 ns with  as 39      +0.086 ns   0       +0.047 ns        5, 0, 3,  0      -               release 1.4, section 3
+     rejoin, routed                                                          2
+49   record run of the       as 39      +0.086 ns   0       +0.047 ns        5, 0, 3,  0      941,793         release 1.4, section 4
+     speed grade, SIGNOFF                                   (fast, shift)    2
+     PASS
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -185,3 +218,12 @@ is the release run of release 1.3, ``make signoff`` with the release bars
 in a clean clone, which ended SIGNOFF PASS on the four levels with every own
 check passing.
 
+Runs 39 onward belong to release 1.4, the speed grade at 8.267 ns. Run 39
+gave the budget of the plan. Runs 40 to 42 were dropped: moving the SRAMs'
+read registers on the tree broke the skew or the insertion limit, the first
+routed attempt broke the SRAM clock pins' slew, and a placement region for
+the stream registers displaced buf2_ram0's read registers. Runs 43 to 48 each
+kept one fix and were judged by sign-off's timing groups, and run 48 closed
+setup. The global routes of runs 41 to 47 were not kept. The overflow of run
+45 is that of its settings rebuilt with the scripts of run 48 (record,
+section 2). Run 49 is the speed grade's record run.

@@ -61,3 +61,18 @@ turtledove_exc_eco2,setup_slack_ns,0.505215
 turtledove_exc_eco2,synth_cells,42911
 turtledove_exc_eco2,timed_endpoints,47961
 turtledove_exc_eco2,wire_length_um,3.96262e+06
+turtledove_exc_fast,bench_cycles_per_sample,3
+turtledove_exc_fast,bench_underruns,0
+turtledove_exc_fast,cell_area_um2,941793
+turtledove_exc_fast,core_area_um2,4.86875e+06
+turtledove_exc_fast,die_area_um2,4.96528e+06
+turtledove_exc_fast,excepted_endpoints,10538
+turtledove_exc_fast,exceptions,9
+turtledove_exc_fast,hold_slack_ns,0.046503
+turtledove_exc_fast,max_delays_ns,8.26
+turtledove_exc_fast,period_ns,8.267
+turtledove_exc_fast,power_mw,29.6582
+turtledove_exc_fast,setup_slack_ns,0.086297
+turtledove_exc_fast,synth_cells,43523
+turtledove_exc_fast,timed_endpoints,47964
+turtledove_exc_fast,wire_length_um,4.10791e+06

@@ -7,17 +7,38 @@ stream with a root-raised-cosine and a half-band interpolator to 30.24 MS/s,
 and drives the DAC through a two-tap memory-polynomial predistorter whose gain
 tables adapt by sign-error LMS from captured feedback. It is one flat IHP
 SG13G2 block at 103 MHz with eight SRAM macros, delivered in three
-revisions and one derivative: the base, with spare cells; the ECO revision,
-which adds the clip guard (CLIP_GUARD, interface section 13.6) by a
-functional ECO on the routed base; the second ECO revision, which adds the
-guard's successor hold by a metal-only change on the spare cells; and the
-compact derivative, turtledove_exc_compact, the base in a die of 4.19 mm2
-instead of 4.97 mm2. The specification is in `doc/` (`specification.rst`,
+revisions, one derivative and one speed grade: the base, with spare cells;
+the ECO revision, which adds the clip guard (CLIP_GUARD, interface section
+13.6) by a functional ECO on the routed base; the second ECO revision, which
+adds the guard's successor hold by a metal-only change on the spare cells;
+the compact derivative, turtledove_exc_compact, the base in a die of
+4.19 mm2 instead of 4.97 mm2; and the speed grade, turtledove_exc_fast, the
+second revision's function at 120.96 MHz in the base's slot. The specification is in `doc/` (`specification.rst`,
 `interface.rst`, `integration.rst`, `design_review.rst`).
 
 ![Routed layout](runs/layout.jpg)
 
 ## Status
+
+Release 1.4 adds the speed grade, `turtledove_exc_fast`: core_clk at
+120.96 MHz (8.267 ns, four times the converter clock, so that one PLL can
+feed both), with the second ECO revision's function and the base's spare
+plan, outline, pins, grid and scan ports, and every other target of the
+base; the reset and crossing bounds are 8.26 ns, power at most 33.0 mW and
+cell area at most 1,000,000 um2. No RTL was changed: it is built from the
+second revision's sources at the shorter period, with the speed grade's
+settings in `flow/fast.mk` and its build folder `build/fast/`. Its plan is in
+the specification (section 15) and its review in the design review
+(section 7). The record run (run 49, on commit `054d279`) ended
+**SIGNOFF PASS** (29 checks) with setup +0.086 ns, hold +0.047 ns, 29.658 mW
+and 941,793 um2, and its own checks passed; the routed speed grade would just
+close at 8.181 ns. The runs, the attempts at global route with their
+congestion maps, and the fixes are in `runs/release_1.4.rst`, and its layout
+picture is `runs/fast_layout.jpg`. Two bench runs of the speed grade keep the
+base's ratio of the clocks, because at 8.267 ns the registers run's commit
+race no longer straddles its block and the capacity run's converter no longer
+outpaces the core (open items). The four released levels rebuild to the
+routed DEFs of release 1.3.
 
 Release 1.3 adds the compact derivative, `turtledove_exc_compact`: the
 base's netlist, function and spare set laid out again in a die of
@@ -89,7 +110,10 @@ rows 29 onward of `runs/runs.rst`.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. "Record run"
+The figures below come from the runs named in the last column. The speed
+grade's come from its record run (run 49) and its own checks on that layout;
+its limits differ from the base's in the period (8.267 ns), the bounds
+(8.26 ns), power (at most 33.0 mW) and cell area (at most 1,000,000 um2). "Record run"
 is run 25, `make signoff` with `--record` on the release 1.2 layout (the
 second ECO revision's figures from its own record run, run 26, after its last
 change). The release run (run 28, the clean-clone `make signoff` of commit
@@ -100,34 +124,47 @@ levels. Release 1.1's figures are those of its release run (commit
 `459bf4b`). The limits of the derivative equal the base's but for the die
 area, at most 4,200,000 um2.
 
-| target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | compact 1.3 | release 1.1 (base / ECO) | run |
-|---|---|---|---|---|---|---|---|
-| power, typical, workload activity | at most 28.0 mW | 27.935 mW | 27.962 mW | 27.963 mW | 27.063 mW | 27.28 / 27.31 mW | record run (power, goals) |
-| standard-cell area | at most 916,200 um2 | 913,968 um2 | 915,347 um2 | 915,347 um2 | 909,270 um2 | 907,492 / 908,844 um2 | record run (placement, goals) |
-| setup, func, slow_1p08V_125C, 5% OCV, 0.29 ns uncertainty | slack >= 0 at 9.708 ns | +0.573 ns | +0.572 ns | +0.505 ns | +0.174 ns | +0.461 / +0.463 ns | record run (slack) |
-| reset bound in shift mode (9.7 ns) | slack >= 0 | +0.841 ns | +0.834 ns | +0.834 ns | +2.300 ns | +1.034 / +1.038 ns | record run (slack) |
-| hold, slow and fast, both modes | slack >= 0 | +0.084 ns (fast) | +0.084 ns (fast) | +0.084 ns (fast) | +0.068 ns (fast) | +0.094 / +0.088 ns | record run (slack) |
-| loop paths closed with no multicycle or false-path exception | slack >= 0 | +1.454 ns setup, +0.221 ns hold (fast) | write enable +0.841 ns | write enable +0.504 ns, successor paths +4.789 setup, +0.770 hold (fast); previous-skip register +2.380 setup, +0.373 hold (fast) ns | +1.472 ns setup, +0.220 ns hold (fast) | guard's write enable +1.129 ns | `make loop-timing` on the record folders |
-| loop trace cycle-exact with the reference model | every pair at its cycle | 4,096 pairs (`make unit`) | 7,168 pairs (`make eco-unit`) | 10,240 pairs (`make eco2-unit`) | same netlist as the base | same | CI |
-| core_clk insertion delay, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.015 ns | 2.123 ns | own checks (`make clock-check`) |
-| core_clk skew, slow, registers and SRAM clock pins | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.486 ns | 0.524 ns | same |
-| outline and die area | 1.3:1, at most 4,965,300 um2 | 2535.84 x 1958.04 um, 4,965,276 um2 | same (frozen) | same (frozen) | 2329.92 x 1799.28 um, 4,192,178 um2 (limit 4,200,000) | same | record run (goals, frozen) |
-| pins, sides, order, shapes | those of release 1.0 | equal | equal | equal | sides, order, layers and shapes equal; places mapped onto the shorter edges | equal | own checks (`make lef-pins`) |
-| spare set: kinds, counts, ties, distances | specification 11.5 | 17 dense (within 250 um of every loop, table and control register, 236 um worst), 37 sparse (every row point within 280 um, 267 um worst) | untouched | 11 used, the rest untouched | 14 dense (242 um worst), 30 sparse (266 um worst) | - | own checks (`make spare-check`) |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | same | same, change on Metal1 to Metal3 | Metal1 to Metal5 | same | record run (routing, frozen) |
-| static IR drop per rail | at most 3% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.060%, VSS 0.059% | 0.056%, 0.048% | record run (ir) |
-| DRC, LVS | clean | DRC 0 (density not checked), LVS pass | same | same | DRC 0 (density not checked), LVS pass | same | record run |
-| FIGURE underruns, nominal clocks | 0 | 0 | 0 | 0 | 0 | 0 | test=workload |
-| FIGURE cycles_per_sample, conv_clk 27.8 ns | at most 3.4 | 3.000 | 3.000 | 3.000 | 3.000 | 3.000 | test=capacity |
-| coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.35%, 98.47% | 99.3%, 98.5% | record run |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | record run |
-| ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | - (no ECO) | 174 added | record run (frozen, goals) |
-| frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | - | same | record run (frozen) |
-| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst` |
-| cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,863 after synthesis, 348 spare cells | 42,871 | synthesis log |
+| target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | compact 1.3 | speed grade 1.4 | release 1.1 (base / ECO) | run |
+|---|---|---|---|---|---|---|---|---|
+| power, typical, workload activity | at most 28.0 mW | 27.935 mW | 27.962 mW | 27.963 mW | 27.063 mW | 29.658 mW (limit 33.0) | 27.28 / 27.31 mW | record run (power, goals) |
+| standard-cell area | at most 916,200 um2 | 913,968 um2 | 915,347 um2 | 915,347 um2 | 909,270 um2 | 941,793 um2 (limit 1,000,000) | 907,492 / 908,844 um2 | record run (placement, goals) |
+| setup, func, slow_1p08V_125C, 5% OCV, 0.29 ns uncertainty | slack >= 0 at 9.708 ns | +0.573 ns | +0.572 ns | +0.505 ns | +0.174 ns | +0.086 ns at 8.267 ns | +0.461 / +0.463 ns | record run (slack) |
+| reset bound in shift mode (9.7 ns) | slack >= 0 | +0.841 ns | +0.834 ns | +0.834 ns | +2.300 ns | +0.242 ns (8.26 ns) | +1.034 / +1.038 ns | record run (slack) |
+| hold, slow and fast, both modes | slack >= 0 | +0.084 ns (fast) | +0.084 ns (fast) | +0.084 ns (fast) | +0.068 ns (fast) | +0.046 ns (fast, shift) | +0.094 / +0.088 ns | record run (slack) |
+| loop paths closed with no multicycle or false-path exception | slack >= 0 | +1.454 ns setup, +0.221 ns hold (fast) | write enable +0.841 ns | write enable +0.504 ns, successor paths +4.789 setup, +0.770 hold (fast); previous-skip register +2.380 setup, +0.373 hold (fast) ns | +1.472 ns setup, +0.220 ns hold (fast) | +0.455 ns setup (read select), +0.836 ns hold (fast); successor paths +3.983 ns setup | guard's write enable +1.129 ns | `make loop-timing` on the record folders |
+| loop trace cycle-exact with the reference model | every pair at its cycle | 4,096 pairs (`make unit`) | 7,168 pairs (`make eco-unit`) | 10,240 pairs (`make eco2-unit`) | same netlist as the base | the second revision's sources (`make eco2-unit`) | same | CI |
+| core_clk insertion delay, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.015 ns | 2.203 ns | 2.123 ns | own checks (`make clock-check`) |
+| core_clk skew, slow, registers and SRAM clock pins | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.486 ns | 0.588 ns | 0.524 ns | same |
+| outline and die area | 1.3:1, at most 4,965,300 um2 | 2535.84 x 1958.04 um, 4,965,276 um2 | same (frozen) | same (frozen) | 2329.92 x 1799.28 um, 4,192,178 um2 (limit 4,200,000) | the base's, 4,965,276 um2 | same | record run (goals, frozen) |
+| pins, sides, order, shapes | those of release 1.0 | equal | equal | equal | sides, order, layers and shapes equal; places mapped onto the shorter edges | equal | equal | own checks (`make lef-pins`) |
+| spare set: kinds, counts, ties, distances | specification 11.5 | 17 dense (within 250 um of every loop, table and control register, 236 um worst), 37 sparse (every row point within 280 um, 267 um worst) | untouched | 11 used, the rest untouched | 14 dense (242 um worst), 30 sparse (266 um worst) | 16 dense (237 um worst), 38 sparse (269 um worst) | - | own checks (`make spare-check`) |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | same | same, change on Metal1 to Metal3 | Metal1 to Metal5 | Metal1 to Metal5 | same | record run (routing, frozen) |
+| static IR drop per rail | at most 3% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.060%, VSS 0.059% | VDD 0.066%, VSS 0.061% | 0.056%, 0.048% | record run (ir) |
+| DRC, LVS | clean | DRC 0 (density not checked), LVS pass | same | same | DRC 0 (density not checked), LVS pass | DRC 0 (density not checked), LVS pass | same | record run |
+| FIGURE underruns, nominal clocks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | test=workload |
+| FIGURE cycles_per_sample, conv_clk 27.8 ns | at most 3.4 | 3.000 | 3.000 | 3.000 | 3.000 | 3.000 (conv_clk 23.674 ns) | 3.000 | test=capacity |
+| coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.35%, 98.47% | 99.36%, 98.50% | 99.3%, 98.5% | record run |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | record run |
+| ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | - (no ECO) | - (no ECO) | 174 added | record run (frozen, goals) |
+| frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | - | - | same | record run (frozen) |
+| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | (included) | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst` |
+| cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,863 after synthesis, 348 spare cells | 43,523 after synthesis, 420 spare cells | 42,871 | synthesis log |
 
 ## Open items
 
+- At the speed grade's nominal clocks the locked bench's registers run fails
+  its own stimulus check ("commit race did not straddle the start or end of
+  block 2 (0 of 16 ignored)"), because the race is placed in core cycles
+  after a DAC word and ends before its block at 8.267 ns. That run keeps the
+  base's clock ratio (conv_clk 28.160 ns), and the capacity run does too
+  (23.674 ns), since 27.8 ns no longer outpaces the core. The speed grade's
+  answer to a commit race at the nominal ratio is not shown by the top-level
+  bench (`runs/release_1.4.rst`, section 8).
+- The speed grade's narrowest margins: skew 0.588 ns of 0.6 ns, hold
+  +0.046 ns on the symbol inputs in shift mode at the fast corner, setup
+  +0.086 ns on fb_ram's read and about +0.10 ns on the symbol and status
+  inputs, and the reset bound in shift mode +0.242 ns. Its spare distances
+  are those derived at 9.708 ns.
 - The compact derivative starts at 62.35% utilization, not the
   requirements' 53%, because 53% needs a die of about 4.93 mm2 against its
   limit of 4.2 mm2 (design review, finding C3). The base keeps 53%.
@@ -205,10 +242,12 @@ and the ECO stage first run `make python-packages`, which stops with the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, unit testbenches, synthesis through placement, floorplan check, equivalence of the placed netlist and early sign-off on the placed DEF, each for the base and the compact derivative, both ECO revisions' loop unit runs, and the function checks (lock, design, bench, coverage, mutants) of the three revisions side by side |
-| `make` | the three revisions and the compact derivative to GDS and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), under `build/flow/`, `build/eco/`, `build/eco2/` and `build/compact/` |
-| `make signoff` | rebuilds every stage of the three revisions and the derivative, runs `signoff run --release` on `signoff/turtledove_exc.toml`, `signoff/turtledove_exc_eco.toml`, `signoff/turtledove_exc_eco2.toml` and `signoff/turtledove_exc_compact.toml` side by side, and the own checks of all four |
+| `make ci` | the test command: model self-checks, unit testbenches, synthesis through placement, floorplan check, equivalence of the placed netlist and early sign-off on the placed DEF, each for the base, the compact derivative and the speed grade, both ECO revisions' loop unit runs, and the function checks (lock, design, bench, coverage, mutants) of the three revisions and the speed grade side by side |
+| `make` | the three revisions, the compact derivative and the speed grade to GDS and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), under `build/flow/`, `build/eco/`, `build/eco2/`, `build/compact/` and `build/fast/` |
+| `make signoff` | rebuilds every stage of the three revisions, the derivative and the speed grade, runs `signoff run --release` on `signoff/turtledove_exc.toml`, `signoff/turtledove_exc_eco.toml`, `signoff/turtledove_exc_eco2.toml`, `signoff/turtledove_exc_compact.toml` and `signoff/turtledove_exc_fast.toml` side by side, and the own checks of all five |
 | `make compact-TARGET`, `make compact-checks` | any flow target of the compact derivative (for example `compact-place`, `compact-gds`), and its own checks with its loop report and worst paths |
+| `make fast-TARGET`, `make fast-checks`, `make fast-function` | any flow target of the speed grade (for example `fast-place`, `fast-gds`), its own checks with its loop report and worst paths, and its function checks |
+| `make path-classes CLASS_STAGE=grt`, `make congestion-map` | the worst path of each class at a layout stage, and the routing congestion map of a global route drawn from the router's guides (add `LEVEL=fast` or `LEVEL=compact` for those levels) |
 | `make spares`, `make spare-check` | the spare stage of the base, and the own spare check on a routed DEF |
 | `make eco-route`, `make eco-equiv`, `make eco-checks` | the ECO revision's patch and layout, its equivalence with the patched RTL, its own checks |
 | `make eco2-route`, `make eco2-equiv`, `make eco2-checks` | the second ECO revision's spare mapping and metal-only layout, its equivalence, its own checks |
@@ -227,9 +266,9 @@ and the ECO stage first run `make python-packages`, which stops with the
 | `tb/` | top-level testbench, unit testbenches (`tb/unit/`), own check harnesses (`tb/checks/`) |
 | `model/` | bit-exact reference model, its self-checks and the vector generator |
 | `tests/cases/` | vectors written by the model |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and their shared parts |
-| `flow/` | layout scripts by stage, settings (`config.mk`, and `compact.mk` for the derivative), the release 1.0 pin list and its mapping onto other outlines, spare stage, both ECO stages, own checks (`flow/checks/`) and reports (`flow/reports/`) |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and their shared parts; `constraints/fast/` the speed grade's mode files, which set its period and bound and source the shared ones |
+| `flow/` | layout scripts by stage, settings (`config.mk`, `compact.mk` for the derivative and `fast.mk` for the speed grade), the release 1.0 pin list and its mapping onto other outlines, spare stage, both ECO stages, own checks (`flow/checks/`) and reports (`flow/reports/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the three revisions and the derivative, locked limits, feed points, frozen exceptions |
+| `signoff/` | sign-off configurations of the three revisions, the derivative and the speed grade, locked limits, feed points, frozen exceptions |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and pictures |
