@@ -1376,6 +1376,7 @@ capture SRAM read     -0.018     -0.091      as the buffer SRAMs
 symbol stream input   +1.113     -0.025      registers set beside the west pins (15.4)
 status stream input   +2.259     +0.023      none
 stream outputs        +1.763     +1.759      none
+crossing bound        +7.342     +7.205      none
 reset, functional     +6.651     +5.123      none
 reset bound, shift    +2.089     +0.299      watched at every stage
 ====================  =========  ==========  ==================================================

@@ -69,6 +69,14 @@ clock tree comparison       routed DEFs with the NETS section cut short   failed
 (clock_tree_compare.py)     or missing, a corrupted component line and
                             a corrupted wire, a missing DEF and a
                             missing power table
+synthesis, unread           speed grade synthesized with the constraint   failed on SDC-002 and 'no path is timed' (43,200
+constraint                  folder given as tools/, so fast/func.sdc      cells built for area), netlist deleted
+                            could not source ../func.sdc
+floorplan check, port       speed grade placement judged against a port   failed, 49 faults, one for each stream register
+registers                   register box 1,180 um east of the real one
+congestion map              empty guide file, a guide on Metal9, a guide  failed on each, naming the file and line, with
+(congestion_map.py)         line cut to four fields, a missing file, an   no picture written
+                            empty DEF
 ==========================  ============================================  ================================================
 
 2 Not checked

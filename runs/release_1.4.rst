@@ -245,7 +245,42 @@ revision ``1e9279653145b6da307dd97714267b4f``, second ECO revision
 ``16dd053e5cbed61f09c161300c76916d`` and compact derivative
 ``71375c20ee8ac1f79bc0e00ece681bbc``.
 
-6 Not checked or open
+6 CI
+====
+
+CI was timed on a clean clone of commit ``cfac5dc`` under /work, with
+build/ linked to a new, empty folder, with an empty HOME, on an idle machine
+at THREADS=4: ``.ci/run`` (``make ci``) passed its 17 steps in 698.7 s
+(11 min 39 s). No results of earlier runs were present. The build folder
+was empty, the project gives no cache folder to synthesis, the simulator or
+the equivalence checker (tools/README.rst, section 3), and the machine holds
+no cache of those tools. The release 1.3 record said that the tools kept
+results of earlier runs. That was not so: the project uses no such cache,
+so the 13 min 1 s of release 1.3 was measured without any as well. The speed grade's four steps took 88 s, and its
+function checks ran beside the three revisions' within the last step.
+
+::
+
+    model          PASS                      0 s
+    unit           PASS                      6 s
+    place          PASS                     17 s
+    check          PASS                      0 s
+    equiv          PASS                     16 s
+    early          PASS                     32 s
+    compact-place  PASS                     11 s
+    compact-check  PASS                      1 s
+    compact-equiv  PASS                     18 s
+    compact-early  PASS                     37 s
+    fast-place     PASS                     29 s
+    fast-check     PASS                      2 s
+    fast-equiv     PASS                     19 s
+    fast-early     PASS                     38 s
+    eco-unit       PASS                      1 s
+    eco2-unit      PASS                      2 s
+    functions      PASS                    469 s
+    17 passed, 0 failed
+
+7 Not checked or open
 =====================
 
 - At the speed grade's nominal clocks, the locked bench's registers run fails

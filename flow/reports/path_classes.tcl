@@ -44,6 +44,7 @@ set classes {
     {status_input      func {sts_*}                                     {*} D}
     {status_output     func {*}                                         {sts_*} port}
     {converter         func {*}                                         {u_converter_port.*} D}
+    {crossing          func {u_converter_port.u_*_fifo.write_gray* u_converter_port.u_*_fifo.read_gray*} {u_converter_port.u_*_fifo.*sync*} D}
     {reset_func        func {core_rst_n conv_rst_n}                     {*} RESET_B}
     {reset_shift       shift {core_rst_n conv_rst_n}                    {*} RESET_B}
 }

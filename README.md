@@ -147,7 +147,7 @@ area, at most 4,200,000 um2.
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | record run |
 | ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | - (no ECO) | - (no ECO) | 174 added | record run (frozen, goals) |
 | frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | - | - | same | record run (frozen) |
-| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | (included) | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst` |
+| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | 11 min 39 s for all five levels at release 1.4, on a clean clone with no results of earlier runs | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst`, `runs/release_1.4.rst` |
 | cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,863 after synthesis, 348 spare cells | 43,523 after synthesis, 420 spare cells | 42,871 | synthesis log |
 
 ## Open items
