@@ -280,7 +280,39 @@ function checks ran beside the three revisions' within the last step.
     functions      PASS                    469 s
     17 passed, 0 failed
 
-7 Not checked or open
+7 Release run
+=============
+
+Release 1.4 is commit ``cfac5dc``. One ``make signoff THREADS=8`` in a clean
+clone of it under /work (so the lock was compared), with build/ linked to a
+new, empty folder and an empty HOME, rebuilt the five levels from the
+sources to GDS, pictures and views, ran ``signoff run --release`` on the five
+side by side (three threads each), and then the own checks of all five, in
+45 min 9 s (run 50). The verdicts:
+
+==========================  ===========================================
+Level                       Verdict
+==========================  ===========================================
+turtledove_exc              SIGNOFF PASS, 30 checks
+turtledove_exc_eco          SIGNOFF PASS, 32 checks
+turtledove_exc_eco2         SIGNOFF PASS, 31 checks
+turtledove_exc_compact      SIGNOFF PASS, 30 checks
+turtledove_exc_fast         SIGNOFF PASS, 30 checks
+own checks of all five      PASS
+==========================  ===========================================
+
+The record check of each level passed against runs/signoff.csv, and the
+figures equal those of the record runs (speed grade: 29.658 mW,
+941,793 um2, setup +0.086 ns, hold +0.047 ns). The routed DEFs equal the
+working tree's: base ``e3070b3640c2981023c3f84cad3566c4``, ECO revision
+``1e9279653145b6da307dd97714267b4f``, second ECO revision
+``16dd053e5cbed61f09c161300c76916d``, compact derivative
+``71375c20ee8ac1f79bc0e00ece681bbc`` (all four equal to release 1.3) and
+speed grade ``78755017f4d660da145dc999fef2ccc0`` (equal to its record run).
+The own clock checks read 2.112/0.453, 2.113/0.453, 2.113/0.453,
+2.015/0.486 and 2.203/0.588 ns of insertion and skew.
+
+8 Not checked or open
 =====================
 
 - At the speed grade's nominal clocks, the locked bench's registers run fails
@@ -307,5 +339,5 @@ function checks ran beside the three revisions' within the last step.
   40 and 42 were replaced, so their congestion maps were not drawn. The map
   of run 45 comes from its settings rebuilt with the release scripts.
 - The attempts after run 39 were judged by sign-off's timing groups, not by
-  a whole sign-off run. Run 49 ran every check.
+  a whole sign-off run. Runs 49 and 50 ran every check.
 - The open items of the base and its revisions stand unchanged (README).

@@ -159,6 +159,9 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 49   record run of the       as 39      +0.086 ns   0       +0.047 ns        5, 0, 3,  0      941,793         release 1.4, section 4
      speed grade, SIGNOFF                                   (fast, shift)    2
      PASS
+50   release run, five       release    +0.086 ns   0       +0.047 ns        5, 0, 3,  0      941,793 (speed  release 1.4, section 7
+     levels, clean clone of  1.4        (speed              (speed grade)    2                grade)
+     ``cfac5dc``                        grade)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -226,4 +229,6 @@ the stream registers displaced buf2_ram0's read registers. Runs 43 to 48 each
 kept one fix and were judged by sign-off's timing groups, and run 48 closed
 setup. The global routes of runs 41 to 47 were not kept. The overflow of run
 45 is that of its settings rebuilt with the scripts of run 48 (record,
-section 2). Run 49 is the speed grade's record run.
+section 2). Run 49 is the speed grade's record run. Run 50 is the release
+run of release 1.4, ``make signoff`` with the release bars in a clean clone,
+which ended SIGNOFF PASS on the five levels with every own check passing.

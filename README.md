@@ -40,6 +40,21 @@ race no longer straddles its block and the capacity run's converter no longer
 outpaces the core (open items). The four released levels rebuild to the
 routed DEFs of release 1.3.
 
+Release 1.4 is commit `cfac5dc`. One `make signoff THREADS=8` in a clean
+clone of that commit (under the locked limits, with an empty HOME) rebuilt
+the five levels from the sources to GDS, pictures and views, judged them with
+the sign-off command's release bars side by side, and ran the own checks of
+all five, in 45 minutes (run 50): **SIGNOFF PASS** for `turtledove_exc` (30
+checks), `turtledove_exc_eco` (32), `turtledove_exc_eco2` (31),
+`turtledove_exc_compact` (30) and `turtledove_exc_fast` (30), with the power,
+area and die-area goals judged, and every own check passed
+(`runs/release_1.4.rst`, section 7). Its figures equal those of the record
+runs in `runs/signoff.csv`, and its routed DEFs equal the working tree's:
+the four released levels' those of release 1.3, and the speed grade's
+`78755017f4d660da145dc999fef2ccc0`. CI (`make ci`, 17 steps) passed in
+11 min 39 s on a clean clone at THREADS=4 with no results of earlier runs at
+hand. Later commits add records and documents only.
+
 Release 1.3 adds the compact derivative, `turtledove_exc_compact`: the
 base's netlist, function and spare set laid out again in a die of
 2329.92 x 1799.28 um (4,192,178 um2, limit 4,200,000 um2) at 1.3:1, for a
@@ -103,17 +118,20 @@ runs (runs 25 and 26), whose figures the release commit carries in
 and the spare handling of the own equivalence targets, which `make signoff`
 does not run.
 
-Release 1.2 (commit `46d24d2`), release 1.1 (commit `459bf4b`) and release
-1.0 (commit `e772bf2`) stay buildable at their commits, and their records
-are as they were. The records of release 1.3 are `runs/release_1.3.rst` and
-rows 29 onward of `runs/runs.rst`.
+Release 1.3 (commit `924aa57`), release 1.2 (commit `46d24d2`), release 1.1
+(commit `459bf4b`) and release 1.0 (commit `e772bf2`) stay buildable at their
+commits, and their records are as they were. The records of release 1.3 are
+`runs/release_1.3.rst` and rows 29 to 38 of `runs/runs.rst`, and those of
+release 1.4 are `runs/release_1.4.rst` and rows 39 onward.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column. The speed
 grade's come from its record run (run 49) and its own checks on that layout;
 its limits differ from the base's in the period (8.267 ns), the bounds
-(8.26 ns), power (at most 33.0 mW) and cell area (at most 1,000,000 um2). "Record run"
+(8.26 ns), power (at most 33.0 mW) and cell area (at most 1,000,000 um2). The
+release run of release 1.4 (run 50) gave the same figures for all five
+levels. "Record run"
 is run 25, `make signoff` with `--record` on the release 1.2 layout (the
 second ECO revision's figures from its own record run, run 26, after its last
 change). The release run (run 28, the clean-clone `make signoff` of commit
