@@ -276,15 +276,15 @@
      # dithers on words whose feedback is one LSB, and many pairs end with
 @@ -464,7 +544,8 @@
      # in this RTL, where a commit is counted as ignored. Any timing passes.
-     items += [model.wait_dac(PN420_WORDS + 1600), race_blocks(2, 1, idle=65)]
+     items += [model.wait_dac(race_word), race_blocks(2, 1, idle=race_idle)]
      items += read_all((model.BLOCKS_DONE, model.CAPTURE, model.FRAMES_OUT))
--    write_case("registers", items, 2 * PN420_WORDS + 400)
-+    segment = write_case("registers", items, 2 * PN420_WORDS + 400)[0]
+-    write_case(name, items, 2 * PN420_WORDS + 400)
++    segment = write_case(name, items, 2 * PN420_WORDS + 400)[0]
 +    require_tables_differ(segment.blocks[0], "with the refused setting", guard=0)
  
  
- def case_frames():
-@@ -505,7 +586,30 @@
+ def case_registers_4to1():
+@@ -512,7 +593,30 @@
      items += qam_frame(rng)
      items += [model.wait_blocks(2, 1)]
      items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CAPTURE, model.TRIGGERS_IGNORED))
@@ -316,7 +316,7 @@
  
  
  def case_capture_reset():
-@@ -527,14 +631,20 @@
+@@ -534,14 +638,20 @@
  
  def case_core_reset():
      rng = np.random.default_rng(110)
@@ -344,7 +344,7 @@
  
  
  def case_conv_reset():
-@@ -545,10 +655,32 @@
+@@ -552,10 +662,32 @@
      # Converter reset while the block is being captured: the block is dropped
      items += [model.conv_reset_after_dac(mark + 500), model.wait_dac(mark + 1000)]
      items += read_all((model.CAPTURE, model.BLOCKS_DONE))

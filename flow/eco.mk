@@ -10,7 +10,7 @@ ECO_COPIED_FILES    = $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')
 ECO_DESIGN          = $(ECO_SRC)/design.json
 
 # Vectors that the patched reference model writes into the copy
-ECO_CASES          ?= unit_loop registers two_blocks core_reset conv_reset
+ECO_CASES          ?= unit_loop registers registers_4to1 two_blocks core_reset conv_reset
 
 .PHONY: eco-source eco-synth eco-unit
 

@@ -8,7 +8,7 @@ ECO2_PATCHES        = $(sort $(wildcard eco/successor-hold/*.patch))
 ECO2_DESIGN         = $(ECO2_SRC)/design.json
 
 # Vectors that the twice-patched reference model writes into the copy
-ECO2_CASES         ?= unit_loop registers two_blocks core_reset conv_reset
+ECO2_CASES         ?= unit_loop registers registers_4to1 two_blocks core_reset conv_reset
 
 .PHONY: eco2-source eco2-synth eco2-unit eco2-function
 

@@ -415,7 +415,7 @@ def case_mode_switch():
     write_case("mode_switch", items, 3 * PN420_WORDS + 4 * 945 + 2000)
 
 
-def case_registers():
+def case_registers(name="registers", race_word=PN420_WORDS + 1600, race_idle=65):
     rng = np.random.default_rng(105)
     items = read_all(range(32))
     patterns = {model.HDR_MODE: (0x3FFF, 1), model.HDR_BOOST: (0x3FFF, 0x2A5A),
@@ -462,9 +462,16 @@ def case_registers():
 
     # The idle count puts race commit 9 into the last loop cycle of the block
     # in this RTL, where a commit is counted as ignored. Any timing passes.
-    items += [model.wait_dac(PN420_WORDS + 1600), race_blocks(2, 1, idle=65)]
+    items += [model.wait_dac(race_word), race_blocks(2, 1, idle=race_idle)]
     items += read_all((model.BLOCKS_DONE, model.CAPTURE, model.FRAMES_OUT))
-    write_case("registers", items, 2 * PN420_WORDS + 400)
+    write_case(name, items, 2 * PN420_WORDS + 400)
+
+
+def case_registers_4to1():
+    # At the speed grade's nominal clocks, four core cycles to a DAC word,
+    # block 2 ends about 86 words sooner than at the base's ratio. The race
+    # waits for an earlier word, and commit 9 lands where it does in registers.
+    case_registers("registers_4to1", race_word=PN420_WORDS + 1500, race_idle=132)
 
 
 def case_frames():
@@ -558,6 +565,7 @@ CHAIN_CASES = {
     "pn945": case_pn945,
     "mode_switch": case_mode_switch,
     "registers": case_registers,
+    "registers_4to1": case_registers_4to1,
     "frames": case_frames,
     "missed": case_missed,
     "two_blocks": case_two_blocks,

@@ -209,7 +209,7 @@ def test_committed_vectors_current():
     try:
         with tempfile.TemporaryDirectory() as scratch:
             gen_vectors.CASES = scratch
-            for name in ("unit_loop", "registers"):
+            for name in ("unit_loop", "registers", "registers_4to1"):
                 gen_vectors.main([name])
                 fresh = os.path.join(scratch, name)
                 for file_name in sorted(os.listdir(fresh)):

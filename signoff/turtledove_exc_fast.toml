@@ -89,3 +89,17 @@ reason = "FIFO words, read only after the Gray write pointer that covers them ha
 scheme = "static"
 from   = ["u_control.fb_delay*"]
 reason = "FB_DELAY copy that control updates only while CAPTURE reads 0, so it is stable from the trigger until the converter loads its delay count at the marked word"
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The registers run keeps the base's clock ratio, for which its commit race is
+# placed. The registers_4to1 case places the race for the nominal clocks and
+# runs as a bench of its own, because the design's bench already has the
+# twelve runs that sign-off takes. Coverage and mutants run it, and a release
+# does not count it.
+[[extra_bench]]
+top      = "turtledove_exc_tb"
+files    = ["build/eco2/src/tb/pa_loop.sv", "build/eco2/src/tb/turtledove_exc_tb.sv"]
+plusargs = ["+test=registers_4to1 +cases=build/eco2/src/tests/cases"]

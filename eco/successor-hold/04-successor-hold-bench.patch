@@ -216,9 +216,9 @@
  
 @@ -544,8 +596,25 @@
      # in this RTL, where a commit is counted as ignored. Any timing passes.
-     items += [model.wait_dac(PN420_WORDS + 1600), race_blocks(2, 1, idle=65)]
+     items += [model.wait_dac(race_word), race_blocks(2, 1, idle=race_idle)]
      items += read_all((model.BLOCKS_DONE, model.CAPTURE, model.FRAMES_OUT))
--    segment = write_case("registers", items, 2 * PN420_WORDS + 400)[0]
+-    segment = write_case(name, items, 2 * PN420_WORDS + 400)[0]
 -    require_tables_differ(segment.blocks[0], "with the refused setting", guard=0)
 +
 +    # The race leaves TABLE_WRITES_IGNORED unknown to the model, so a core
@@ -236,13 +236,13 @@
 +    items += [model.wait_blocks(1, 0)]
 +    items += read_all((model.BLOCKS_DONE, model.TABLE_WRITES_IGNORED, model.CLIP_GUARD))
 +    items += [model.write(model.CLIP_GUARD, 0x33), model.read(model.CLIP_GUARD)]
-+    first, second = write_case("registers", items, PN420_WORDS + 400)
++    first, second = write_case(name, items, PN420_WORDS + 400)
 +    require_tables_differ(first.blocks[0], "with the refused setting", guard=0)
 +    require_tables_differ(second.blocks[0], "with the refused bit 5", guard=0x33)
  
  
- def case_frames():
-@@ -603,13 +672,24 @@
+ def case_registers_4to1():
+@@ -610,13 +679,24 @@
      items += [model.wait_dac(mark + 300), model.write(model.CLIP_GUARD, 0x13), model.read(model.CAPTURE)]
      items += [model.wait_blocks(4, 3)]
      items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CLIP_GUARD, model.TABLE_WRITES_IGNORED))
@@ -268,7 +268,7 @@
  
  
  def case_capture_reset():
-@@ -642,9 +722,19 @@
+@@ -649,9 +729,19 @@
      items += [model.wait_blocks(1, 0)]
      items += [model.wait_dac(PN945_WORDS + 400)]
      items += read_all((model.FRAMES_OUT, model.FRAMES_MISSED, model.BLOCKS_DONE, model.CLIP_GUARD))
@@ -289,7 +289,7 @@
  
  
  def case_conv_reset():
-@@ -672,7 +762,20 @@
+@@ -679,7 +769,20 @@
      # A commit after the block is applied and not counted
      items += [model.write(model.TBL_ADDR, 0x3F), model.write(model.TBL_I, 0x7A5), model.write(model.TBL_Q, 0x123)]
      items += read_all((model.TBL_I, model.TBL_Q, model.TABLE_WRITES_IGNORED))
@@ -311,7 +311,7 @@
      block = segment.blocks[1]
      assert block["mark"] == mark and not block["dropped"]
      kept = [pair[8] for pair in block["trace"]]
-@@ -682,6 +785,11 @@
+@@ -689,6 +792,11 @@
          require_tables_differ(block, f"with the guard cleared at pair {pair}",
                                kept=kept[:pair] + [False] * (len(kept) - pair))
  
