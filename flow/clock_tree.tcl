@@ -37,37 +37,104 @@ foreach inst [$block getInsts] {
         dict set rams $role [$inst getBBox]
     }
 }
-foreach role {buf0_ram1 buf1_ram1 buf2_ram1 ref_ram fb_ram} {
+if {$::env(SRAM_ARRANGEMENT) eq "three_rows"} {
+    set named_rams {buf0_ram1 buf1_ram1 buf2_ram1 ref_ram fb_ram}
+} else {
+    set named_rams {buf0_ram buf1_ram buf2_ram ref_ram fb_ram}
+}
+foreach role $named_rams {
     if {![dict exists $rams $role]} {
         error "SRAM $role is missing"
     }
 }
 
 set halo        [um $::env(SRAM_HALO)]
-set west_edge   [expr {[[dict get $rams buf0_ram1] xMax] + $halo}]
 set east_edge   [expr {[[dict get $rams ref_ram] xMin] - $halo}]
-set row1_bottom [[dict get $rams buf1_ram1] yMin]
-set row2_bottom [[dict get $rams buf2_ram1] yMin]
 set core        [$block getCoreArea]
 
-# The buffer SRAMs split the west into channel A, channel B and the south
-# strip. The shaping filters lie between the SRAM columns, and the loop and
-# predistorter between the capture SRAMs.
-proc region_of {x y} {
-    global west_edge east_edge row1_bottom row2_bottom
-    if {$x >= $east_edge} {
-        return east
-    } elseif {$x >= $west_edge} {
-        return centre
-    } elseif {$y < $row2_bottom} {
-        return south
-    } elseif {$y < $row1_bottom} {
-        return channel_b
+if {$::env(SRAM_ARRANGEMENT) eq "three_rows"} {
+    set west_edge   [expr {[[dict get $rams buf0_ram1] xMax] + $halo}]
+    set row1_bottom [[dict get $rams buf1_ram1] yMin]
+    set row2_bottom [[dict get $rams buf2_ram1] yMin]
+
+    # The buffer SRAMs split the west into channel A, channel B and the south
+    # strip. The shaping filters lie between the SRAM columns, and the loop and
+    # predistorter between the capture SRAMs.
+    proc region_of {x y} {
+        global west_edge east_edge row1_bottom row2_bottom
+        if {$x >= $east_edge} {
+            return east
+        } elseif {$x >= $west_edge} {
+            return centre
+        } elseif {$y < $row2_bottom} {
+            return south
+        } elseif {$y < $row1_bottom} {
+            return channel_b
+        }
+        return channel_a
     }
-    return channel_a
+
+    set regions {channel_a channel_b centre east south}
+} else {
+    set west_edge   [expr {[[dict get $rams buf2_ram] xMax] + $halo}]
+    set north_edge  [expr {[[dict get $rams buf1_ram] xMax] + $halo}]
+    set buf2_bottom [[dict get $rams buf2_ram] yMin]
+
+    # The channel lies between buf2 and the north row, the south strip under
+    # buf2. The centre east of buf2 holds the IFFT and the filters, the middle
+    # beside the north row the header and control, and the loop and
+    # predistorter stand between the capture SRAMs.
+    proc region_of {x y} {
+        global west_edge north_edge east_edge buf2_bottom
+        if {$x >= $east_edge} {
+            return east
+        } elseif {$x >= $north_edge} {
+            return middle
+        } elseif {$x >= $west_edge} {
+            return centre
+        } elseif {$y < $buf2_bottom} {
+            return south
+        }
+        return channel
+    }
+
+    set regions {channel centre middle east south}
 }
 
-set regions {channel_a channel_b centre east south}
+# ------------------------------------------------------------------------------
+# Clock gates beside their registers
+# ------------------------------------------------------------------------------
+
+# The placer draws a clock gate towards its enable logic, because the clock is
+# ideal until now. Where the registers behind a gate stand farther than
+# GATE_REACH um from it, the gate moves to their centre, so that the tree
+# reaches it in their region and its own net stays short. Off where empty.
+if {$::env(GATE_REACH) ne ""} {
+    set moved_gates 0
+    foreach inst [$block getInsts] {
+        set gated_clock [$inst findITerm GCLK]
+        if {$gated_clock eq "NULL" || [$gated_clock getNet] eq "NULL"} continue
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach load [[$gated_clock getNet] getITerms] {
+            if {[$load getInst] eq $inst} continue
+            lassign [center [$load getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} continue
+        set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        lassign [center $inst] x y
+        if {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]) <= [um $::env(GATE_REACH)]} continue
+        $inst setLocation [expr {[lindex $target 0] - [[$inst getMaster] getWidth] / 2}] \
+            [expr {[lindex $target 1] - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved_gates
+    }
+    puts "$moved_gates clock gates moved to their registers"
+}
 
 # ------------------------------------------------------------------------------
 # core_clk sinks
@@ -412,6 +479,17 @@ foreach iterm $ram_clocks {
     set box [$iterm getBBox]
     set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set region [region_of {*}$pin_point]
+    # A region without registers of its own has no tap, and its SRAM joins
+    # the region whose tap is nearest.
+    if {![dict exists $taps $region]} {
+        set nearest Inf
+        dict for {other tap} $taps {
+            if {[distance $pin_point $tap] < $nearest} {
+                set nearest [distance $pin_point $tap]
+                set region $other
+            }
+        }
+    }
     set mean [mean_arrival [tree_registers [$block findNet clock_tap_$region]]]
     set target [expr {$mean - $lead}]
     # With SRAM_CLOCK_BUFFER set, a buffer of its own drives the pin, so that

@@ -58,6 +58,14 @@ $(PIN_PLAN): $(PIN_REFERENCE_PLAN) flow/pin_map.py flow/compact.mk
 export PLACE_DENSITY_MARGIN = 0.15
 
 # ------------------------------------------------------------------------------
+# Estimates and extraction
+# ------------------------------------------------------------------------------
+
+# Released with the platform's cut resistance, which it keeps so that its
+# layout rebuilds as released.
+export CUT_RESISTANCE_FROM_LEF = 0
+
+# ------------------------------------------------------------------------------
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 

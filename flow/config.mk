@@ -75,6 +75,18 @@ export CORE_UTILIZATION = 53
 export CORE_ASPECT      = 1.3
 export PLACE_SITE       = CoreSite
 
+# SRAMs by role, master and orientation. Three rows of two buffer SRAMs in
+# the west, the capture SRAMs in the east corners.
+export SRAM_ARRANGEMENT = three_rows
+export SRAM_PLAN        = buf0_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist R0 \
+                          buf0_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist R0 \
+                          buf1_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist MX \
+                          buf1_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist MX \
+                          buf2_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist MX \
+                          buf2_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist MX \
+                          ref_ram   RM_IHPSG13_1P_1024x32_c2_bm_bist R0 \
+                          fb_ram    RM_IHPSG13_1P_1024x32_c2_bm_bist MX
+
 export SRAM_COLUMN_GAP  = 200
 export CAPTURE_GAP_MIN  = $(SRAM_COLUMN_GAP)
 export SRAM_HALO        = 10
@@ -169,6 +181,9 @@ export SRAM_CAPTURE_LAG     =
 export SRAM_CAPTURE_SPREAD  = 0.5
 # Registers whose clock takes one buffer more, none where empty
 export CLOCK_LAG_REGISTERS  =
+# Farthest a clock gate may stand from its registers' centre before the tree
+# stage moves it there (um), off where empty
+export GATE_REACH           =
 export HOLD_SLACK_MARGIN    = 0.1
 
 # ------------------------------------------------------------------------------
@@ -202,5 +217,13 @@ export ECO_TAP_FANOUT       = 8
 export ROUTE_BOTTOM_LAYER   = Metal1
 export ROUTE_TOP_LAYER      = Metal5
 export RCX_RULES            = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-# Cut resistance of the technology LEF for estimates and extraction (1 or 0)
+# Cut resistance of the technology LEF for estimates and extraction (1 or 0).
+# The platform's values are a tenth of the LEF's, which sign-off takes, and
+# read the IFFT datapath of the speed grade 0.32 ns better than sign-off.
+export CUT_RESISTANCE_FROM_LEF = 1
+
+# The base and its ECO revisions were released with the platform's values, and
+# keep them so that their layouts rebuild as released.
+ifeq ($(LEVEL),)
 export CUT_RESISTANCE_FROM_LEF = 0
+endif

@@ -69,11 +69,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Each SRAM is found by its master and by its instance name inside the
 # wrappers.
-set ram_masters {
-    buf0_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist  buf0_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist
-    buf1_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist  buf1_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist
-    buf2_ram0 RM_IHPSG13_1P_1024x64_c2_bm_bist  buf2_ram1 RM_IHPSG13_1P_1024x64_c2_bm_bist
-    ref_ram   RM_IHPSG13_1P_1024x32_c2_bm_bist  fb_ram    RM_IHPSG13_1P_1024x32_c2_bm_bist
+set ram_masters [dict create]
+set ram_orientations [dict create]
+foreach {role master orientation} $::env(SRAM_PLAN) {
+    dict set ram_masters $role $master
+    dict set ram_orientations $role $orientation
 }
 set rams [dict create]
 foreach inst [$block getInsts] {
@@ -106,44 +106,76 @@ proc ram_size {inst} {
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-lassign [ram_size [dict get $rams buf0_ram0]] buffer_width ram_height
-lassign [ram_size [dict get $rams ref_ram]] capture_width capture_height
-
-# Buffer SRAMs in three rows of two at the west edge. buf0 faces south and
-# buf1 north across channel A, buf2 faces north into channel B, and the
-# south strip stays free for the clock entry and the reset synchronizers.
-set column_x [list $core_lx [snap [expr {$core_lx + $buffer_width + $::env(SRAM_COLUMN_GAP)}] $core_lx $site_width]]
-set channels [expr {$core_height - 3 * $ram_height - $::env(SOUTH_STRIP)}]
-set channel_a [expr {$channels * $::env(CHANNEL_A_SHARE)}]
-set channel_b [expr {$channels - $channel_a}]
-
-set row0_y [snap [expr {$core_uy - $ram_height}] $core_ly $row_height]
-if {$row0_y + $ram_height > $core_uy} {
-    set row0_y [expr {$row0_y - $row_height}]
+# Highest row-grid place for a macro of this height under the core's top
+proc top_row {height} {
+    upvar core_ly core_ly core_uy core_uy row_height row_height
+    set y [snap [expr {$core_uy - $height}] $core_ly $row_height]
+    if {$y + $height > $core_uy} {
+        set y [expr {$y - $row_height}]
+    }
+    return $y
 }
-set row1_y [snap [expr {$row0_y - $channel_a - $ram_height}] $core_ly $row_height]
-set row2_y [snap [expr {$row1_y - $channel_b - $ram_height}] $core_ly $row_height]
 
-set placements [list \
-    buf0_ram0 [lindex $column_x 0] $row0_y R0 \
-    buf0_ram1 [lindex $column_x 1] $row0_y R0 \
-    buf1_ram0 [lindex $column_x 0] $row1_y MX \
-    buf1_ram1 [lindex $column_x 1] $row1_y MX \
-    buf2_ram0 [lindex $column_x 0] $row2_y MX \
-    buf2_ram1 [lindex $column_x 1] $row2_y MX]
+lassign [ram_size [dict get $rams ref_ram]] capture_width capture_height
+set gap_rows {}
+
+if {$::env(SRAM_ARRANGEMENT) eq "three_rows"} {
+    lassign [ram_size [dict get $rams buf0_ram0]] buffer_width ram_height
+
+    # Buffer SRAMs in three rows of two at the west edge. buf0 faces south and
+    # buf1 north across channel A, buf2 faces north into channel B, and the
+    # south strip stays free for the clock entry and the reset synchronizers.
+    set column_x [list $core_lx [snap [expr {$core_lx + $buffer_width + $::env(SRAM_COLUMN_GAP)}] $core_lx $site_width]]
+    set channels [expr {$core_height - 3 * $ram_height - $::env(SOUTH_STRIP)}]
+    set channel_a [expr {$channels * $::env(CHANNEL_A_SHARE)}]
+    set channel_b [expr {$channels - $channel_a}]
+
+    set row0_y [top_row $ram_height]
+    set row1_y [snap [expr {$row0_y - $channel_a - $ram_height}] $core_ly $row_height]
+    set row2_y [snap [expr {$row1_y - $channel_b - $ram_height}] $core_ly $row_height]
+    set gap_rows [list $row0_y $row1_y $row2_y]
+
+    set placements [list \
+        buf0_ram0 [lindex $column_x 0] $row0_y R0 \
+        buf0_ram1 [lindex $column_x 1] $row0_y R0 \
+        buf1_ram0 [lindex $column_x 0] $row1_y MX \
+        buf1_ram1 [lindex $column_x 1] $row1_y MX \
+        buf2_ram0 [lindex $column_x 0] $row2_y MX \
+        buf2_ram1 [lindex $column_x 1] $row2_y MX]
+} elseif {$::env(SRAM_ARRANGEMENT) eq "two_rows"} {
+    lassign [ram_size [dict get $rams buf0_ram]] buffer_width ram_height
+
+    # One buffer SRAM each. buf0 and buf1 stand in the north row from the west
+    # edge and face south, buf2 stands in the south-west above the south strip
+    # and faces north. The channel between them holds the fill and the IFFT.
+    set column_x [list $core_lx [snap [expr {$core_lx + $buffer_width + $::env(SRAM_COLUMN_GAP)}] $core_lx $site_width]]
+    set row0_y [top_row $ram_height]
+    set row2_y [snap [expr {$core_ly + $::env(SOUTH_STRIP)}] $core_ly $row_height]
+    if {$row2_y + $ram_height + 2 * $::env(SRAM_HALO) > $row0_y} {
+        error "the core is too low for buf2 under the north row"
+    }
+    set gap_rows [list $row0_y]
+
+    set placements [list \
+        buf0_ram [lindex $column_x 0] $row0_y R0 \
+        buf1_ram [lindex $column_x 1] $row0_y R0 \
+        buf2_ram [lindex $column_x 0] $row2_y MX]
+} else {
+    error "SRAM arrangement $::env(SRAM_ARRANGEMENT) is not known"
+}
 
 # Capture SRAMs in the east corners, facing the loop between them
 set capture_x [expr {floor(($core_ux - $capture_width) / $site_width) * $site_width}]
 if {$capture_x < [lindex $column_x 1] + $buffer_width + $::env(CAPTURE_GAP_MIN)} {
     error "the core is too narrow for the capture SRAMs east of the buffers"
 }
-set capture_top [snap [expr {$core_uy - $capture_height}] $core_ly $row_height]
-if {$capture_top + $capture_height > $core_uy} {
-    set capture_top [expr {$capture_top - $row_height}]
-}
+set capture_top [top_row $capture_height]
 lappend placements ref_ram $capture_x $capture_top R0 fb_ram $capture_x $core_ly MX
 
 foreach {role x y orientation} $placements {
+    if {[dict get $ram_orientations $role] ne $orientation} {
+        error "$role is planned [dict get $ram_orientations $role] and placed $orientation"
+    }
     set inst [dict get $rams $role]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus LOCKED
@@ -159,7 +191,10 @@ cut_rows -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
 # the gap holds only a light load of cells.
 set gap_lx [expr {[lindex $column_x 0] + $buffer_width + $::env(SRAM_HALO)}]
 set gap_ux [expr {[lindex $column_x 1] - $::env(SRAM_HALO)}]
-foreach row_y [list $row0_y $row1_y $row2_y] {
+if {$gap_ux <= $gap_lx} {
+    set gap_rows {}
+}
+foreach row_y $gap_rows {
     set blockage [odb::dbBlockage_create $block \
         [expr {round($gap_lx * $dbu)}] [expr {round($row_y * $dbu)}] \
         [expr {round($gap_ux * $dbu)}] [expr {round(($row_y + $ram_height) * $dbu)}]]

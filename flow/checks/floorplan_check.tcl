@@ -42,8 +42,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {[llength $macros] != 8} {
-    fault "[llength $macros] macros, 8 planned"
+set planned_macros [expr {[llength $::env(SRAM_PLAN)] / 3}]
+if {[llength $macros] != $planned_macros} {
+    fault "[llength $macros] macros, $planned_macros planned"
 }
 
 set grid [$tech getManufacturingGrid]
@@ -74,14 +75,16 @@ foreach inst $macros {
 }
 
 # Each SRAM's pin edge faces a logic channel: south for R0, north for MX.
-set expected {buf0_ram0 R0 buf0_ram1 R0 buf1_ram0 MX buf1_ram1 MX buf2_ram0 MX buf2_ram1 MX ref_ram R0 fb_ram MX}
-foreach {role orientation} $expected {
+foreach {role master orientation} $::env(SRAM_PLAN) {
     set found 0
     foreach inst $macros {
         if {[regexp "(^|\[./\])${role}\[./\]u_macro\$" [$inst getName]]} {
             set found 1
             if {[$inst getOrient] ne $orientation} {
                 fault "$role is [$inst getOrient], $orientation planned"
+            }
+            if {[[$inst getMaster] getName] ne $master} {
+                fault "$role is [[$inst getMaster] getName], $master planned"
             }
         }
     }
