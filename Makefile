@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/config.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/mem.mk
+include flow/mem_units.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
@@ -33,7 +35,7 @@ SRRC_TAPS           = 49 65 81
 .PHONY: all synth synth-units synth-srrc floorplan scan pdn place timing early check clean \
         model unit function eco-function functions equiv ci python-packages
 
-all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-views compact fast
+all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-views compact fast mem
 
 # ------------------------------------------------------------------------------
 # Python packages
@@ -232,35 +234,40 @@ equiv: $(SYNTH_NETLIST) $(PLACE_NETLIST)
 # ------------------------------------------------------------------------------
 
 CI_STEPS            = model unit place check equiv early compact-place compact-check compact-equiv \
-                      compact-early fast-place fast-check fast-equiv fast-early eco-unit eco2-unit functions
+                      compact-early fast-place fast-check fast-equiv fast-early mem-place mem-check \
+                      mem-equiv mem-early mem-unit mem-mutants eco-unit eco2-unit functions
 
 # Each pair names a placement and a step that needs it
 CI_AFTER_PLACE      = place:check place:equiv place:early compact-place:compact-check \
                       compact-place:compact-equiv compact-place:compact-early fast-place:fast-check \
-                      fast-place:fast-equiv fast-place:fast-early
+                      fast-place:fast-equiv fast-place:fast-early mem-place:mem-check mem-place:mem-equiv \
+                      mem-place:mem-early
 
-# The function checks of the three revisions and the speed grade take most
-# of CI's time, mutants above all, so they run side by side, each on THREADS
-# cores.
+# The function checks of the three revisions, the speed grade and the
+# derivative with 2048x64 buffers take most of CI's time, mutants above all,
+# so they run side by side, each on THREADS cores.
 functions:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco_function.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory eco2-function > $(CI_DIR)/eco2_function.log 2>&1 & eco2=$$!; \
 	$(MAKE) --no-print-directory fast-function > $(CI_DIR)/fast_function.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory mem-function > $(CI_DIR)/mem_function.log 2>&1 & mem=$$!; \
 	wait $$base; base_status=$$?; \
 	wait $$eco; eco_status=$$?; \
 	wait $$eco2; eco2_status=$$?; \
 	wait $$fast; fast_status=$$?; \
-	for log in function eco_function eco2_function fast_function; do \
+	wait $$mem; mem_status=$$?; \
+	for log in function eco_function eco2_function fast_function mem_function; do \
 	    grep -E '^(PASS|FAIL|ERROR)|^SIGNOFF' $(CI_DIR)/$$log.log; \
 	done; \
 	for entry in function:$$base_status eco-function:$$eco_status eco2-function:$$eco2_status \
-	             fast-function:$$fast_status; do \
+	             fast-function:$$fast_status mem-function:$$mem_status; do \
 	    if [ $${entry#*:} -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	    printf '%-14s %s\n' $${entry%%:*} $$verdict; \
 	done; \
-	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco2_status -eq 0 ] && [ $$fast_status -eq 0 ]
+	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco2_status -eq 0 ] && [ $$fast_status -eq 0 ] \
+	    && [ $$mem_status -eq 0 ]
 
 # Every step runs, and a step after a failed placement counts as failed
 # without a second attempt at the layout.

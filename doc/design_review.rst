@@ -388,3 +388,62 @@ everything scaled), hold at the capture registers' scan inputs, the symbol
 pins inside the port register box, cell area after the tree (911,208 um2),
 the registers run's clock ratio, the comparison window at 4:1, and the scan
 chains.
+
+8 Review of the derivative with 2048x64 buffers
+===============================================
+
+The plan of the derivative, specification section 16, was given with the
+requirements to one reviewer who had no part in it. The reviewer worked a
+radix-5 pass in which a word's two points belong to partner groups, the
+radix-4 order on a reversed walk, a buffer changing role with a read in
+flight, the read at slow and its hold at fast, power at the workload, a
+PN945 frame at the throughput limit, and the outline, pins, clock and
+spares. The paired RTL was written while the review ran. Every finding was
+fixed in the plan, and the fixes that touch the flow or the testbench were
+made before the first routed layout.
+
+===  ============================================  ========  ==========================================  ====================================
+ID   Failing case                                  Severity  Fix                                         Covered by
+===  ============================================  ========  ==========================================  ====================================
+M1   Cell area. The plan removed about 230 pin     medium    Recounted from the RTL and the first        Sign-off cell area on the
+     registers, but only 129 go (the write data              synthesis (+385 registers, +20,883 um2),    derivative's record run, and the
+     doubles to 3 x 64), so the tree stage would             gate at the tree stage 935,000 um2, and     area at each stage in its record.
+     land near 935,700 um2 against a gate of                 the shared write registers named as the
+     930,000 um2.                                            fallback (about 2,600 um2).
+M2   The two-cycle read rests on DOUT holding      medium    The exception names the three buffer        The assertion's failing runs
+     through the write edge between a read and               macros by instance. Its reason cites the    (record), the unit testbench's
+     its capture. The clock-to-DOUT arc has no               datasheet's timing diagram (DOUT unchanged  read-register check, and sign-off
+     condition, so static timing cannot check                through a write and no operation), the      equivalence of the routed netlist.
+     it, and a pattern such as *_ram would also              behavioural model and the access pattern,
+     cover the capture SRAMs.                                which the assertion enforces.
+M3   Pass boundaries. The walk order of the        medium    Section 16.2 states that the next pass's    Unit testbench: every pass of the
+     paired passes was not stated, and a pass                first read is issued only when the          first transform equals the model's
+     whose reads started before the previous                 previous pass's last write is issued, as    per-pass values (0 points differ).
+     pass's last write landed would read a stale             in the base, and how the reflected walk
+     word.                                                   treats d1.
+M4   Role change. The rule that a role changes    low       Section 16.2 states when fill, transform    Unit testbench's count of edges
+     only after the old owner's last access                 and drain release a buffer, with done two   between owners at every change
+     left the pins was cited to a section                   cycles after the last write.                (at least 4).
+     without it, and the transform's last
+     access is a write.
+M5   Pins. The floorplan check holds every pin to  low       The pins are mapped by flow/pin_map.py      Floorplan check and the abstract's
+     release 1.0's place, which the smaller die              into a plan of the derivative, which the    pins against the mapped plan.
+     moves on the east edge.                                 floorplan places and the abstract check
+                                                             compares.
+M6   Spares. Control moves about 400 um from the   low       Cluster counts taken from the greedy cover  Spare check on the routed
+     nearest dense cluster, and no counts were               on the derivative's placement (15 dense,    derivative.
+     given for the stage's count check.                      34 sparse).
+M7   One point an access would miss 28.0 mW by     low       Corrected in section 16.4.                  None needed.
+     about 2.8 mW, not 1 mW.
+M8   Die area 4,740,080 um2, and input setup and   low       Superseded by the outline of the first      Floorplan check of the derivative.
+     hold differ from the 1024x64's by up to                 synthesis (4,755,887 um2), and the input
+     13 ps at 0.35 ns of clock slew.                         budgets keep their margins.
+===  ============================================  ========  ==========================================  ====================================
+
+The reviewer found these sound: the pairing (1890 is 2 mod 4 and 0 mod 5, 7
+and 27) and the 11-bit word address, the bank filling and output order of
+the partner passes and of radix 4 on both walk directions, the access counts
+and energies, the power estimate under 28.0 mW, the one-cycle miss of
+0.398 ns and the two-cycle slack of 9.31 ns, hold at fast, the transform
+time and the drain and fill rates against P with PN945, the outline at 53%
+under 4.8 mm2, the macro and pin geometry, and the clock pins' regions.

@@ -1502,3 +1502,252 @@ two distances of section 11.5. The distances were derived for the base's
 period and are kept, which favours reach over the shorter period's detour
 cost. The cluster counts are those of the greedy cover on the speed grade's
 placement, 16 dense and 38 sparse.
+
+16 Derivative with 2048x64 buffers
+==================================
+
+16.1 Level and sources
+----------------------
+
+A cost-reduced chip wants fewer, larger macros. The derivative
+turtledove_exc_mem builds each IFFT buffer from one
+RM_IHPSG13_1P_2048x64_c2_bm_bist (784.48 x 626.70 um) instead of two 1024x64
+macros, and keeps the two 1024x32 capture SRAMs, so five macros take
+1.755 mm2 instead of 1.864 mm2. It carries the function of the second ECO
+revision and the base's spare plan at 103 MHz, with every target of the base.
+Its die is bounded at 4,800,000 um2, power at 28.0 mW and cell area at
+940,000 um2.
+
+The level builds from a copy of the second revision's sources whose design
+description names the paired frame buffer, position counter, IFFT engine,
+walker and datapath (rtl/paired), the 2048x64 wrapper (sram_2048x64,
+instances buf0_ram, buf1_ram and buf2_ram) and the derivative's constraints
+(constraints/mem). The second revision's frame buffer names buffer 1 for the
+boost at the unreachable drain index 3, for its metal-only comparison. The
+paired frame buffer is new logic and leaves that index free.
+The base's files are not changed, so the base's synthesized netlist and the
+released layouts stay as they are. The settings live in flow/mem.mk
+(LEVEL=mem, build/mem).
+
+16.2 Buffer organization
+------------------------
+
+A word holds the two points whose indices differ by N/2 = 1890. They differ
+only in the factor-4 index d1, by 2, and share their residues mod 5, 7 and
+27. With the position p = d1 + 4 d2 + 20 d3 + 140 v (d1 to d3 the factor-4, 5
+and 7 digits, v the 27-point index), the word address is {d1[0], d2 + 5 d3 + 35 v} (11 bits, 1890 words used) and the high
+half holds d1 + 2. This is the pairing that the base already uses within
+each 1024x64 word, so fill, drain and the IFFT keep their point order.
+
+A pass reads and writes whole words on the one port, reads on even cycles and
+writes on odd cycles, so no read is followed by a read on the next edge.
+
+- Radix 4: a group is the two words of d1 = 0 with 2 and d1 = 1 with 3, read
+  in two cycles of four and written in the other two. The outputs leave in
+  the order 0, 2, 1, 3 (1, 3, 0, 2 when the walk runs d1 backwards), so each
+  written word (k, k + 2) is complete after two consecutive outputs.
+- Radix 5, 7 and the three radix-3 passes: a group (d1 = 0 or 1) and its
+  partner group (d1 + 2) are processed together. Word k of the pair holds
+  point k of both. The r word reads fill two input banks (A low halves, B
+  high halves), both snapshots load after the last word, and the output
+  pipeline runs the 2r outputs in the order A0, B0, then A_u, A_u+1, B_u,
+  B_u+1 for each odd slot u, so the two slots of a conjugate pair stay
+  adjacent as in the base. Twiddles depend only on the 27-point digits, so
+  both groups share them. Each written word takes the newest output and the
+  one two before it (A0 and B0 are one apart).
+
+The walkers are the base's reflected walks, with d1 running over 0 and 1 and
+one step every second cycle. Both groups of a pair come from the same words,
+so they always share the direction of the pass digit, and the banks are
+written by digit, so a group read backwards fills them as one read forwards. The next pass's first read is
+issued only when the previous pass's last write is issued, as in the base,
+so a pass never reads a word before the previous pass has written it.
+
+Each pass therefore reads 1890 words and writes 1890 words in 3780 cycles,
+as the base's two-macro schedule. The table gives the latency from a read to
+the write of the same word (13 cycles and 2 per word of a group, 2 more in
+the twiddle passes, always odd), and the cycles from a pass's first read to
+its last write.
+
+==========  ======  =========  ========
+pass        radix   latency    cycles
+==========  ======  =========  ========
+0           4       17         3,797
+1           5       23         3,803
+2           7       27         3,807
+3           3       21         3,801
+4           3       21         3,801
+5           3       19         3,799
+==========  ======  =========  ========
+
+The transform takes 22,811 cycles from start to done (the base's 22,773),
+against P = 57,222 cycles with PN420 and 64,375 with PN945 (section 6.1),
+within the limit of 30,000 of section 6.2. The unit testbench reports the
+transform time of every frame.
+
+The arithmetic of every group is the base's, so the result is bit-exact with
+the model. The table counts the registers that the paired organization adds
+(the base has 7,062).
+
+====================  ========  ==================================================
+unit                  change    made up of
+====================  ========  ==================================================
+IFFT datapath         +513      bank B 224, snapshot B 224, output chain 64, 1
+IFFT engine           +16       token stages for the longer read
+frame buffer          -142      read registers -192, pins -39, write data +96, -7
+walkers               -2        RAM parity bits
+total                 +385      7,447 registers
+====================  ========  ==================================================
+
+Fill writes one point an access through the byte mask in input order, and
+drain reads one point an access in output order, no faster than one read
+every two cycles, which is six times the fastest symbol rate. The table
+compares the SRAM accesses per frame.
+
+=======================  ===============  ===============
+access                   base             derivative
+=======================  ===============  ===============
+fill (point writes)      3,780            3,780
+transform reads          6 x 3,780        6 x 1,890
+transform writes         6 x 3,780        6 x 1,890
+drain (point reads)      3,780            3,780
+total                    52,920           30,240
+=======================  ===============  ===============
+
+Exactly one of fill, transform and drain owns a buffer at a time. Fill ends
+with its last write, the transform's done follows its last write by two
+cycles, once that write is at the pins, and the drain ends when its last
+point leaves the output queue, three cycles after its last read was
+captured. No read is therefore in flight when a buffer changes hands, and
+every access of the new owner follows the old owner's last access. The unit
+testbench counts the edges between the two at every change (at least 4).
+
+16.3 Buffer read timing
+-----------------------
+
+The table gives the 2048x64's clock to DOUT at a clock slew of 0.128 ns and
+5.1 fF, from its Liberty views, against the 1024x64.
+
+===============  =============  =============  =============
+macro            slow ns        typical ns     fast ns
+===============  =============  =============  =============
+2048x64          9.042          5.432          3.358
+1024x64          7.337          4.383          2.706
+===============  =============  =============  =============
+
+At the slow corner the read needs 9.042 x 1.05 = 9.494 ns with OCV, the scan
+flop's setup 0.322 ns and 0.29 ns of uncertainty, 10.106 ns against
+9.708 ns, so a one-cycle read misses by 0.40 ns before any wire, and the
+base's early macro clock of 0.3 ns does not close it. A buffer read is
+therefore captured at the second edge after it:
+
+- no macro reads on two consecutive edges (the transform reads on even
+  cycles and writes on odd ones, and drain waits a cycle between reads);
+- a write or no operation leaves DOUT unchanged: the macro's datasheet
+  shows A_DOUT unchanged through a write without A_REN and through no
+  operation (its timing diagram of write, read, write-through and no
+  operation), the behavioural model loads its output register only when
+  A_MEN and A_REN are 1 ("else if(MEN_MUX==1'b1 && REN_MUX==1'b1)
+  dr_r<=memory[ADDR_MUX];", and on a write only when A_REN is also 1), and
+  the wrapper drives A_REN as the inverse of A_WEN;
+- the read registers load only at the second edge after a read of their
+  macro.
+
+The constraint is a setup multicycle of 2 with hold at the launch edge, from
+the three buffer macros, named by instance, to their read registers only
+(constraints/mem), so the capture SRAMs keep their one-cycle check. Static
+timing cannot see that an intermediate write leaves DOUT unchanged, because
+the Liberty arc from the clock to DOUT has no condition, so this rests on the
+datasheet and the access pattern. The
+read then has 9.3 ns to spare at slow, and its hold at fast is that of the
+base's read, 3.36 ns of access against the register's hold. An assertion in
+the paired frame buffer, which the top-level testbench and the unit
+testbench run, stops the simulation on a read on consecutive edges of one
+macro and on a read register that loads at any edge other than the second
+after a read. The capture SRAMs keep their one-cycle read, and no exception
+touches the adaptation loop.
+
+Input setup and hold of the 2048x64 match the 1024x64's within 4 ps (hold
+0.98 ns at slow and 0.33 to 0.48 ns at fast on data and mask), so the base's
+SRAM input budgets of section 6.6 hold.
+
+16.4 Power and cell area
+------------------------
+
+At the typical corner a 2048x64 read takes 122.4 pJ and a write 155.4 pJ,
+1.33 and 1.40 times a 1024x64 access (91.8 and 110.9 pJ), and an idle clock
+edge 0.56 pJ. Counted at steady PN420 frames, the base's six buffer SRAMs take
+9.89 mW and the derivative's three 7.71 mW. The sign-off power check charged
+the base's buffer SRAMs 7.87 mW at the workload, 0.80 of the count, because
+the workload enables each macro in fewer cycles and the power tool weights
+the clock pin's energies by the separate duties of its pins. Scaled the same
+way, the derivative's buffer SRAMs take about 6.1 mW, 1.7 mW less than the
+base's. The paired datapath and the pin registers add about 0.3 mW, so the
+derivative is estimated at 27.9 - 1.7 + 0.3 = about 26.5 mW against
+28.0 mW. One point an access would instead take 52,920 accesses at the larger
+energies, about 13.4 mW counted or 10.7 mW scaled, and miss the bound by
+about 2.8 mW. Power is judged by the sign-off
+power check on each routed attempt.
+
+Cell area was 915,347 um2 at the second revision. The first synthesis of the
+derivative gave 715,060 um2 of cells against the second revision's 694,177
+(+20,883 um2, 385 registers more), and the scan swap adds 14.5 um2 a register
+(+5,585 um2). At the second revision's layout overhead that is about
+941,800 um2, 1,800 over the 940,000 um2 bound. Against that the derivative
+has 33 address and 6 mask nets at the SRAM pins instead of 60 and 12, but 192
+write data nets instead of 96, so its hold padding is about the base's. The
+tree stage must stay under 935,000 um2. Were it over, the three buffers'
+write data registers are shared (one 64-bit transform word and one 32-bit
+fill point, with a select by the buffer's role at each macro), which saves
+about 2,600 um2.
+
+16.5 Outline and floorplan
+--------------------------
+
+The first synthesis of the derivative's sources gave about 0.71 mm2 of
+cells. With 1.755 mm2 of macros, 53% gives a core of 4.65 mm2, at 1.3:1
+2458.08 x 1890.00 um on the site and row grid (500 rows), and a die of
+2478.24 x 1912.68 um, 4,740,054 um2 against 4,800,000 um2.
+
+The macros follow the data flow. buf0 and buf1 stand in the north row from
+the west edge, facing south, and ref_ram stands at the north-east corner.
+buf2 stands in the south-west above a 150 um south strip that keeps the
+clock entry, its root buffer and the reset synchronizers, facing north, and
+fb_ram stands at the south-east corner, facing north. Symbols enter at the
+west pins into the channel between buf2 and the north row (about 470 um
+high), where the fill and the frame buffer's pin registers for buf2 stand.
+The IFFT stands between the three buffers, south of buf1 and east of buf2.
+The header and shaping filters run east through the centre to the
+predistorter, the tables and the loop between the capture SRAMs, and the
+converter port stands at the east pins. Nothing stands north of the north
+row, so no wire crosses the gap between buf0 and buf1, and the gap is the
+two 10 um halos. The gap between buf1 and ref_ram (about 440 um) holds
+control and the header, reached from the centre below.
+
+Pins keep release 1.0's sides, order, layers and shapes, each mapped
+piecewise along its edge between the macro edges and out of the halos. On
+the west edge core_clk and core_rst_n stay in the south strip and the
+stream pins move into the channel. The east pins stay between the capture
+SRAMs, and the scan pins stay along the south edge west of fb_ram.
+
+16.6 Clock tree
+---------------
+
+The trunk runs from the root at the south-west pin along the south strip to
+a hub at the centre of the logic and on to one tap for each region: the
+channel, the south strip, the centre east of buf2, the middle beside the north
+row and the east between the capture SRAMs. The insertion limit of 2.7 ns
+and the skew limit of 0.6 ns hold over every register and the five SRAM
+clock pins, which join the tree 0.25 ns before their region's mean as in the
+base. The two-cycle read leaves the buffer SRAMs' read paths 9 ns of slack,
+so no capture lag is needed.
+
+16.7 Hold, scan and spares
+--------------------------
+
+Hold is repaired at the fast corner with the base's margins. The SRAM inputs
+keep the base's hold figures. The seven core_clk chains and one conv_clk
+chain are stitched by location after placement with the base's scan ports.
+The spare set keeps the kinds and both distances of section 11.5 (280 um
+general, 250 um over every loop, table and control register), and the
+cluster counts are those of the greedy cover on the derivative's placement.

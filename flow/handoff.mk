@@ -31,8 +31,9 @@ fast_libraries      = $(FAST_LIB) $(MACRO_FAST_LIBS)
 # constraints) hands them over in that folder beside the shared ones.
 HANDOFF_SDC         = func shift clocks ports crossings
 HANDOFF_LEVEL_SDC  ?=
+HANDOFF_LEVEL_FILES ?= func shift
 HANDOFF_SOURCES     = $(foreach name,$(HANDOFF_SDC),constraints/$(name).sdc) \
-                      $(if $(HANDOFF_LEVEL_SDC),$(foreach name,func shift,constraints/$(HANDOFF_LEVEL_SDC)/$(name).sdc))
+                      $(if $(HANDOFF_LEVEL_SDC),$(foreach name,$(HANDOFF_LEVEL_FILES),constraints/$(HANDOFF_LEVEL_SDC)/$(name).sdc))
 VIEW_SDC_FILES      = $(patsubst constraints/%,$(VIEWS_DIR)/sdc/%,$(HANDOFF_SOURCES))
 MODEL_SDC_DIR       = $(VIEWS_WORK)/sdc
 MODEL_SDC           = $(MODEL_SDC_DIR)/$(if $(HANDOFF_LEVEL_SDC),$(HANDOFF_LEVEL_SDC)/)func.sdc
@@ -106,19 +107,20 @@ views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_S
 
 SIGNOFF_DIR_OUT     = build/signoff
 REVISIONS           = $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_eco2 $(DESIGN_NAME)_compact \
-                      $(DESIGN_NAME)_fast
+                      $(DESIGN_NAME)_fast $(DESIGN_NAME)_mem
 
-# The three revisions, the compact derivative and the speed grade are judged
-# at the same time, each on a fifth of the cores, with the release bars, so
-# that nothing may stay open.
+# The three revisions, the compact derivative, the speed grade and the
+# derivative with 2048x64 buffers are judged at the same time, each on two
+# cores, with the release bars, so that nothing may stay open.
 SIGNOFF_FLAGS      ?= --release
-SIGNOFF_THREADS    ?= 3
+SIGNOFF_THREADS    ?= 2
 
 # The verdict is read from each log, so a run that stops before its last line
 # fails too. The own checks of both revisions run after sign-off whatever its
 # verdict, and every one of them runs.
 signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gds eco2-views \
-         compact-gds compact-picture compact-views fast-gds fast-picture fast-views
+         compact-gds compact-picture compact-views fast-gds fast-picture fast-views mem-gds mem-picture \
+         mem-views
 	mkdir -p $(SIGNOFF_DIR_OUT)
 	rm -f $(SIGNOFF_DIR_OUT)/*.failed
 	for revision in $(REVISIONS); do \
@@ -132,13 +134,14 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	$(MAKE) --no-print-directory -k eco2-checks || touch $(SIGNOFF_DIR_OUT)/eco2_checks.failed
 	$(MAKE) --no-print-directory -k compact-checks || touch $(SIGNOFF_DIR_OUT)/compact_checks.failed
 	$(MAKE) --no-print-directory -k fast-checks || touch $(SIGNOFF_DIR_OUT)/fast_checks.failed
+	$(MAKE) --no-print-directory -k mem-checks || touch $(SIGNOFF_DIR_OUT)/mem_checks.failed
 	@failed=0; \
 	for revision in $(REVISIONS); do \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR_OUT)/$$revision.log | tail -1); \
 	    printf '%-20s %s\n' $$revision "$${verdict:-no verdict}"; \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1;; esac; \
 	done; \
-	for check in own_checks eco_checks eco2_checks compact_checks fast_checks; do \
+	for check in own_checks eco_checks eco2_checks compact_checks fast_checks mem_checks; do \
 	    if test -f $(SIGNOFF_DIR_OUT)/$$check.failed; then printf '%-20s FAIL\n' $$check; failed=1; \
 	    else printf '%-20s PASS\n' $$check; fi; \
 	done; \

@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------------------
+# flow.sdc    layout constraints of the 2048x64 derivative
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow.sdc]
+source [file join [file dirname [info script]] buffer_reads.sdc]
