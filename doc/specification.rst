@@ -1704,10 +1704,11 @@ about 2,600 um2.
 16.5 Outline and floorplan
 --------------------------
 
-The first synthesis of the derivative's sources gave about 0.71 mm2 of
-cells. With 1.755 mm2 of macros, 53% gives a core of 4.65 mm2, at 1.3:1
-2458.08 x 1890.00 um on the site and row grid (500 rows), and a die of
-2478.24 x 1912.68 um, 4,740,054 um2 against 4,800,000 um2.
+The first synthesis of the derivative's sources gave 43,797 cells and
+715,578 um2 of cell area as the floorplan counts it. With 1.755 mm2 of
+macros, 53% gives a core of 4.66 mm2, at 1.3:1 2461.44 x 1893.78 um on the
+site and row grid (5,128 sites, 501 rows, 53.01%), and a die of
+2481.60 x 1916.46 um, 4,755,887 um2 against 4,800,000 um2.
 
 The macros follow the data flow. buf0 and buf1 stand in the north row from
 the west edge, facing south, and ref_ram stands at the north-east corner.
@@ -1734,12 +1735,27 @@ SRAMs, and the scan pins stay along the south edge west of fb_ram.
 ---------------
 
 The trunk runs from the root at the south-west pin along the south strip to
-a hub at the centre of the logic and on to one tap for each region: the
-channel, the south strip, the centre east of buf2, the middle beside the north
-row and the east between the capture SRAMs. The insertion limit of 2.7 ns
-and the skew limit of 0.6 ns hold over every register and the five SRAM
-clock pins, which join the tree 0.25 ns before their region's mean as in the
-base. The two-cycle read leaves the buffer SRAMs' read paths 9 ns of slack,
+a hub at the centre of the logic and on to one tap for each region with
+registers: the channel, the centre east of buf2, the middle beside the north
+row and the east between the capture SRAMs (the south strip holds none). The
+insertion limit of 2.7 ns and the skew limit of 0.6 ns hold over every
+register and the five SRAM clock pins, which join the tree 0.15 ns before
+their region's mean. The base's lead of 0.25 ns put ref_ram's clock 0.45 ns
+before the mean as the earliest sink, with 0.572 ns of skew. The buffer reads
+take two cycles and need no lead, and the capture SRAMs' one-cycle reads keep
+about 1 ns. An SRAM whose region has no tap joins the nearest one. Two steps of the speed grade's tree and one new step apply:
+
+- Each SRAM clock pin gets an sg13g2_buf_8 of its own at the pin and never
+  joins a net driven by buf_1 or buf_2.
+- A clock gate that stands more than 60 um from the centre of its registers
+  moves there before the tree is built (GATE_REACH). The placer draws the
+  gates towards their enable logic while the clock is ideal, so the
+  channel's gates stood in the centre and the channel got no tap.
+- The buffers' write data registers have one gate for each byte, like the
+  read registers, so that each gate stands among its eight registers along
+  the pin edge.
+
+The two-cycle read leaves the buffer SRAMs' read paths about 8 ns of slack,
 so no capture lag is needed.
 
 16.7 Hold, scan and spares
@@ -1750,4 +1766,5 @@ keep the base's hold figures. The seven core_clk chains and one conv_clk
 chain are stitched by location after placement with the base's scan ports.
 The spare set keeps the kinds and both distances of section 11.5 (280 um
 general, 250 um over every loop, table and control register), and the
-cluster counts are those of the greedy cover on the derivative's placement.
+cluster counts are those of the greedy cover on the derivative's placement,
+15 dense and 34 sparse.

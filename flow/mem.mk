@@ -111,6 +111,12 @@ export SRAM_JOIN_SKIPPED_DRIVERS = sg13g2_buf_1 sg13g2_buf_2
 export SRAM_CLOCK_BUFFER    = sg13g2_buf_8
 export SRAM_CLOCK_BUFFER_DELAY = 0.15
 
+# With the base's lead of 0.25 ns ref_ram's clock came 0.45 ns before the
+# mean and was the earliest sink, and the skew was 0.572 ns of 0.6. At 0.15 ns
+# the skew is 0.300 ns. The buffer reads take two cycles and need no lead,
+# and the capture SRAMs' one-cycle reads keep about 1 ns.
+export SRAM_CLOCK_LEAD      = 0.15
+
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------

@@ -77,6 +77,15 @@ registers                   register box 1,180 um east of the real one
 congestion map              empty guide file, a guide on Metal9, a guide  failed on each, naming the file and line, with
 (congestion_map.py)         line cut to four fields, a missing file, an   no picture written
                             empty DEF
+floorplan check, 2048x64    derivative's floorplan judged at a planned    failed, "utilization 53.06 % at the floorplan,
+derivative                  utilization of 55%, and with buf2_ram         55 % planned" and "buf2_ram is MX, R0 planned"
+                            planned R0
+paired-word mutants         a mutant whose search text matches nothing    failed, "NOT APPLIED ... search text matches 0
+(paired_mutants.py)                                                       times", exit 1
+read-timing assertion       paired unit testbench with drain or the       failed, "buf0_ram reads at two consecutive
+(paired frame buffer)       transform forced to read on consecutive       edges" and "read register loads with byte
+                            edges, and with the read register loaded at   enables 11111111, read two edges before 0"
+                            the first edge
 ==========================  ============================================  ================================================
 
 2 Not checked

@@ -260,12 +260,13 @@ and the ECO stage first run `make python-packages`, which stops with the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, unit testbenches, synthesis through placement, floorplan check, equivalence of the placed netlist and early sign-off on the placed DEF, each for the base, the compact derivative and the speed grade, both ECO revisions' loop unit runs, and the function checks (lock, design, bench, coverage, mutants) of the three revisions and the speed grade side by side |
-| `make` | the three revisions, the compact derivative and the speed grade to GDS and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), under `build/flow/`, `build/eco/`, `build/eco2/`, `build/compact/` and `build/fast/` |
-| `make signoff` | rebuilds every stage of the three revisions, the derivative and the speed grade, runs `signoff run --release` on `signoff/turtledove_exc.toml`, `signoff/turtledove_exc_eco.toml`, `signoff/turtledove_exc_eco2.toml`, `signoff/turtledove_exc_compact.toml` and `signoff/turtledove_exc_fast.toml` side by side, and the own checks of all five |
+| `make ci` | the test command: model self-checks, unit testbenches, synthesis through placement, floorplan check, equivalence of the placed netlist and early sign-off on the placed DEF, each for the base, the compact derivative, the speed grade and the derivative with 2048x64 buffers, the paired units' testbench and targeted mutants, both ECO revisions' loop unit runs, and the function checks (lock, design, bench, coverage, mutants) of the three revisions, the speed grade and the 2048x64 derivative side by side |
+| `make` | the three revisions, the compact derivative, the speed grade and the 2048x64 derivative to GDS and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), under `build/flow/`, `build/eco/`, `build/eco2/`, `build/compact/`, `build/fast/` and `build/mem/` |
+| `make signoff` | rebuilds every stage of the six levels, runs `signoff run --release` on `signoff/turtledove_exc.toml`, `signoff/turtledove_exc_eco.toml`, `signoff/turtledove_exc_eco2.toml`, `signoff/turtledove_exc_compact.toml`, `signoff/turtledove_exc_fast.toml` and `signoff/turtledove_exc_mem.toml` side by side, and the own checks of all six |
 | `make compact-TARGET`, `make compact-checks` | any flow target of the compact derivative (for example `compact-place`, `compact-gds`), and its own checks with its loop report and worst paths |
 | `make fast-TARGET`, `make fast-checks`, `make fast-function` | any flow target of the speed grade (for example `fast-place`, `fast-gds`), its own checks with its loop report and worst paths, and its function checks |
-| `make path-classes CLASS_STAGE=grt`, `make congestion-map` | the worst path of each class at a layout stage, and the routing congestion map of a global route drawn from the router's guides (add `LEVEL=fast` or `LEVEL=compact` for those levels) |
+| `make mem-TARGET`, `make mem-checks`, `make mem-function`, `make mem-unit`, `make mem-mutants` | the same for the derivative with 2048x64 buffers, the paired units' testbench against the model, and the paired units' targeted mutants |
+| `make path-classes CLASS_STAGE=grt`, `make congestion-map` | the worst path of each class at a layout stage, and the routing congestion map of a global route drawn from the router's guides (add `LEVEL=fast`, `LEVEL=compact` or `LEVEL=mem` for those levels) |
 | `make spares`, `make spare-check` | the spare stage of the base, and the own spare check on a routed DEF |
 | `make eco-route`, `make eco-equiv`, `make eco-checks` | the ECO revision's patch and layout, its equivalence with the patched RTL, its own checks |
 | `make eco2-route`, `make eco2-equiv`, `make eco2-checks` | the second ECO revision's spare mapping and metal-only layout, its equivalence, its own checks |
@@ -279,14 +280,14 @@ and the ECO stage first run `make python-packages`, which stops with the
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of the base, one module per file |
+| `rtl/` | SystemVerilog RTL of the base, one module per file; `rtl/paired/` the frame buffer, IFFT engine, walker, datapath and position counter of the 2048x64 derivative, which keep the base's module names and replace the base's files in that level's sources |
 | `eco/` | the ECO revision's patches (RTL, model and testbench) and the endpoints that its patch must reach; `eco/successor-hold/` the second ECO revision's patches, applied after them |
 | `tb/` | top-level testbench, unit testbenches (`tb/unit/`), own check harnesses (`tb/checks/`) |
 | `model/` | bit-exact reference model, its self-checks and the vector generator |
 | `tests/cases/` | vectors written by the model |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and their shared parts; `constraints/fast/` the speed grade's mode files, which set its period and bound and source the shared ones |
-| `flow/` | layout scripts by stage, settings (`config.mk`, `compact.mk` for the derivative and `fast.mk` for the speed grade), the release 1.0 pin list and its mapping onto other outlines, spare stage, both ECO stages, own checks (`flow/checks/`) and reports (`flow/reports/`) |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and their shared parts; `constraints/fast/` the speed grade's mode files, which set its period and bound and source the shared ones; `constraints/mem/` the 2048x64 derivative's, which add the two-cycle buffer reads |
+| `flow/` | layout scripts by stage, settings (`config.mk`, `compact.mk` for the compact derivative, `fast.mk` for the speed grade, `mem.mk` and `mem_units.mk` for the 2048x64 derivative), the release 1.0 pin list and its mapping onto other outlines, spare stage, both ECO stages, own checks (`flow/checks/`) and reports (`flow/reports/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the three revisions, the derivative and the speed grade, locked limits, feed points, frozen exceptions |
+| `signoff/` | sign-off configurations of the three revisions, the two derivatives and the speed grade, locked limits, feed points, frozen exceptions |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and pictures |
