@@ -403,3 +403,90 @@ has hand-off views of its own (GDS, LEF, Liberty for each corner, netlist,
 SPEF and SDC), built by ``make fast-views`` into build/fast/views/. Its SDC
 folder holds the shared mode files and, in fast/, the speed grade's func.sdc
 and shift.sdc, which set the period and the bound and source them.
+
+14 Derivative with 2048x64 buffers
+==================================
+
+turtledove_exc_mem carries the second ECO revision's function (CLIP_GUARD
+bits 5:0) at 103 MHz with five SRAMs: one RM_IHPSG13_1P_2048x64_c2_bm_bist
+for each IFFT buffer and the two 1024x32 capture SRAMs. Its ports, budgets,
+clocks, modes, resets, scan ports and chain count are the base's. The items
+that a chip top must take from the derivative instead of the base are listed
+below.
+
+================================  ==================================================
+Item                              Derivative
+================================  ==================================================
+die                               2481.60 x 1916.46 um, 4,755,887 um2 (base
+                                  4,965,276 um2)
+core                              10.08, 11.34 to 2471.52, 1905.12 um
+SRAMs                             buf0_ram at 10.08, 1277.64 um and buf1_ram at
+                                  814.56, 1277.64 um (R0); buf2_ram at 10.08,
+                                  162.54 um (MX); ref_ram at 2054.88, 1564.92 um
+                                  (R0), fb_ram at 2054.88, 11.34 um (MX)
+macro list                        3 x RM_IHPSG13_1P_2048x64_c2_bm_bist,
+                                  2 x RM_IHPSG13_1P_1024x32_c2_bm_bist (base: 6 x
+                                  1024x64 and the same 2 x 1024x32); 1.755 mm2
+                                  of macros against 1.864 mm2
+TopMetal1 straps                  65, 2.2 um wide, VDD and VSS pairs every 75.6 um
+                                  from x = 23.68 um, over the full core height
+feed points                       1,235 crossings of TopMetal2 straps every 100 um
+                                  from y = 50 um (608 VDD, 627 VSS)
+scan chains                       core_clk 1,022 or 1,023 flip-flops each (15
+                                  spare registers among them), conv_clk 311
+================================  ==================================================
+
+The pins keep the sides, the order along each edge, the layers and the
+shapes of release 1.0. Their positions follow the derivative's edges, each
+pin mapped piecewise between the macro edges beside it and kept out of the
+halos (turtledove_exc specification, section 16.5). The spans are listed
+below, and the derivative's abstract gives every pin.
+
+=====  ==================================================  ===================
+Edge   Pins                                                Span (um)
+=====  ==================================================  ===================
+west   core_clk, core_rst_n                                31.9, 151.6
+west   sym\_ and sts\_ ports                               1125.6 to 1261.7
+east   conv_rst_n, DAC and feedback ports, conv_clk at     379.7 to 1461.6
+       958.0 um
+south  scan ports                                          110.9 to 2041.0
+=====  ==================================================  ===================
+
+The mapper's and status receiver's clock latency must follow the
+derivative's own mean core_clk arrival, listed below from the port report on
+its record run (run 56), with the maximum from the project's clock check.
+
+==================  ==============  ==============
+Corner              core_clk mean   core_clk max
+==================  ==============  ==============
+slow_1p08V_125C     1.822 ns        1.894 ns
+fast_1p32V_m40C     0.824 ns        -
+==================  ==============  ==============
+
+The slack that each interface kept against its budget in that run is listed
+below, in ns, for mode func. The tightest are the symbol input, 0.365 ns at
+slow, and the feedback and scan inputs' hold at fast, 0.233 and 0.231 ns.
+
+===============  ========  ========  ========  ========
+Interface        Setup     Setup     Hold      Hold
+                 slow      fast      slow      fast
+===============  ========  ========  ========  ========
+sym\_ inputs     +0.365    +3.101    +2.402    +0.968
+sym_ready        +2.903    +4.284    +1.470    +0.479
+sts_ready        +0.564    +3.501    +2.968    +1.164
+sts\_ outputs    +3.320    +4.744    +1.161    +0.374
+dac\_ outputs    +17.179   +18.170   +1.342    +0.534
+fb\_ inputs      +16.092   +16.734   +0.589    +0.233
+scan_in          +3.638    +4.807    +0.751    +0.231
+scan_out         +1.826    +4.024    +2.486    +1.041
+===============  ========  ========  ========  ========
+
+Power with the workload's activity, typical corner, is 24.779 mW on the
+record run (limit 28.0 mW), 3.16 mW less than the base's 27.935 mW. The
+three buffer SRAMs take 5.695 mW against the base's six, 7.87 mW, because
+each access moves a word of two points in the transform. The hand-off
+views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) are built by
+``make mem-views`` into build/mem/views/. Its SDC folder holds the shared
+mode files and, in mem/, the derivative's func.sdc and shift.sdc with
+buffer_reads.sdc, the two-cycle read from the buffer SRAMs to their read
+registers, which the chip top must keep when it times the block flat.

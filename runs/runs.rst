@@ -162,6 +162,23 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 50   release run, five       release    +0.086 ns   0       +0.047 ns        5, 0, 3,  0      941,793 (speed  release 1.4, section 7
      levels, clean clone of  1.4        (speed              (speed grade)    2                grade)
      ``cfac5dc``                        grade)
+51   first tree of the       paired     +0.748 ns   0       +0.149 ns        1 edge    -      -               release 1.5, section 3
+     2048x64 derivative                 (global             (fast)
+                                        route)
+52   clock gates moved to    as 51      -           -       -                0         -      -               release 1.5, section 3
+     their registers
+53   write data gated by     paired,    +0.681 ns   0       +0.147 ns        0         -      928,679         release 1.5, section 3
+     byte                    write      (global             (fast)                            (global route)
+                             data by    route)
+                             byte
+54   SRAM clock buffers,     as 53      +0.384 ns   0       +0.099 ns        0         not    -               release 1.5, section 3
+     routed, sign-off                                       (fast)                     run
+     stopped before DRC
+55   SRAM clock lead         as 53      +0.365 ns   0       +0.090 ns        0         -      -               release 1.5, section 3
+     0.15 ns, routed                                        (fast)
+56   record run of the       as 53      +0.365 ns   0       +0.090 ns        0         0      926,449         release 1.5, section 4
+     2048x64 derivative,                                    (fast)
+     SIGNOFF PASS
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -232,3 +249,13 @@ setup. The global routes of runs 41 to 47 were not kept. The overflow of run
 section 2). Run 49 is the speed grade's record run. Run 50 is the release
 run of release 1.4, ``make signoff`` with the release bars in a clean clone,
 which ended SIGNOFF PASS on the five levels with every own check passing.
+
+Runs 51 onward belong to release 1.5, the derivative with 2048x64 buffers.
+Runs 51 to 53 judged its clock tree at global route, which never
+overflowed: the channel between buf2 and the north row got no tap because
+the placer had drawn its clock gates east, the write data registers hung on
+one gate each along a whole pin edge, and buf2's clock pin slowed a weak
+tree driver's net. Run 54 added the speed grade's SRAM clock buffers and was
+routed, and its sign-off passed every check that ended before it was stopped
+for run 55, which lowered the SRAM clock lead to 0.15 ns. Run 56 is the
+derivative's record run.

@@ -76,3 +76,19 @@ turtledove_exc_fast,setup_slack_ns,0.086297
 turtledove_exc_fast,synth_cells,43523
 turtledove_exc_fast,timed_endpoints,47964
 turtledove_exc_fast,wire_length_um,4.10791e+06
+turtledove_exc_mem,bench_cycles_per_sample,3
+turtledove_exc_mem,bench_underruns,0
+turtledove_exc_mem,cell_area_um2,926449
+turtledove_exc_mem,core_area_um2,4.66143e+06
+turtledove_exc_mem,die_area_um2,4.75589e+06
+turtledove_exc_mem,excepted_endpoints,10938
+turtledove_exc_mem,exceptions,11
+turtledove_exc_mem,hold_slack_ns,0.090254
+turtledove_exc_mem,max_delays_ns,9.7
+turtledove_exc_mem,multicycles,3
+turtledove_exc_mem,period_ns,9.708
+turtledove_exc_mem,power_mw,24.7793
+turtledove_exc_mem,setup_slack_ns,0.364831
+turtledove_exc_mem,synth_cells,43962
+turtledove_exc_mem,timed_endpoints,49044
+turtledove_exc_mem,wire_length_um,3.27719e+06

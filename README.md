@@ -7,18 +7,44 @@ stream with a root-raised-cosine and a half-band interpolator to 30.24 MS/s,
 and drives the DAC through a two-tap memory-polynomial predistorter whose gain
 tables adapt by sign-error LMS from captured feedback. It is one flat IHP
 SG13G2 block at 103 MHz with eight SRAM macros, delivered in three
-revisions, one derivative and one speed grade: the base, with spare cells;
+revisions, two derivatives and one speed grade: the base, with spare cells;
 the ECO revision, which adds the clip guard (CLIP_GUARD, interface section
 13.6) by a functional ECO on the routed base; the second ECO revision, which
 adds the guard's successor hold by a metal-only change on the spare cells;
 the compact derivative, turtledove_exc_compact, the base in a die of
-4.19 mm2 instead of 4.97 mm2; and the speed grade, turtledove_exc_fast, the
-second revision's function at 120.96 MHz in the base's slot. The specification is in `doc/` (`specification.rst`,
+4.19 mm2 instead of 4.97 mm2; the speed grade, turtledove_exc_fast, the
+second revision's function at 120.96 MHz in the base's slot; and the
+derivative with 2048x64 buffers, turtledove_exc_mem, the second revision's
+function with one 2048x64 SRAM for each IFFT buffer, five SRAMs in all, in a
+die of 4.76 mm2. The specification is in `doc/` (`specification.rst`,
 `interface.rst`, `integration.rst`, `design_review.rst`).
 
 ![Routed layout](runs/layout.jpg)
 
 ## Status
+
+Release 1.5 adds the derivative with 2048x64 buffers, `turtledove_exc_mem`:
+each IFFT buffer is one RM_IHPSG13_1P_2048x64_c2_bm_bist instead of two
+1024x64 macros, so the block has five SRAMs, with the second ECO revision's
+function, the base's spare plan and every target of the base at 103 MHz, in
+its own outline at 53% of its own first synthesis (2481.60 x 1916.46 um,
+4,755,887 um2, limit 4,800,000 um2); power at most 28.0 mW and cell area at
+most 940,000 um2. A word holds the points n and n + 1890, the transform
+reads and writes whole words on alternate cycles, and a buffer read is
+captured at the second edge after it, under a two-cycle multicycle from the
+three buffer SRAMs to their read registers that an assertion in the frame
+buffer holds in every simulation. The paired units are new files of the
+same module names in `rtl/paired/`, so the base's sources and netlist are
+untouched. The plan is in the specification (section 16) and its review in
+the design review (section 8), the settings in `flow/mem.mk` and its build
+folder is `build/mem/`. The record run (run 56, on commit `c7d2958` with the
+record files) ended **SIGNOFF PASS** (29 checks) with setup +0.365 ns, hold
++0.090 ns, 24.779 mW and 926,449 um2, and its own checks passed. The runs
+and fixes are in `runs/release_1.5.rst`, its layout picture is
+`runs/mem_layout.jpg` and the congestion maps of its global routes are
+`runs/mem_congestion_*.jpg`. The five released levels rebuild to the routed
+DEFs of release 1.4. The speed grade's commit race at its nominal clocks has
+a case of its own (open items).
 
 Release 1.4 adds the speed grade, `turtledove_exc_fast`: core_clk at
 120.96 MHz (8.267 ns, four times the converter clock, so that one PLL can
@@ -126,7 +152,10 @@ release 1.4 are `runs/release_1.4.rst` and rows 39 onward.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. The speed
+The figures below come from the runs named in the last column. The 2048x64
+derivative's come from its record run (run 56) and its own checks on that
+layout; its limits differ from the base's in the die area (at most
+4,800,000 um2) and cell area (at most 940,000 um2). The speed
 grade's come from its record run (run 49) and its own checks on that layout;
 its limits differ from the base's in the period (8.267 ns), the bounds
 (8.26 ns), power (at most 33.0 mW) and cell area (at most 1,000,000 um2). The
@@ -142,42 +171,59 @@ levels. Release 1.1's figures are those of its release run (commit
 `459bf4b`). The limits of the derivative equal the base's but for the die
 area, at most 4,200,000 um2.
 
-| target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | compact 1.3 | speed grade 1.4 | release 1.1 (base / ECO) | run |
-|---|---|---|---|---|---|---|---|---|
-| power, typical, workload activity | at most 28.0 mW | 27.935 mW | 27.962 mW | 27.963 mW | 27.063 mW | 29.658 mW (limit 33.0) | 27.28 / 27.31 mW | record run (power, goals) |
-| standard-cell area | at most 916,200 um2 | 913,968 um2 | 915,347 um2 | 915,347 um2 | 909,270 um2 | 941,793 um2 (limit 1,000,000) | 907,492 / 908,844 um2 | record run (placement, goals) |
-| setup, func, slow_1p08V_125C, 5% OCV, 0.29 ns uncertainty | slack >= 0 at 9.708 ns | +0.573 ns | +0.572 ns | +0.505 ns | +0.174 ns | +0.086 ns at 8.267 ns | +0.461 / +0.463 ns | record run (slack) |
-| reset bound in shift mode (9.7 ns) | slack >= 0 | +0.841 ns | +0.834 ns | +0.834 ns | +2.300 ns | +0.242 ns (8.26 ns) | +1.034 / +1.038 ns | record run (slack) |
-| hold, slow and fast, both modes | slack >= 0 | +0.084 ns (fast) | +0.084 ns (fast) | +0.084 ns (fast) | +0.068 ns (fast) | +0.046 ns (fast, shift) | +0.094 / +0.088 ns | record run (slack) |
-| loop paths closed with no multicycle or false-path exception | slack >= 0 | +1.454 ns setup, +0.221 ns hold (fast) | write enable +0.841 ns | write enable +0.504 ns, successor paths +4.789 setup, +0.770 hold (fast); previous-skip register +2.380 setup, +0.373 hold (fast) ns | +1.472 ns setup, +0.220 ns hold (fast) | +0.455 ns setup (read select), +0.836 ns hold (fast); successor paths +3.983 ns setup | guard's write enable +1.129 ns | `make loop-timing` on the record folders |
-| loop trace cycle-exact with the reference model | every pair at its cycle | 4,096 pairs (`make unit`) | 7,168 pairs (`make eco-unit`) | 10,240 pairs (`make eco2-unit`) | same netlist as the base | the second revision's sources (`make eco2-unit`) | same | CI |
-| core_clk insertion delay, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.015 ns | 2.203 ns | 2.123 ns | own checks (`make clock-check`) |
-| core_clk skew, slow, registers and SRAM clock pins | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.486 ns | 0.588 ns | 0.524 ns | same |
-| outline and die area | 1.3:1, at most 4,965,300 um2 | 2535.84 x 1958.04 um, 4,965,276 um2 | same (frozen) | same (frozen) | 2329.92 x 1799.28 um, 4,192,178 um2 (limit 4,200,000) | the base's, 4,965,276 um2 | same | record run (goals, frozen) |
-| pins, sides, order, shapes | those of release 1.0 | equal | equal | equal | sides, order, layers and shapes equal; places mapped onto the shorter edges | equal | equal | own checks (`make lef-pins`) |
-| spare set: kinds, counts, ties, distances | specification 11.5 | 17 dense (within 250 um of every loop, table and control register, 236 um worst), 37 sparse (every row point within 280 um, 267 um worst) | untouched | 11 used, the rest untouched | 14 dense (242 um worst), 30 sparse (266 um worst) | 16 dense (237 um worst), 38 sparse (269 um worst) | - | own checks (`make spare-check`) |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | same | same, change on Metal1 to Metal3 | Metal1 to Metal5 | Metal1 to Metal5 | same | record run (routing, frozen) |
-| static IR drop per rail | at most 3% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.060%, VSS 0.059% | VDD 0.066%, VSS 0.061% | 0.056%, 0.048% | record run (ir) |
-| DRC, LVS | clean | DRC 0 (density not checked), LVS pass | same | same | DRC 0 (density not checked), LVS pass | DRC 0 (density not checked), LVS pass | same | record run |
-| FIGURE underruns, nominal clocks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | test=workload |
-| FIGURE cycles_per_sample, conv_clk 27.8 ns | at most 3.4 | 3.000 | 3.000 | 3.000 | 3.000 | 3.000 (conv_clk 23.674 ns) | 3.000 | test=capacity |
-| coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.35%, 98.47% | 99.36%, 98.50% | 99.3%, 98.5% | record run |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | record run |
-| ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | - (no ECO) | - (no ECO) | 174 added | record run (frozen, goals) |
-| frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | - | - | same | record run (frozen) |
-| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | 11 min 39 s for all five levels at release 1.4, on a clean clone with no results of earlier runs | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst`, `runs/release_1.4.rst` |
-| cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,863 after synthesis, 348 spare cells | 43,523 after synthesis, 420 spare cells | 42,871 | synthesis log |
+| target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | compact 1.3 | speed grade 1.4 | 2048x64 derivative 1.5 | release 1.1 (base / ECO) | run |
+|---|---|---|---|---|---|---|---|---|---|
+| power, typical, workload activity | at most 28.0 mW | 27.935 mW | 27.962 mW | 27.963 mW | 27.063 mW | 29.658 mW (limit 33.0) | 24.779 mW | 27.28 / 27.31 mW | record run (power, goals) |
+| standard-cell area | at most 916,200 um2 | 913,968 um2 | 915,347 um2 | 915,347 um2 | 909,270 um2 | 941,793 um2 (limit 1,000,000) | 926,449 um2 (limit 940,000) | 907,492 / 908,844 um2 | record run (placement, goals) |
+| setup, func, slow_1p08V_125C, 5% OCV, 0.29 ns uncertainty | slack >= 0 at 9.708 ns | +0.573 ns | +0.572 ns | +0.505 ns | +0.174 ns | +0.086 ns at 8.267 ns | +0.365 ns | +0.461 / +0.463 ns | record run (slack) |
+| reset bound in shift mode (9.7 ns) | slack >= 0 | +0.841 ns | +0.834 ns | +0.834 ns | +2.300 ns | +0.242 ns (8.26 ns) | +1.846 ns | +1.034 / +1.038 ns | record run (slack) |
+| hold, slow and fast, both modes | slack >= 0 | +0.084 ns (fast) | +0.084 ns (fast) | +0.084 ns (fast) | +0.068 ns (fast) | +0.046 ns (fast, shift) | +0.090 ns (fast) | +0.094 / +0.088 ns | record run (slack) |
+| loop paths closed with no multicycle or false-path exception | slack >= 0 | +1.454 ns setup, +0.221 ns hold (fast) | write enable +0.841 ns | write enable +0.504 ns, successor paths +4.789 setup, +0.770 hold (fast); previous-skip register +2.380 setup, +0.373 hold (fast) ns | +1.472 ns setup, +0.220 ns hold (fast) | +0.455 ns setup (read select), +0.836 ns hold (fast); successor paths +3.983 ns setup | +0.874 ns setup (read select), +0.380 ns hold (fast); successor paths +4.654 ns setup | guard's write enable +1.129 ns | `make loop-timing` on the record folders |
+| loop trace cycle-exact with the reference model | every pair at its cycle | 4,096 pairs (`make unit`) | 7,168 pairs (`make eco-unit`) | 10,240 pairs (`make eco2-unit`) | same netlist as the base | the second revision's sources (`make eco2-unit`) | the second revision's loop unit, unchanged (`make eco2-unit`) | same | CI |
+| core_clk insertion delay, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.015 ns | 2.203 ns | 1.894 ns | 2.123 ns | own checks (`make clock-check`) |
+| core_clk skew, slow, registers and SRAM clock pins | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.486 ns | 0.588 ns | 0.300 ns | 0.524 ns | same |
+| outline and die area | 1.3:1, at most 4,965,300 um2 | 2535.84 x 1958.04 um, 4,965,276 um2 | same (frozen) | same (frozen) | 2329.92 x 1799.28 um, 4,192,178 um2 (limit 4,200,000) | the base's, 4,965,276 um2 | 2481.60 x 1916.46 um, 4,755,887 um2 (limit 4,800,000) | same | record run (goals, frozen) |
+| pins, sides, order, shapes | those of release 1.0 | equal | equal | equal | sides, order, layers and shapes equal; places mapped onto the shorter edges | equal | sides, order, layers and shapes equal; places mapped onto the new edges | equal | own checks (`make lef-pins`) |
+| spare set: kinds, counts, ties, distances | specification 11.5 | 17 dense (within 250 um of every loop, table and control register, 236 um worst), 37 sparse (every row point within 280 um, 267 um worst) | untouched | 11 used, the rest untouched | 14 dense (242 um worst), 30 sparse (266 um worst) | 16 dense (237 um worst), 38 sparse (269 um worst) | 15 dense (240 um worst), 34 sparse (265 um worst) | - | own checks (`make spare-check`) |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | same | same, change on Metal1 to Metal3 | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | same | record run (routing, frozen) |
+| static IR drop per rail | at most 3% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.056%, VSS 0.111% | VDD 0.060%, VSS 0.059% | VDD 0.066%, VSS 0.061% | VDD 0.050%, VSS 0.040% | 0.056%, 0.048% | record run (ir) |
+| DRC, LVS | clean | DRC 0 (density not checked), LVS pass | same | same | DRC 0 (density not checked), LVS pass | DRC 0 (density not checked), LVS pass | DRC 0 (density not checked), LVS pass | same | record run |
+| FIGURE underruns, nominal clocks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | test=workload |
+| FIGURE cycles_per_sample, conv_clk 27.8 ns | at most 3.4 | 3.000 | 3.000 | 3.000 | 3.000 | 3.000 (conv_clk 23.674 ns) | 3.000 | 3.000 | test=capacity |
+| coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.35%, 98.47% | 99.36%, 98.50% | 99.36%, 98.52% | 99.3%, 98.5% | record run |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 12 of 12 targeted mutants of the paired units | 28 of 30, 18 of 20 | record run |
+| ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | - (no ECO) | - (no ECO) | - (no ECO) | 174 added | record run (frozen, goals) |
+| frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | - | - | - | same | record run (frozen) |
+| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | 11 min 39 s for all five levels at release 1.4, on a clean clone with no results of earlier runs | timed at the release (`runs/release_1.5.rst`) | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst`, `runs/release_1.4.rst` |
+| cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,863 after synthesis, 348 spare cells | 43,523 after synthesis, 420 spare cells | 43,962 after synthesis (sign-off's count), 384 spare cells, 5 SRAMs | 42,871 | synthesis log |
 
 ## Open items
 
-- At the speed grade's nominal clocks the locked bench's registers run fails
-  its own stimulus check ("commit race did not straddle the start or end of
-  block 2 (0 of 16 ignored)"), because the race is placed in core cycles
-  after a DAC word and ends before its block at 8.267 ns. That run keeps the
-  base's clock ratio (conv_clk 28.160 ns), and the capacity run does too
-  (23.674 ns), since 27.8 ns no longer outpaces the core. The speed grade's
-  answer to a commit race at the nominal ratio is not shown by the top-level
-  bench (`runs/release_1.4.rst`, section 8).
+- The 2048x64 derivative's two-cycle buffer read rests on the SRAM's output
+  holding through the write or idle edge between a read and its capture,
+  which the datasheet's timing diagram and the behavioural model show and
+  which static timing cannot check (the Liberty arc from the clock to DOUT
+  has no condition). The assertion in the paired frame buffer holds the
+  access pattern in every simulation; nothing holds the macro itself to it.
+- The derivative's narrowest margins: setup +0.365 ns on the symbol inputs,
+  hold +0.090 ns at the fast corner on a buffer SRAM's write data, skew
+  0.300 ns. Three sign-off mutants survive in its draw, within the bars: a
+  synchronizer first stage without reset, the drain position counter's
+  restart term, and a token stage of the IFFT engine stuck at 1, the last
+  two changing nothing in any run that the design makes
+  (`runs/release_1.5.rst`, section 2).
+- The derivative's frame buffer leaves the unreachable drain index 3 free
+  for the boost, where the second ECO revision names buffer 1 for its
+  metal-only comparison.
+- At the speed grade's nominal clocks the locked bench's registers run still
+  fails its own stimulus check ("commit race did not straddle the start or
+  end of block 2 (0 of 16 ignored)"), so that run keeps the base's clock
+  ratio (conv_clk 28.160 ns), and the capacity run does too (23.674 ns),
+  since 27.8 ns no longer outpaces the core. The registers_4to1 case places
+  the race for the nominal clocks and passes (9 of 16 commits ignored), but
+  it runs as an extra bench, which coverage and mutants run and a release
+  run does not count, because the bench list already has the twelve runs
+  that sign-off takes (`runs/release_1.5.rst`, section 6).
 - The speed grade's narrowest margins: skew 0.588 ns of 0.6 ns, hold
   +0.046 ns on the symbol inputs in shift mode at the fast corner, setup
   +0.086 ns on fb_ram's read and about +0.10 ns on the symbol and status
