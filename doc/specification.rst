@@ -1684,7 +1684,8 @@ the clock pin's energies by the separate duties of its pins. Scaled the same
 way, the derivative's buffer SRAMs take about 6.1 mW, 1.7 mW less than the
 base's. The paired datapath and the pin registers add about 0.3 mW, so the
 derivative is estimated at 27.9 - 1.7 + 0.3 = about 26.5 mW against
-28.0 mW. One point an access would instead take 52,920 accesses at the larger
+28.0 mW. The derivative's record run measured 24.779 mW, of which the buffer
+SRAMs took 5.695 mW. One point an access would instead take 52,920 accesses at the larger
 energies, about 13.4 mW counted or 10.7 mW scaled, and miss the bound by
 about 2.8 mW. Power is judged by the sign-off
 power check on each routed attempt.

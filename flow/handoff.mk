@@ -106,14 +106,15 @@ views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_S
 # ------------------------------------------------------------------------------
 
 SIGNOFF_DIR_OUT     = build/signoff
-REVISIONS           = $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_eco2 $(DESIGN_NAME)_compact \
-                      $(DESIGN_NAME)_fast $(DESIGN_NAME)_mem
+REVISIONS           = $(DESIGN_NAME)_mem $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_eco2 \
+                      $(DESIGN_NAME)_compact $(DESIGN_NAME)_fast
 
-# The three revisions, the compact derivative, the speed grade and the
-# derivative with 2048x64 buffers are judged at the same time, each on two
-# cores, with the release bars, so that nothing may stay open.
+# The six levels are judged with the release bars, so that nothing may stay
+# open, three at a time on four cores each. Six at once ran the machine's
+# 47 GB out of memory, and the kernel stopped one of them.
 SIGNOFF_FLAGS      ?= --release
-SIGNOFF_THREADS    ?= 2
+SIGNOFF_THREADS    ?= 4
+SIGNOFF_PARALLEL   ?= 3
 
 # The verdict is read from each log, so a run that stops before its last line
 # fails too. The own checks of both revisions run after sign-off whatever its
@@ -123,11 +124,9 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
          mem-views
 	mkdir -p $(SIGNOFF_DIR_OUT)
 	rm -f $(SIGNOFF_DIR_OUT)/*.failed
-	for revision in $(REVISIONS); do \
-	    signoff run signoff/$$revision.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_OUT)/$$revision \
-	        -j $(SIGNOFF_THREADS) > $(SIGNOFF_DIR_OUT)/$$revision.log 2>&1 & \
-	done; \
-	wait
+	printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_PARALLEL) -I {} sh -c \
+	    'signoff run signoff/{}.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_OUT)/{} -j $(SIGNOFF_THREADS) \
+	        > $(SIGNOFF_DIR_OUT)/{}.log 2>&1; true'
 	for revision in $(REVISIONS); do tail -12 $(SIGNOFF_DIR_OUT)/$$revision.log; done
 	$(MAKE) --no-print-directory -k own-checks || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
 	$(MAKE) --no-print-directory -k eco-checks || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed
