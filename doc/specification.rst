@@ -1345,6 +1345,11 @@ the bench reports as a race that needs adjusting. It drives conv_clk at
 supply, and its 27.8 ns no longer is (the core supplies a word every 24.80 ns),
 so it drives 23.674 ns. The bench, its cases and every other run, the workload
 for power included, are those of the second revision at the nominal clocks.
+The registers_4to1 case of the vector generator places the race for the
+nominal clocks (the race waits for DAC word 18,300 and idles 132 cycles, and
+9 of 16 commits are ignored). It runs as an extra bench of the speed grade,
+which coverage and mutants run and a release run does not count, because
+the bench list already holds the twelve runs that sign-off takes.
 
 The first synthesis at 8.267 ns gave 43,531 cells by its own count (43,523 as
 sign-off counts them, against 42,919 for the second revision at 9.708 ns),

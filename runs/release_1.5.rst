@@ -272,3 +272,96 @@ so the case runs as an extra bench of the speed grade's configuration, which
 coverage and mutants run (CI's fast-function) and a release run does not.
 The registers run at the base's ratio stays. Every other case regenerated
 byte-identical in all three source trees.
+
+7 Release run
+=============
+
+The first release attempt (run 57, ``make signoff THREADS=8`` in a clean
+clone of ``e0d2acb``) judged the six levels at once, each on two cores. The
+kernel ran out of memory 12 minutes into sign-off and stopped the ECO
+revision's run (a sign-off process of 6.4 GB resident, of 47 GB):
+
+::
+
+  Out of memory: Killed process 29512 (python3) total-vm:10462860kB, anon-rss:6465432kB
+
+Its log ends after the grid check with no verdict, which make signoff counts
+as a failure. When the attempt was stopped, turtledove_exc and
+turtledove_exc_compact had ended SIGNOFF PASS (30 checks each), and the
+derivative had passed 27 checks, DRC and LVS among them, with mutants still
+running. make signoff now judges three levels at a time on four cores each
+(SIGNOFF_PARALLEL), the derivative first.
+
+The release run (run 58) is ``make signoff THREADS=8`` in a clean clone of
+``bc42585`` under /work, build/ linked to a new empty folder, with an empty
+HOME and the lock compared (``signoff lock``: LOCK PASS). It rebuilt the six
+levels from the sources to GDS, pictures and views, judged them with
+``signoff run --release`` three at a time on four cores each, and ran the own
+checks of all six, in 55 min 13 s. Every level ended SIGNOFF PASS with its
+goals judged and the record check within 2% of runs/signoff.csv, and every
+own check passed:
+
+::
+
+  turtledove_exc_mem   SIGNOFF PASS turtledove_exc_mem: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  turtledove_exc       SIGNOFF PASS turtledove_exc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  turtledove_exc_eco   SIGNOFF PASS turtledove_exc_eco: 32 passed; not applicable: levels, faults
+  turtledove_exc_eco2  SIGNOFF PASS turtledove_exc_eco2: 31 passed; not applicable: rebuilt, levels, faults
+  turtledove_exc_compact SIGNOFF PASS turtledove_exc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  turtledove_exc_fast  SIGNOFF PASS turtledove_exc_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  own_checks           PASS
+  eco_checks           PASS
+  eco2_checks          PASS
+  compact_checks       PASS
+  fast_checks          PASS
+  mem_checks           PASS
+
+The routed DEFs of the clone are listed below. The five released levels'
+equal release 1.4's, and the derivative's equals the record run's.
+
+==========================  ================================
+level                       routed DEF (md5)
+==========================  ================================
+turtledove_exc              e3070b3640c2981023c3f84cad3566c4
+turtledove_exc_eco          1e9279653145b6da307dd97714267b4f
+turtledove_exc_eco2         16dd053e5cbed61f09c161300c76916d
+turtledove_exc_compact      71375c20ee8ac1f79bc0e00ece681bbc
+turtledove_exc_fast         78755017f4d660da145dc999fef2ccc0
+turtledove_exc_mem          baa9d9cfa7d67d5ae4975b04949da320
+==========================  ================================
+
+The derivative's figures equal its record run's: setup +0.365 ns, hold
++0.090 ns, 24.779 mW, 926,449 um2, die 4,755,887 um2, insertion 1.894 ns and
+skew 0.300 ns.
+
+8 CI
+====
+
+CI (``.ci/run``, which calls ``make ci``) ran on a clean clone of
+``bc42585`` under /work with build/ linked to a new empty folder, an empty
+HOME and THREADS=4, on a machine that ran nothing else, after the release
+run. No results of earlier runs were present: the build folder was new, and
+no tool keeps results between runs on this machine. It passed 23 steps in
+15 min 25 s. The derivative adds mem-place (16 s), mem-check (1 s),
+mem-equiv (16 s, equivalence EQUIVALENT), mem-early (33 s), mem-unit (12 s),
+mem-mutants (116 s) and mem-function, which runs beside the four other
+function checks in the functions step (527 s for the five). The speed
+grade's registers_4to1 case ran in fast-function's coverage and mutants
+("commit race at table set 1, 9 of 16 commits ignored from commit 0").
+
+9 Not checked
+=============
+
+- Static timing cannot show that the 2048x64 leaves DOUT unchanged through
+  the write or idle edge between a read and its capture, because its Liberty
+  arc from the clock to DOUT has no condition. The datasheet's timing diagram
+  and the behavioural model show it, and the assertion holds only the access
+  pattern.
+- The paired unit testbench's forced unknown output models a late read for
+  one cycle only. It does not model the 2048x64's real output timing.
+- The derivative's top-level coverage and mutants come from the locked bench,
+  in which the frame buffer's role changes happen at the bench's own frame
+  timing. The owner changes with a read in flight are counted by the unit
+  testbench (at least 4 edges at each of 12 changes), not by the top level.
+- DRC does not check density, LVS treats the SRAMs as the kit's black boxes,
+  and power leaves out glitch power, as for every level.

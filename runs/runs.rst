@@ -179,6 +179,13 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 56   record run of the       as 53      +0.365 ns   0       +0.090 ns        0         0      926,449         release 1.5, section 4
      2048x64 derivative,                                    (fast)
      SIGNOFF PASS
+57   release attempt, six    release    -           -       -                -         -      -               release 1.5, section 7
+     levels at once, ECO     1.5
+     revision's run stopped  candidate
+     out of memory
+58   release run, six        release    +0.365 ns   0       +0.090 ns        0         0      926,449         release 1.5, section 7
+     levels, clean clone of  1.5        (2048x64)           (2048x64)                         (2048x64)
+     ``bc42585``
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -258,4 +265,8 @@ one gate each along a whole pin edge, and buf2's clock pin slowed a weak
 tree driver's net. Run 54 added the speed grade's SRAM clock buffers and was
 routed, and its sign-off passed every check that ended before it was stopped
 for run 55, which lowered the SRAM clock lead to 0.15 ns. Run 56 is the
-derivative's record run.
+derivative's record run. Run 57, the first release attempt, judged the six
+levels at once and ran out of memory. Run 58 is the release run of release
+1.5, ``make signoff`` with the release bars in a clean clone, three levels at
+a time, which ended SIGNOFF PASS on the six levels with every own check
+passing.

@@ -46,6 +46,22 @@ and fixes are in `runs/release_1.5.rst`, its layout picture is
 DEFs of release 1.4. The speed grade's commit race at its nominal clocks has
 a case of its own (open items).
 
+Release 1.5 is commit `bc42585`. One `make signoff THREADS=8` in a clean
+clone of that commit (under the locked limits, with an empty HOME) rebuilt
+the six levels from the sources to GDS, pictures and views, judged them with
+the sign-off command's release bars three at a time, and ran the own checks
+of all six, in 55 minutes (run 58): **SIGNOFF PASS** for `turtledove_exc`
+(30 checks), `turtledove_exc_eco` (32), `turtledove_exc_eco2` (31),
+`turtledove_exc_compact` (30), `turtledove_exc_fast` (30) and
+`turtledove_exc_mem` (30), with the power, area and die-area goals judged,
+and every own check passed (`runs/release_1.5.rst`, section 7). Its figures
+equal those of the record runs in `runs/signoff.csv`, and its routed DEFs
+equal the working tree's: the five released levels' those of release 1.4,
+and the derivative's `baa9d9cfa7d67d5ae4975b04949da320`. A first attempt
+that judged the six levels at once ran the machine out of memory, so
+`make signoff` now judges three at a time. CI (`make ci`, 23 steps) passed in 15 min 25 s on a clean clone at THREADS=4 with no results of earlier runs at hand. Later commits add
+records and documents only.
+
 Release 1.4 adds the speed grade, `turtledove_exc_fast`: core_clk at
 120.96 MHz (8.267 ns, four times the converter clock, so that one PLL can
 feed both), with the second ECO revision's function and the base's spare
@@ -144,11 +160,13 @@ runs (runs 25 and 26), whose figures the release commit carries in
 and the spare handling of the own equivalence targets, which `make signoff`
 does not run.
 
-Release 1.3 (commit `924aa57`), release 1.2 (commit `46d24d2`), release 1.1
-(commit `459bf4b`) and release 1.0 (commit `e772bf2`) stay buildable at their
-commits, and their records are as they were. The records of release 1.3 are
-`runs/release_1.3.rst` and rows 29 to 38 of `runs/runs.rst`, and those of
-release 1.4 are `runs/release_1.4.rst` and rows 39 onward.
+Release 1.4 (commit `cfac5dc`), release 1.3 (commit `924aa57`), release 1.2
+(commit `46d24d2`), release 1.1 (commit `459bf4b`) and release 1.0 (commit
+`e772bf2`) stay buildable at their commits, and their records are as they
+were. The records of release 1.3 are `runs/release_1.3.rst` and rows 29 to
+38 of `runs/runs.rst`, those of release 1.4 `runs/release_1.4.rst` and rows
+39 to 50, and those of release 1.5 `runs/release_1.5.rst` and rows 51
+onward.
 
 ## Targets and results
 
@@ -167,8 +185,9 @@ change). The release run (run 28, the clean-clone `make signoff` of commit
 `46d24d2`) gave the same figures. The compact derivative's figures come from
 its own record run, run 37, and its own checks on that layout, and the
 release run of release 1.3 (run 38) gave the same figures for all four
-levels. Release 1.1's figures are those of its release run (commit
-`459bf4b`). The limits of the derivative equal the base's but for the die
+levels. The release run of release 1.5 (run 58) gave the record runs'
+figures for all six levels. Release 1.1's figures are those of its release
+run (commit `459bf4b`). The limits of the derivative equal the base's but for the die
 area, at most 4,200,000 um2.
 
 | target | specification | base 1.2 | ECO revision 1.2 | second ECO revision 1.2 | compact 1.3 | speed grade 1.4 | 2048x64 derivative 1.5 | release 1.1 (base / ECO) | run |
@@ -194,7 +213,7 @@ area, at most 4,200,000 um2.
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 12 of 12 targeted mutants of the paired units | 28 of 30, 18 of 20 | record run |
 | ECO cells added plus moved | at most 250 | - | 175 added, 0 moved (57 removed) | 0 added, removed, moved or resized | - (no ECO) | - (no ECO) | - (no ECO) | 174 added | record run (frozen, goals) |
 | frozen items | clock tree, macros, grid, pins, outline | - | held, with the five new clock sinks and 57 removed cells as listed exceptions | every cell and place, clock tree, pins, outline, Metal4 to TopMetal1 | - | - | - | same | record run (frozen) |
-| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | 11 min 39 s for all five levels at release 1.4, on a clean clone with no results of earlier runs | timed at the release (`runs/release_1.5.rst`) | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst`, `runs/release_1.4.rst` |
+| CI (`make ci`), idle machine, THREADS=4 | about 20 minutes | 12 min 25 s at release 1.2 | (included) | (included) | 13 min 1 s for all four levels at release 1.3 | 11 min 39 s for all five levels at release 1.4, on a clean clone with no results of earlier runs | 15 min 25 s for all six levels at release 1.5, on a clean clone with no results of earlier runs | 15 min 19 s | `runs/release_1.2.rst`, `runs/release_1.3.rst`, `runs/release_1.4.rst`, `runs/release_1.5.rst` |
 | cells | about 35,000 planned (limit 70,000) | 42,863 after synthesis, 426 spare cells | +175, -57 | 11 spare cells used | 42,863 after synthesis, 348 spare cells | 43,523 after synthesis, 420 spare cells | 43,962 after synthesis (sign-off's count), 384 spare cells, 5 SRAMs | 42,871 | synthesis log |
 
 ## Open items
