@@ -6,6 +6,10 @@ VIEWS_DIR          ?= $(LEVEL_DIR)/views
 VIEWS_DB           ?= $(ROUTE_DB)
 VIEWS_GDS          ?= $(FINAL_GDS)
 VIEWS_WORK          = $(VIEWS_DIR)/work
+VIEW_LEF            = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_NETLIST        = $(VIEWS_DIR)/$(DESIGN_NAME).v
+VIEW_PHYSICAL_NETLIST = $(VIEWS_DIR)/$(DESIGN_NAME).pg.v
+VIEW_GDS            = $(VIEWS_DIR)/$(DESIGN_NAME).gds
 
 .PHONY: views signoff
 
@@ -25,58 +29,166 @@ fast_libraries      = $(FAST_LIB) $(MACRO_FAST_LIBS)
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The chip reads the functional constraints as they stand, with the files
-# that func.sdc sources beside it.
-# A level with mode files of its own (HANDOFF_LEVEL_SDC, a folder under
-# constraints) hands them over in that folder beside the shared ones.
+# The block's own mode files stay as sign-off reads them. Each mode's sources
+# are copied once as handed over and once for the timing models.
 HANDOFF_SDC         = func shift clocks ports crossings
 HANDOFF_LEVEL_SDC  ?=
 HANDOFF_LEVEL_FILES ?= func shift
 HANDOFF_SOURCES     = $(foreach name,$(HANDOFF_SDC),constraints/$(name).sdc) \
                       $(if $(HANDOFF_LEVEL_SDC),$(foreach name,$(HANDOFF_LEVEL_FILES),constraints/$(HANDOFF_LEVEL_SDC)/$(name).sdc))
-VIEW_SDC_FILES      = $(patsubst constraints/%,$(VIEWS_DIR)/sdc/%,$(HANDOFF_SOURCES))
-MODEL_SDC_DIR       = $(VIEWS_WORK)/sdc
-MODEL_SDC           = $(MODEL_SDC_DIR)/$(if $(HANDOFF_LEVEL_SDC),$(HANDOFF_LEVEL_SDC)/)func.sdc
+VIEW_MODES          = func shift
+MODE_TOP            = $(if $(HANDOFF_LEVEL_SDC),$(HANDOFF_LEVEL_SDC)/)$(1).sdc
+MODE_SDC            = $(VIEWS_WORK)/sdc/$(1)/$(call MODE_TOP,$(1))
+MODEL_SDC           = $(VIEWS_WORK)/model_sdc/$(1)/$(call MODE_TOP,$(1))
 
-$(VIEW_SDC_FILES): $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Shift leaves scan_mode free at the boundary. The chip's test controller
+# drives it, so the shift models keep its arcs through the reset bypass.
+$(call MODE_SDC,func) $(call MODE_SDC,shift): $(VIEWS_WORK)/sdc/%: $(HANDOFF_SOURCES)
+	mode=$$(echo $* | cut -d/ -f1); \
+	for file in $^; do \
+	    target=$(VIEWS_WORK)/sdc/$$mode/$${file#constraints/}; \
+	    mkdir -p $$(dirname $$target); \
+	    if [ $$mode = shift ]; then \
+	        sed -E '/^[[:space:]]*set_case_analysis[[:space:]]+1[[:space:]]+\[get_ports scan_mode\]/d' $$file > $$target; \
+	    else \
+	        cp $$file $$target; \
+	    fi; \
+	done
+	! grep -rn 'set_case_analysis 1 \[get_ports scan_mode\]' $(VIEWS_WORK)/sdc/shift 2> /dev/null
 
 # The timing models are written without port drivers. A driving cell would be
 # counted into every arc from its port, the clock ports' too, and the chip
 # adds its own drivers on top.
-$(MODEL_SDC): $(HANDOFF_SOURCES)
-	for file in $^; do \
-	    target=$(MODEL_SDC_DIR)/$${file#constraints/}; \
+$(call MODEL_SDC,func) $(call MODEL_SDC,shift): $(VIEWS_WORK)/model_sdc/%: $(VIEWS_WORK)/sdc/%
+	mode=$$(echo $* | cut -d/ -f1); \
+	for file in $$(find $(VIEWS_WORK)/sdc/$$mode -name '*.sdc'); do \
+	    target=$(VIEWS_WORK)/model_sdc/$${file#$(VIEWS_WORK)/sdc/}; \
 	    mkdir -p $$(dirname $$target); \
 	    sed -E '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $$target; \
 	done
-	! grep -rn set_driving_cell $(MODEL_SDC_DIR)
+	! grep -rn set_driving_cell $(VIEWS_WORK)/model_sdc
+
+# The handed-over SDC of each mode is written out of the routed session with
+# the three corners loaded, so the port budgets name the register nearest the
+# mean clock arrival at every corner and need no sign-off package.
+VIEW_CONSTRAINTS    = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+define mode_constraints
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc $(VIEWS_WORK)/$(1)_arrivals.txt &: $(VIEWS_DB) $(VIEW_SPEF) $(call MODE_SDC,$(1)) \
+        flow/views_constraints.tcl
+	VIEW_DB=$(VIEWS_DB) VIEW_SDC=$(call MODE_SDC,$(1)) VIEW_SPEF_DIR=$(VIEWS_DIR) \
+	    VIEW_SLOW_LIBRARIES="$(slow_libraries)" VIEW_TYP_LIBRARIES="$(typ_libraries)" \
+	    VIEW_FAST_LIBRARIES="$(fast_libraries)" \
+	    VIEW_CONSTRAINTS=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc VIEW_ARRIVALS=$(VIEWS_WORK)/$(1)_arrivals.txt \
+	    $$(LAYOUT) $$(LAYOUT_LOG) $(VIEWS_WORK)/constraints_$(1).log flow/views_constraints.tcl
+	! grep -E '$$(LAYOUT_LOG_FAILURES)' $(VIEWS_WORK)/constraints_$(1).log
+	! grep -n 'signoff\|at_mean_arrival' $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(mode))))
 
 # ------------------------------------------------------------------------------
 # Timing models and parasitics
 # ------------------------------------------------------------------------------
 
-# Each corner is written in a session of its own. A fast model written with
+# Parasitics are extracted once a corner. Each model is written in a session
+# of its own, for one mode with one corner loaded: a fast model written with
 # the slow corner loaded as well took the slow corner's minimum periods.
-VIEW_LIBERTY        = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 VIEW_SPEF           = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_RUNS           = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+run_mode            = $(word 1,$(subst _, ,$(1)))
+run_corner          = $(word 2,$(subst _, ,$(1)))
+run_name            = $(DESIGN_NAME)_$(if $(filter shift,$(call run_mode,$(1))),shift_)$(call run_corner,$(1))
+VIEW_LIBERTY        = $(foreach run,$(filter func_%,$(VIEW_RUNS)),$(VIEWS_DIR)/$(call run_name,$(run)).lib)
+VIEW_SHIFT_LIBERTY  = $(foreach run,$(filter shift_%,$(VIEW_RUNS)),$(VIEWS_DIR)/$(call run_name,$(run)).lib)
+RAW_DIR             = $(VIEWS_WORK)/raw
+PORTS_DIR           = $(VIEWS_WORK)/ports
+BOUNDARY_DIR        = $(VIEWS_WORK)/boundary
+slow_cells          = $(SLOW_LIB)
+typ_cells           = $(TYPICAL_LIB)
+fast_cells          = $(FAST_LIB)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) $(MODEL_SDC) flow/views_timing.tcl
+$(VIEW_SPEF): $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) flow/views_timing.tcl
 	mkdir -p $(VIEWS_WORK)
-	VIEW_CORNER=$* VIEW_LIBRARIES="$($*_libraries)" VIEW_DB=$(VIEWS_DB) VIEW_SDC=$(MODEL_SDC) \
-	    VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
-	    $(LAYOUT) $(LAYOUT_LOG) $(VIEWS_WORK)/timing_$*.log flow/views_timing.tcl
-	! grep -E '$(LAYOUT_LOG_FAILURES)' $(VIEWS_WORK)/timing_$*.log
+	VIEW_CORNER=$* VIEW_LIBRARIES="$($*_libraries)" VIEW_DB=$(VIEWS_DB) \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
+	    $(LAYOUT) $(LAYOUT_LOG) $(VIEWS_WORK)/extract_$*.log flow/views_timing.tcl
+	! grep -E '$(LAYOUT_LOG_FAILURES)' $(VIEWS_WORK)/extract_$*.log
+
+$(PORTS_DIR)/wrapper.v: $(VIEW_NETLIST) flow/checks/model_wrapper.py
+	mkdir -p $(@D)
+	python3 flow/checks/model_wrapper.py $< --top $(DESIGN_NAME) --instance u_block --out $@
+
+# ------------------------------------------------------------------------------
+# Port correction of the models
+# ------------------------------------------------------------------------------
+
+# The model's arcs start at its pins, but the chip drives each pin into the
+# port net's whole load as one capacitance. That error is measured on the
+# routed block for the hand-off driving cells, and taken out of the arcs
+# together with any optimism of the writer's tables and the clock latency that
+# the arcs of the reset ports hold; the integration notes give the figures.
+MODEL_EXCEPTIONS   ?= core_rst_n conv_rst_n
+MODEL_VIEW_LIMIT   ?= 0.15
+MODEL_WRITER_LIMIT ?= 0.003
+MODEL_LATENCY_LIMIT ?= 2.7
+
+define model_run
+$(RAW_DIR)/$(1).lib: $(VIEWS_DIR)/$(DESIGN_NAME)_$(call run_corner,$(1)).spef $(call MODEL_SDC,$(call run_mode,$(1))) \
+        flow/views_timing.tcl
+	mkdir -p $(RAW_DIR)
+	VIEW_CORNER=$(call run_corner,$(1)) VIEW_MODE=$(call run_mode,$(1)) VIEW_DB=$(VIEWS_DB) \
+	    VIEW_LIBRARIES="$($(call run_corner,$(1))_libraries)" VIEW_SDC=$(call MODEL_SDC,$(call run_mode,$(1))) \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call run_corner,$(1)).spef VIEW_LIBERTY=$$@ \
+	    VIEW_LIBRARY_NAME=$(call run_name,$(1)) \
+	    $$(LAYOUT) $$(LAYOUT_LOG) $(RAW_DIR)/$(1).log flow/views_timing.tcl
+	! grep -E '$$(LAYOUT_LOG_FAILURES)' $(RAW_DIR)/$(1).log
+
+$(PORTS_DIR)/ports_$(1).sdc $(PORTS_DIR)/internal_$(1).sdc $(PORTS_DIR)/bare_$(1).sdc &: \
+        $(VIEWS_DIR)/$(DESIGN_NAME)_$(call run_mode,$(1)).sdc flow/port_constraints.py
+	mkdir -p $(PORTS_DIR)
+	python3 flow/port_constraints.py $(VIEWS_DIR)/$(DESIGN_NAME)_$(call run_mode,$(1)).sdc \
+	    --arrivals $(VIEWS_WORK)/$(call run_mode,$(1))_arrivals.txt --corner $(call run_corner,$(1)) \
+	    --ports $(PORTS_DIR)/ports_$(1).sdc --internal $(PORTS_DIR)/internal_$(1).sdc --bare $(PORTS_DIR)/bare_$(1).sdc
+
+$(BOUNDARY_DIR)/flat_$(1).txt: $(PORTS_DIR)/ports_$(1).sdc $(VIEW_NETLIST) flow/checks/model_timing.tcl
+	mkdir -p $(BOUNDARY_DIR)
+	TIMING_KIND=flat TIMING_LIBRARIES="$($(call run_corner,$(1))_libraries)" TIMING_NETLIST=$(VIEW_NETLIST) \
+	    TIMING_TOP=$(DESIGN_NAME) TIMING_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call run_corner,$(1)).spef \
+	    TIMING_PORT_SDC=$(PORTS_DIR)/ports_$(1).sdc TIMING_INTERNAL_SDC=$(PORTS_DIR)/internal_$(1).sdc \
+	    TIMING_REPORT=$$@ $$(LAYOUT) $$(LAYOUT_LOG) $(BOUNDARY_DIR)/flat_$(1).log flow/checks/model_timing.tcl > /dev/null
+	! grep -E 'Error|$$(LAYOUT_LOG_FAILURES)' $(BOUNDARY_DIR)/flat_$(1).log
+
+$(BOUNDARY_DIR)/raw_$(1).txt: $(RAW_DIR)/$(1).lib $(PORTS_DIR)/ports_$(1).sdc $(PORTS_DIR)/wrapper.v flow/checks/model_timing.tcl
+	mkdir -p $(BOUNDARY_DIR)
+	TIMING_KIND=model TIMING_LIBRARIES="$($(call run_corner,$(1))_cells) $(RAW_DIR)/$(1).lib" \
+	    TIMING_NETLIST=$(PORTS_DIR)/wrapper.v TIMING_TOP=$(DESIGN_NAME)_wrapper TIMING_INSTANCE=u_block \
+	    TIMING_PORT_SDC=$(PORTS_DIR)/ports_$(1).sdc \
+	    TIMING_REPORT=$$@ $$(LAYOUT) $$(LAYOUT_LOG) $(BOUNDARY_DIR)/raw_$(1).log flow/checks/model_timing.tcl > /dev/null
+	! grep -E 'Error|$$(LAYOUT_LOG_FAILURES)' $(BOUNDARY_DIR)/raw_$(1).log
+
+$(BOUNDARY_DIR)/view_$(1).txt: $(BOUNDARY_DIR)/raw_$(1).txt $(PORTS_DIR)/bare_$(1).sdc flow/model_proxy.py \
+        flow/checks/model_timing.tcl
+	python3 flow/model_proxy.py $(PORTS_DIR)/bare_$(1).sdc --model-report $(BOUNDARY_DIR)/raw_$(1).txt \
+	    --out $(BOUNDARY_DIR)/view_$(1).sdc
+	TIMING_KIND=flat TIMING_LIBRARIES="$($(call run_corner,$(1))_libraries)" TIMING_NETLIST=$(VIEW_NETLIST) \
+	    TIMING_TOP=$(DESIGN_NAME) TIMING_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call run_corner,$(1)).spef \
+	    TIMING_PORT_SDC=$(BOUNDARY_DIR)/view_$(1).sdc TIMING_INTERNAL_SDC=$(PORTS_DIR)/internal_$(1).sdc \
+	    TIMING_REPORT=$$@ $$(LAYOUT) $$(LAYOUT_LOG) $(BOUNDARY_DIR)/view_$(1).log flow/checks/model_timing.tcl > /dev/null
+	! grep -E 'Error|$$(LAYOUT_LOG_FAILURES)' $(BOUNDARY_DIR)/view_$(1).log
+
+$(VIEWS_DIR)/$(call run_name,$(1)).lib: $(BOUNDARY_DIR)/flat_$(1).txt $(BOUNDARY_DIR)/view_$(1).txt \
+        flow/model_boundary.py
+	python3 flow/model_boundary.py $(RAW_DIR)/$(1).lib --flat $(BOUNDARY_DIR)/flat_$(1).txt \
+	    --chip-view $(BOUNDARY_DIR)/view_$(1).txt --model $(BOUNDARY_DIR)/raw_$(1).txt \
+	    --ports-sdc $(PORTS_DIR)/ports_$(1).sdc --view-limit $(MODEL_VIEW_LIMIT) --writer-limit $(MODEL_WRITER_LIMIT) \
+	    --exceptions $(MODEL_EXCEPTIONS) --exception-limit $(MODEL_LATENCY_LIMIT) \
+	    --out $$@ --table $(BOUNDARY_DIR)/corrections_$(1).txt
+endef
 
 # ------------------------------------------------------------------------------
 # Abstract, netlists and GDS
 # ------------------------------------------------------------------------------
 
-VIEW_LEF            = $(VIEWS_DIR)/$(DESIGN_NAME).lef
-VIEW_NETLIST        = $(VIEWS_DIR)/$(DESIGN_NAME).v
-VIEW_PHYSICAL_NETLIST = $(VIEWS_DIR)/$(DESIGN_NAME).pg.v
-VIEW_GDS            = $(VIEWS_DIR)/$(DESIGN_NAME).gds
 
 $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(VIEWS_DB) flow/views_abstract.tcl
 	mkdir -p $(VIEWS_WORK)
@@ -94,12 +206,87 @@ $(VIEW_GDS): $(VIEWS_GDS)
 
 # Each view is read back in a fresh session, so a view that loads only where
 # it was written fails here.
-views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_SDC_FILES) \
-       $(VIEW_LIBERTY) $(VIEW_SPEF) flow/checks/views_check.tcl
-	VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY="$(VIEW_LIBERTY)" VIEW_CORNERS="$(VIEW_CORNERS)" \
+views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_CONSTRAINTS) \
+       $(VIEW_LIBERTY) $(VIEW_SHIFT_LIBERTY) $(VIEW_SPEF) flow/checks/views_check.tcl
+	rm -rf $(VIEWS_DIR)/sdc
+	VIEW_LEF=$(VIEW_LEF) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    VIEW_LIBERTY="$(VIEW_LIBERTY)" VIEW_SHIFT_LIBERTY="$(VIEW_SHIFT_LIBERTY)" \
 	    $(LAYOUT) $(LAYOUT_LOG) $(VIEWS_WORK)/check.log flow/checks/views_check.tcl > /dev/null \
 	    || (grep -E 'FAIL|Error' $(VIEWS_WORK)/check.log; exit 1)
 	sed -n '/^views/,$$p' $(VIEWS_WORK)/check.log
+
+# ------------------------------------------------------------------------------
+# Models against the routed block
+# ------------------------------------------------------------------------------
+
+# For each mode and corner the routed netlist with its parasitics and a
+# one-instance wrapper of the model are timed under the same port
+# constraints, with the budgets moved onto the clock pins; see the
+# integration notes for the tolerance.
+MODEL_CHECK_DIR    ?= $(VIEWS_WORK)/model_check
+MODEL_TOLERANCE    ?= 0.010
+
+.PHONY: model-check
+
+$(MODEL_CHECK_DIR)/model_%.txt: $(VIEW_LIBERTY) $(VIEW_SHIFT_LIBERTY) $(PORTS_DIR)/ports_%.sdc $(PORTS_DIR)/wrapper.v \
+        flow/checks/model_timing.tcl
+	mkdir -p $(@D)
+	TIMING_KIND=model TIMING_LIBRARIES="$($(call run_corner,$*)_cells) $(VIEWS_DIR)/$(call run_name,$*).lib" \
+	    TIMING_NETLIST=$(PORTS_DIR)/wrapper.v TIMING_TOP=$(DESIGN_NAME)_wrapper TIMING_INSTANCE=u_block \
+	    TIMING_PORT_SDC=$(PORTS_DIR)/ports_$*.sdc \
+	    TIMING_REPORT=$@ $(LAYOUT) $(LAYOUT_LOG) $(MODEL_CHECK_DIR)/model_$*.log flow/checks/model_timing.tcl > /dev/null
+	! grep -E 'Error|$(LAYOUT_LOG_FAILURES)' $(MODEL_CHECK_DIR)/model_$*.log
+
+model-check: $(foreach run,$(VIEW_RUNS),$(MODEL_CHECK_DIR)/model_$(run).txt) flow/checks/model_compare.py
+	python3 flow/checks/model_compare.py --level $(notdir $(patsubst %/,%,$(dir $(VIEWS_DIR)))) \
+	    --tolerance $(MODEL_TOLERANCE) --summary $(MODEL_CHECK_DIR)/summary.txt \
+	    $(foreach run,$(VIEW_RUNS),--run $(call run_mode,$(run)) $(call run_corner,$(run)) \
+	        $(BOUNDARY_DIR)/flat_$(run).txt $(MODEL_CHECK_DIR)/model_$(run).txt $(VIEWS_DIR)/$(call run_name,$(run)).lib \
+	        --ports-sdc $(call run_mode,$(run)) $(call run_corner,$(run)) $(PORTS_DIR)/ports_$(run).sdc \
+	        --corrections $(call run_mode,$(run)) $(call run_corner,$(run)) $(BOUNDARY_DIR)/corrections_$(run).txt)
+
+# Two models written the wrong way must each fail, in the correction or in
+# the check: one with the slow corner loaded beside the fast one, and one
+# without the variation derates.
+FAULTS_DIR          = $(VIEWS_WORK)/faults
+FAULT_RUN           = func_fast
+
+.PHONY: model-faults
+
+model-faults: $(BOUNDARY_DIR)/flat_$(FAULT_RUN).txt $(PORTS_DIR)/wrapper.v flow/checks/model_faults.tcl
+	mkdir -p $(FAULTS_DIR)
+	@for kind in corners derates; do \
+	    FAULT_KIND=$$kind FAULT_CORNER=fast FAULT_LIBRARIES="$(fast_libraries)" \
+	        FAULT_SLOW_LIBRARIES="$(slow_libraries)" FAULT_DB=$(VIEWS_DB) FAULT_SDC=$(call MODEL_SDC,func) \
+	        FAULT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef FAULT_SLOW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef \
+	        FAULT_LIBRARY_NAME=$(DESIGN_NAME)_fast FAULT_LIBERTY=$(FAULTS_DIR)/$$kind.lib \
+	        $(LAYOUT) $(LAYOUT_LOG) $(FAULTS_DIR)/$$kind.log flow/checks/model_faults.tcl > /dev/null || exit 1; \
+	    TIMING_KIND=model TIMING_LIBRARIES="$(fast_cells) $(FAULTS_DIR)/$$kind.lib" \
+	        TIMING_NETLIST=$(PORTS_DIR)/wrapper.v TIMING_TOP=$(DESIGN_NAME)_wrapper TIMING_INSTANCE=u_block \
+	        TIMING_PORT_SDC=$(PORTS_DIR)/ports_$(FAULT_RUN).sdc TIMING_REPORT=$(FAULTS_DIR)/$$kind.txt \
+	        $(LAYOUT) $(LAYOUT_LOG) $(FAULTS_DIR)/$${kind}_timing.log flow/checks/model_timing.tcl > /dev/null || exit 1; \
+	    if ! python3 flow/model_boundary.py $(FAULTS_DIR)/$$kind.lib --flat $(BOUNDARY_DIR)/flat_$(FAULT_RUN).txt \
+	            --chip-view $(BOUNDARY_DIR)/view_$(FAULT_RUN).txt --model $(FAULTS_DIR)/$$kind.txt \
+	            --ports-sdc $(PORTS_DIR)/ports_$(FAULT_RUN).sdc --view-limit $(MODEL_VIEW_LIMIT) \
+	            --writer-limit $(MODEL_WRITER_LIMIT) --exceptions $(MODEL_EXCEPTIONS) \
+	            --exception-limit $(MODEL_LATENCY_LIMIT) --out $(FAULTS_DIR)/$${kind}_corrected.lib \
+	            --table $(FAULTS_DIR)/$${kind}_corrections.txt > $(FAULTS_DIR)/$${kind}_correction.log 2>&1; then \
+	        echo "model-faults: $$kind failed in the correction: $$(tail -1 $(FAULTS_DIR)/$${kind}_correction.log)"; \
+	        continue; \
+	    fi; \
+	    TIMING_KIND=model TIMING_LIBRARIES="$(fast_cells) $(FAULTS_DIR)/$${kind}_corrected.lib" \
+	        TIMING_NETLIST=$(PORTS_DIR)/wrapper.v TIMING_TOP=$(DESIGN_NAME)_wrapper TIMING_INSTANCE=u_block \
+	        TIMING_PORT_SDC=$(PORTS_DIR)/ports_$(FAULT_RUN).sdc TIMING_REPORT=$(FAULTS_DIR)/$${kind}_corrected.txt \
+	        $(LAYOUT) $(LAYOUT_LOG) $(FAULTS_DIR)/$${kind}_check.log flow/checks/model_timing.tcl > /dev/null || exit 1; \
+	    if python3 flow/checks/model_compare.py --level $$kind --tolerance $(MODEL_TOLERANCE) \
+	            --summary $(FAULTS_DIR)/$${kind}_summary.txt --run func fast $(BOUNDARY_DIR)/flat_$(FAULT_RUN).txt \
+	            $(FAULTS_DIR)/$${kind}_corrected.txt $(FAULTS_DIR)/$${kind}_corrected.lib \
+	            --ports-sdc func fast $(PORTS_DIR)/ports_$(FAULT_RUN).sdc \
+	            --corrections func fast $(FAULTS_DIR)/$${kind}_corrections.txt > /dev/null; then \
+	        echo "model-faults: the model with $$kind passed the correction and the check"; exit 1; \
+	    fi; \
+	    echo "model-faults: $$kind failed in the check: $$(grep -m1 FAIL $(FAULTS_DIR)/$${kind}_summary.txt)"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -145,3 +332,6 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	    else printf '%-20s PASS\n' $$check; fi; \
 	done; \
 	exit $$failed
+
+# The correction rules of each model run, once every view is named
+$(foreach run,$(VIEW_RUNS),$(eval $(call model_run,$(run))))

@@ -91,42 +91,97 @@ proc clock_figures {path} {
     return $figures
 }
 
-set corner_figures {}
-foreach corner $::env(VIEW_CORNERS) path $::env(VIEW_LIBERTY) {
-    read_liberty $path
-    set liberty_pins {}
-    foreach pin [get_lib_pins -quiet "${design}_$corner/$design/*"] {
-        lappend liberty_pins [get_name $pin]
-    }
-    if {[llength $liberty_pins] == 0} {
-        fail "$path has no cell $design"
-    } elseif {[lsort $liberty_pins] ne [lsort $lef_pins]} {
-        fail "$path pins differ from the LEF abstract"
-    }
-    set figures [clock_figures $path]
-    foreach figure {rising_edge minimum_period max_clock_tree_path} {
-        if {[llength [dict filter $figures key "$figure *"]] == 0} {
-            fail "$path has no $figure figure"
+# Clock and related pin of every timing group of each pin, as pin -> list
+proc pin_arcs {path} {
+    set file [open $path]
+    set arcs [dict create]
+    set pin ""
+    set related ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*timing\s*\(} $line]} {
+            set related ""
+        } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+            set related $name
+        } elseif {$related ne "" && [regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+            dict lappend arcs $pin "$type $related"
         }
     }
-    lappend corner_figures $corner $figures
+    close $file
+    return $arcs
 }
 
 # Every clock figure must fall from one corner to the next. A model written
 # with another corner loaded takes some of that corner's figures.
-set previous ""
-foreach {corner figures} $corner_figures {
-    if {$previous ne ""} {
-        dict for {key value} $figures {
-            if {![dict exists $previous $key]} {
-                fail "$key is in the $corner model only"
-            } elseif {!($value < [dict get $previous $key])} {
-                fail "$key at $corner ($value ns) is not below $previous_corner ([dict get $previous $key] ns)"
+proc check_corners {mode corner_figures} {
+    set previous ""
+    foreach {corner figures} $corner_figures {
+        if {$previous ne ""} {
+            dict for {key value} $figures {
+                if {![dict exists $previous $key]} {
+                    fail "$mode: $key is in the $corner model only"
+                } elseif {!($value < [dict get $previous $key])} {
+                    fail "$mode: $key at $corner ($value ns) is not below $previous_corner ([dict get $previous $key] ns)"
+                }
+            }
+        }
+        set previous $figures
+        set previous_corner $corner
+    }
+}
+
+set all_figures {}
+foreach mode {func shift} models [list $::env(VIEW_LIBERTY) $::env(VIEW_SHIFT_LIBERTY)] {
+    set corner_figures {}
+    foreach corner $::env(VIEW_CORNERS) path $models {
+        read_liberty $path
+        set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_shift_$corner"}]
+        set liberty_pins {}
+        foreach pin [get_lib_pins -quiet "$library/$design/*"] {
+            lappend liberty_pins [get_name $pin]
+        }
+        if {[llength $liberty_pins] == 0} {
+            fail "$path has no cell $design in library $library"
+        } elseif {[lsort $liberty_pins] ne [lsort $lef_pins]} {
+            fail "$path pins differ from the LEF abstract"
+        }
+        set figures [clock_figures $path]
+        foreach figure {rising_edge minimum_period max_clock_tree_path} {
+            if {[llength [dict filter $figures key "$figure *"]] == 0} {
+                fail "$path has no $figure figure"
+            }
+        }
+        lappend corner_figures $corner $figures
+
+        # Shift holds the scan ports' arcs on the clocks that shift them:
+        # chains 0 to 6 on core_clk and chain 7 on conv_clk
+        if {$mode eq "shift"} {
+            set arcs [pin_arcs $path]
+            foreach chain {0 1 2 3 4 5 6 7} {
+                set clock [expr {$chain < 7 ? "core_clk" : "conv_clk"}]
+                foreach {pin types} [list "scan_in\[$chain\]" {setup_rising hold_rising} "scan_out\[$chain\]" rising_edge] {
+                    set name [string map {\\ ""} $pin]
+                    foreach type $types {
+                        if {!([dict exists $arcs $name] && "$type $clock" in [dict get $arcs $name])} {
+                            fail "$path: $name has no $type arc on $clock"
+                        }
+                    }
+                }
+            }
+            foreach pin {scan_en scan_mode} {
+                foreach clock {core_clk conv_clk} {
+                    foreach type {setup_rising hold_rising} {
+                        if {!([dict exists $arcs $pin] && "$type $clock" in [dict get $arcs $pin])} {
+                            fail "$path: $pin has no $type arc on $clock"
+                        }
+                    }
+                }
             }
         }
     }
-    set previous $figures
-    set previous_corner $corner
+    check_corners $mode $corner_figures
+    lappend all_figures $mode $corner_figures
 }
 
 # ------------------------------------------------------------------------------
@@ -139,9 +194,11 @@ if {$master ne "NULL"} {
     puts [format "  %-28s %9d" lef_signal_pins [llength $lef_pins]]
     puts [format "  %-28s %9d" lef_supply_pins $supply_pins]
 }
-foreach {corner figures} $corner_figures {
-    dict for {key value} $figures {
-        puts [format "  %-6s %-34s %9s ns" $corner $key $value]
+foreach {mode corner_figures} $all_figures {
+    foreach {corner figures} $corner_figures {
+        dict for {key value} $figures {
+            puts [format "  %-5s %-6s %-34s %9s ns" $mode $corner $key $value]
+        }
     }
 }
 if {[llength $failures] > 0} {

@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# model_boundary.py    port-net correction of a timing model's arcs
+# ------------------------------------------------------------------------------
+"""Correct a timing model's port arcs against its routed block.
+
+Two errors are measured at the operating point of the hand-off constraints,
+each port and clock on its own, and taken out of the model's arcs:
+- the chip's lumped view: the chip drives each pin into the port net's whole
+  load as one capacitance, so its driving cell is slower, and the net's loads
+  see another transition, than on the routed net. The routed block is timed
+  as routed and as the chip sees it (without driving cells, with the delay
+  and transition that they give at the model's pins); the difference is
+  removed in both directions.
+- the writer's tables: where the model, timed at the chip, still has more
+  slack than the block as the chip sees it, the difference is added as
+  margin. Where it has less, the model keeps that pessimism.
+Each correction has a bound that its cause can explain; a larger one fails,
+because it means a faulty model. The pin capacitance stays the port net's
+whole load, so slews and the chip's load checks are unchanged.
+"""
+
+import argparse
+import re
+import sys
+
+
+def read_report(path, wires=None):
+    ports = {}
+    clocks = {}
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] in ("input", "output"):
+            values = dict(zip(fields[3::2], fields[4::2]))
+            ports[(fields[1], fields[2])] = {key: None if value == "-" else float(value) for key, value in values.items()}
+        elif fields[0] == "clock":
+            clocks[fields[1]] = {key: float(value) for key, value in zip(fields[2::2], fields[3::2])}
+        elif fields[0] == "wire" and wires is not None:
+            wires[fields[1]] = max(wires.get(fields[1], 0.0), float(fields[3]))
+        elif fields[0] not in ("drive", "wire", "period"):
+            sys.exit(f"{path}: unparsed line: {line.strip()}")
+    if not ports or not clocks:
+        sys.exit(f"{path}: no ports or no clocks")
+    return ports, clocks
+
+
+def read_derates(path):
+    derates = {}
+    for line in open(path):
+        match = re.match(r"set_timing_derate -(early|late) ([0-9.]+)\s*$", line.strip())
+        if match:
+            derates[match.group(1)] = float(match.group(2))
+    if set(derates) != {"early", "late"}:
+        sys.exit(f"{path}: no global early and late derate")
+    return derates
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("liberty")
+    parser.add_argument("--flat", required=True, help="the routed block's report")
+    parser.add_argument("--chip-view", required=True, help="the report of the block as the chip sees it")
+    parser.add_argument("--model", required=True, help="the report of the model as written")
+    parser.add_argument("--ports-sdc", required=True)
+    parser.add_argument("--view-limit", type=float, required=True, help="largest lumped-view error")
+    parser.add_argument("--writer-limit", type=float, required=True,
+                        help="largest margin for the writer's tables beyond the port nets' own delay")
+    parser.add_argument("--exceptions", nargs="*", default=[],
+                        help="ports bounded by a path delay that ignores clock latency")
+    parser.add_argument("--exception-limit", type=float, default=0.0, help="largest clock latency in their arcs")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--table", required=True, help="corrections, one line each")
+    args = parser.parse_args()
+
+    flat_ports, flat_clocks = read_report(args.flat)
+    wires = {}
+    view_ports, view_clocks = read_report(args.chip_view, wires)
+    model_ports, model_clocks = read_report(args.model)
+    derates = read_derates(args.ports_sdc)
+    if set(flat_ports) != set(view_ports):
+        sys.exit("the block's two reports time different ports")
+
+    def bounded(name, value, limit):
+        if abs(value) > limit:
+            sys.exit(f"{name}: {value * 1000:+.1f} ps, beyond the {limit * 1000:.0f} ps that its cause can explain")
+        return value
+
+    # Offset of each input check table: the lumped view's error, plus margin
+    # where the writer's table is optimistic
+    offsets = {}
+    for key, flat in flat_ports.items():
+        view = view_ports[key]
+
+        # The model's arcs count from the clock pin, so they take the clock
+        # latency off a path that the block bounds without it. The whole
+        # difference goes back into those arcs.
+        if key[0] in args.exceptions:
+            model = model_ports[key]
+            for check in ("setup", "hold"):
+                if flat[check] is not None and model[check] is not None:
+                    offsets[key + (check,)] = bounded(f"{' '.join(key)} {check} clock latency",
+                                                      model[check] - flat[check], args.exception_limit)
+            continue
+        model = model_ports.get(key)
+        name = " ".join(key)
+        for check in ("setup", "hold"):
+            if flat[check] is None or view[check] is None:
+                continue
+            lumped = bounded(f"{name} {check} lumped view", view[check] - flat[check], args.view_limit)
+            # The writer models the port nets of the pin and its clock in its
+            # own way, so its error may reach their delay, and no further.
+            writer = 0.0
+            if model is not None and model[check] is not None:
+                reach = args.writer_limit + wires.get(key[0], 0.0) + wires.get(key[1], 0.0)
+                writer = bounded(f"{name} {check} writer", model[check] - view[check], reach)
+            offsets[key + (check,)] = lumped + max(0.0, writer)
+
+        # One delay table bounds an output's late and early arrival: the
+        # lumped view's offset, moved only as far as neither side gains slack
+        if "late" in flat and flat["setup"] is not None and flat["hold"] is not None and model is not None:
+            physics = [-(view[side] - flat[side]) / derates[side] for side in ("late", "early")]
+            for side, value in zip(("late", "early"), physics):
+                bounded(f"{name} {side} lumped view", value, args.view_limit)
+            low = (model["setup"] - flat["setup"]) / derates["late"]
+            high = (flat["hold"] - model["hold"]) / derates["early"]
+            reach = args.writer_limit + wires.get(key[1], 0.0)
+            for side, value in (("setup", low), ("hold", high)):
+                bounded(f"{name} {side} writer", value - sum(physics) / 2, reach + args.view_limit)
+            offsets[key + ("delay",)] = min(max(sum(physics) / 2, low), high) if low <= high else low
+
+    # Clock-tree paths follow the block's latest and earliest sink
+    for clock, flat in flat_clocks.items():
+        view = view_clocks[clock]
+        for side in ("late", "early"):
+            bounded(f"{clock} {side} lumped view", view[f"sinks_{side}"] - flat[f"sinks_{side}"], args.view_limit)
+            offsets[(clock, clock, side)] = -(view[f"sinks_{side}"] - flat[f"sinks_{side}"]) / derates[side]
+
+    def offset(pin, related, kind):
+        if kind in ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling"):
+            return offsets.get((pin, related, "setup"))
+        if kind in ("hold_rising", "hold_falling", "removal_rising", "removal_falling"):
+            return offsets.get((pin, related, "hold"))
+        if kind in ("rising_edge", "falling_edge"):
+            return offsets.get((pin, related, "delay"))
+        if kind == "max_clock_tree_path":
+            return offsets[(pin, pin, "late")]
+        if kind == "min_clock_tree_path":
+            return offsets[(pin, pin, "early")]
+        if kind in ("minimum_period", "min_pulse_width"):
+            return 0.0
+        sys.exit(f"{pin}: timing type {kind} is not handled")
+
+    output = []
+    table = []
+    pin = related = kind = None
+    change = None
+    rows = 0
+    for line in open(args.liberty):
+        found = re.match(r'\s*(pin|bus)\("([^"]+)"\)', line)
+        if found:
+            pin = found.group(2) if found.group(1) == "pin" else None
+        if re.match(r"\s*timing\(\)", line):
+            related = kind = None
+        found = re.search(r'related_pin : "([^"]+)"', line)
+        if found:
+            related = found.group(1)
+        found = re.search(r"timing_type : (\w+)", line)
+        if found:
+            kind = found.group(1)
+        found = re.match(r"\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", line)
+        if found and pin:
+            if kind is None:
+                sys.exit(f"{pin}: a table before its timing type")
+            change = offset(pin, related, kind)
+            if change is None:
+                table.append(f"{pin} {related} {kind} {found.group(1)}: not timed on the routed block, unchanged")
+                change = 0.0
+            elif change != 0.0:
+                table.append(f"{pin} {related or pin} {kind} {found.group(1)}: {change * 1000:+.2f} ps")
+        if change is not None and '"' in line:
+            numbers = re.search(r'"([^"]*)"', line)
+            values = ",".join(f"{float(value) + change:.5f}" for value in numbers.group(1).split(","))
+            line = line[:numbers.start(1)] + values + line[numbers.end(1):]
+            rows += 1
+        if change is not None and ");" in line:
+            change = None
+        output.append(line)
+
+    open(args.out, "w").write("".join(output))
+    open(args.table, "w").write("\n".join(table) + "\n")
+    largest = max(offsets.items(), key=lambda item: abs(item[1]))
+    print(f"{args.out}: {rows} table rows corrected, largest offset {largest[1] * 1000:+.1f} ps at {' '.join(largest[0])}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# views_constraints.tcl    one mode's constraints written for hand-off
+# ------------------------------------------------------------------------------
+
+set corners {slow typ fast}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach library $::env(VIEW_[string toupper $corner]_LIBRARIES) {
+        read_liberty -corner $corner $library
+    }
+}
+read_db $::env(VIEW_DB)
+foreach corner $corners {
+    read_spef -corner $corner [file join $::env(VIEW_SPEF_DIR) $::env(DESIGN_NAME)_$corner.spef]
+}
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+
+# ------------------------------------------------------------------------------
+# Mean register arrival
+# ------------------------------------------------------------------------------
+
+# Only a mode whose budgets count from the mean arrival defines the measure.
+set arrivals [open $::env(VIEW_ARRIVALS) w]
+if {[info commands mean_clock_arrival] eq ""} {
+    set corners {}
+}
+foreach corner $corners {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        puts $arrivals [format "mean %s %s %.6f" $corner $name [mean_clock_arrival $name $corner]]
+    }
+}
+close $arrivals
+
+write_sdc -digits 4 $::env(VIEW_CONSTRAINTS)
+
+# The written driving cells name the first corner's library. Without the
+# name, a session of any one corner takes the cell from its own library.
+set file [open $::env(VIEW_CONSTRAINTS)]
+set text [read $file]
+close $file
+set file [open $::env(VIEW_CONSTRAINTS) w]
+puts -nonewline $file [regsub -all { -library \S+} $text {}]
+close $file
