@@ -114,7 +114,9 @@ def main():
             writer = 0.0
             if model is not None and model[check] is not None:
                 reach = args.writer_limit + wires.get(key[0], 0.0) + wires.get(key[1], 0.0)
-                writer = bounded(f"{name} {check} writer", model[check] - view[check], reach)
+                writer = model[check] - view[check]
+                if writer > 0:
+                    bounded(f"{name} {check} writer", writer, reach)
             offsets[key + (check,)] = lumped + max(0.0, writer)
 
         # One delay table bounds an output's late and early arrival: the

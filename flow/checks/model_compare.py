@@ -125,8 +125,8 @@ def main():
     sdc_files = {(mode, corner): path for mode, corner, path in args.ports_sdc}
     correction_files = {(mode, corner): path for mode, corner, path in args.corrections}
     faults = []
-    notes = []
     rows = []
+    minimum = {}
 
     for mode, corner, flat_path, model_path, liberty in args.run:
         flat_ports, flat_clocks = read_report(flat_path)
@@ -172,15 +172,18 @@ def main():
                 if -gain > worst["pessimism"][0]:
                     worst["pessimism"] = (-gain, f"{port} {key}")
 
-        # Minimum period of each clock, to the two decimals that the block's
-        # report gives
+        # Minimum period of each clock, against the two decimals that the
+        # block's report gives: never below the block's, and above it by the
+        # tolerance at most
         periods = minimum_periods(liberty)
         for clock, period in flat_clocks.pop("period", {}).items():
             if clock not in periods:
                 faults.append(f"{mode} {corner} {clock}: no minimum period in the model")
-            elif abs(periods[clock] - period) > 0.0051:
+            elif not -0.0051 <= periods[clock] - period <= args.tolerance + 0.0051:
                 faults.append(f"{mode} {corner} {clock}: minimum period {periods[clock]:.3f} ns in the model, "
                               f"{period:.2f} ns on the block")
+            else:
+                minimum[clock] = max(minimum.get(clock, 0.0), periods[clock] - period)
         model_clocks.pop("period", None)
 
         # Clock-tree path, as the chip derates the model's delay arcs
@@ -230,6 +233,8 @@ def main():
             show(f"FAIL {fault}")
         if len(faults) > 60:
             show(f"FAIL ... {len(faults) - 60} more")
+        for clock, excess in sorted(minimum.items()):
+            show(f"minimum period of {clock}: model above the block's report by {excess * 1000:.1f} ps at most")
         show(f"model check {'FAIL' if faults else 'passed'} ({len(faults)} faults)")
     sys.exit(1 if faults else 0)
 

@@ -26,15 +26,19 @@ set model [expr {$::env(TIMING_KIND) eq "model"}]
 # Ports
 # ------------------------------------------------------------------------------
 
-# Worst slack and endpoint arrival of the paths through a port, - for none
+# Worst slack and endpoint arrival of the paths through a port, - for none.
+# The paths come a path group each (registers, clock gates, asynchronous
+# pins), so the worst is chosen among them.
 proc worst_path {side args} {
-    set paths [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-        return {- -}
+    set worst {- -}
+    foreach path [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {[lindex $worst 0] eq "-" || $slack < [lindex $worst 0]} {
+            set arrival [get_property [lindex [get_property $path points] end] arrival]
+            set worst [list [format %.4f $slack] [format %.4f $arrival]]
+        }
     }
-    set path [lindex $paths 0]
-    set arrival [get_property [lindex [get_property $path points] end] arrival]
-    return [list [format %.4f [get_property $path slack]] [format %.4f $arrival]]
+    return $worst
 }
 
 foreach port [lsort -dictionary [lmap item [all_inputs] {get_full_name $item}]] {
