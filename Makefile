@@ -11,6 +11,7 @@ include flow/mem_units.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/abstract.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/reports.mk
@@ -42,8 +43,9 @@ all: python-packages gds views timing check eco-gds eco-views eco2-gds eco2-view
 # ------------------------------------------------------------------------------
 
 # Module and package name of each package that the scripts import beyond the
-# standard library. The ECO stage needs the SAT solver.
-PYTHON_PACKAGES     = numpy:numpy pysat:python-sat
+# standard library. The ECO stage needs the SAT solver, and the abstract's
+# scripts the layout database.
+PYTHON_PACKAGES     = numpy:numpy pysat:python-sat klayout.db:klayout
 
 python-packages:
 	@missing=; \

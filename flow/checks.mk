@@ -17,9 +17,9 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check
+.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check view-checks
 
-own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check
+own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check view-checks
 
 # ------------------------------------------------------------------------------
 # Scan shift

@@ -13,6 +13,7 @@ SIGNOFF_CONFIG          = signoff/turtledove_exc_compact.toml
 LEVEL_DIR               = $(COMPACT_DIR)
 CHECKS_DIR              = $(COMPACT_DIR)/checks
 CI_DIR                  = $(COMPACT_DIR)/ci
+TRIAL_FEED_POINTS       = signoff/turtledove_exc_compact.feed.toml
 
 # ------------------------------------------------------------------------------
 # Floorplan

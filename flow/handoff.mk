@@ -190,11 +190,14 @@ endef
 # ------------------------------------------------------------------------------
 
 
-$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(VIEWS_DB) flow/views_abstract.tcl
+# The written abstract closes each occupied layer over the whole block, pins
+# included, so every pin shape is cut out of its layer's obstruction.
+$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(VIEWS_DB) flow/views_abstract.tcl flow/abstract_openings.py
 	mkdir -p $(VIEWS_WORK)
-	VIEW_DB=$(VIEWS_DB) VIEW_LEF=$(VIEW_LEF) VIEW_NETLIST=$(VIEW_NETLIST) \
+	VIEW_DB=$(VIEWS_DB) VIEW_LEF=$(VIEWS_WORK)/written.lef VIEW_NETLIST=$(VIEW_NETLIST) \
 	    VIEW_PHYSICAL_NETLIST=$(VIEW_PHYSICAL_NETLIST) \
 	    $(LAYOUT) $(LAYOUT_LOG) $(VIEWS_WORK)/abstract.log flow/views_abstract.tcl
+	python3 flow/abstract_openings.py $(VIEWS_WORK)/written.lef --out $(VIEW_LEF)
 
 $(VIEW_GDS): $(VIEWS_GDS)
 	mkdir -p $(@D)
@@ -245,6 +248,72 @@ model-check: $(foreach run,$(VIEW_RUNS),$(MODEL_CHECK_DIR)/model_$(run).txt) flo
 	        --ports-sdc $(call run_mode,$(run)) $(call run_corner,$(run)) $(PORTS_DIR)/ports_$(run).sdc \
 	        --corrections $(call run_mode,$(run)) $(call run_corner,$(run)) $(BOUNDARY_DIR)/corrections_$(run).txt)
 
+# ------------------------------------------------------------------------------
+# Hand-off constraints alone
+# ------------------------------------------------------------------------------
+
+# Each mode's SDC is read from a folder of its own in a session with the
+# views and the kit's libraries only, and must give the worst slacks that the
+# block's own constraints give, to within the choice of the register nearest
+# the mean arrival (the sign-off package picks it for the loaded corner, the
+# hand-off SDC for all three).
+SDC_CHECK_DIR       = $(VIEWS_WORK)/sdc_check
+SDC_TOLERANCE      ?= 0.005
+HANDOFF_FORBIDDEN   = (^|[[:space:]])source[[:space:]]|/opt/|at_mean_arrival|mean_clock_arrival
+
+.PHONY: sdc-check
+
+sdc-check: $(VIEW_CONSTRAINTS) $(VIEW_NETLIST) $(VIEW_SPEF) flow/checks/sdc_check.tcl
+	rm -rf $(SDC_CHECK_DIR)
+	@for mode in $(VIEW_MODES); do \
+	    sdc=$(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc; \
+	    if grep -nE '$(HANDOFF_FORBIDDEN)' $$sdc; then echo "sdc-check: $$sdc reaches outside itself"; exit 1; fi; \
+	    mkdir -p $(SDC_CHECK_DIR)/$$mode; \
+	    cp $$sdc $(SDC_CHECK_DIR)/$$mode/; \
+	done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    libraries="$$(case $$corner in slow) echo $(slow_libraries);; typ) echo $(typ_libraries);; \
+	                  fast) echo $(fast_libraries);; esac)"; \
+	    own=$(VIEWS_WORK)/sdc/$$mode/$(if $(HANDOFF_LEVEL_SDC),$(HANDOFF_LEVEL_SDC)/)$$mode.sdc; \
+	    for source in handoff own; do \
+	        file=$$([ $$source = handoff ] && echo $(SDC_CHECK_DIR)/$$mode/$(DESIGN_NAME)_$$mode.sdc || echo $$own); \
+	        env SDC_LIBRARIES="$$libraries" SDC_NETLIST=$(VIEW_NETLIST) SDC_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef \
+	            SDC_FILE=$$file SDC_MODE=$$mode SDC_CORNER=$$corner \
+	            SDC_REPORT=$(SDC_CHECK_DIR)/$${source}_$${mode}_$$corner.txt $$([ $$source = own ] && echo SDC_TREE_BUILT=1) \
+	            $(LAYOUT) $(LAYOUT_LOG) $(SDC_CHECK_DIR)/$${source}_$${mode}_$$corner.log flow/checks/sdc_check.tcl \
+	            > /dev/null || { tail -5 $(SDC_CHECK_DIR)/$${source}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done; done
+	@failed=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    set -- $$(cat $(SDC_CHECK_DIR)/handoff_$${mode}_$$corner.txt) $$(cat $(SDC_CHECK_DIR)/own_$${mode}_$$corner.txt); \
+	    verdict=$$(awk -v a=$$5 -v b=$$7 -v c=$${14} -v d=$${16} -v u=$$9 -v t=$(SDC_TOLERANCE) \
+	        'BEGIN { x = a - c; y = b - d; if (x < 0) x = -x; if (y < 0) y = -y; \
+	                 print (x <= t && y <= t && u == 0) ? "ok" : "FAIL" }'); \
+	    printf '%-6s %-5s hand-off setup %8s hold %8s, own %8s %8s, unconstrained %s  %s\n' \
+	        $$mode $$corner $$5 $$7 $${14} $${16} $$9 $$verdict; \
+	    [ $$verdict = ok ] || failed=1; \
+	done; done; \
+	exit $$failed
+
+# The check must fail on an SDC that sources the sign-off package (the
+# block's own) and on one that leaves the status outputs without a budget.
+.PHONY: sdc-faults
+
+sdc-faults: $(VIEW_CONSTRAINTS) flow/checks/sdc_check.tcl
+	mkdir -p $(SDC_CHECK_DIR)/faults
+	@if ! grep -qE '$(HANDOFF_FORBIDDEN)' $(call MODE_SDC,func); then \
+	    echo "sdc-faults: the block's own functional SDC passed the stand-alone test"; exit 1; fi
+	@echo "sdc-faults: the block's own functional SDC fails the stand-alone test as it must"
+	grep -v 'set_output_delay.*sts_data' $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(SDC_CHECK_DIR)/faults/unbudgeted.sdc
+	SDC_LIBRARIES="$(slow_libraries)" SDC_NETLIST=$(VIEW_NETLIST) SDC_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef \
+	    SDC_FILE=$(SDC_CHECK_DIR)/faults/unbudgeted.sdc SDC_MODE=func SDC_CORNER=slow \
+	    SDC_REPORT=$(SDC_CHECK_DIR)/faults/unbudgeted.txt \
+	    $(LAYOUT) $(LAYOUT_LOG) $(SDC_CHECK_DIR)/faults/unbudgeted.log flow/checks/sdc_check.tcl > /dev/null
+	@set -- $$(cat $(SDC_CHECK_DIR)/faults/unbudgeted.txt); \
+	if [ "$$9" = 0 ]; then echo "sdc-faults: an SDC without the status budgets passed"; exit 1; fi; \
+	echo "sdc-faults: an SDC without the status budgets fails as it must ($$9 unconstrained endpoints)"
+
 # Two models written the wrong way must each fail, in the correction or in
 # the check: one with the slow corner loaded beside the fast one, and one
 # without the variation derates.
@@ -289,6 +358,19 @@ model-faults: $(BOUNDARY_DIR)/flat_$(FAULT_RUN).txt $(PORTS_DIR)/wrapper.v flow/
 	done
 
 # ------------------------------------------------------------------------------
+# View checks
+# ------------------------------------------------------------------------------
+
+# The checks of a level's views against its routed block, run among its own
+# checks. The faults that show each check failing run on the base.
+VIEW_FAULTS        ?=
+
+.PHONY: view-checks
+
+view-checks: views
+	$(MAKE) --no-print-directory -k model-check sdc-check abstract-check trial-outline $(VIEW_FAULTS)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -315,7 +397,8 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	    'signoff run signoff/{}.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_OUT)/{} -j $(SIGNOFF_THREADS) \
 	        > $(SIGNOFF_DIR_OUT)/{}.log 2>&1; true'
 	for revision in $(REVISIONS); do tail -12 $(SIGNOFF_DIR_OUT)/$$revision.log; done
-	$(MAKE) --no-print-directory -k own-checks || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
+	$(MAKE) --no-print-directory -k own-checks VIEW_FAULTS="model-faults sdc-faults abstract-faults" \
+	    || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
 	$(MAKE) --no-print-directory -k eco-checks || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed
 	$(MAKE) --no-print-directory -k eco2-checks || touch $(SIGNOFF_DIR_OUT)/eco2_checks.failed
 	$(MAKE) --no-print-directory -k compact-checks || touch $(SIGNOFF_DIR_OUT)/compact_checks.failed

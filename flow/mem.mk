@@ -23,6 +23,7 @@ ifeq ($(LEVEL),mem)
 
 SIGNOFF_CONFIG          = signoff/turtledove_exc_mem.toml
 LEVEL_DIR               = $(MEM_DIR)
+TRIAL_FEED_POINTS       = signoff/turtledove_exc_mem.feed.toml
 SYNTH_BUILD             = $(MEM_DIR)/synth
 CHECKS_DIR              = $(MEM_DIR)/checks
 CI_DIR                  = $(MEM_DIR)/ci

@@ -5,7 +5,7 @@
 read_db $::env(VIEW_DB)
 
 # Every layer that the block uses is closed over its whole area, so the chip
-# routes across it on TopMetal2 only and reaches the supply straps from there.
+# routes across it on TopMetal2 only. The pins are opened afterwards.
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(VIEW_NETLIST)
