@@ -10,6 +10,8 @@ VIEW_LEF            = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEW_NETLIST        = $(VIEWS_DIR)/$(DESIGN_NAME).v
 VIEW_PHYSICAL_NETLIST = $(VIEWS_DIR)/$(DESIGN_NAME).pg.v
 VIEW_GDS            = $(VIEWS_DIR)/$(DESIGN_NAME).gds
+VIEW_CORNERS        = slow typ fast
+VIEW_SPEF           = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
 .PHONY: views signoff
 
@@ -20,7 +22,6 @@ VIEW_GDS            = $(VIEWS_DIR)/$(DESIGN_NAME).gds
 export TYPICAL_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export MACRO_TYPICAL_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
-VIEW_CORNERS        = slow typ fast
 slow_libraries      = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 typ_libraries       = $(TYPICAL_LIB) $(MACRO_TYPICAL_LIBS)
 fast_libraries      = $(FAST_LIB) $(MACRO_FAST_LIBS)
@@ -84,7 +85,6 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc $(VIEWS_WORK)/$(1)_arrivals.txt &: $(VIEWS_
 	! grep -E '$$(LAYOUT_LOG_FAILURES)' $(VIEWS_WORK)/constraints_$(1).log
 	! grep -n 'signoff\|at_mean_arrival' $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc
 endef
-$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(mode))))
 
 # ------------------------------------------------------------------------------
 # Timing models and parasitics
@@ -93,7 +93,6 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(mode))))
 # Parasitics are extracted once a corner. Each model is written in a session
 # of its own, for one mode with one corner loaded: a fast model written with
 # the slow corner loaded as well took the slow corner's minimum periods.
-VIEW_SPEF           = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 VIEW_RUNS           = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 run_mode            = $(word 1,$(subst _, ,$(1)))
 run_corner          = $(word 2,$(subst _, ,$(1)))
@@ -128,7 +127,7 @@ $(PORTS_DIR)/wrapper.v: $(VIEW_NETLIST) flow/checks/model_wrapper.py
 # together with any optimism of the writer's tables and the clock latency that
 # the arcs of the reset ports hold; the integration notes give the figures.
 MODEL_EXCEPTIONS   ?= core_rst_n conv_rst_n
-MODEL_VIEW_LIMIT   ?= 0.15
+MODEL_VIEW_LIMIT   ?= 0.003
 MODEL_WRITER_LIMIT ?= 0.003
 MODEL_LATENCY_LIMIT ?= 2.7
 
@@ -228,6 +227,7 @@ views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_GDS) $(VIEW_C
 # integration notes for the tolerance.
 MODEL_CHECK_DIR    ?= $(VIEWS_WORK)/model_check
 MODEL_TOLERANCE    ?= 0.010
+MODEL_PERIOD_TOLERANCE ?= 0.020
 
 .PHONY: model-check
 
@@ -242,7 +242,8 @@ $(MODEL_CHECK_DIR)/model_%.txt: $(VIEW_LIBERTY) $(VIEW_SHIFT_LIBERTY) $(PORTS_DI
 
 model-check: $(foreach run,$(VIEW_RUNS),$(MODEL_CHECK_DIR)/model_$(run).txt) flow/checks/model_compare.py
 	python3 flow/checks/model_compare.py --level $(notdir $(patsubst %/,%,$(dir $(VIEWS_DIR)))) \
-	    --tolerance $(MODEL_TOLERANCE) --summary $(MODEL_CHECK_DIR)/summary.txt \
+	    --tolerance $(MODEL_TOLERANCE) --period-tolerance $(MODEL_PERIOD_TOLERANCE) \
+	    --summary $(MODEL_CHECK_DIR)/summary.txt \
 	    $(foreach run,$(VIEW_RUNS),--run $(call run_mode,$(run)) $(call run_corner,$(run)) \
 	        $(BOUNDARY_DIR)/flat_$(run).txt $(MODEL_CHECK_DIR)/model_$(run).txt $(VIEWS_DIR)/$(call run_name,$(run)).lib \
 	        --ports-sdc $(call run_mode,$(run)) $(call run_corner,$(run)) $(PORTS_DIR)/ports_$(run).sdc \
@@ -348,6 +349,7 @@ model-faults: $(BOUNDARY_DIR)/flat_$(FAULT_RUN).txt $(PORTS_DIR)/wrapper.v flow/
 	        TIMING_PORT_SDC=$(PORTS_DIR)/ports_$(FAULT_RUN).sdc TIMING_REPORT=$(FAULTS_DIR)/$${kind}_corrected.txt \
 	        $(LAYOUT) $(LAYOUT_LOG) $(FAULTS_DIR)/$${kind}_check.log flow/checks/model_timing.tcl > /dev/null || exit 1; \
 	    if python3 flow/checks/model_compare.py --level $$kind --tolerance $(MODEL_TOLERANCE) \
+	            --period-tolerance $(MODEL_PERIOD_TOLERANCE) \
 	            --summary $(FAULTS_DIR)/$${kind}_summary.txt --run func fast $(BOUNDARY_DIR)/flat_$(FAULT_RUN).txt \
 	            $(FAULTS_DIR)/$${kind}_corrected.txt $(FAULTS_DIR)/$${kind}_corrected.lib \
 	            --ports-sdc func fast $(PORTS_DIR)/ports_$(FAULT_RUN).sdc \
@@ -416,5 +418,6 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	done; \
 	exit $$failed
 
-# The correction rules of each model run, once every view is named
+# The rules of each mode and model run, once every view is named
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(mode))))
 $(foreach run,$(VIEW_RUNS),$(eval $(call model_run,$(run))))

@@ -25,7 +25,7 @@ import re
 import sys
 
 
-def read_report(path, wires=None):
+def read_report(path, wires=None, drives=None):
     ports = {}
     clocks = {}
     for line in open(path):
@@ -39,6 +39,9 @@ def read_report(path, wires=None):
             clocks[fields[1]] = {key: float(value) for key, value in zip(fields[2::2], fields[3::2])}
         elif fields[0] == "wire" and wires is not None:
             wires[fields[1]] = max(wires.get(fields[1], 0.0), float(fields[3]))
+        elif fields[0] == "drive" and drives is not None:
+            if fields[3] != "-":
+                drives[fields[1]] = max(drives.get(fields[1], 0.0), float(fields[3]))
         elif fields[0] not in ("drive", "wire", "period"):
             sys.exit(f"{path}: unparsed line: {line.strip()}")
     if not ports or not clocks:
@@ -64,7 +67,8 @@ def main():
     parser.add_argument("--chip-view", required=True, help="the report of the block as the chip sees it")
     parser.add_argument("--model", required=True, help="the report of the model as written")
     parser.add_argument("--ports-sdc", required=True)
-    parser.add_argument("--view-limit", type=float, required=True, help="largest lumped-view error")
+    parser.add_argument("--view-limit", type=float, required=True,
+                        help="largest lumped-view error beyond the drive and wire delays of the port nets")
     parser.add_argument("--writer-limit", type=float, required=True,
                         help="largest margin for the writer's tables beyond the port nets' own delay")
     parser.add_argument("--exceptions", nargs="*", default=[],
@@ -77,7 +81,8 @@ def main():
     flat_ports, flat_clocks = read_report(args.flat)
     wires = {}
     view_ports, view_clocks = read_report(args.chip_view, wires)
-    model_ports, model_clocks = read_report(args.model)
+    drives = {}
+    model_ports, model_clocks = read_report(args.model, drives=drives)
     derates = read_derates(args.ports_sdc)
     if set(flat_ports) != set(view_ports):
         sys.exit("the block's two reports time different ports")
@@ -108,7 +113,10 @@ def main():
         for check in ("setup", "hold"):
             if flat[check] is None or view[check] is None:
                 continue
-            lumped = bounded(f"{name} {check} lumped view", view[check] - flat[check], args.view_limit)
+            # The chip's lumped view changes the driving cell's delay and the
+            # port net's transition, so its error may reach their delays.
+            reach = args.view_limit + sum(drives.get(pin, 0.0) + wires.get(pin, 0.0) for pin in key)
+            lumped = bounded(f"{name} {check} lumped view", view[check] - flat[check], reach)
             # The writer models the port nets of the pin and its clock in its
             # own way, so its error may reach their delay, and no further.
             writer = 0.0
@@ -123,20 +131,22 @@ def main():
         # lumped view's offset, moved only as far as neither side gains slack
         if "late" in flat and flat["setup"] is not None and flat["hold"] is not None and model is not None:
             physics = [-(view[side] - flat[side]) / derates[side] for side in ("late", "early")]
+            clock_reach = args.view_limit + drives.get(key[1], 0.0) + wires.get(key[1], 0.0)
             for side, value in zip(("late", "early"), physics):
-                bounded(f"{name} {side} lumped view", value, args.view_limit)
+                bounded(f"{name} {side} lumped view", value, clock_reach)
             low = (model["setup"] - flat["setup"]) / derates["late"]
             high = (flat["hold"] - model["hold"]) / derates["early"]
             reach = args.writer_limit + wires.get(key[1], 0.0)
             for side, value in (("setup", low), ("hold", high)):
-                bounded(f"{name} {side} writer", value - sum(physics) / 2, reach + args.view_limit)
+                bounded(f"{name} {side} writer", value - sum(physics) / 2, reach + clock_reach)
             offsets[key + ("delay",)] = min(max(sum(physics) / 2, low), high) if low <= high else low
 
     # Clock-tree paths follow the block's latest and earliest sink
     for clock, flat in flat_clocks.items():
         view = view_clocks[clock]
+        clock_reach = args.view_limit + drives.get(clock, 0.0) + wires.get(clock, 0.0)
         for side in ("late", "early"):
-            bounded(f"{clock} {side} lumped view", view[f"sinks_{side}"] - flat[f"sinks_{side}"], args.view_limit)
+            bounded(f"{clock} {side} lumped view", view[f"sinks_{side}"] - flat[f"sinks_{side}"], clock_reach)
             offsets[(clock, clock, side)] = -(view[f"sinks_{side}"] - flat[f"sinks_{side}"]) / derates[side]
 
     def offset(pin, related, kind):

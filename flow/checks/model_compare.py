@@ -117,6 +117,8 @@ def main():
                         metavar=("MODE", "CORNER", "FLAT", "MODEL", "LIBERTY"))
     parser.add_argument("--ports-sdc", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "SDC"))
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--period-tolerance", type=float, required=True,
+                        help="largest excess of the model's minimum period over the block's")
     parser.add_argument("--corrections", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "TABLE"))
     parser.add_argument("--exceptions", nargs="*", default=["core_rst_n", "conv_rst_n"])
     parser.add_argument("--summary", required=True)
@@ -174,12 +176,12 @@ def main():
 
         # Minimum period of each clock, against the two decimals that the
         # block's report gives: never below the block's, and above it by the
-        # tolerance at most
+        # clock reconvergence pessimism that the model keeps at most
         periods = minimum_periods(liberty)
         for clock, period in flat_clocks.pop("period", {}).items():
             if clock not in periods:
                 faults.append(f"{mode} {corner} {clock}: no minimum period in the model")
-            elif not -0.0051 <= periods[clock] - period <= args.tolerance + 0.0051:
+            elif not -0.0051 <= periods[clock] - period <= args.period_tolerance + 0.0051:
                 faults.append(f"{mode} {corner} {clock}: minimum period {periods[clock]:.3f} ns in the model, "
                               f"{period:.2f} ns on the block")
             else:
