@@ -255,11 +255,11 @@ model-check: $(foreach run,$(VIEW_RUNS),$(MODEL_CHECK_DIR)/model_$(run).txt) flo
 
 # Each mode's SDC is read from a folder of its own in a session with the
 # views and the kit's libraries only, and must give the worst slacks that the
-# block's own constraints give, to within the choice of the register nearest
-# the mean arrival (the sign-off package picks it for the loaded corner, the
-# hand-off SDC for all three).
+# block's own constraints give. The sign-off package picks the register
+# nearest the mean arrival for the loaded corner and the hand-off SDC the one
+# nearest at all three, so at each corner they may differ by twice the
+# hand-off register's distance from the mean, and 1 ps of rounding.
 SDC_CHECK_DIR       = $(VIEWS_WORK)/sdc_check
-SDC_TOLERANCE      ?= 0.005
 HANDOFF_FORBIDDEN   = (^|[[:space:]])source[[:space:]]|/opt/|at_mean_arrival|mean_clock_arrival
 
 .PHONY: sdc-check
@@ -288,11 +288,13 @@ sdc-check: $(VIEW_CONSTRAINTS) $(VIEW_NETLIST) $(VIEW_SPEF) flow/checks/sdc_chec
 	@failed=0; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    set -- $$(cat $(SDC_CHECK_DIR)/handoff_$${mode}_$$corner.txt) $$(cat $(SDC_CHECK_DIR)/own_$${mode}_$$corner.txt); \
-	    verdict=$$(awk -v a=$$5 -v b=$$7 -v c=$${14} -v d=$${16} -v u=$$9 -v t=$(SDC_TOLERANCE) \
+	    limit=$$(awk -v c=$$corner '$$1 == "reference" && $$2 == c { d = $$5 < 0 ? -$$5 : $$5; if (d > m) m = d } \
+	        END { printf "%.6f", 2 * m + 0.001 }' $(VIEWS_WORK)/$${mode}_arrivals.txt); \
+	    verdict=$$(awk -v a=$$5 -v b=$$7 -v c=$${14} -v d=$${16} -v u=$$9 -v t=$$limit \
 	        'BEGIN { x = a - c; y = b - d; if (x < 0) x = -x; if (y < 0) y = -y; \
 	                 print (x <= t && y <= t && u == 0) ? "ok" : "FAIL" }'); \
-	    printf '%-6s %-5s hand-off setup %8s hold %8s, own %8s %8s, unconstrained %s  %s\n' \
-	        $$mode $$corner $$5 $$7 $${14} $${16} $$9 $$verdict; \
+	    printf '%-6s %-5s hand-off setup %8s hold %8s, own %8s %8s, limit %.4f, unconstrained %s  %s\n' \
+	        $$mode $$corner $$5 $$7 $${14} $${16} $$limit $$9 $$verdict; \
 	    [ $$verdict = ok ] || failed=1; \
 	done; done; \
 	exit $$failed

@@ -28,6 +28,8 @@ def read_arrivals(path, corner):
         fields = line.split()
         if len(fields) == 4 and fields[0] == "mean" and fields[1] == corner:
             arrivals[fields[2]] = float(fields[3])
+        elif fields and fields[0] not in ("mean", "reference"):
+            sys.exit(f"{path}: unparsed line: {line.strip()}")
     return arrivals
 
 

@@ -31,6 +31,25 @@ foreach corner $corners {
         puts $arrivals [format "mean %s %s %.6f" $corner $name [mean_clock_arrival $name $corner]]
     }
 }
+
+# The register that the written SDC names for each clock lies this far from
+# the mean at each corner, midway between its early and late arrival.
+foreach clock [expr {[info commands at_mean_arrival] eq "" ? {} : [all_clocks]}] {
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    if {[llength $words] < 4} continue
+    set pin [lindex $words end]
+    foreach corner $corners {
+        with_output_to_variable text {
+            report_arrival -scene $corner -digits 6 $pin
+        }
+        if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "no arrival of $name at [get_full_name $pin] at $corner"
+        }
+        set offset [expr {($early + $late) / 2 - [mean_clock_arrival $name $corner]}]
+        puts $arrivals [format "reference %s %s %s %.6f" $corner $name [get_full_name $pin] $offset]
+    }
+}
 close $arrivals
 
 write_sdc -digits 4 $::env(VIEW_CONSTRAINTS)
