@@ -14,10 +14,12 @@ turtledove_exc is a flat hard block in IHP SG13G2 that turns the mapper's
 symbol stream into predistorted DAC words for a single-channel DTMB exciter and
 adapts its predistorter from the feedback ADC. It abuts the mapper on its west
 edge and faces the pad ring for the DAC and the ADC on its east edge. It is
-delivered in two revisions, the base and the ECO revision with the clip guard,
-which share the outline, pins, clock tree and power grid. The behaviour at the
-ports is defined in the turtledove_exc interface, and the outline and pin order
-in the turtledove_exc specification, section 7.
+delivered as six levels. The base, the ECO revision with the clip guard and
+the second ECO revision share the outline, pins, clock tree and power grid
+(section 9). The compact derivative, the speed grade and the derivative with
+2048x64 buffers are described in sections 12 to 14. The behaviour at the
+ports is defined in the turtledove_exc interface, and the outline and pin
+order in the turtledove_exc specification, section 7.
 
 2 Ports and budgets
 ===================
@@ -165,22 +167,30 @@ Chain  Clock       Base          ECO revision  Spare registers
 8 Hand-off views
 ================
 
-Each revision is handed over as the views below. ``make views`` writes the
-base's into build/flow/views, ``make eco-views`` the ECO revision's into
-build/eco/views and ``make eco2-views`` the second ECO revision's into
-build/eco2/views.
+Each level is handed over as the views below, in its views folder
+(build/flow/views for the base, build/eco/views, build/eco2/views,
+build/compact/views, build/fast/views and build/mem/views). ``make views``
+writes the base's, and ``make eco-views``, ``make eco2-views``,
+``make compact-views``, ``make fast-views`` and ``make mem-views`` the
+others'. How each view was checked against the routed block is given in
+section 15.
 
 =============  ================================================================
 View           Content
 =============  ================================================================
 GDS            merged layout of the routed block
-LEF            abstract with outline, pins, blockages and supply straps
-Liberty        timing model of the block at slow, typical and fast, each
-               corner written in a session of its own from an SDC without
-               driving cells
+LEF            abstract with outline, pins, supply straps and obstructions
+               over all other metal from Metal1 to TopMetal1, each pin cut
+               out of the obstruction of its layer
+Liberty        timing models of mode func (NAME_slow.lib, NAME_typ.lib,
+               NAME_fast.lib) and of mode shift (NAME_shift_slow.lib and so
+               on), each written in a session of its own with one corner
+               loaded, from constraints without driving cells
 netlist        routed Verilog netlist, with and without supply pins
-SPEF           parasitics of the routed block at each corner
-SDC            constraints of the block in modes func and shift
+SPEF           parasitics of the routed block at slow, typical and fast
+SDC            turtledove_exc_func.sdc and turtledove_exc_shift.sdc, the
+               block's constraints of each mode written out of the routed
+               session, which read with the other views alone
 =============  ================================================================
 
 9 Revisions
@@ -399,10 +409,9 @@ scan_out         +0.654    +2.976    +2.712    +1.137
 Power at 120.96 MHz with the workload's activity, typical corner, is
 29.658 mW on the record run (limit 33.0 mW). The scan chains hold 968 or 967
 flip-flops on core_clk (16 spare registers among them) and 311 on conv_clk. The speed grade
-has hand-off views of its own (GDS, LEF, Liberty for each corner, netlist,
-SPEF and SDC), built by ``make fast-views`` into build/fast/views/. Its SDC
-folder holds the shared mode files and, in fast/, the speed grade's func.sdc
-and shift.sdc, which set the period and the bound and source them.
+has hand-off views of its own (section 8), built by ``make fast-views`` into
+build/fast/views/. Its SDC of each mode carries the 8.267 ns period and the
+8.26 ns bounds.
 
 14 Derivative with 2048x64 buffers
 ==================================
@@ -485,8 +494,282 @@ Power with the workload's activity, typical corner, is 24.779 mW on the
 record run (limit 28.0 mW), 3.16 mW less than the base's 27.935 mW. The
 three buffer SRAMs take 5.695 mW against the base's six, 7.87 mW, because
 each access moves a word of two points in the transform. The hand-off
-views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) are built by
-``make mem-views`` into build/mem/views/. Its SDC folder holds the shared
-mode files and, in mem/, the derivative's func.sdc and shift.sdc with
-buffer_reads.sdc, the two-cycle read from the buffer SRAMs to their read
+views (section 8) are built by ``make mem-views`` into build/mem/views/. Its
+functional SDC holds the two-cycle read from the buffer SRAMs to their read
 registers, which the chip top must keep when it times the block flat.
+
+15 Hand-off views against the routed layouts
+============================================
+
+The chip top times each level by its timing model and routes to it by its
+abstract. Sign-off does not judge either against the layout, so the project's
+own view checks compare them with the routed block before they are handed
+over. ``make view-checks`` runs them for one level, and ``make signoff`` runs
+them among the own checks of all six. Every figure in this section comes
+from release 1.6's release run (run 61), on the routed DEFs of release 1.5.
+
+15.1 Timing models by mode
+--------------------------
+
+Each level has three models of mode func (core_clk at its period, conv_clk at
+30.24 MHz) and three of mode shift (both clocks at 40 ns). Each is written in
+a session of its own, with one corner's libraries and parasitics loaded,
+from the mode's constraints with the driving cells removed. A model written
+with the slow corner loaded beside the fast one carries the slow minimum
+periods (8.930 ns for core_clk at fast, against 3.77 ns), which the model
+check below rejects.
+
+The scan ports that each mode's models hold are listed below. Mode func
+holds scan_en and scan_mode at 0 by case analysis, so the func models have
+no arcs for them. The scan flops' SCD checks and the last flop of each
+chain are timed in every mode, so scan_in and scan_out keep their arcs in
+func as well. The shift models leave scan_mode free, because the chip's test
+controller drives it and its path through the reset bypass must be timed
+once. The block's own shift constraints, which sign-off uses, still hold it
+at 1.
+
+=============  ==============================  ==============================
+Port           func models                     shift models
+=============  ==============================  ==============================
+scan_in[6:0]   setup and hold on core_clk      setup and hold on core_clk
+scan_in[7]     setup and hold on conv_clk      setup and hold on conv_clk
+scan_out[6:0]  clock to output from core_clk   clock to output from core_clk
+scan_out[7]    clock to output from conv_clk   clock to output from conv_clk
+scan_en        none (held at 0)                setup and hold on both clocks
+scan_mode      none (held at 0)                setup and hold on both clocks
+=============  ==============================  ==============================
+
+15.2 Variation derates
+----------------------
+
+The block is timed with 5% derates, late and early, on cell and net delays.
+The model writer applies them to the check arcs (setup, hold, recovery) and
+not to the delay arcs (clock to output and the clock-tree paths), which it
+writes at nominal. The chip must therefore set its own 5% cell-delay derates
+on the block's instance as on any cell (set_timing_derate -early 0.95 and
+-late 1.05 with -cell_delay), and no cell-check derate on it. The derates
+are then applied once on every path. For example, sts_data[0] of the base at
+slow leaves the block 4.345 ns late and 3.731 ns early after the clock edge
+in flat timing. The model gives 4.346 and 3.732 ns with the chip's derate,
+and 4.140 and 3.928 ns without it, 0.2 ns optimistic on both sides.
+
+15.3 Hand-off constraints
+-------------------------
+
+The symbol and status budgets count from the mean core_clk arrival at the
+block's registers. The block's own constraints find that arrival with the
+sign-off package. The handed-over SDC of each mode is written out of the
+routed session with the three corners loaded, so each budget names the
+register whose clock arrival lies nearest the mean at all three corners as
+its reference pin. It reads with the netlist, the SPEF and the kit's
+libraries alone, sources no file and names no library, so a session of any
+corner takes the driving cells from its own library. The chosen register
+lies at most 3.0 ps from the mean at any corner on the base, and 4.6 ps on
+the compact derivative.
+
+The parasitics of the views are read as sign-off reads the layout: every
+via with the technology LEF's resistance, and the slow corner with the
+maximum RC and the fast with the minimum (capacitance 12% above and below
+nominal). The base's mean core_clk arrival at slow is then 1.971 ns in the
+views, against 1.990 ns in the port report of its sign-off run.
+
+A chip that references the budgets to the block's clock pin instead takes
+the figures below. Inputs arrive the mean arrival later and outputs must be
+captured that much earlier, so the maximum input delay is the budget plus
+the mean, the minimum the mean, and for outputs the budget less the mean and
+minus the mean. The table gives maximum and minimum in ns.
+
+======================  ======  =====  =============  ==============  =============  ==============
+Level                   Corner  Mean   sym\_ inputs   sym_ready       sts_ready      sts\_ outputs
+======================  ======  =====  =============  ==============  =============  ==============
+turtledove_exc          slow    1.971  6.371 / 1.971  2.429 / -1.971  5.871 / 1.971  1.929 / -1.971
+                        typ     1.272  5.672 / 1.272  3.128 / -1.272  5.172 / 1.272  2.628 / -1.272
+                        fast    0.874  5.274 / 0.874  3.526 / -0.874  4.774 / 0.874  3.026 / -0.874
+turtledove_exc_eco      slow    1.972  6.372 / 1.972  2.428 / -1.972  5.872 / 1.972  1.928 / -1.972
+                        typ     1.273  5.673 / 1.273  3.127 / -1.273  5.173 / 1.273  2.627 / -1.273
+                        fast    0.875  5.275 / 0.875  3.525 / -0.875  4.775 / 0.875  3.025 / -0.875
+turtledove_exc_eco2     slow    1.972  6.372 / 1.972  2.428 / -1.972  5.872 / 1.972  1.928 / -1.972
+                        typ     1.273  5.673 / 1.273  3.127 / -1.273  5.173 / 1.273  2.627 / -1.273
+                        fast    0.875  5.275 / 0.875  3.525 / -0.875  4.775 / 0.875  3.025 / -0.875
+turtledove_exc_compact  slow    1.966  6.366 / 1.966  2.434 / -1.966  5.866 / 1.966  1.934 / -1.966
+                        typ     1.294  5.694 / 1.294  3.106 / -1.294  5.194 / 1.294  2.606 / -1.294
+                        fast    0.901  5.301 / 0.901  3.499 / -0.901  4.801 / 0.901  2.999 / -0.901
+turtledove_exc_fast     slow    1.965  6.365 / 1.965  2.435 / -1.965  5.865 / 1.965  1.935 / -1.965
+                        typ     1.268  5.668 / 1.268  3.132 / -1.268  5.168 / 1.268  2.632 / -1.268
+                        fast    0.870  5.270 / 0.870  3.530 / -0.870  4.770 / 0.870  3.030 / -0.870
+turtledove_exc_mem      slow    1.733  6.133 / 1.733  2.667 / -1.733  5.633 / 1.733  2.167 / -1.733
+                        typ     1.112  5.512 / 1.112  3.288 / -1.112  5.012 / 1.112  2.788 / -1.112
+                        fast    0.761  5.161 / 0.761  3.639 / -0.761  4.661 / 0.761  3.139 / -0.761
+======================  ======  =====  =============  ==============  =============  ==============
+
+The DAC, feedback and scan budgets already count from the clock pin and are
+the same in both forms.
+
+15.4 Port correction of the models
+----------------------------------
+
+The model's arcs start at its pins and hold each port net's wire, as the
+writer sees it from an ideal source at the pin. The chip drives the pin
+into the port net's whole capacitance as one load, so its driving cell is
+slower, and the net's loads see another transition, than on the routed net.
+The error grows with the port net. It is small on the stream and converter
+ports, whose nets end at a buffer beside the pin, and reaches 0.1 ns on the
+scan inputs, whose nets run up to about 1 mm to their first cell.
+
+For each level, mode and corner, the view scripts time the routed block
+twice under the same port constraints: as routed with the hand-off driving
+cells (buf_2 on the streams, buf_4 on the pad-ring and scan ports and the
+resets, buf_8 on the clocks), and as the chip sees it, with no driving cells
+and with the delay and transition that those cells give at the model's pins.
+The difference of each port's slack on each clock, of each output's late and
+early arrival, and of each clock's latest and earliest sink is taken out of
+the model's arcs of that port or clock. Where the model, timed at the chip,
+still has more slack than the block as the chip sees it, the difference is
+added as margin. Where it has less, the model keeps that pessimism. Each
+correction is bounded by what its cause can explain, the drive and wire
+delays of the port nets involved and 3 ps, and a larger one stops the views.
+
+On scan_in[3] of the base at slow, for example, the block keeps 4.006 ns of
+setup and 0.818 ns of hold slack. Seen as the chip sees it, the port keeps
+3.914 and 0.869 ns, 92 ps less and 51 ps more. The model as written gives
+3.942 and 0.867 ns, 27 ps more setup than the chip's view. The setup arcs of
+scan_in[3] therefore move by 64 ps and the hold arcs by 51 ps. The pin
+capacitance stays the port net's whole load, so the chip's transitions and
+its load checks on its drivers are unchanged.
+
+The correction holds for the hand-off driving cells. A chip whose driver at
+a port is stronger or weaker changes that port's error. It can rebuild the
+models for its own drivers by setting them in constraints/ports.sdc and
+running ``make views``.
+
+The reset ports are bounded in the block by a path delay of one core_clk
+period that ignores clock latency (9.7 ns, 8.26 ns for the speed grade). A
+Liberty model cannot hold such a bound: its recovery arcs count from the
+clock pin, so they take the clock tree's latency off the path, 0.7 to 2.0 ns
+by corner and level. That difference is put back into the reset pins'
+arcs, so the chip must bound the reset ports by the same path delay ignoring
+clock latency. A recovery check against the clock pin instead reads them
+pessimistic by the block's clock latency.
+
+15.5 Model check
+----------------
+
+The check times, for each level, mode and corner, the routed netlist with
+that corner's SPEF, flat, and a one-instance wrapper of the model under the
+same port constraints moved onto the clock pins, with the same driving cells
+and loads and the chip's derates. It compares each port's setup and hold
+slack on each clock (every input and output), each output's late and early
+arrival after the clock edge, each clock's latest and earliest sink against
+the model's clock-tree paths, and each clock's minimum period. A model with
+more slack than the block on any check, with an arc that the block lacks or
+lacking one that the block has, fails.
+
+The tolerance for pessimism is 10 ps. After the correction, the model keeps
+only the pessimism of the writer's tables at the chip's operating point,
+where the writer's own modelling of the port nets and its interpolation
+between nine transitions err on the safe side. That stayed under 6 ps on
+every level. 10 ps is a fifth of the 50 ps hold uncertainty, so a pessimistic
+port costs the chip little. The minimum period may exceed the block's by
+20 ps, because the writer keeps clock reconvergence pessimism that the
+block's report removes (15.1 ps at most, on the compact derivative's
+conv_clk). The worst difference of each run is listed below in ps: the
+checks compared, the largest optimism and pessimism, the largest correction
+of a port's arcs and of a reset port's arcs, and the largest excess of the
+minimum periods.
+
+======================  =====  ======  ======  ========  =========  ========  =========  =============================
+Level                   Mode   Corner  Checks  Optimism  Pessimism  Port fix  Reset fix  Period
+======================  =====  ======  ======  ========  =========  ========  =========  =============================
+turtledove_exc          func   slow    333     0.0       2.4        64.3      1756.7     conv_clk +3.1, core_clk +2.7
+                        func   typ     333     0.0       2.1        51.6      1138.4
+                        func   fast    333     0.0       0.9        35.4      786.1
+                        shift  slow    342     0.0       2.4        64.3      1906.3
+                        shift  typ     342     0.0       2.1        51.6      1240.1
+                        shift  fast    342     0.0       0.9        35.4      830.3
+turtledove_exc_eco      func   slow    333     0.0       2.4        64.3      1757.2     conv_clk +3.1, core_clk +4.2
+                        func   typ     333     0.0       2.0        51.6      1138.7
+                        func   fast    333     0.0       1.0        35.4      786.3
+                        shift  slow    342     0.0       2.4        64.3      1907.5
+                        shift  typ     342     0.0       2.0        51.6      1231.1
+                        shift  fast    342     0.0       1.0        35.4      832.1
+turtledove_exc_eco2     func   slow    333     0.0       2.4        64.3      1757.3     conv_clk +3.1, core_clk +0.0
+                        func   typ     333     0.0       2.1        51.5      1138.8
+                        func   fast    333     0.0       1.0        35.4      786.4
+                        shift  slow    342     0.0       2.4        64.3      1907.6
+                        shift  typ     342     0.0       2.1        51.5      1230.3
+                        shift  fast    342     0.0       1.0        35.4      832.2
+turtledove_exc_compact  func   slow    333     0.0       3.9        100.1     1961.8     conv_clk +15.1, core_clk +4.5
+                        func   typ     333     0.0       2.1        77.5      1296.8
+                        func   fast    333     0.0       1.3        53.5      923.1
+                        shift  slow    342     0.0       3.9        100.1     1874.9
+                        shift  typ     342     0.0       2.1        77.5      1231.8
+                        shift  fast    342     0.0       1.3        53.5      828.3
+turtledove_exc_fast     func   slow    333     0.0       5.7        99.0      1908.8     conv_clk +2.2, core_clk +3.9
+                        func   typ     333     0.0       1.4        73.5      1235.7
+                        func   fast    333     0.0       1.5        50.8      854.8
+                        shift  slow    342     0.0       5.7        99.0      1834.0
+                        shift  typ     342     0.0       1.4        73.5      1169.0
+                        shift  fast    342     0.0       1.5        50.8      798.4
+turtledove_exc_mem      func   slow    333     0.0       4.7        74.8      1605.8     conv_clk +4.7, core_clk +4.8
+                        func   typ     333     0.0       2.1        56.2      1023.6
+                        func   fast    333     0.0       1.5        38.6      698.5
+                        shift  slow    342     0.0       4.7        74.8      1640.4
+                        shift  typ     342     0.0       2.1        56.2      1047.1
+                        shift  fast    342     0.0       1.5        38.6      718.5
+======================  =====  ======  ======  ========  =========  ========  =========  =============================
+
+The writer leaves out exceptions with -through or -to. All of them lie
+inside the block: the crossing bounds and hold false paths from one clock's
+registers to the other clock, and the derivative's two-cycle buffer read
+from the three buffer SRAMs to their read registers. None touches a port, so
+no port arc changes. The derivative's minimum period of core_clk is 9.095 ns
+at slow, that of the block's own register paths with the buffer reads at
+their two cycles. Read as one cycle, the buffer reads would need 11.45 ns.
+The two-cycle read is internal and sets no requirement at the chip's pins,
+so the chip must not read 11.45 ns, or the single-cycle read, as the
+block's limit.
+
+15.6 Abstract
+-------------
+
+The layout tool writes the abstract with every occupied layer closed over
+the whole block, pins included, which left none of the 117 signal pins
+reachable. The view scripts cut every pin shape, the TopMetal1 supply straps
+included, out of the obstruction of its layer. The abstract check then holds
+the abstract to the routed GDS on every level: size equal to the die, each
+signal pin equal in layer, place and shape to its GDS pin, no GDS pin that
+the abstract lacks, the supply pins on the TopMetal1 straps, every shape of
+the flattened layout from Metal1 to TopMetal1 under an obstruction or a pin,
+and every signal pin free of obstruction where it meets the die edge.
+
+A trial outline around each level's abstract, built under build/ only,
+places the block 30.24 um inside a frame (a multiple of the track pitches,
+the site width and the row height, so the block's pins stay on the frame's
+tracks), routes each signal pin to a port at the same coordinate on the
+frame's edge on Metal2 to Metal5, and builds TopMetal2 straps at the chip's
+pitch of 100 um from y = 50 um, VDD first, joined to the block's TopMetal1
+pins by the grid generator. Its results are listed below.
+
+======================  =====================  ========  =====  =========  =========
+Level                   Frame (um)             Routed    DRC    VDD joins  VSS joins
+======================  =====================  ========  =====  =========  =========
+turtledove_exc          2596.32 x 2018.52      117/117   0      627/627    646/646
+turtledove_exc_eco      2596.32 x 2018.52      117/117   0      627/627    646/646
+turtledove_exc_eco2     2596.32 x 2018.52      117/117   0      627/627    646/646
+turtledove_exc_compact  2390.40 x 1859.76      117/117   0      540/540    527/527
+turtledove_exc_fast     2596.32 x 2018.52      117/117   0      627/627    646/646
+turtledove_exc_mem      2542.08 x 1976.94      117/117   0      608/608    627/627
+======================  =====================  ========  =====  =========  =========
+
+Every net reached both pins, and each join count equals the level's feed
+points at the same places.
+
+15.7 Not checked
+----------------
+
+The model is exact only for the hand-off driving cells (15.4). The check
+compares worst slacks, not every path, and does not judge the models' slew
+and capacitance limits or their conditional arcs. The abstract carries the
+routed block's antenna figures as written, which no check compares with the
+GDS. The trial routes only the block's own pins, with no other wiring of a
+chip around it.

@@ -22,7 +22,10 @@ predistorter's gain tables by sign-error LMS.
 The block is one flat level in IHP SG13G2. It holds about 46,000 standard cells
 (section 12) and eight single-port SRAMs, and it runs at 103 MHz. A second revision, built
 by a functional ECO on the routed base database, adds the clip guard of
-section 11. The behaviour at the ports and registers is defined in the
+section 11, and a third adds its successor hold by a metal-only change.
+Three derivatives follow in sections 14 to 16: a compact outline, a faster
+speed grade and one with 2048x64 buffers. Section 17 plans the hand-off views
+of all six levels. The behaviour at the ports and registers is defined in the
 turtledove_exc interface, and this document covers the architecture, the
 physical plan and the sizes and margins derived from them.
 
@@ -626,8 +629,8 @@ is set, or when the larger of its rail magnitudes exceeds a 4-bit threshold. It
 is off by default and gates the loop's write enable. The base revision reserves
 its register address (CLIP_GUARD), which reads 0 and ignores writes. Its
 fields, the threshold's scale and the handling of a skipped pair are given in
-the interface specification, section 13.6. Both revisions are delivered, and
-the base ships without the guard.
+the interface specification, section 13.6. The base and both ECO revisions
+are delivered, and the base ships without the guard.
 
 Each pair is judged by its own feedback sample y(n). A clipped y(n) is still
 the y(n-1) of the next pair, whose G1 update then uses it. Holding that pair
@@ -1774,3 +1777,50 @@ The spare set keeps the kinds and both distances of section 11.5 (280 um
 general, 250 um over every loop, table and control register), and the
 cluster counts are those of the greedy cover on the derivative's placement,
 15 dense and 34 sparse.
+
+17 Hand-off views
+=================
+
+17.1 Views and modes
+--------------------
+
+The chip top times each level by its Liberty model and routes to it by its
+LEF abstract, so both are checked against the routed block before they are
+handed over. No layout changes: the six routed DEFs of release 1.5 stay as
+they are, and only the view scripts, their checks and the documents change.
+
+Each level gets models of mode func (NAME_slow.lib, NAME_typ.lib,
+NAME_fast.lib) and of mode shift (NAME_shift_slow.lib and so on), so that the
+chip can time scan_in, scan_out, scan_en and scan_mode on both chains'
+clocks. Each model is written in a session of its own with one corner
+loaded, from the mode's constraints without driving cells. Mode shift leaves
+scan_mode free for the models, so its path through the reset bypass has
+arcs. The parasitics of the views are extracted as sign-off reads the layout,
+with the technology LEF's via resistance and the slow and fast corners at
+maximum and minimum RC.
+
+The SDC of each mode is written out of the routed session with the three
+corners loaded, so the budgets that count from the mean clock arrival name
+the register nearest that mean at every corner, and the file reads with the
+views alone. The block's own constraint files stay as they are for sign-off.
+
+17.2 Checks
+-----------
+
+For each level, mode and corner, the routed netlist with its SPEF and a
+one-instance wrapper of the model are timed under the same port constraints
+moved onto the clock pins, with the same driving cells and loads. The
+chip's lumped view of each port net is measured on the routed block and
+taken out of the model's arcs, any optimism of the writer's tables is added
+as margin, and the reset pins' arcs take back the clock latency that their
+path-delay bound ignores. A model with more slack than the block on any port
+fails; pessimism is allowed up to 10 ps. The integration notes, section 15,
+derive the tolerance and give the figures.
+
+The abstract's pins are cut out of its obstructions. The abstract is held to
+the routed GDS (size, pins, supply straps, obstructions over all metal from
+Metal1 to TopMetal1), and routed in a trial outline for each of the three
+outlines, with every signal pin taken to the frame's edge on Metal2 to Metal5
+and TopMetal2 straps at the chip's pitch joined to the block's TopMetal1
+pins at the feed points. Each check is seen to fail once on a bad input, and
+all of them run among each level's own checks in ``make signoff``.
