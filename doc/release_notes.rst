@@ -494,7 +494,9 @@ turtledove_exc_compact (30), turtledove_exc_fast (30) and turtledove_exc_mem
 (30), every own check passed, and the routed DEFs equal release 1.5's
 (release 1.6 record, section 6). A first attempt stopped after a minute on a
 rule that a clean build reached in the wrong order (run 59), and a second was
-stopped by hand to take in a last check (run 60). @CI@
+stopped by hand to take in a last check (run 60). CI (``make ci``, 23 steps) passed in 14 min 40 s on a clean clone at
+THREADS=4 with no results of earlier runs at hand. Later commits add records,
+documents and the CI script's install of two Python packages only.
 
 The records of release 1.6 are the release 1.6 record and rows 59 to 61 of the
 run table.

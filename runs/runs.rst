@@ -186,6 +186,16 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 58   release run, six        release    +0.365 ns   0       +0.090 ns        0         0      926,449         release 1.5, section 7
      levels, clean clone of  1.5        (2048x64)           (2048x64)                         (2048x64)
      ``bc42585``
+59   release attempt, six    release    -           -       -                -         -      -               release 1.6, section 6
+     levels, stopped after   1.6
+     60 s (view rule order)
+60   release attempt,        release    -           -       -                -         -      -               release 1.6, section 6
+     stopped by hand in      1.6
+     layout
+61   release run, six        release    +0.573 ns   0       +0.084 ns        0         0      913,968         release 1.6, section 6
+     levels with view        1.6        (base)              (base, fast)                      (base)
+     checks, clean clone of
+     ``d107795``
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -270,3 +280,12 @@ levels at once and ran out of memory. Run 58 is the release run of release
 1.5, ``make signoff`` with the release bars in a clean clone, three levels at
 a time, which ended SIGNOFF PASS on the six levels with every own check
 passing.
+
+Runs 59 onward belong to release 1.6, the hand-off views checked against the
+routed layouts, with no layout change. Run 59, the first release attempt,
+stopped after a minute because the rule that writes each mode's SDC named the
+views' parasitics before the makefile defined them, which only a clean build
+shows. Run 60 was stopped by hand to take in the stand-alone SDC check's
+derived limit. Run 61 is the release run of release 1.6, ``make signoff``
+with the release bars in a clean clone, which ended SIGNOFF PASS on the six
+levels with every own check passing, the view checks among them.
