@@ -12,7 +12,7 @@ FAST_CORNER         = fast_1p32V_m40C
 SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths \
+.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths spare-power \
         clock-tree-compare path-classes congestion-map
 
 reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups worst-paths
@@ -144,3 +144,11 @@ congestion-map:
 	    --image $(MAP_DIR)/congestion.jpg --width 800 > $(MAP_DIR)/congestion_map.rpt \
 	    || (cat $(MAP_DIR)/congestion_map.rpt; exit 1)
 	cat $(MAP_DIR)/congestion_map.rpt
+
+# ------------------------------------------------------------------------------
+# Spare set power by cell type and pin
+# ------------------------------------------------------------------------------
+
+spare-power:
+	mkdir -p $(REPORT_DIR)
+	python3 $(REPORT_SCRIPTS)/spare_power.py $(REPORT_RUN) --liberty $(TYPICAL_LIB) --output $(REPORT_DIR)/spare_power.rpt
