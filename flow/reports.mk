@@ -12,7 +12,7 @@ FAST_CORNER         = fast_1p32V_m40C
 SLOW_CORNER_LIBS    = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 FAST_CORNER_LIBS    = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths spare-power \
+.PHONY: reports loop-timing port-timing hold-classes loop-region ir-summary report-picture power-groups worst-paths spare-power slow-leakage \
         clock-tree-compare path-classes congestion-map
 
 reports: loop-timing port-timing hold-classes loop-region ir-summary power-groups worst-paths
@@ -152,3 +152,17 @@ congestion-map:
 spare-power:
 	mkdir -p $(REPORT_DIR)
 	python3 $(REPORT_SCRIPTS)/spare_power.py $(REPORT_RUN) --liberty $(TYPICAL_LIB) --output $(REPORT_DIR)/spare_power.rpt
+
+# ------------------------------------------------------------------------------
+# Leakage at the slow corner
+# ------------------------------------------------------------------------------
+
+LEAKAGE_VIEWS      ?= $(LEVEL_DIR)/views
+
+slow-leakage:
+	mkdir -p $(REPORT_DIR)
+	LEAKAGE_LIBS="$(SLOW_CORNER_LIBS)" LEAKAGE_NETLIST=$(LEAKAGE_VIEWS)/$(DESIGN_NAME).pg.v LEAKAGE_TOP=$(DESIGN_NAME) \
+	    LEAKAGE_CORNER=$(SLOW_CORNER) LEAKAGE_REPORT=$(REPORT_DIR)/leakage_$(SLOW_CORNER).txt \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/leakage_$(SLOW_CORNER).log flow/reports/leakage.tcl > /dev/null \
+	    || (tail -5 $(REPORT_DIR)/leakage_$(SLOW_CORNER).log; exit 1)
+	cat $(REPORT_DIR)/leakage_$(SLOW_CORNER).txt
