@@ -372,7 +372,7 @@ VIEW_FAULTS        ?=
 .PHONY: view-checks
 
 view-checks: views
-	$(MAKE) --no-print-directory -k model-check sdc-check abstract-check trial-outline $(VIEW_FAULTS)
+	$(MAKE) --no-print-directory -k model-check model-margins sdc-check abstract-check trial-outline $(VIEW_FAULTS)
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -18,9 +18,14 @@ each port and clock on its own, and taken out of the model's arcs:
 Each correction has a bound that its cause can explain; a larger one fails,
 because it means a faulty model. The pin capacitance stays the port net's
 whole load, so slews and the chip's load checks are unchanged.
+
+The ports bounded without clock latency take that latency back, and with it
+the latency's growth with the clock pin's transition, row by row of their
+check tables, so their arcs hold at any driver of the clock.
 """
 
 import argparse
+import bisect
 import re
 import sys
 
@@ -58,6 +63,41 @@ def read_derates(path):
     if set(derates) != {"early", "late"}:
         sys.exit(f"{path}: no global early and late derate")
     return derates
+
+
+def read_tables(path):
+    """Templates {name: (variable_1, index_1)} and clock-tree paths {(clock, max|min): (index, values)}."""
+    text = open(path).read()
+    templates = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        variable = re.search(r"variable_1 : (\w+);", match.group(2))
+        index = re.search(r'index_1\("([^"]*)"\)', match.group(2))
+        if variable and index:
+            templates[match.group(1)] = (variable.group(1), [float(value) for value in index.group(1).split(",")])
+    trees = {}
+    pin = kind = template = None
+    for line in text.splitlines():
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin, kind, template = found.group(1), None, None
+        found = re.search(r"timing_type : (max|min)_clock_tree_path", line)
+        if found:
+            kind = found.group(1)
+        found = re.match(r"\s*cell_rise\((\w+)\)", line)
+        if found and kind:
+            template = found.group(1)
+        found = re.search(r'values\("([^"]*)"\)', line)
+        if found and kind and template:
+            trees[(pin, kind)] = (templates[template][1], [float(value) for value in found.group(1).split(",")])
+            kind = template = None
+    return templates, trees
+
+
+def interpolate(table, slew):
+    index, values = table
+    position = min(max(bisect.bisect_right(index, slew), 1), len(index) - 1)
+    low, high = index[position - 1], index[position]
+    return values[position - 1] + (slew - low) / (high - low) * (values[position] - values[position - 1])
 
 
 def main():
@@ -149,6 +189,28 @@ def main():
             bounded(f"{clock} {side} lumped view", view[f"sinks_{side}"] - flat[f"sinks_{side}"], clock_reach)
             offsets[(clock, clock, side)] = -(view[f"sinks_{side}"] - flat[f"sinks_{side}"]) / derates[side]
 
+    # The writer takes the clock-tree latency off the exception ports' check
+    # arcs at every clock transition of their tables, derated as the chip's
+    # capture clock. Each row gets back the latency's change from the clock
+    # pin's transition at the hand-off driver, so the constant above still
+    # holds there and the rows follow the chip's own clock driver.
+    templates, trees = read_tables(args.liberty)
+
+    def latency_rows(pin, related, kind, template):
+        side = "setup" if kind.startswith(("setup", "recovery")) else "hold" if kind.startswith(("hold", "removal")) \
+            else None
+        if pin not in args.exceptions or (pin, related, side) not in offsets:
+            return None
+        variable, index = templates.get(template, (None, None))
+        if variable != "related_pin_transition":
+            sys.exit(f"{pin} {related} {kind}: template {template} does not index the clock's transition")
+        if related not in model_clocks or (related, "min") not in trees or (related, "max") not in trees:
+            sys.exit(f"{pin} {related}: no clock slew or clock-tree path in the model")
+        tree, derate = (trees[(related, "min")], derates["early"]) if side == "setup" \
+            else (trees[(related, "max")], -derates["late"])
+        reference = interpolate(tree, model_clocks[related]["slew"])
+        return [derate * (interpolate(tree, slew) - reference) for slew in index]
+
     def offset(pin, related, kind):
         if kind in ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling"):
             return offsets.get((pin, related, "setup"))
@@ -168,6 +230,7 @@ def main():
     table = []
     pin = related = kind = None
     change = None
+    follow = None
     rows = 0
     for line in open(args.liberty):
         found = re.match(r'\s*(pin|bus)\("([^"]+)"\)', line)
@@ -186,6 +249,8 @@ def main():
             if kind is None:
                 sys.exit(f"{pin}: a table before its timing type")
             change = offset(pin, related, kind)
+            template = re.match(r"\s*\w+\((\w+)\)", line).group(1)
+            follow = latency_rows(pin, related, kind, template)
             if change is None:
                 table.append(f"{pin} {related} {kind} {found.group(1)}: not timed on the routed block, unchanged")
                 change = 0.0
@@ -193,11 +258,18 @@ def main():
                 table.append(f"{pin} {related or pin} {kind} {found.group(1)}: {change * 1000:+.2f} ps")
         if change is not None and '"' in line:
             numbers = re.search(r'"([^"]*)"', line)
-            values = ",".join(f"{float(value) + change:.5f}" for value in numbers.group(1).split(","))
+            shift = change
+            if follow is not None:
+                if not follow:
+                    sys.exit(f"{pin} {related} {kind}: more rows than the clock's transitions")
+                shift += follow.pop(0)
+            values = ",".join(f"{float(value) + shift:.5f}" for value in numbers.group(1).split(","))
             line = line[:numbers.start(1)] + values + line[numbers.end(1):]
             rows += 1
         if change is not None and ");" in line:
-            change = None
+            if follow:
+                sys.exit(f"{pin} {related} {kind}: fewer rows than the clock's transitions")
+            change = follow = None
         output.append(line)
 
     open(args.out, "w").write("".join(output))
