@@ -401,7 +401,7 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	    'signoff run signoff/{}.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_OUT)/{} -j $(SIGNOFF_THREADS) \
 	        > $(SIGNOFF_DIR_OUT)/{}.log 2>&1; true'
 	for revision in $(REVISIONS); do tail -12 $(SIGNOFF_DIR_OUT)/$$revision.log; done
-	$(MAKE) --no-print-directory -k own-checks VIEW_FAULTS="model-faults sdc-faults abstract-faults" \
+	$(MAKE) --no-print-directory -k own-checks VIEW_FAULTS="model-faults margin-faults sdc-faults abstract-faults" \
 	    || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
 	$(MAKE) --no-print-directory -k eco-checks || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed
 	$(MAKE) --no-print-directory -k eco2-checks || touch $(SIGNOFF_DIR_OUT)/eco2_checks.failed

@@ -90,3 +90,27 @@ model-margins:
 	        $(call run_corner,$(run)) $(point) $(MARGINS_DIR)/$(point)/flat_$(run).txt \
 	        $(MARGINS_DIR)/$(point)/model_$(run).txt $(MARGIN_LIBERTY_DIR)/$(call run_name,$(run)).lib \
 	        $(MARGINS_DIR)/$(point)/$(run).sdc))
+
+# ------------------------------------------------------------------------------
+# Fault
+# ------------------------------------------------------------------------------
+
+# The check must fail on a model whose sym_valid setup arcs are 60 ps short.
+MARGIN_FAULTS_DIR   = $(VIEWS_WORK)/margin_faults
+
+.PHONY: margin-faults
+
+margin-faults: flow/checks/shift_arc.py
+	rm -rf $(MARGIN_FAULTS_DIR)
+	mkdir -p $(MARGIN_FAULTS_DIR)/lib
+	for run in $(MARGIN_RUNS); do \
+	    name=$$(echo $$run | sed -E 's/^func_/$(DESIGN_NAME)_/; s/^shift_/$(DESIGN_NAME)_shift_/'); \
+	    python3 flow/checks/shift_arc.py $(VIEWS_DIR)/$$name.lib --pin sym_valid --related core_clk \
+	        --kind setup_rising --shift -0.060 --out $(MARGIN_FAULTS_DIR)/lib/$$name.lib || exit 1; \
+	done
+	@if $(MAKE) --no-print-directory model-margins MARGIN_LIBERTY_DIR=$(MARGIN_FAULTS_DIR)/lib \
+	        MARGINS_DIR=$(MARGIN_FAULTS_DIR) > $(MARGIN_FAULTS_DIR)/margins.log 2>&1; then \
+	    echo "margin-faults: a model 60 ps short on sym_valid passed"; exit 1; fi
+	@grep -q 'sym_valid.*setup' $(MARGIN_FAULTS_DIR)/summary.txt \
+	    || { echo "margin-faults: the check failed, but not on sym_valid"; tail -5 $(MARGIN_FAULTS_DIR)/margins.log; exit 1; }
+	@echo "margin-faults: a model 60 ps short on sym_valid fails as it must: $$(tail -1 $(MARGIN_FAULTS_DIR)/summary.txt)"
