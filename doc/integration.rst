@@ -647,7 +647,10 @@ period that ignores clock latency (9.7 ns, 8.26 ns for the speed grade). A
 Liberty model cannot hold such a bound: its recovery arcs count from the
 clock pin, so they take the clock tree's latency off the path, 0.7 to 2.0 ns
 by corner and level. That difference is put back into the reset pins'
-arcs, so the chip must bound the reset ports by the same path delay ignoring
+arcs. Each row of these arcs is indexed by the clock pin's transition, with
+which the latency grows, so each row also gets back its change from the
+transition at the hand-off driver, derated by 0.95 as the chip's capture
+clock. The chip must bound the reset ports by the same path delay ignoring
 clock latency. A recovery check against the clock pin instead reads them
 pessimistic by the block's clock latency.
 
@@ -767,9 +770,109 @@ points at the same places.
 15.7 Not checked
 ----------------
 
-The model is exact only for the hand-off driving cells (15.4). The check
+The model is exact only for the hand-off driving cells (15.4), and keeps
+the margins of 15.8 with the kit's other buffers and loads. Those were timed
+at the slow and fast corners, and not with inverters, delay cells or pad
+drivers, nor with weak clock drivers beside light loads. The check
 compares worst slacks, not every path, and does not judge the models' slew
 and capacitance limits or their conditional arcs. The abstract carries the
 routed block's antenna figures as written, which no check compares with the
 GDS. The trial routes only the block's own pins, with no other wiring of a
 chip around it.
+
+15.8 Models away from the hand-off drivers
+------------------------------------------
+
+The port correction (15.4) is fitted, and the model check (15.5) made, at the
+hand-off driving cells and loads. ``make model-margins`` times each level at
+four other operating points. For both modes at the slow and fast corners it
+times the routed netlist with its SPEF and the wrapper of the final model
+under the port constraints of 15.5, with only the driving cells and loads
+changed, and compares each port's setup and hold slack on each clock and
+each output's late and early arrival.
+
+The drivers are the slow library's weakest and strongest plain buffers,
+sg13g2_buf_1 and sg13g2_buf_16 (maximum capacitance 0.3 and 4.8 pF), which
+the check confirms before each run. An input's slack depends only on its own
+driver and the clock's, and an output's arrival only on its own load and the
+clock's driver, so the weak drivers are paired with twice the hand-off loads
+and the strong drivers with half. The clocks keep sg13g2_buf_8 in the first
+two points, so that the data ports are judged on their own, and take the
+extreme buffer in the other two, because the reset and clock-tree arcs
+follow the clock pin's transition. The points are listed below.
+
+=============  =============  =============  ==============
+Point          Data inputs    Clock ports    Output loads
+=============  =============  =============  ==============
+weak           sg13g2_buf_1   sg13g2_buf_8   twice hand-off
+strong         sg13g2_buf_16  sg13g2_buf_8   half hand-off
+weak_clocks    sg13g2_buf_1   sg13g2_buf_1   twice hand-off
+strong_clocks  sg13g2_buf_16  sg13g2_buf_16  half hand-off
+=============  =============  =============  ==============
+
+Optimism (more slack, an earlier late or a later early arrival in the model)
+above the 50 ps hold uncertainty fails, unless its port, check, point and
+bound are named in MARGIN_ACCEPTED, which is empty. Pessimism is reported
+only. A missing report, an unparsed line, a port or arc on one side only, or
+a port outside the four groups also fails. A level takes about 25 s on four
+cores.
+
+The largest optimism and pessimism of each group on each level, over both
+modes, both corners and the four points, are given below in ps.
+
+======================  ===========  ===========  ===========  ===========
+Level                   sym\_ sts\_  dac\_ fb\_   scan\_       Resets
+======================  ===========  ===========  ===========  ===========
+turtledove_exc          0.8 / 1.1    3.3 / 3.2    25.8 / 21.2  6.5 / 0.5
+turtledove_exc_eco      0.8 / 1.1    3.3 / 3.2    25.9 / 21.2  6.5 / 0.5
+turtledove_exc_eco2     0.8 / 1.2    3.3 / 3.2    25.9 / 21.2  6.5 / 0.6
+turtledove_exc_compact  1.1 / 2.1    1.5 / 1.9    45.4 / 29.5  0.4 / 1.4
+turtledove_exc_fast     1.0 / 4.6    0.9 / 1.4    47.8 / 33.5  1.5 / 0.6
+turtledove_exc_mem      0.6 / 2.1    5.4 / 5.0    34.7 / 23.4  1.0 / 1.7
+======================  ===========  ===========  ===========  ===========
+
+The largest figure of each group lies at the slow corner, at the places
+below.
+
+=========  ==========  ====  =========================  ========================
+Group      Side        ps    Port, clock and check      Level, mode and point
+=========  ==========  ====  =========================  ========================
+Streams    optimism    1.1   sym_type core_clk setup    compact, shift, strong
+           pessimism   4.6   sts_valid core_clk setup   fast, func, weak_clocks
+Converter  optimism    5.4   fb_i[0] conv_clk hold      mem, func, weak_clocks
+           pessimism   5.0   fb_q[3] conv_clk setup     mem, func, weak_clocks
+Scan       optimism    47.8  scan_in[3] core_clk setup  fast, func, strong
+           pessimism   33.5  scan_in[3] core_clk hold   fast, func, strong
+Resets     optimism    6.5   conv_rst_n conv_clk setup  base, func, weak_clocks
+           pessimism   1.7   conv_rst_n conv_clk setup  mem, shift, weak_clocks
+=========  ==========  ====  =========================  ========================
+
+The scan inputs keep the largest optimism because their lumped-view
+correction is a constant fitted at sg13g2_buf_4, while the error it removes
+changes with the driver. On scan_in[3] of the speed grade at slow the chip's
+view loses 142 ps of setup slack against the routed block with sg13g2_buf_4,
+114 ps with sg13g2_buf_1 and 64 ps with sg13g2_buf_16, so the model keeps
+47.8 ps of optimism with the strong driver, 2.2 ps inside the limit. A chip
+that drives the long scan nets with a stronger cell than sg13g2_buf_4 must
+add that margin to their setup checks, or rebuild the models for its own
+drivers.
+
+The reset ports first failed at weak_clocks on every level. The writer takes
+the clock tree's latency off their check arcs at every clock transition of
+the table (0.47 ns across it for core_clk at slow), and the correction had
+put it back at the hand-off transition only. With sg13g2_buf_1 on conv_clk
+the pin's transition grows from 0.086 to 0.555 ns and the latency by
+0.12 ns, which the model gained. The view scripts now put back the latency's
+change row by row (15.4). The model check's figures are unchanged, each port
+within 0.1 ps. The largest optimism of the reset ports is listed below in ps.
+
+======================  ======  =====
+Level                   Before  After
+======================  ======  =====
+turtledove_exc          129.5   6.5
+turtledove_exc_eco      129.5   6.5
+turtledove_exc_eco2     129.5   6.5
+turtledove_exc_compact  94.1    0.4
+turtledove_exc_fast     67.5    1.5
+turtledove_exc_mem      156.9   1.0
+======================  ======  =====
