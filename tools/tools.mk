@@ -40,3 +40,16 @@ simulate        = poppy sim --top $(1) $(addprefix -G,$(2)) --timescale 1ns/1ps 
 
 EQUIVALENCE     = bash tools/equivalence.sh
 EQUIV_BUDGET_S ?= 900
+
+# ------------------------------------------------------------------------------
+# Power replay
+# ------------------------------------------------------------------------------
+
+# $(call simulate_beside,TOP,SECOND_TOP,FILES,PLUSARGS) runs as simulate, with
+# a second top module beside the testbench
+simulate_beside = $(call simulate,$(1) --top $(2),,$(3),$(4))
+
+POWER_REPLAY    = tools/power_replay.tcl
+# The replay's log line that gives the clock edges played with delays and the
+# edges of the whole file
+POWER_REPLAY_SAMPLE = With delays:
