@@ -12,6 +12,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/abstract.mk
+include flow/current.mk
 include flow/margins.mk
 include flow/eco.mk
 include flow/eco2.mk

@@ -12,12 +12,15 @@ FLOW_STAGES         = $(LEVEL_DIR)
 LATEST_NETLIST     ?= $(firstword $(wildcard $(foreach stage,final route cts stitch,$(FLOW_STAGES)/$(stage)/$(DESIGN_NAME).v)))
 SYNTH_NETLIST_FILE  = $(SYNTH_BUILD)/$(DESIGN_NAME).v
 
+# The level's sign-off run, whose power and IR figures some checks read
+SIGNOFF_RUN        ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+
 CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check view-checks
+.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check view-checks current-check
 
 own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check view-checks
 
