@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/abstract.mk
 include flow/current.mk
+include flow/glitch.mk
 include flow/margins.mk
 include flow/eco.mk
 include flow/eco2.mk

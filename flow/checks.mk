@@ -20,9 +20,11 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check view-checks current-check
+.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check view-checks current-check \
+        glitch-power
 
-own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check view-checks
+own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check view-checks current-check \
+            glitch-power
 
 # ------------------------------------------------------------------------------
 # Scan shift

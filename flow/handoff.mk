@@ -388,10 +388,12 @@ REVISIONS           = $(DESIGN_NAME)_mem $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DES
 SIGNOFF_FLAGS      ?= --release
 SIGNOFF_THREADS    ?= 4
 SIGNOFF_PARALLEL   ?= 3
+CHECK_THREADS      ?= 4
 
 # The verdict is read from each log, so a run that stops before its last line
-# fails too. The own checks of both revisions run after sign-off whatever its
-# verdict, and every one of them runs.
+# fails too. The own checks of every level run after sign-off whatever its
+# verdict, and every one of them runs, the three revisions and the three
+# derivatives side by side.
 signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gds eco2-views \
          compact-gds compact-picture compact-views fast-gds fast-picture fast-views mem-gds mem-picture \
          mem-views
@@ -401,13 +403,18 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	    'signoff run signoff/{}.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_OUT)/{} -j $(SIGNOFF_THREADS) \
 	        > $(SIGNOFF_DIR_OUT)/{}.log 2>&1; true'
 	for revision in $(REVISIONS); do tail -12 $(SIGNOFF_DIR_OUT)/$$revision.log; done
-	$(MAKE) --no-print-directory -k own-checks VIEW_FAULTS="model-faults margin-faults sdc-faults abstract-faults" \
-	    || touch $(SIGNOFF_DIR_OUT)/own_checks.failed
-	$(MAKE) --no-print-directory -k eco-checks || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed
-	$(MAKE) --no-print-directory -k eco2-checks || touch $(SIGNOFF_DIR_OUT)/eco2_checks.failed
-	$(MAKE) --no-print-directory -k compact-checks || touch $(SIGNOFF_DIR_OUT)/compact_checks.failed
-	$(MAKE) --no-print-directory -k fast-checks || touch $(SIGNOFF_DIR_OUT)/fast_checks.failed
-	$(MAKE) --no-print-directory -k mem-checks || touch $(SIGNOFF_DIR_OUT)/mem_checks.failed
+	( $(MAKE) --no-print-directory -k own-checks current-faults THREADS=$(CHECK_THREADS) \
+	        VIEW_FAULTS="model-faults margin-faults sdc-faults abstract-faults" \
+	        || touch $(SIGNOFF_DIR_OUT)/own_checks.failed; \
+	    $(MAKE) --no-print-directory -k eco-checks THREADS=$(CHECK_THREADS) || touch $(SIGNOFF_DIR_OUT)/eco_checks.failed; \
+	    $(MAKE) --no-print-directory -k eco2-checks THREADS=$(CHECK_THREADS) || touch $(SIGNOFF_DIR_OUT)/eco2_checks.failed \
+	) > $(SIGNOFF_DIR_OUT)/checks_revisions.log 2>&1 & revisions=$$!; \
+	( $(MAKE) --no-print-directory -k compact-checks THREADS=$(CHECK_THREADS) || touch $(SIGNOFF_DIR_OUT)/compact_checks.failed; \
+	    $(MAKE) --no-print-directory -k fast-checks THREADS=$(CHECK_THREADS) || touch $(SIGNOFF_DIR_OUT)/fast_checks.failed; \
+	    $(MAKE) --no-print-directory -k mem-checks THREADS=$(CHECK_THREADS) || touch $(SIGNOFF_DIR_OUT)/mem_checks.failed \
+	) > $(SIGNOFF_DIR_OUT)/checks_derivatives.log 2>&1 & derivatives=$$!; \
+	wait $$revisions; wait $$derivatives; \
+	cat $(SIGNOFF_DIR_OUT)/checks_revisions.log $(SIGNOFF_DIR_OUT)/checks_derivatives.log
 	@failed=0; \
 	for revision in $(REVISIONS); do \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR_OUT)/$$revision.log | tail -1); \
