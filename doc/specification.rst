@@ -810,14 +810,35 @@ register to a scan chain, and measures both distances again from each
 cluster's centre. It runs on every revision, and on the second ECO revision it
 allows exactly the spares that the change lists as used.
 
-The set holds 17 spare registers. A free core_clk register took 4.2 to 5.7 uW
-in release 1.0, nearly all of it at its clock pin, so the spare registers and
-their share of the leaves were expected to take about 0.1 mW. The power
-groups report shows them as a class of their own (spare registers, and spare
-gates with their ties). The release 1.2 build measured 0.076 mW at the spare
-registers, but 0.656 mW for the set in all, because the tree builder rebuilt
-the clock tree over the placement that the spare stage changed, with 54 more
-buffers. The power goal of at most 28.0 mW still holds in every revision.
+The set holds 17 spare registers. The plan estimated the set at about
+0.1 mW from a free core_clk register's 4.2 to 5.7 uW in release 1.0, nearly
+all of it at the clock pin. The set's own cells come out at that estimate,
+but the set costs 0.656 mW in all, because its registers are sinks of the
+tree builder. The parts of the base's figure are listed below. The first
+three come from ``make spare-power`` on the sign-off run's instance table and
+activities, the tree's from the comparison of the trees with and without
+spares (release 1.3 record, section 4).
+
+================================================  =========
+Part of the spare set's power (base, typical)     Power
+================================================  =========
+internal power of the 17 spare registers          0.076 mW
+(clock pins, their data held)
+load of their clock pins on the leaf nets         0.007 mW
+409 spare gates and ties (leakage, inputs tied)   0.0001 mW
+south branch for the two spares in the south      0.096 mW
+strip (fifth tap, two buf_16, 1.21 mm of trunk)
+the builder's dearer solution in the four other   0.490 mW
+regions, set off by the changed sink set
+hold, repair and other logic                      -0.006 mW
+total against the build without spares            0.656 mW
+================================================  =========
+
+The corrected estimate for a spare set of this kind is therefore 0.08 mW for
+its cells and up to 0.6 mW for the tree that is built around them. Joining
+the spare clocks to the built tree would save most of the tree's part. The
+compact derivative tried it and kept its spares as sinks (release 1.3 record,
+section 4). The power goal of at most 28.0 mW still holds in every revision.
 
 11.6 Successor hold on spare cells
 ----------------------------------
@@ -1824,3 +1845,87 @@ outlines, with every signal pin taken to the frame's edge on Metal2 to Metal5
 and TopMetal2 straps at the chip's pitch joined to the block's TopMetal1
 pins at the feed points. Each check is seen to fail once on a bad input, and
 all of them run among each level's own checks in ``make signoff``.
+
+18 Power and current for the chip
+=================================
+
+18.1 Power with glitches
+------------------------
+
+Sign-off's power figure comes from a simulation without cell delays, so it
+counts no glitches. The chip's power budget needs them, so each level's
+workload is replayed through its routed netlist with gate and wire delays.
+No layout changes: the six routed DEFs of release 1.6 stay as they are, and
+the locked power goals stay judged on sign-off's figure.
+
+The workload test (test=workload, at the level's core_clk period) runs on the
+level's RTL with a probe module beside the locked testbench, which writes a
+VCD of the block's ports, the header generator's states and the toggle rate
+and duty of every SRAM read-data bit. The layout tool replays the VCD through
+the routed netlist with the views' typical parasitics and the hand-off SDC.
+Without glitches it plays every cycle at zero delay. With glitches it plays
+about 4,096 clock edges again with their delays, one edge drawn from each
+block of E/4,096 edges of the whole file, so the sample covers the test
+evenly, and each input moves between its minimum and maximum delay by a
+draw. The glitch power is the difference of the two runs on the same file
+and draw. Three draws are made. The tool has no function for an SRAM, so the
+read data takes the rates and duties counted in the test.
+
+The run without glitches must first agree with sign-off's figure. The layout
+tool, given sign-off's own activities and parasitics, books the register
+clock pins' internal power at about half of sign-off's figure (3.1 mW less
+on the base), and the views' parasitics add 0.13 mW. These two steps are
+measured on their own, and the replay is then held to sign-off's activities
+costed in the same tool. The tolerance is the band between the replay with
+the counted SRAM read data and the replay with the tool's random read data,
+widened by 1% for the ports, whose rates agree with sign-off's to six
+digits. A replay outside the band fails.
+
+A window in the frame is measured with a second file that holds both resets
+from the window's end, replayed with the same draw, so that the two files
+differ only after the window. The header and the body of the second frame
+are measured that way. The integration notes, section 16, give the figures
+by level, group, unit and bus.
+
+18.2 Current density
+--------------------
+
+The kit's process specification (SG13G2 Process Specification, section 2.15,
+with the measurement conditions of attachment A.v) gives the maximum DC
+current densities for less than 0.01% failures in 11 years at 105 C. The
+technology LEF carries the same values (1 mA/um on Metal1, 2 mA/um on Metal2
+to Metal5, 15 mA/um on TopMetal1, 0.4 mA per cut on Via1 to Via4, 1.4 mA on
+TopVia1 and 10 mA on TopVia2). LEF defines a cut layer's value per um2, but
+the kit's values are those of the specification's table, which gives mA per
+via, so they are taken per cut. The kit gives no limit at the specification's
+highest junction temperature of 125 C and no AC limit. Half of each DC limit
+is allowed. Black's law with a current exponent of 2 and an activation
+energy of 0.9 eV, common values for aluminium lines that the kit does not
+state, shortens the life fourfold from 105 C to 125 C, and half the current
+restores it.
+
+Each supply segment's current comes from sign-off's IR run at sign-off's
+power, and from a solve of the flow's own at the highest corner's power,
+which is the fast corner (1.32 V, the same activity) on every level. The own
+solve reproduces sign-off's currents at sign-off's power. Widths and cut
+counts come from the routed database. The solver's via resistor stands for
+the whole cut array, so a via's current is divided by its cuts.
+
+The two clock trees, from the clock port to every register and SRAM clock
+pin, and the 100 other nets with the most switched charge per second are
+bounded from their capacitance (wire and pins), the supply and their rising
+transitions per second. Each net's whole current is put on its narrowest
+wire and fewest cuts anywhere on the net, which is stricter than the driver's
+side alone. The check fails on any segment, via or net past its limit, and
+on a missing current file, an unparsed line, a segment with no width or a
+missing activity. ``make current-faults`` shows it failing on a narrowed
+strap and on a raised segment current.
+
+18.3 Feed points
+----------------
+
+The current through each feed point (the block's TopMetal1 supply pins under
+the chip's TopMetal2 straps, section 8 and integration notes, section 5) is
+read from the same solves. The feed currents of each net must add up to the
+net's total current within 1%. The chip's TopVia2 joins need one cut at each
+feed point by the kit's limit.
