@@ -29,6 +29,7 @@ Release  Commit     Release run  Levels                                  Time
 1.4      cfac5dc    50           the above and turtledove_exc_fast       45 min
 1.5      bc42585    58           the above and turtledove_exc_mem        55 min
 1.6      d107795    61           the same six levels, views checked      64 min
+1.7      738b0e7    63           the same six levels, power and current  154 min
 =======  =========  ===========  ======================================  ========
 
 Every release run ended SIGNOFF PASS for each of its levels, and every own
@@ -609,3 +610,39 @@ concerns.
   turtledove_exc_compact +0.064 ns against +0.174 ns).
 - The models' slew and capacitance limits and their conditional arcs, and the
   abstracts' antenna figures, are not compared with the layouts.
+
+10 Release 1.7
+==============
+
+Release 1.7 is commit ``738b0e7``. It changes no RTL, constraint or layout;
+the six routed DEFs are release 1.6's. It adds the power with glitches, the
+current density of the supply grid, clock trees and busiest nets with the
+feed-point currents, and the models timed away from the hand-off drivers,
+among each level's own checks (specification, section 18; integration
+notes, sections 15.8 and 16). Its release run (run 63, ``make signoff
+THREADS=8`` in a clean clone, 154 min on this machine) ended SIGNOFF PASS on
+all six levels with the release bars, and every own check passed. CI passed
+its 23 steps in 38 min 26 s on a clean clone of the same commit. The record
+is runs/release_1.7.rst.
+
+Open after release 1.7, in addition to section 9:
+
+- Every level's power with glitches exceeds its goal, which stays judged on
+  sign-off's figure: base 32.955 mW, ECO revisions 32.982 and 32.983 mW,
+  compact 32.135 mW, 2048x64 derivative 29.835 mW (goal 28.0 mW), speed
+  grade 34.618 mW (goal 33.0 mW), from run 63. About 83% of the glitch
+  power is combinational, in the shaping filters' accumulators and the IFFT
+  product. Recovery, not made in this release: the root-raised-cosine
+  accumulator chain as a balanced tree, the IFFT twiddle coefficient
+  aligned with its operand and the product pipelined, the half-band
+  accumulator chain as a tree, and placement and repair that price glitches.
+- The replay's engine books register clock pins at about half of sign-off's
+  internal power (3.1 mW on the base); the cause was measured, not removed.
+  The SRAM read data is replayed bitwise at counted rates, and each frame
+  window rests on one draw.
+- The current-density limits at 125 C are half the kit's 105 C limits,
+  from Black's law with assumed constants that the kit does not state. Cont,
+  TopMetal2 and the chip's side of the joins are not checked.
+- The models' scan inputs keep up to 47.8 ps of optimism with the kit's
+  strongest buffer as driver (limit 50 ps).
+- CI took 38 min 26 s on this machine against about 20 min asked for.

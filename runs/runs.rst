@@ -196,6 +196,13 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      levels with view        1.6        (base)              (base, fast)                      (base)
      checks, clean clone of
      ``d107795``
+62   own checks of the six   release    -           -       -                -         -      -               release 1.7, section 2
+     levels, development     1.7
+     build, views rebuilt
+63   release run, six        release    +0.573 ns   0       +0.084 ns        0         0      913,968         release 1.7, section 2
+     levels with power and   1.7        (base)              (base, fast)                      (base)
+     current checks, clean
+     clone of ``738b0e7``
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -289,3 +296,10 @@ shows. Run 60 was stopped by hand to take in the stand-alone SDC check's
 derived limit. Run 61 is the release run of release 1.6, ``make signoff``
 with the release bars in a clean clone, which ended SIGNOFF PASS on the six
 levels with every own check passing, the view checks among them.
+
+Runs 62 onward belong to release 1.7, power with glitches and current
+density, with no layout change. Run 62 ran the own checks of the six levels
+in a development build, whose stale views were rebuilt before the checks
+passed. Run 63 is the release run of release 1.7, ``make signoff`` with the
+release bars in a clean clone, which ended SIGNOFF PASS on the six levels
+with every own check passing, the current-density check among them.
