@@ -876,3 +876,97 @@ turtledove_exc_compact  94.1    0.4
 turtledove_exc_fast     67.5    1.5
 turtledove_exc_mem      156.9   1.0
 ======================  ======  =====
+
+16 Power and current for the chip
+=================================
+
+The figures of this section come from the release run of release 1.7
+(run 63) and, for the leakage, from ``make slow-leakage`` on its folders.
+The method is the specification's, section 18.
+
+16.1 Power budget
+-----------------
+
+Power in mW: sign-off's figure (typical corner, workload, no glitches), the
+same with the glitch power of the whole test (mean of three draws, spread in
+brackets), the same with the glitch power of the second frame instead, and
+leakage at the slow corner (1.08 V, 125 C). The locked goals are judged on
+sign-off's figure only.
+
+======================  ========  ========================  ==========  =============  =====
+Level                   Sign-off  With glitches             With frame  Slow leakage   Goal
+======================  ========  ========================  ==========  =============  =====
+turtledove_exc          27.935    32.955 (32.763-33.222)    32.377      0.090          28.0
+turtledove_exc_eco      27.962    32.982 (32.791-33.249)    32.404      0.090          28.0
+turtledove_exc_eco2     27.963    32.983 (32.791-33.250)    32.404      0.090          28.0
+turtledove_exc_compact  27.063    32.135 (31.926-32.450)    31.703      0.089          28.0
+turtledove_exc_fast     29.658    34.618 (34.560-34.699)    33.583      0.093          33.0
+turtledove_exc_mem      24.779    29.835 (29.597-30.030)    29.411      0.090          28.0
+======================  ========  ========================  ==========  =============  =====
+
+With glitches every level exceeds its goal. Of the base's 5.020 mW of glitch
+power, 4.173 mW is combinational, 0.844 sequential, 0.003 clock and none in
+the macros; by unit, the root-raised-cosine filter 2.054, the IFFT 1.729, the
+half-band filter 0.792 and the predistorter 0.383 mW. The buses with the
+most are the IFFT product (1.238 mW, 7,937 cells, depth 52: the twiddle
+coefficient arrives late through its ROM and multiplexer), the
+root-raised-cosine accumulators acc_i and acc_q (0.919 mW each, a linear
+chain of three product rows), and the half-band accumulators (0.344 and
+0.322 mW, a linear chain of shifted rows behind the pair multiplexer). A
+balanced adder tree in the filters and a coefficient register beside the
+IFFT operand with a pipelined product would recover most of it. In the
+second frame the header's window costs 4.123 mW and the body's 4.478 mW on
+the base. The spare set costs 0.083 mW of sign-off's figure on the base
+(0.076 mW internal power at the clock pins of its 17 flip-flops, 0.007 mW of
+input load), so the larger figure of the spare plan was its clock tree
+(specification, section 11.5).
+
+16.2 Current density
+--------------------
+
+Every supply segment and via holds at least the margin below against half
+the kit's DC limits at the fast corner's power (sign-off's power gives
+larger margins). The clock trees and the 100 busiest nets are given on their
+narrowest wire.
+
+======================  =================================  =============  ========  =======
+Level                   Supply grid (place, um)            core_clk tree  conv_clk  Busiest
+======================  =================================  =============  ========  =======
+turtledove_exc          61.8% VSS Metal1 (930.8, 502.5)    66.8%          92.9%     94.8%
+turtledove_exc_eco      61.8% same                         66.8%          92.9%     94.8%
+turtledove_exc_eco2     61.8% same                         66.8%          92.9%     94.8%
+turtledove_exc_compact  70.0% VSS Metal1 (1888.1, 903.4)   60.2%          92.5%     96.0%
+turtledove_exc_fast     70.4% VSS Metal1 (1987.0, 979.0)   62.9%          94.6%     96.4%
+turtledove_exc_mem      82.7% VSS Metal1 (1901.7, 1129.9)  67.1%          94.4%     96.7%
+======================  =================================  =============  ========  =======
+
+Every via and strap from Via1 to TopMetal1 keeps at least 95% margin. The
+SRAMs take VDD and VDDARRAY on their VDD! and VDDARRAY! pins and VSS on
+VSS!, Metal4 pins 2.81 um wide, fed by Via4 arrays of 4 by 6 cuts, Metal5
+straps 2.0 um wide and TopVia1 pairs; on the base their smallest margin is
+97.3% (TopVia1 of buf0_ram0, VDD, fast power). Each level's tables by layer,
+net and SRAM are in its build folder, checks/current/current.txt.
+
+16.3 Feed points
+----------------
+
+Current through the TopMetal1 supply pins under the chip's straps
+(section 15.6), in mA, at sign-off's power and at the fast corner's power.
+One TopVia2 cut suffices at every feed point by the kit's limit.
+
+======================  ===  ======  =============  ===============  ===============  ====================
+Level                   Net  Points  Total          Largest          Mean             Largest at (um)
+======================  ===  ======  =============  ===============  ===============  ====================
+turtledove_exc          VDD  627     23.28 / 26.32  0.1245 / 0.1372  0.0371 / 0.0420  (968.680, 1450.000)
+                        VSS  646     23.28 / 26.32  0.1296 / 0.1431  0.0360 / 0.0407  (930.880, 1500.000)
+turtledove_exc_eco      VDD  627     23.30 / 26.34  0.1245 / 0.1372  0.0372 / 0.0420  (968.680, 1450.000)
+                        VSS  646     23.30 / 26.34  0.1296 / 0.1431  0.0361 / 0.0408  (930.880, 1500.000)
+turtledove_exc_eco2     VDD  627     23.30 / 26.34  0.1245 / 0.1372  0.0372 / 0.0420  (968.680, 1450.000)
+                        VSS  646     23.30 / 26.34  0.1296 / 0.1431  0.0361 / 0.0408  (930.880, 1500.000)
+turtledove_exc_compact  VDD  540     22.55 / 25.54  0.1524 / 0.1695  0.0418 / 0.0473  (666.280, 1350.000)
+                        VSS  527     22.55 / 25.54  0.1649 / 0.1835  0.0428 / 0.0485  (1384.480, 1300.000)
+turtledove_exc_fast     VDD  627     24.72 / 27.93  0.1321 / 0.1464  0.0394 / 0.0446  (1497.880, 1450.000)
+                        VSS  646     24.72 / 27.93  0.1419 / 0.1570  0.0383 / 0.0432  (1460.080, 1400.000)
+turtledove_exc_mem      VDD  608     20.65 / 23.07  0.1278 / 0.1422  0.0340 / 0.0379  (2405.080, 750.000)
+                        VSS  627     20.65 / 23.07  0.1728 / 0.1923  0.0329 / 0.0368  (1157.680, 100.000)
+======================  ===  ======  =============  ===============  ===============  ====================

@@ -28,21 +28,18 @@ DEFs and figures of every release. Run records and pictures are in `runs/`.
 
 ## Status
 
-Release 1.6 is commit `d107795`. It changes no layout: the six levels keep
-release 1.5's routed DEFs. It adds timing models of mode shift beside mode
-func, an SDC of each mode that reads with the views alone, and checks of
-every model and abstract against its routed layout, among each level's own
-checks. Its release run (run 61, `make signoff THREADS=8` in a clean clone)
-ended **SIGNOFF PASS** for all six levels with the release bars, and every
-own check passed. No model has more slack than its block on any port, mode or
-corner (integration notes, section 15).
+Release 1.7 is commit `738b0e7`, with release 1.6's routed DEFs. It adds
+power with glitches, current density, feed-point currents and models timed
+away from the hand-off drivers to each level's own checks (specification,
+section 18; integration notes, sections 15.8 and 16). Its release run
+(run 63, `make signoff THREADS=8` in a clean clone) ended **SIGNOFF PASS**
+for all six levels with the release bars, and every own check passed.
 
 ## Targets and results
 
-The table gives the targets and the figures of each level's record run.
-Every limit is the base's unless a cell names its own. Insertion, skew and
-spare figures come from the own checks on the record layout, the others from
-sign-off. The release runs named in the last rows gave the same figures.
+Figures of each level's record run; limits are the base's unless a cell
+names its own. Insertion, skew and spare figures come from the own checks,
+the others from sign-off. The release runs in the last rows gave the same.
 
 | target | limit | `turtledove_exc` | `turtledove_exc_eco` | `turtledove_exc_eco2` | `turtledove_exc_compact` | `turtledove_exc_fast` | `turtledove_exc_mem` |
 |---|---|---|---|---|---|---|---|
@@ -55,6 +52,8 @@ sign-off. The release runs named in the last rows gave the same figures.
 | core_clk insertion, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.015 ns | 2.203 ns | 1.894 ns |
 | core_clk skew, slow | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.486 ns | 0.588 ns | 0.300 ns |
 | static IR drop, VDD and VSS | at most 3% | 0.056%, 0.111% | 0.056%, 0.111% | 0.056%, 0.111% | 0.060%, 0.059% | 0.066%, 0.061% | 0.050%, 0.040% |
+| power with glitches, typical (run 63, not a sign-off figure) | goal 28.0 mW on sign-off's figure | 32.955 mW | 32.982 mW | 32.983 mW | 32.135 mW | 34.618 mW (goal 33.0) | 29.835 mW |
+| current density, smallest margin (run 63) | > 0 at half the kit's DC limits | 61.8% | 61.8% | 61.8% | 60.2% | 62.9% | 67.1% |
 | DRC, LVS | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
 | underruns, cycles per sample | 0, at most 3.4 at conv_clk 27.8 ns | 0, 3.000 | 0, 3.000 | 0, 3.000 | 0, 3.000 | 0, 3.000 (conv_clk 23.674 ns) | 0, 3.000 |
 | coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.35%, 98.47% | 99.36%, 98.50% | 99.36%, 98.52% |
@@ -65,14 +64,14 @@ sign-off. The release runs named in the last rows gave the same figures.
 | abstract against GDS, trial outline | pass | pass | pass | pass | pass | pass | pass |
 | record run | | 25 | 25 | 26 | 37 | 49 | 56 |
 | release run, commit | | 28, `46d24d2` | 28, `46d24d2` | 28, `46d24d2` | 38, `924aa57` | 50, `cfac5dc` | 58, `bc42585` |
-| release 1.6 run, commit | | 61, `d107795` | 61, `d107795` | 61, `d107795` | 61, `d107795` | 61, `d107795` | 61, `d107795` |
+| release 1.7 run, commit | | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` |
 
 ## Closed and open
 
-Every level is closed at sign-off. Each ended SIGNOFF PASS in run 61 with
+Every level is closed at sign-off. Each ended SIGNOFF PASS in run 63 with
 the release bars, which judge the power, area and die-area goals, and each
 passed its own checks, the view checks among them. The open items are listed in full in the release
-notes, section 9. The main ones are listed below by level.
+notes, sections 9 and 10. The main ones are listed below by level.
 
 - `turtledove_exc`: the power goal holds by 0.065 mW, and the spare set costs
   0.656 mW against an estimate of about 0.1 mW.
@@ -88,8 +87,10 @@ notes, section 9. The main ones are listed below by level.
 - `turtledove_exc_mem`: static timing cannot check that the 2048x64 SRAM
   holds its output through the edge between a read and its capture, and an
   assertion holds only the access pattern.
-- All levels: LVS treats the SRAMs as black boxes, DRC does not check
-  density, and the power figure leaves out glitch power. The timing models
+- All levels: with glitches counted every level's power exceeds its goal
+  (row above); balanced accumulator trees in the filters and a pipelined
+  IFFT product would recover it. LVS treats the SRAMs as black boxes and
+  DRC does not check density. The timing models
   match the block only for the hand-off driving cells, and the views'
   parasitics are the flow's, read at sign-off's corners.
 
@@ -99,8 +100,8 @@ The machine's `signoff` command is the project's sign-off and is needed
 (version 1.6d was used). The flow also needs synthesis, the layout tool, the
 simulator and the equivalence checker, which `tools/README.rst` names with
 their versions and the step that each runs. Open tools do the rest:
-Verilator for the sign-off testbench runs, KLayout for the GDS merge,
-OpenROAD for the pictures, ImageMagick for the small pictures, and Python 3
+Verilator for sign-off's testbench runs, KLayout for the GDS merge,
+OpenROAD for the pictures and grid solves, ImageMagick, and Python 3
 with NumPy for the model and the spare plan, with `python-sat` for the ECO
 patch and the spare mapping, and with `klayout` for the abstract's checks. `make`, `make signoff` and the ECO stage first
 run `make python-packages`, which stops with the `pip install` command for
