@@ -114,6 +114,7 @@ compact-checks:
 	$(MAKE) --no-print-directory -k LEVEL=compact own-checks
 	$(MAKE) --no-print-directory LEVEL=compact $(COMPACT_REPORTS) loop-timing
 	$(MAKE) --no-print-directory LEVEL=compact $(COMPACT_REPORTS) worst-paths
+	$(MAKE) --no-print-directory LEVEL=compact $(COMPACT_REPORTS) slow-leakage
 
 compact-%: python-packages
 	$(MAKE) --no-print-directory LEVEL=compact $*

@@ -166,6 +166,8 @@ eco-checks: $(ECO_ROUTE_DB)
 	    SPARE_DEF=$(ECO_FINAL_DEF) SPARE_CHAINS=$(ECO_ROUTE_DIR)/chains.txt \
 	    VIEWS_DIR=$(ECO_VIEWS) VIEWS_DB=$(ECO_ROUTE_DB) VIEWS_GDS=$(ECO_FINAL_GDS) \
 	    SIGNOFF_RUN=build/signoff/$(DESIGN_NAME)_eco
+	$(MAKE) --no-print-directory slow-leakage REPORT_RUN=build/signoff/$(DESIGN_NAME)_eco \
+	    REPORT_DIR=build/reports/eco LEAKAGE_VIEWS=$(ECO_VIEWS)
 
 eco-views: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS) VIEWS_DB=$(ECO_ROUTE_DB) VIEWS_GDS=$(ECO_FINAL_GDS)

@@ -152,6 +152,8 @@ eco2-checks: $(ECO2_ROUTE_DB)
 	    SPARE_DEF=$(ECO2_FINAL_DEF) SPARE_CHAINS=$(ECO2_ROUTE_DIR)/chains.txt SPARE_USED=$(ECO2_USED) \
 	    VIEWS_DIR=$(ECO2_VIEWS) VIEWS_DB=$(ECO2_ROUTE_DB) VIEWS_GDS=$(ECO2_FINAL_GDS) \
 	    SIGNOFF_RUN=build/signoff/$(DESIGN_NAME)_eco2
+	$(MAKE) --no-print-directory slow-leakage REPORT_RUN=build/signoff/$(DESIGN_NAME)_eco2 \
+	    REPORT_DIR=build/reports/eco2 LEAKAGE_VIEWS=$(ECO2_VIEWS)
 
 eco2-views: $(ECO2_FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO2_VIEWS) VIEWS_DB=$(ECO2_ROUTE_DB) VIEWS_GDS=$(ECO2_FINAL_GDS)

@@ -152,6 +152,7 @@ fast-checks:
 	$(MAKE) --no-print-directory -k LEVEL=fast own-checks
 	$(MAKE) --no-print-directory LEVEL=fast $(FAST_REPORTS) loop-timing
 	$(MAKE) --no-print-directory LEVEL=fast $(FAST_REPORTS) worst-paths
+	$(MAKE) --no-print-directory LEVEL=fast $(FAST_REPORTS) slow-leakage
 
 fast-%: python-packages
 	$(MAKE) --no-print-directory LEVEL=fast $*

@@ -8,6 +8,7 @@ GLITCH_SPEF         = $(VIEWS_DIR)/$(DESIGN_NAME)_typ.spef
 GLITCH_SDC          = $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
 GLITCH_SEEDS        = 1 2 3
 GLITCH_JOBS        ?= 6
+GLITCH_TARGETS      = signoff/glitch_targets.toml
 
 # The level's sources are those that its sign-off configuration names
 GLITCH_DESIGN       = $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(notdir $(SIGNOFF_RUN)).toml)
@@ -18,9 +19,10 @@ GLITCH_PERIOD       = $(call design_field,next(c["period_ns"] for c in d["clocks
 
 GLITCH_INPUTS       = $(GLITCH_DB) $(GLITCH_SPEF) $(GLITCH_SDC) $(SIGNOFF_RUN)/report.json \
                       $(SIGNOFF_RUN)/activity/activity.tcl $(SIGNOFF_RUN)/power/instances.tsv \
-                      $(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef $(SIGNOFF_RUN)/layout/final.def
+                      $(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef $(SIGNOFF_RUN)/layout/final.def \
+                      $(GLITCH_TARGETS)
 
-.PHONY: glitch-power
+.PHONY: glitch-power glitch-faults
 
 # Each replay runs on one thread, GLITCH_JOBS of them at a time
 glitch-power: override THREADS = 1
@@ -56,5 +58,24 @@ glitch-power:
 	! grep -E '$(LAYOUT_LOG_FAILURES)' $(GLITCH_DIR)/runs/*.log || exit 1; \
 	python3 flow/reports/glitch_power.py summary --level $(notdir $(SIGNOFF_RUN)) --signoff-run $(SIGNOFF_RUN) \
 	    --defs $(SIGNOFF_RUN)/layout/final.def --lef $(SC_LEF) $(MACRO_LEFS) --seeds $(GLITCH_SEEDS) \
-	    --sample-line '$(POWER_REPLAY_SAMPLE)' --out $(GLITCH_DIR) || exit 1; \
+	    --sample-line '$(POWER_REPLAY_SAMPLE)' --targets $(GLITCH_TARGETS) --out $(GLITCH_DIR) || exit 1; \
 	echo "glitch-power: $$(($$(date +%s) - start)) s, table in $(GLITCH_DIR)/summary.txt"
+
+# The target check must fail on the level's own figures with the glitch power
+# of release 1.7 put back in place of the measured one.
+GLITCH_FAULTS       = $(GLITCH_DIR)/faults
+
+glitch-faults:
+	@test -f $(GLITCH_DIR)/figures.json || { echo "glitch-faults: no $(GLITCH_DIR)/figures.json"; exit 1; }
+	rm -rf $(GLITCH_FAULTS)
+	mkdir -p $(GLITCH_FAULTS)
+	python3 -c 'import json, sys, tomllib; f = json.load(open(sys.argv[1])); \
+	    t = tomllib.load(open(sys.argv[2], "rb"))[f["level"]]; \
+	    f["with_glitch_mw"] += t["release_glitch_mw"] - f["glitch_mw"]; f["glitch_mw"] = t["release_glitch_mw"]; \
+	    json.dump(f, open(sys.argv[3], "w"))' $(GLITCH_DIR)/figures.json $(GLITCH_TARGETS) $(GLITCH_FAULTS)/release.json
+	@if python3 flow/reports/glitch_power.py limits --figures $(GLITCH_FAULTS)/release.json \
+	        --targets $(GLITCH_TARGETS) > $(GLITCH_FAULTS)/release.log 2>&1; then \
+	    cat $(GLITCH_FAULTS)/release.log; echo "glitch-faults: the release 1.7 glitch power was accepted"; exit 1; \
+	fi; \
+	grep FAIL $(GLITCH_FAULTS)/release.log; \
+	echo "glitch-faults: the release 1.7 glitch power fails the targets, as it must"

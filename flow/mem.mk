@@ -174,6 +174,7 @@ mem-checks:
 	$(MAKE) --no-print-directory -k LEVEL=mem own-checks
 	$(MAKE) --no-print-directory LEVEL=mem $(MEM_REPORTS) loop-timing
 	$(MAKE) --no-print-directory LEVEL=mem $(MEM_REPORTS) worst-paths
+	$(MAKE) --no-print-directory LEVEL=mem $(MEM_REPORTS) slow-leakage
 
 mem-%: python-packages
 	$(MAKE) --no-print-directory LEVEL=mem $*

@@ -10,6 +10,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 import power_groups
 
@@ -35,6 +36,9 @@ CLASS_GROUPS = {
     "clock buffer or inverter": "clock", "clock gate": "clock",
 }
 GROUPS = ["clock", "sequential", "combinational", "macro"]
+
+# Share of the release 1.7 glitch power that a level may keep
+GLITCH_SHARE    = 0.5
 
 # Header generator states in the frame file
 STATE_START     = 1
@@ -379,6 +383,27 @@ def cones(def_path, lef_paths, rows):
 # Results
 # ------------------------------------------------------------------------------
 
+def attribute(per_instance, classes, reach):
+    by_group = collections.Counter()
+    by_unit = collections.Counter()
+    by_bus = collections.Counter()
+    bus_cells = collections.defaultdict(list)
+    for inst, power in per_instance.items():
+        group = CLASS_GROUPS.get(classes[inst], "combinational")
+        by_group[group] += power
+        if group == "combinational" and reach.get(inst):
+            ends = reach[inst]
+            for end in ends:
+                by_bus[end] += power / len(ends)
+                bus_cells[end].append(inst)
+        else:
+            by_bus["clock tree" if group == "clock" else bus_of(inst)] += power
+    for bus, power in by_bus.items():
+        unit = "top level" if bus.startswith("port ") or bus == "clock tree" else power_groups.unit_of(bus + ".")
+        by_unit[unit] += power
+    return by_group, by_unit, by_bus, bus_cells
+
+
 def read_instances(path):
     rows = power_groups.read_table(path)
     total = [0.0] * 4
@@ -517,29 +542,20 @@ def summary(arguments):
     lines.append("")
 
     # Groups and units
-    by_group = collections.Counter()
-    by_unit = collections.Counter()
-    by_bus = collections.Counter()
-    bus_cells = collections.defaultdict(list)
-    for inst, power in per_instance.items():
-        group = CLASS_GROUPS.get(classes[inst], "combinational")
-        by_group[group] += power
-        if group == "combinational" and reach.get(inst):
-            ends = reach[inst]
-            for end in ends:
-                by_bus[end] += power / len(ends)
-                bus_cells[end].append(inst)
-        else:
-            by_bus["clock tree" if group == "clock" else bus_of(inst)] += power
-    for bus, power in by_bus.items():
-        unit = "top level" if bus.startswith("port ") or bus == "clock tree" else power_groups.unit_of(bus + ".")
-        by_unit[unit] += power
+    by_group, by_unit, by_bus, bus_cells = attribute(per_instance, classes, reach)
     lines += power_groups.table("Glitch power by group, mean of the draws (mW)", ["group", "mW", "%"],
                                 [[group, milliwatts(by_group[group]), f"{100 * by_group[group] / mean:.1f}"]
                                  for group in GROUPS])
     lines += power_groups.table("Glitch power by unit, logic by the registers it feeds (mW)", ["unit", "mW", "%"],
                                 [[unit, milliwatts(power), f"{100 * power / mean:.1f}"]
                                  for unit, power in by_unit.most_common()])
+
+    signoff_power = {inst: values[3] for inst, (cell, values) in signoff_rows.items()}
+    _, signoff_units, _, _ = attribute(signoff_power, classes, reach)
+    lines += power_groups.table("Sign-off's figure by unit, logic by the registers it feeds (mW)",
+                                ["unit", "mW", "%"],
+                                [[unit, milliwatts(power), f"{100 * power / signoff['']:.1f}"]
+                                 for unit, power in signoff_units.most_common()])
 
     bus_rows = []
     for bus, power in by_bus.most_common(arguments.top):
@@ -551,12 +567,58 @@ def summary(arguments):
     lines += power_groups.table("Buses with the most glitch power, with the logic that feeds them",
                                 ["bus", "mW", "cells", "depth", "most used cells"], bus_rows)
 
+    figures = {"level": arguments.level, "signoff_mw": signoff[""] * 1e3, "glitch_mw": mean * 1e3,
+               "with_glitch_mw": (signoff[""] + mean) * 1e3}
+    json.dump(figures, open(f"{arguments.out}/figures.json", "w"), indent=1)
+    target_lines, target_failures = check_targets(figures, arguments.targets)
+    lines += target_lines
+    failures += target_failures
+
     open(f"{arguments.out}/summary.txt", "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
     if failures:
         for failure in failures:
             print(f"FAIL: {failure}")
         sys.exit(1)
+
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+def check_targets(figures, path):
+    try:
+        targets = tomllib.load(open(path, "rb"))[figures["level"]]
+        release = float(targets["release_glitch_mw"])
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"glitch targets of {figures['level']} can't be read from {path} ({error!r})")
+    rows = [["glitch power", f"{figures['glitch_mw']:.3f}", f"{GLITCH_SHARE * release:.3f}",
+             f"{GLITCH_SHARE:.0%} of {release:.3f} mW"]]
+    failures = []
+    if figures["glitch_mw"] > GLITCH_SHARE * release:
+        failures.append(f"glitch power {figures['glitch_mw']:.3f} mW is above {GLITCH_SHARE * release:.3f} mW")
+    if "with_glitch_max_mw" in targets:
+        bound = float(targets["with_glitch_max_mw"])
+        rows.append(["sign-off figure with glitches", f"{figures['with_glitch_mw']:.3f}", f"{bound:.3f}", ""])
+        if figures["with_glitch_mw"] > bound:
+            failures.append(f"sign-off figure with glitches {figures['with_glitch_mw']:.3f} mW is above "
+                            f"{bound:.3f} mW")
+    lines = power_groups.table("Targets (mW)", ["figure", "measured", "limit", "from"], rows)
+    return lines, failures
+
+
+def limits(arguments):
+    try:
+        figures = json.load(open(arguments.figures))
+    except (OSError, ValueError) as error:
+        fail(f"figures {arguments.figures} can't be read ({error})")
+    lines, failures = check_targets(figures, arguments.targets)
+    print("\n".join(lines))
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        sys.exit(1)
+    print(f"glitch targets of {figures['level']} met")
 
 
 def main():
@@ -579,10 +641,16 @@ def main():
     report.add_argument("--seeds", nargs="+", required=True)
     report.add_argument("--sample-line", required=True)
     report.add_argument("--top", type=int, default=5)
+    report.add_argument("--targets", required=True)
     report.add_argument("--out", required=True)
+    bounds = commands.add_parser("limits")
+    bounds.add_argument("--figures", required=True)
+    bounds.add_argument("--targets", required=True)
     arguments = parser.parse_args()
     if arguments.command == "prepare":
         prepare(arguments)
+    elif arguments.command == "limits":
+        limits(arguments)
     else:
         summary(arguments)
 
