@@ -335,14 +335,14 @@ module ifft_datapath
   logic signed [17:0] lane_zero_re;
   logic signed [17:0] lane_zero_im;
 
-  logic signed [17:0] operand [6];
+  logic signed [17:0] operand_next [6];
+  logic signed [15:0] coefficient_next [3];
   logic signed [17:0] operand_zero_re;
   logic signed [17:0] operand_zero_im;
 
   logic signed [34:0] result_re;
   logic signed [34:0] result_im;
   logic [4:0]         exponent;
-  logic [4:0]         exponent_delay;
   logic [2:0]         slot_delay [4];
   logic signed [17:0] twiddle_input_re;
   logic signed [17:0] twiddle_input_im;
@@ -397,43 +397,36 @@ module ifft_datapath
   assign twiddle_input_re = result_re[31:14];
   assign twiddle_input_im = result_im[31:14];
 
-  // In the twiddle passes lanes 2 and 3 multiply P by W27^e
+  // Coefficients are looked up a cycle early and registered beside the
+  // operands, so both multiplier inputs switch at the same edge and the
+  // partial products settle once. In the twiddle passes lane 1 multiplies P
+  // by the real part of W27^e and lane 2 by the imaginary part.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      operand_next[2*k]   = 18'(lane_re[k]);
+      operand_next[2*k+1] = 18'(lane_im[k]);
+      coefficient_next[k] = COEFFICIENT[{kind, slot, 2'(k)}];
+    end
+    if (twiddle_pass) begin
+      for (int k = 1; k < 3; k++) begin
+        operand_next[2*k]   = twiddle_input_re;
+        operand_next[2*k+1] = twiddle_input_im;
+      end
+      coefficient_next[1] = TWIDDLE_RE[exponent];
+      coefficient_next[2] = TWIDDLE_IM[exponent];
+    end
+  end
+
   always_ff @(posedge clk) begin
     operand_zero_re <= lane_zero_re;
     operand_zero_im <= lane_zero_im;
-    for (int k = 0; k < 3; k++) begin
-      operand[2*k]   <= 18'(lane_re[k]);
-      operand[2*k+1] <= 18'(lane_im[k]);
-    end
-    if (twiddle_pass) begin
-      operand[2] <= twiddle_input_re;
-      operand[3] <= twiddle_input_im;
-      operand[4] <= twiddle_input_re;
-      operand[5] <= twiddle_input_im;
-    end
-    exponent_delay <= exponent;
-  end
-
-  // Coefficients come straight from the tables, indexed by the slot of the operands
-  logic signed [15:0] coefficient [6];
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      coefficient[2*k]   = COEFFICIENT[{kind, slot_delay[0], 2'(k)}];
-      coefficient[2*k+1] = COEFFICIENT[{kind, slot_delay[0], 2'(k)}];
-    end
-    if (twiddle_pass) begin
-      coefficient[2] = TWIDDLE_RE[exponent_delay];
-      coefficient[3] = TWIDDLE_IM[exponent_delay];
-      coefficient[4] = TWIDDLE_IM[exponent_delay];
-      coefficient[5] = TWIDDLE_RE[exponent_delay];
-    end
   end
 
   // ----------------------------------------------------------------------------
   // Products and lane sums
   // ----------------------------------------------------------------------------
 
+  logic [2:0]         lane_on;
   logic signed [33:0] product [6];
   logic signed [17:0] product_zero_re;
   logic signed [17:0] product_zero_im;
@@ -444,12 +437,51 @@ module ifft_datapath
   logic signed [33:0] held2_re;
   logic signed [33:0] held2_im;
 
+  // Lanes that the pass reads. The enables follow the pass one edge late,
+  // which is safe because a pass takes its first group several cycles later.
+  always_ff @(posedge clk) begin
+    lane_on[0] <= ~radix4;
+    lane_on[1] <= radix5 | radix7 | twiddle_pass;
+    lane_on[2] <= radix7 | twiddle_pass;
+  end
+
+  // A lane that the pass does not read holds its operands, coefficient and
+  // products. These gates are placed behind the busy gate, unlike the bank
+  // gates, because the lane enables have no busy term.
+  for (genvar k = 0; k < 3; k++) begin : g_lane
+    logic lane_clk;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_on[k]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    logic signed [17:0] operand_re;
+    logic signed [17:0] operand_im;
+    logic signed [15:0] coefficient;
+    logic signed [33:0] product_re;
+    logic signed [33:0] product_im;
+
+    always_ff @(posedge lane_clk) begin
+      operand_re  <= operand_next[2*k];
+      operand_im  <= operand_next[2*k+1];
+      coefficient <= coefficient_next[k];
+    end
+
+    always_ff @(posedge lane_clk) begin
+      product_re <= operand_re * coefficient;
+      product_im <= operand_im * coefficient;
+    end
+
+    assign product[2*k]   = product_re;
+    assign product[2*k+1] = product_im;
+  end
+
   always_ff @(posedge clk) begin
     product_zero_re <= operand_zero_re;
     product_zero_im <= operand_zero_im;
-    for (int n = 0; n < 6; n++) begin
-      product[n] <= operand[n] * coefficient[n];
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -548,8 +580,8 @@ module ifft_datapath
   logic signed [34:0] scaled_re;
   logic signed [34:0] scaled_im;
 
-  assign twiddle_sum_re = 35'(product[2]) - 35'(product[3]) + 35'sd16384;
-  assign twiddle_sum_im = 35'(product[4]) + 35'(product[5]) + 35'sd16384;
+  assign twiddle_sum_re = 35'(product[2]) - 35'(product[5]) + 35'sd16384;
+  assign twiddle_sum_im = 35'(product[4]) + 35'(product[3]) + 35'sd16384;
 
   always_comb begin
     if (twiddle_pass) begin
