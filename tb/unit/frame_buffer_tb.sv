@@ -430,6 +430,85 @@ module frame_buffer_tb;
   end
 
   // ----------------------------------------------------------------------------
+  // Gated IFFT lanes
+  // ----------------------------------------------------------------------------
+
+  // Free copies of the lane registers, loaded at every edge of the busy clock,
+  // and the lane enables seen at the last two edges
+  logic signed [17:0] operand_shadow [6];
+  logic signed [15:0] coefficient_shadow [3];
+  logic signed [33:0] product_shadow [6];
+  logic [1:0]         lane_clocked [3] = '{default: 2'b00};
+  logic [2:0]         pass_shadow = 3'd0;
+  logic               busy_clocked = 1'b0;
+  logic [2:0]         pass_seen = 3'd0;
+  logic               pass_loaded = 1'b0;
+  logic               group_in_pass;
+  int                 lane_checks = 0;
+
+  function automatic logic lane_read(input logic [2:0] pass, input int lane);
+    case (pass)
+      3'd0:       return 1'b0;
+      3'd1:       return lane < 2;
+      3'd3, 3'd4: return 1'b1;
+      3'd5:       return lane == 0;
+      default:    return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge dut.u_ifft.datapath_clk) begin
+    for (int n = 0; n < 6; n++) begin
+      operand_shadow[n] <= dut.u_ifft.u_datapath.operand_next[n];
+      product_shadow[n] <= operand_shadow[n] * coefficient_shadow[n / 2];
+    end
+    for (int k = 0; k < 3; k++) begin
+      coefficient_shadow[k] <= dut.u_ifft.u_datapath.coefficient_next[k];
+      lane_clocked[k]       <= {lane_clocked[k][0], dut.u_ifft.u_datapath.lane_on[k]};
+    end
+    pass_shadow <= dut.u_ifft.pass;
+  end
+
+  always @(posedge core_clk) begin
+    busy_clocked <= dut.u_ifft.busy;
+  end
+
+  // Set once a group of the current pass has been taken
+  always @(posedge core_clk) begin
+    pass_seen <= dut.u_ifft.pass;
+    if (dut.u_ifft.pass != pass_seen) begin
+      pass_loaded <= 1'b0;
+    end else if (dut.u_ifft.u_datapath.snapshot_load) begin
+      pass_loaded <= 1'b1;
+    end
+  end
+
+  assign group_in_pass = pass_loaded && dut.u_ifft.pass == pass_seen;
+
+  // A lane that the pass reads must match its free copy once its gate has
+  // been open for two edges, and no group of the pass may be taken before.
+  always @(negedge core_clk) begin
+    if (core_rst_n && dut.u_ifft.busy && busy_clocked) begin
+      for (int k = 0; k < 3; k++) begin
+        if (dut.u_ifft.u_datapath.lane_on[k] !== lane_read(pass_shadow, k)) begin
+          fail($sformatf("lane %0d enable %b in pass %0d", k, dut.u_ifft.u_datapath.lane_on[k],
+                         pass_shadow));
+        end
+        if (lane_read(dut.u_ifft.pass, k) && lane_clocked[k] == 2'b11) begin
+          lane_checks++;
+          for (int n = 2 * k; n < 2 * k + 2; n++) begin
+            if (dut.u_ifft.u_datapath.product[n] !== product_shadow[n]) begin
+              fail($sformatf("pass %0d reads %h from gated product %0d, free copy %h",
+                             dut.u_ifft.pass, dut.u_ifft.u_datapath.product[n], n, product_shadow[n]));
+            end
+          end
+        end else if (lane_read(dut.u_ifft.pass, k) && group_in_pass) begin
+          fail($sformatf("pass %0d reads lane %0d before its gate has opened", dut.u_ifft.pass, k));
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // RAM enables
   // ----------------------------------------------------------------------------
 
@@ -520,6 +599,7 @@ module frame_buffer_tb;
     $display("frame_buffer_tb: transform %0d core cycles from start to done", transform_worst);
     $display("frame_buffer_tb: gated registers checked at %0d reads and %0d writes", read_checks,
              data_checks);
+    $display("frame_buffer_tb: IFFT lanes checked against free copies in %0d cycles", lane_checks);
     $display("frame_buffer_tb: RAM enables checked in %0d cycles with %0d accesses", enable_checks,
              access_count);
     $display("frame_buffer_tb: passes of the first transform differ in %0d %0d %0d %0d %0d %0d points",
