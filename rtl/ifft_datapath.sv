@@ -9,6 +9,7 @@ module ifft_datapath
   input  logic        core_clk,
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        busy,
   input  logic [2:0]  pass,
   input  logic [31:0] read_point,
   input  logic        bank_write,
@@ -446,14 +447,14 @@ module ifft_datapath
   end
 
   // A lane that the pass does not read holds its operands, coefficient and
-  // products. These gates are placed behind the busy gate, unlike the bank
-  // gates, because the lane enables have no busy term.
+  // products. Like the bank gates, the lane gates take core_clk with busy in
+  // the enable, so that no gate stands behind another.
   for (genvar k = 0; k < 3; k++) begin : g_lane
     logic lane_clk;
 
     clock_gate u_lane_gate (
-      .clk         (clk),
-      .enable      (lane_on[k]),
+      .clk         (core_clk),
+      .enable      (busy & lane_on[k]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );

@@ -283,6 +283,7 @@ module ifft_engine
     .core_clk      (core_clk),
     .clk           (datapath_clk),
     .scan_en       (scan_en),
+    .busy          (busy),
     .pass          (pass),
     .read_point    (read_point),
     .bank_write    (token_valid[3]),

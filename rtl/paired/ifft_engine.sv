@@ -325,6 +325,7 @@ module ifft_engine
     .core_clk      (core_clk),
     .clk           (datapath_clk),
     .scan_en       (scan_en),
+    .busy          (busy),
     .pass          (pass),
     .read_word     (read_word),
     .bank_write    (token_valid[BANK_STAGE]),
