@@ -231,27 +231,27 @@ module srrc_filter
 
   logic pair_first;
   logic pair_last;
-  logic pair_start;
-  logic pair_mark;
 
-  // Flags ride on every slot of phase 0 and are taken from the last one
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pair_issue <= 1'b0;
       pair_phase <= 1'b0;
       pair_count <= 3'd0;
-      pair_first <= 1'b0;
       pair_last  <= 1'b0;
-      pair_start <= 1'b0;
-      pair_mark  <= 1'b0;
     end else begin
       pair_issue <= issue;
       pair_phase <= phase;
       pair_count <= count;
-      pair_first <= issue & count == 3'd0;
       pair_last  <= issue & last_slot;
-      pair_start <= ~phase & symbol_start;
-      pair_mark  <= ~phase & symbol_mark;
+    end
+  end
+
+  // Read only in issued slots, so it needs no faster clock than the pairs
+  always_ff @(posedge pair_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pair_first <= 1'b0;
+    end else begin
+      pair_first <= count == 3'd0;
     end
   end
 
@@ -292,13 +292,16 @@ module srrc_filter
     acc_q <= sum_q;
   end
 
+  // Flags belong to the phase 0 output. The sequencer is in phase 1 only after the last
+  // slot of phase 0, and no symbol can be accepted in that slot, so the line still holds
+  // the flags of that output.
   always_ff @(posedge accumulator_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       acc_start <= 1'b0;
       acc_mark  <= 1'b0;
     end else if (pair_last) begin
-      acc_start <= pair_start;
-      acc_mark  <= pair_mark;
+      acc_start <= phase & symbol_start;
+      acc_mark  <= phase & symbol_mark;
     end
   end
 
