@@ -66,6 +66,40 @@ module srrc_filter
     return 12'sd0;
   endfunction
 
+  function automatic logic slot_used(input int multiplier, input int phase, input int count);
+    int pair;
+    pair = SLOTS * multiplier + count;
+    return pair < HALF || (pair == HALF && phase == 0);
+  endfunction
+
+  // Slot 0 of phase 0 has a pair on every multiplier
+  function automatic logic single_coefficient(input int multiplier);
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < SLOTS; c++) begin
+        if (slot_used(multiplier, p, c) && slot_coefficient(multiplier, p, c) != slot_coefficient(multiplier, 0, 0)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Smallest signed width that holds every coefficient of a multiplier
+  function automatic int coefficient_width(input int multiplier);
+    int width;
+    int value;
+    width = 1;
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < SLOTS; c++) begin
+        value = slot_coefficient(multiplier, p, c);
+        while (value < -(1 << (width - 1)) || value >= (1 << (width - 1))) begin
+          width++;
+        end
+      end
+    end
+    return width;
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Slot sequencer
   // ----------------------------------------------------------------------------
@@ -157,16 +191,14 @@ module srrc_filter
   // Operand select and pre-add
   // ----------------------------------------------------------------------------
 
-  logic               pair_issue;
-  logic               pair_phase;
-  logic [2:0]         pair_count;
-  logic signed [16:0] pair_i [MULTIPLIERS];
-  logic signed [16:0] pair_q [MULTIPLIERS];
-  logic signed [11:0] pair_coefficient [MULTIPLIERS];
-  logic               pair_clk;
+  logic                        pair_issue;
+  logic                        pair_first;
+  logic                        pair_last;
+  logic signed [16:0]          pair_i [MULTIPLIERS];
+  logic signed [16:0]          pair_q [MULTIPLIERS];
+  logic signed [11:0]          pair_coefficient [MULTIPLIERS];
+  logic                        pair_clk;
 
-  // Pairs are loaded for issued slots only. Any other slot gets coefficient 0,
-  // so the pair it would have loaded is never used.
   clock_gate u_pair_gate (
     .clk         (core_clk),
     .enable      (issue),
@@ -174,12 +206,18 @@ module srrc_filter
     .gated_clk   (pair_clk)
   );
 
+  // Pair and coefficient are loaded at the same edge, so each product row switches once a slot
   for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_lane
-    logic signed [15:0] near_i;
-    logic signed [15:0] near_q;
-    logic signed [15:0] far_i;
-    logic signed [15:0] far_q;
-    logic signed [11:0] coefficient;
+    localparam int WIDTH = coefficient_width(k);
+
+    logic signed [15:0]      near_i;
+    logic signed [15:0]      near_q;
+    logic signed [15:0]      far_i;
+    logic signed [15:0]      far_q;
+    logic signed [WIDTH-1:0] next_coefficient;
+    logic                    next_used;
+    logic signed [WIDTH-1:0] coefficient;
+    logic                    lane_clk;
 
     always_comb begin
       near_i = 16'sd0;
@@ -205,43 +243,72 @@ module srrc_filter
       end
     end
 
-    // A slot that was not issued gets coefficient 0 and so leaves the accumulator as it is
     always_comb begin
-      coefficient = 12'sd0;
+      next_coefficient = '0;
+      next_used        = 1'b0;
       for (int p = 0; p < 2; p++) begin
         for (int c = 0; c < SLOTS; c++) begin
-          if (pair_issue && pair_phase == 1'(p) && pair_count == 3'(c)) begin
-            coefficient = slot_coefficient(k, p, c);
+          if (phase == 1'(p) && count == 3'(c) && slot_used(k, p, c)) begin
+            next_coefficient = WIDTH'(slot_coefficient(k, p, c));
+            next_used        = 1'b1;
           end
         end
       end
     end
 
-    always_ff @(posedge pair_clk) begin
+    // Only the last multiplier has slots without a pair. There it holds both operands
+    // and a registered flag zeroes its coefficient, which costs fewer clock pins than
+    // loading zero.
+    if (k == MULTIPLIERS - 1) begin : g_isolated
+      logic used;
+
+      clock_gate u_lane_gate (
+        .clk         (core_clk),
+        .enable      (issue & next_used),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge pair_clk) begin
+        used <= next_used;
+      end
+
+      // A multiplier left with one coefficient takes it as a constant
+      if (single_coefficient(k)) begin : g_constant
+        assign pair_coefficient[k] = used ? slot_coefficient(k, 0, 0) : 12'sd0;
+      end else begin : g_loaded
+        always_ff @(posedge lane_clk) begin
+          coefficient <= next_coefficient;
+        end
+
+        assign pair_coefficient[k] = used ? 12'(coefficient) : 12'sd0;
+      end
+    end else begin : g_shared
+      assign lane_clk = pair_clk;
+
+      always_ff @(posedge lane_clk) begin
+        coefficient <= next_coefficient;
+      end
+
+      assign pair_coefficient[k] = 12'(coefficient);
+    end
+
+    always_ff @(posedge lane_clk) begin
       pair_i[k] <= 17'(near_i) + 17'(far_i);
       pair_q[k] <= 17'(near_q) + 17'(far_q);
     end
-
-    assign pair_coefficient[k] = coefficient;
   end
 
   // ----------------------------------------------------------------------------
   // Slot tags
   // ----------------------------------------------------------------------------
 
-  logic pair_first;
-  logic pair_last;
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pair_issue <= 1'b0;
-      pair_phase <= 1'b0;
-      pair_count <= 3'd0;
       pair_last  <= 1'b0;
     end else begin
       pair_issue <= issue;
-      pair_phase <= phase;
-      pair_count <= count;
       pair_last  <= issue & last_slot;
     end
   end

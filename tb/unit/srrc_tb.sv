@@ -246,18 +246,34 @@ module srrc_tb;
   // Gated registers
   // ----------------------------------------------------------------------------
 
-  // The pairs and the accumulator only take issued slots. Each is compared with a
-  // free-running copy of itself in every cycle that reads it.
-  localparam int MULTIPLIERS = ((TAPS - 1) / 4 + 6) / 6;
+  // The pairs only take issued slots, and the last multiplier only the slots in which it
+  // has a pair. Each pair is compared with a free-running copy of itself in every cycle
+  // that reads it. The accumulator adds every product in any cycle, so its copy takes
+  // the issued slots through an enable instead.
+  localparam int HALF        = (TAPS - 1) / 4;
+  localparam int MULTIPLIERS = (HALF + 6) / 6;
 
   logic signed [16:0] free_pair_i [MULTIPLIERS];
   logic signed [16:0] free_pair_q [MULTIPLIERS];
   logic signed [27:0] free_acc_i;
   logic signed [27:0] free_acc_q;
+  logic               slot_phase;
+  logic [2:0]         slot_count;
+
+  function automatic bit lane_used(input int lane, input int phase, input int count);
+    return 6 * lane + count < HALF || (6 * lane + count == HALF && phase == 0);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (dut.issue) begin
+      slot_phase <= dut.phase;
+      slot_count <= dut.count;
+    end
+  end
 
   for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_free_pair
     always @(posedge core_clk) begin
-      if (core_rst_n && dut.pair_issue) begin
+      if (core_rst_n && dut.pair_issue && lane_used(k, slot_phase, slot_count)) begin
         assert ({dut.pair_i[k], dut.pair_q[k]} === {free_pair_i[k], free_pair_q[k]})
         else fail($sformatf("pair %0d is (%0d, %0d), its free copy (%0d, %0d)", k,
                             dut.pair_i[k], dut.pair_q[k], free_pair_i[k], free_pair_q[k]));
@@ -273,8 +289,10 @@ module srrc_tb;
       else fail($sformatf("accumulator is (%0d, %0d), its free copy (%0d, %0d)",
                           dut.acc_i, dut.acc_q, free_acc_i, free_acc_q));
     end
-    free_acc_i <= dut.sum_i;
-    free_acc_q <= dut.sum_q;
+    if (dut.pair_issue) begin
+      free_acc_i <= dut.sum_i;
+      free_acc_q <= dut.sum_q;
+    end
   end
 
 endmodule
