@@ -260,8 +260,16 @@ module srrc_tb;
   logic               slot_phase;
   logic [2:0]         slot_count;
 
+  // Multiplier k takes pair 6k+count of the phase, which holds tap 2*pair+phase
   function automatic bit lane_used(input int lane, input int phase, input int count);
     return 6 * lane + count < HALF || (6 * lane + count == HALF && phase == 0);
+  endfunction
+
+  function automatic int lane_coefficient(input int lane, input int phase, input int count);
+    if (!lane_used(lane, phase, count)) begin
+      return 0;
+    end
+    return dsp_constants_pkg::srrc_tap(TAPS, 2 * (6 * lane + count) + phase);
   endfunction
 
   always @(posedge core_clk) begin
@@ -280,6 +288,19 @@ module srrc_tb;
       end
       free_pair_i[k] <= 17'(dut.g_lane[k].near_i) + 17'(dut.g_lane[k].far_i);
       free_pair_q[k] <= 17'(dut.g_lane[k].near_q) + 17'(dut.g_lane[k].far_q);
+    end
+  end
+
+  // Each multiplier must hold the coefficient of the slot that it accumulates. A coefficient
+  // one slot early or late is named here by multiplier and slot, where the output vectors
+  // only show a wrong sum.
+  for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_coefficient
+    always @(posedge core_clk) begin
+      if (core_rst_n && dut.pair_issue && dut.pair_coefficient[k] != lane_coefficient(k, slot_phase, slot_count)) begin
+        fail($sformatf("multiplier %0d has coefficient %0d in slot %0d of phase %0d, expected %0d", k,
+                       dut.pair_coefficient[k], slot_count, slot_phase,
+                       lane_coefficient(k, slot_phase, slot_count)));
+      end
     end
   end
 
