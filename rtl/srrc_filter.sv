@@ -216,7 +216,6 @@ module srrc_filter
     logic signed [15:0]      far_q;
     logic signed [WIDTH-1:0] next_coefficient;
     logic                    next_used;
-    logic signed [WIDTH-1:0] coefficient;
     logic                    lane_clk;
 
     always_comb begin
@@ -277,6 +276,8 @@ module srrc_filter
       if (single_coefficient(k)) begin : g_constant
         assign pair_coefficient[k] = used ? slot_coefficient(k, 0, 0) : 12'sd0;
       end else begin : g_loaded
+        logic signed [WIDTH-1:0] coefficient;
+
         always_ff @(posedge lane_clk) begin
           coefficient <= next_coefficient;
         end
@@ -284,6 +285,8 @@ module srrc_filter
         assign pair_coefficient[k] = used ? 12'(coefficient) : 12'sd0;
       end
     end else begin : g_shared
+      logic signed [WIDTH-1:0] coefficient;
+
       assign lane_clk = pair_clk;
 
       always_ff @(posedge lane_clk) begin
