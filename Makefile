@@ -238,15 +238,52 @@ equiv: $(SYNTH_NETLIST) $(PLACE_NETLIST)
 # CI
 # ------------------------------------------------------------------------------
 
-CI_STEPS            = model unit place check equiv early compact-place compact-check compact-equiv \
+# Steps in the order of the summary
+CI_STEPS            = model unit sources place check equiv early compact-place compact-check compact-equiv \
                       compact-early fast-place fast-check fast-equiv fast-early mem-place mem-check \
-                      mem-equiv mem-early mem-unit mem-mutants eco-unit eco2-unit functions
+                      mem-equiv mem-early mem-unit mem-mutants eco-unit eco2-unit function eco-function \
+                      eco2-function fast-function mem-function
 
-# Each pair names a placement and a step that needs it
-CI_AFTER_PLACE      = place:check place:equiv place:early compact-place:compact-check \
+# Each pair names a step and a step that needs it. A step whose need did not
+# pass counts as failed without being run, so a failed placement is never
+# tried a second time.
+CI_NEEDS            = place:check place:equiv place:early compact-place:compact-check \
                       compact-place:compact-equiv compact-place:compact-early fast-place:fast-check \
                       fast-place:fast-equiv fast-place:fast-early mem-place:mem-check mem-place:mem-equiv \
-                      mem-place:mem-early
+                      mem-place:mem-early sources:fast-place sources:mem-place sources:eco-unit \
+                      sources:eco2-unit sources:eco-function sources:eco2-function sources:fast-function \
+                      sources:mem-function
+
+# The revisions' source copies are read by several lanes, so they are made
+# once, before the lanes start.
+CI_FIRST            = sources
+CI_FIRST_THREADS    = 4
+
+.PHONY: sources
+sources: eco-source eco2-source fast-source mem-source
+
+# Lanes and their cores. A lane runs its steps one after another, and the
+# lanes run side by side on 15 cores together. The function checks are
+# almost all of the work and keep their cores busy, so each lane ends in one
+# of them, the longest after the shortest steps. The compact derivative
+# places from the base's synthesis, so the two share a lane.
+CI_LANES            = base fast mem units speed_grade
+
+CI_LANE_base        = place check equiv early compact-place compact-check compact-equiv compact-early \
+                      eco-function
+CI_LANE_fast        = fast-place fast-check fast-equiv fast-early eco2-function
+CI_LANE_mem         = mem-place mem-check mem-equiv mem-early mem-function
+CI_LANE_units       = model unit mem-unit mem-mutants eco-unit eco2-unit function
+CI_LANE_speed_grade = fast-function
+
+CI_THREADS_base         = 3
+CI_THREADS_fast         = 3
+CI_THREADS_mem          = 3
+CI_THREADS_units        = 3
+CI_THREADS_speed_grade  = 3
+
+CI_LOGS             = $(CI_DIR)/logs
+CI_RESULTS          = $(CI_DIR)/results
 
 # The function checks of the three revisions, the speed grade and the
 # derivative with 2048x64 buffers take most of CI's time, mutants above all,
@@ -274,29 +311,60 @@ functions:
 	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco2_status -eq 0 ] && [ $$fast_status -eq 0 ] \
 	    && [ $$mem_status -eq 0 ]
 
-# Every step runs, and a step after a failed placement counts as failed
-# without a second attempt at the layout.
+
+# Each step leaves its log in CI_LOGS and its verdict in CI_RESULTS, and a
+# step that left no verdict counts as failed. The logs are printed in the
+# order of the summary once every lane has ended.
 ci:
-	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; failed_steps=; summary=; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    echo "==== $$step"; \
-	    verdict=; \
-	    for pair in $(CI_AFTER_PLACE); do \
-	        case "$$pair $$failed_steps " in \
-	            *":$$step "*" $${pair%%:*} "*) verdict="FAIL (no placement)";; \
-	        esac; \
+	$(if $(filter-out $(CI_STEPS),$(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))), \
+	    $(error a CI lane names a step missing from CI_STEPS))
+	@rm -rf $(CI_LOGS) $(CI_RESULTS); \
+	mkdir -p $(CI_LOGS) $(CI_RESULTS); \
+	ci_start=$$(date +%s); \
+	run_step() { \
+	    local step=$$1 threads=$$2 start=$$(date +%s) verdict= pair need seconds; \
+	    for pair in $(CI_NEEDS); do \
+	        need=$${pair%%:*}; \
+	        if [ "$${pair#*:}" = $$step ] && [ "$$(cut -f1 $(CI_RESULTS)/$$need 2> /dev/null)" != PASS ]; then \
+	            verdict="FAIL (no $$need)"; \
+	        fi; \
 	    done; \
 	    if [ -z "$$verdict" ]; then \
-	        if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	        if $(MAKE) --no-print-directory THREADS=$$threads $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	            verdict=PASS; \
+	        else \
+	            verdict=FAIL; \
+	        fi; \
 	    fi; \
-	    if [ "$$verdict" != PASS ]; then failed_steps="$$failed_steps $$step"; fi; \
-	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	    summary="$$summary$$(printf '%-14s %-20s %6d s' $$step "$$verdict" $$(($$(date +%s) - start)))\n"; \
+	    seconds=$$(($$(date +%s) - start)); \
+	    printf '%s\t%s\n' "$$verdict" $$seconds > $(CI_RESULTS)/$$step; \
+	    printf '%-14s %-20s %5d s on %d cores, from %d s\n' $$step "$$verdict" $$seconds $$threads \
+	        $$((start - ci_start)); \
+	}; \
+	run_lane() { \
+	    local threads=$$1 step; \
+	    shift; \
+	    for step in "$$@"; do run_step $$step $$threads; done; \
+	}; \
+	for step in $(CI_FIRST); do run_step $$step $(CI_FIRST_THREADS); done; \
+	$(foreach lane,$(CI_LANES),run_lane $(CI_THREADS_$(lane)) $(CI_LANE_$(lane)) &) \
+	wait; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    cat $(CI_LOGS)/$$step.log 2> /dev/null; \
 	done; \
 	echo "==== summary"; \
-	printf "$$summary"; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    verdict="FAIL (not run)"; seconds=0; \
+	    if [ -f $(CI_RESULTS)/$$step ]; then \
+	        verdict=$$(cut -f1 $(CI_RESULTS)/$$step); \
+	        seconds=$$(cut -f2 $(CI_RESULTS)/$$step); \
+	    fi; \
+	    printf '%-14s %-20s %6d s\n' $$step "$$verdict" $$seconds; \
+	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "wall time $$(($$(date +%s) - ci_start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
