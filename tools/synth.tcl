@@ -61,11 +61,15 @@ read_sdc -read_dir $::env(SIGNOFF_DIR) -read_dir $::env(SYNTH_SDC_DIR) $::env(SY
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# High effort also builds at medium effort and keeps the better one. It wins
+# back the cell area that the coefficient registers of the filter and the
+# IFFT cost, which took the base past its area goal at medium effort.
+
 # Inner stages guide the equivalence check; they do not change the netlist
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
-    synthesize -stages $::env(SYNTH_STAGES)
+    synthesize -effort high -stages $::env(SYNTH_STAGES)
 } else {
-    synthesize
+    synthesize -effort high
 }
 
 report_results                     > [file join $output_dir results.rpt]
