@@ -340,7 +340,7 @@ if {$stage ne "floorplan"} {
 # A chain starts where a scan_in port reaches a scan data pin, through
 # buffers and inverters only.
 proc scan_data_reached {net depth} {
-    if {$depth > 8} { return 0 }
+    if {$depth > 64} { return 0 }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
@@ -360,7 +360,7 @@ proc scan_data_reached {net depth} {
 
 # The cell that feeds a net, seen through buffers and inverters
 proc source_cell {net depth} {
-    if {$depth > 8} { return "" }
+    if {$depth > 64} { return "" }
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -381,6 +381,7 @@ proc source_cell {net depth} {
 if {$stage ne "floorplan"} {
     set plain_flops 0
     set stitched 0
+    set stitched_names {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$master isSequential] || [string match *gcp* [$master getName]]} continue
@@ -389,8 +390,13 @@ if {$stage ne "floorplan"} {
             incr plain_flops
             continue
         }
-        if {[source_cell [$scan_data getNet] 0] ne $inst} {
+        set source [source_cell [$scan_data getNet] 0]
+        if {$source ne $inst} {
             incr stitched
+            if {$stitched <= 5} {
+                set source_name [expr {$source eq "" ? "a port or no cell" : [$source getName]}]
+                lappend stitched_names "[$inst getName] from $source_name"
+            }
         }
     }
     if {$plain_flops > 0} {
@@ -412,7 +418,7 @@ if {$stage ne "floorplan"} {
             incr planned [lindex [split $pair :] 1]
         }
         if {$heads != $planned} {
-            fault "$heads scan chains start at scan_in, $planned planned"
+            fault "$heads scan chains start at scan_in, $planned planned ($stitched scan inputs not on their own output: [join $stitched_names {, }])"
         }
     }
 }
