@@ -135,7 +135,6 @@ module halfband_filter
   logic [2:0] slot;
   logic [1:0] outstanding;
   logic       run_start;
-  logic       run_last;
   logic       credit;
   logic       issue;
   logic       accept;
@@ -143,7 +142,6 @@ module halfband_filter
   logic [1:0] fifo_count;
 
   assign run_start  = slot == 3'd0 | slot == 3'(ODD_SLOT);
-  assign run_last   = slot == 3'(PAIRS - 1) | slot == 3'(ODD_SLOT);
   assign credit     = outstanding < 2'(OUTPUTS);
   assign issue      = busy & (~run_start | credit);
   assign srrc_ready = ~busy | (slot == 3'(ODD_SLOT) & credit);
@@ -221,15 +219,15 @@ module halfband_filter
   logic signed [15:0] near_q;
   logic signed [15:0] far_i;
   logic signed [15:0] far_q;
-  logic signed [16:0] pair_i;
-  logic signed [16:0] pair_q;
-  logic               pair_issue;
-  logic [2:0]         pair_slot;
-  logic               pair_first;
-  logic               pair_last;
-  logic               pair_start;
-  logic               pair_mark;
-  logic               pair_clk;
+  logic signed [16:0]    pair_i;
+  logic signed [16:0]    pair_q;
+  logic [SLOT_COUNT-1:0] slot_select;
+  logic [SLOT_COUNT-1:0] pair_select;
+  logic                  pair_issue;
+  logic                  pair_first;
+  logic                  pair_last;
+  logic                  pair_clk;
+  logic                  select_clk;
 
   always_comb begin
     near_i = line_i[PAIRS-1];
@@ -260,21 +258,37 @@ module halfband_filter
     pair_q <= 17'(near_q) + 17'(far_q);
   end
 
+  // The slot is decoded ahead of its register, so the row selects leave their
+  // flip-flops together with the pair and each row switches once. The select
+  // is all zero for a slot that was not issued.
+  always_comb begin
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      slot_select[s] = issue & slot == 3'(s);
+    end
+  end
+
+  assign pair_issue = |pair_select;
+
+  clock_gate u_select_gate (
+    .clk         (core_clk),
+    .enable      (issue | pair_issue),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pair_select <= '0;
+    end else begin
+      pair_select <= slot_select;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pair_issue <= 1'b0;
-      pair_slot  <= 3'd0;
       pair_first <= 1'b0;
-      pair_last  <= 1'b0;
-      pair_start <= 1'b0;
-      pair_mark  <= 1'b0;
     end else begin
-      pair_issue <= issue;
-      pair_slot  <= slot;
       pair_first <= issue & run_start;
-      pair_last  <= issue & run_last;
-      pair_start <= slot != 3'(ODD_SLOT) & sample_start;
-      pair_mark  <= slot != 3'(ODD_SLOT) & sample_mark;
     end
   end
 
@@ -300,9 +314,9 @@ module halfband_filter
       row_i[r] = '0;
       row_q[r] = '0;
       for (int s = 0; s < SLOT_COUNT; s++) begin
-        if (pair_issue && pair_slot == 3'(s) && SHIFTS[s*ROWS + r] >= 0) begin
-          row_i[r] = SUM_WIDTH'(pair_i) <<< SHIFTS[s*ROWS + r];
-          row_q[r] = SUM_WIDTH'(pair_q) <<< SHIFTS[s*ROWS + r];
+        if (SHIFTS[s*ROWS + r] >= 0) begin
+          row_i[r] = row_i[r] | {SUM_WIDTH{pair_select[s]}} & (SUM_WIDTH'(pair_i) <<< SHIFTS[s*ROWS + r]);
+          row_q[r] = row_q[r] | {SUM_WIDTH{pair_select[s]}} & (SUM_WIDTH'(pair_q) <<< SHIFTS[s*ROWS + r]);
         end
       end
     end
@@ -323,6 +337,8 @@ module halfband_filter
     end
   end
 
+  assign pair_last = pair_select[PAIRS-1] | pair_select[ODD_SLOT];
+
   // A slot that was not issued would reload the accumulator with its own value
   clock_gate u_accumulator_gate (
     .clk         (core_clk),
@@ -336,13 +352,15 @@ module halfband_filter
     acc_q <= sum_q;
   end
 
+  // The line moves only in the odd slot or when idle, so at the even output's last
+  // load it still holds the flags of that output's own sample.
   always_ff @(posedge accumulator_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       acc_start <= 1'b0;
       acc_mark  <= 1'b0;
     end else if (pair_last) begin
-      acc_start <= pair_start;
-      acc_mark  <= pair_mark;
+      acc_start <= ~pair_select[ODD_SLOT] & sample_start;
+      acc_mark  <= ~pair_select[ODD_SLOT] & sample_mark;
     end
   end
 
