@@ -259,6 +259,10 @@ module halfband_tb;
       else fail($sformatf("accumulator is (%0d, %0d), its free copy (%0d, %0d)",
                           dut.acc_i, dut.acc_q, free_acc_i, free_acc_q));
     end
+    if (core_rst_n) begin
+      assert ($onehot0(dut.pair_select))
+      else fail($sformatf("row select %b names more than one slot", dut.pair_select));
+    end
     free_pair_i <= 17'(dut.near_i) + 17'(dut.far_i);
     free_pair_q <= 17'(dut.near_q) + 17'(dut.far_q);
     free_acc_i  <= dut.sum_i;
