@@ -9,6 +9,7 @@ GLITCH_SDC          = $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
 GLITCH_SEEDS        = 1 2 3
 GLITCH_JOBS        ?= 6
 GLITCH_TARGETS      = signoff/glitch_targets.toml
+GLITCH_PENDING      = $(firstword $(wildcard tb/pending signoff/pending))
 
 # The level's sources are those that its sign-off configuration names
 GLITCH_DESIGN       = $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(notdir $(SIGNOFF_RUN)).toml)
@@ -58,11 +59,13 @@ glitch-power:
 	! grep -E '$(LAYOUT_LOG_FAILURES)' $(GLITCH_DIR)/runs/*.log || exit 1; \
 	python3 flow/reports/glitch_power.py summary --level $(notdir $(SIGNOFF_RUN)) --signoff-run $(SIGNOFF_RUN) \
 	    --defs $(SIGNOFF_RUN)/layout/final.def --lef $(SC_LEF) $(MACRO_LEFS) --seeds $(GLITCH_SEEDS) \
-	    --sample-line '$(POWER_REPLAY_SAMPLE)' --targets $(GLITCH_TARGETS) --out $(GLITCH_DIR) || exit 1; \
+	    --sample-line '$(POWER_REPLAY_SAMPLE)' --targets $(GLITCH_TARGETS) $(if $(GLITCH_PENDING),--pending $(GLITCH_PENDING)) \
+	    --out $(GLITCH_DIR) || exit 1; \
 	echo "glitch-power: $$(($$(date +%s) - start)) s, table in $(GLITCH_DIR)/summary.txt"
 
 # The target check must fail on the level's own figures with the glitch power
-# of release 1.7 put back in place of the measured one.
+# of release 1.7 put back in place of the measured one. The pending list is
+# left out here, so that the bare targets are shown failing.
 GLITCH_FAULTS       = $(GLITCH_DIR)/faults
 
 glitch-faults:

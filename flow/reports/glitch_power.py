@@ -570,7 +570,7 @@ def summary(arguments):
     figures = {"level": arguments.level, "signoff_mw": signoff[""] * 1e3, "glitch_mw": mean * 1e3,
                "with_glitch_mw": (signoff[""] + mean) * 1e3}
     json.dump(figures, open(f"{arguments.out}/figures.json", "w"), indent=1)
-    target_lines, target_failures = check_targets(figures, arguments.targets)
+    target_lines, target_failures = check_targets(figures, arguments.targets, arguments.pending)
     lines += target_lines
     failures += target_failures
 
@@ -586,25 +586,57 @@ def summary(arguments):
 # Targets
 # ------------------------------------------------------------------------------
 
-def check_targets(figures, path):
+def read_pending(path):
+    rows = {}
+    if path is None:
+        return rows
+    for number, line in enumerate(read_lines(path, "pending list"), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if not fields[0].endswith((".glitch_power", ".glitch_with")):
+            continue
+        if len(fields) != 2:
+            fail(f"pending list line {number} has no reason: {line!r}")
+        rows[fields[0]] = fields[1].strip()
+    return rows
+
+
+# A missed target that the pending list names as LEVEL.glitch_power or
+# LEVEL.glitch_with stays open instead of failing, and a listed target that
+# is met fails, so that its row is removed.
+def check_targets(figures, path, pending_path=None):
     try:
         targets = tomllib.load(open(path, "rb"))[figures["level"]]
         release = float(targets["release_glitch_mw"])
     except (OSError, ValueError, KeyError) as error:
         fail(f"glitch targets of {figures['level']} can't be read from {path} ({error!r})")
-    rows = [["glitch power", f"{figures['glitch_mw']:.3f}", f"{GLITCH_SHARE * release:.3f}",
-             f"{GLITCH_SHARE:.0%} of {release:.3f} mW"]]
-    failures = []
-    if figures["glitch_mw"] > GLITCH_SHARE * release:
-        failures.append(f"glitch power {figures['glitch_mw']:.3f} mW is above {GLITCH_SHARE * release:.3f} mW")
+    pending = read_pending(pending_path)
+    checks = [("glitch_power", "glitch power", figures["glitch_mw"], GLITCH_SHARE * release,
+               f"{GLITCH_SHARE:.0%} of {release:.3f} mW")]
     if "with_glitch_max_mw" in targets:
-        bound = float(targets["with_glitch_max_mw"])
-        rows.append(["sign-off figure with glitches", f"{figures['with_glitch_mw']:.3f}", f"{bound:.3f}", ""])
-        if figures["with_glitch_mw"] > bound:
-            failures.append(f"sign-off figure with glitches {figures['with_glitch_mw']:.3f} mW is above "
-                            f"{bound:.3f} mW")
-    lines = power_groups.table("Targets (mW)", ["figure", "measured", "limit", "from"], rows)
-    return lines, failures
+        checks.append(("glitch_with", "sign-off figure with glitches", figures["with_glitch_mw"],
+                       float(targets["with_glitch_max_mw"]), ""))
+    rows = []
+    failures = []
+    opened = []
+    for key, name, measured, bound, source in checks:
+        row_key = f"{figures['level']}.{key}"
+        if measured <= bound:
+            verdict = "met"
+            if row_key in pending:
+                failures.append(f"{name} {measured:.3f} mW is within {bound:.3f} mW, but the pending list "
+                                f"still lists {row_key}")
+        elif row_key in pending:
+            verdict = "open"
+            opened.append(f"OPEN: {name} {measured:.3f} mW is above {bound:.3f} mW, listed as {row_key}: "
+                          f"{pending[row_key]}")
+        else:
+            verdict = "missed"
+            failures.append(f"{name} {measured:.3f} mW is above {bound:.3f} mW")
+        rows.append([name, f"{measured:.3f}", f"{bound:.3f}", verdict, source])
+    lines = power_groups.table("Targets (mW)", ["figure", "measured", "limit", "verdict", "from"], rows)
+    return lines + opened, failures
 
 
 def limits(arguments):
@@ -612,13 +644,14 @@ def limits(arguments):
         figures = json.load(open(arguments.figures))
     except (OSError, ValueError) as error:
         fail(f"figures {arguments.figures} can't be read ({error})")
-    lines, failures = check_targets(figures, arguments.targets)
+    lines, failures = check_targets(figures, arguments.targets, arguments.pending)
     print("\n".join(lines))
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         sys.exit(1)
-    print(f"glitch targets of {figures['level']} met")
+    opened = sum(line.startswith("OPEN:") for line in lines)
+    print(f"glitch targets of {figures['level']}: {opened} open on the pending list, the others met")
 
 
 def main():
@@ -642,10 +675,12 @@ def main():
     report.add_argument("--sample-line", required=True)
     report.add_argument("--top", type=int, default=5)
     report.add_argument("--targets", required=True)
+    report.add_argument("--pending")
     report.add_argument("--out", required=True)
     bounds = commands.add_parser("limits")
     bounds.add_argument("--figures", required=True)
     bounds.add_argument("--targets", required=True)
+    bounds.add_argument("--pending")
     arguments = parser.parse_args()
     if arguments.command == "prepare":
         prepare(arguments)
