@@ -653,26 +653,41 @@ class Patch:
     def levels(self):
         """Logic depth of every base net from the sources."""
         level = {}
+
+        def inputs_of(net):
+            driver = self.base.driver.get(net)
+            if driver is None or self.base.kind(driver[0]) != 'logic':
+                return None
+            master, pins = self.base.instances[driver[0]]
+            return [pins[p] for p in self.base.library[master]['inputs'] if p in pins]
+
+        # Depth-first, each net once. A net met again while its own inputs are
+        # still open would be a loop through logic, and counts as a source.
         for net in list(self.base.driver) + list(self.base.loads):
-            stack = [net]
+            if net in level:
+                continue
+            inputs = inputs_of(net)
+            if inputs is None:
+                level[net] = 0
+                continue
+            active = {net}
+            stack = [(net, inputs, iter(inputs))]
             while stack:
-                current = stack[-1]
-                if current in level:
+                current, current_inputs, pending = stack[-1]
+                for child in pending:
+                    if child in level or child in active:
+                        continue
+                    child_inputs = inputs_of(child)
+                    if child_inputs is None:
+                        level[child] = 0
+                        continue
+                    active.add(child)
+                    stack.append((child, child_inputs, iter(child_inputs)))
+                    break
+                else:
+                    level[current] = 1 + max([level.get(n, 0) for n in current_inputs] or [0])
+                    active.discard(current)
                     stack.pop()
-                    continue
-                driver = self.base.driver.get(current)
-                if driver is None or self.base.kind(driver[0]) != 'logic':
-                    level[current] = 0
-                    stack.pop()
-                    continue
-                master, pins = self.base.instances[driver[0]]
-                inputs = [pins[p] for p in self.base.library[master]['inputs'] if p in pins]
-                missing = [n for n in inputs if n not in level]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                level[current] = 1 + max([level[n] for n in inputs] or [0])
-                stack.pop()
         return level
 
     def rectify(self, requests):
