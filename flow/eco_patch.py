@@ -274,30 +274,46 @@ def simulate(netlist, held, seed):
     for net, key in netlist.macro_source.items():
         signature[net] = source_signature(key, seed)
 
+    def inputs_of(net):
+        instance, pin = netlist.driver[net]
+        master, pins = netlist.instances[instance]
+        return [pins[p] for p in netlist.library[master]['inputs'] if p in pins]
+
+    def compute(net):
+        instance, pin = netlist.driver[net]
+        master, pins = netlist.instances[instance]
+        cell = netlist.library[master]
+        key = (master, pin)
+        if key not in compiled:
+            compiled[key] = compile_function(cell['outputs'][pin], cell['inputs'])
+        values = {p: signature.get(pins.get(p), 0) for p in cell['inputs']}
+        return compiled[key](values) & MASK
+
+    # Depth-first, each net once, so that logic with many reconverging paths
+    # is evaluated in time linear in its size
     def evaluate(net):
-        stack = [net]
+        if net in signature:
+            return signature[net]
+        if net not in netlist.driver:
+            signature[net] = 0
+            return 0
+        active = {net}
+        stack = [(net, iter(inputs_of(net)))]
         while stack:
-            current = stack[-1]
-            if current in signature:
+            current, pending = stack[-1]
+            for child in pending:
+                if child in signature or child in active:
+                    continue
+                if child not in netlist.driver:
+                    signature[child] = 0
+                    continue
+                active.add(child)
+                stack.append((child, iter(inputs_of(child))))
+                break
+            else:
                 stack.pop()
-                continue
-            if current not in netlist.driver:
-                signature[current] = 0
-                stack.pop()
-                continue
-            instance, pin = netlist.driver[current]
-            master, pins = netlist.instances[instance]
-            cell = netlist.library[master]
-            missing = [pins[p] for p in cell['inputs'] if p in pins and pins[p] not in signature]
-            if missing:
-                stack.extend(missing)
-                continue
-            key = (master, pin)
-            if key not in compiled:
-                compiled[key] = compile_function(cell['outputs'][pin], cell['inputs'])
-            values = {p: signature.get(pins.get(p), 0) for p in cell['inputs']}
-            signature[current] = compiled[key](values) & MASK
-            stack.pop()
+                active.discard(current)
+                signature[current] = compute(current)
         return signature[net]
 
     for net in list(netlist.driver):
@@ -412,43 +428,36 @@ class Prover:
 
         def encode(netlist_name, net):
             netlist = self.netlists[netlist_name]
-            stack = [net]
             literal = {}
-            while stack:
-                current = stack[-1]
-                if current in literal:
-                    stack.pop()
-                    continue
+
+            def leaf(current):
+                """The literal of a net that no logic cell drives, or None."""
                 if current in CONSTANTS:
-                    literal[current] = true if CONSTANTS[current] else -true
-                    stack.pop()
-                    continue
+                    return true if CONSTANTS[current] else -true
                 if current in netlist.inputs and current in self.held:
-                    literal[current] = true if self.held[current] else -true
-                    stack.pop()
-                    continue
+                    return true if self.held[current] else -true
                 source = self.source_key(netlist, current)
-                if source is not None:
-                    if source.startswith('free:'):
-                        source = f'free:{netlist_name}:{current}'
-                    if source.endswith(':Q_N'):
-                        base_source = source[:-4] + ':Q'
-                        if base_source not in variables:
-                            variables[base_source] = new_variable()
-                        literal[current] = -variables[base_source]
-                    else:
-                        if source not in variables:
-                            variables[source] = new_variable()
-                        literal[current] = variables[source]
-                    stack.pop()
-                    continue
+                if source is None:
+                    return None
+                if source.startswith('free:'):
+                    source = f'free:{netlist_name}:{current}'
+                if source.endswith(':Q_N'):
+                    base_source = source[:-4] + ':Q'
+                    if base_source not in variables:
+                        variables[base_source] = new_variable()
+                    return -variables[base_source]
+                if source not in variables:
+                    variables[source] = new_variable()
+                return variables[source]
+
+            def cell_inputs(current):
                 instance, pin = netlist.driver[current]
                 master, pins = netlist.instances[instance]
-                inputs = [pins[p] for p in netlist.library[master]['inputs'] if p in pins]
-                missing = [n for n in inputs if n not in literal]
-                if missing:
-                    stack.extend(missing)
-                    continue
+                return [pins[p] for p in netlist.library[master]['inputs'] if p in pins]
+
+            def cell(current):
+                instance, pin = netlist.driver[current]
+                master, pins = netlist.instances[instance]
                 tree_key = (master, pin)
                 if tree_key not in self.trees:
                     self.trees[tree_key] = function_tree(netlist.library[master]['outputs'][pin])
@@ -473,8 +482,31 @@ class Prover:
                                         [out, -left, right], [out, left, -right]])
                     return out
 
-                literal[current] = build(self.trees[tree_key])
-                stack.pop()
+                return build(self.trees[tree_key])
+
+            # Depth-first, each net once, so that a cone with many reconverging
+            # paths is encoded in time linear in its size.
+            value = leaf(net)
+            if value is not None:
+                return value
+            active = {net}
+            stack = [(net, iter(cell_inputs(net)))]
+            while stack:
+                current, pending = stack[-1]
+                for child in pending:
+                    if child in literal or child in active:
+                        continue
+                    value = leaf(child)
+                    if value is not None:
+                        literal[child] = value
+                        continue
+                    active.add(child)
+                    stack.append((child, iter(cell_inputs(child))))
+                    break
+                else:
+                    stack.pop()
+                    active.discard(current)
+                    literal[current] = cell(current)
             return literal[net]
 
         return encode, new_variable, clauses
