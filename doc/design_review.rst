@@ -414,16 +414,16 @@ M2   The two-cycle read rests on DOUT holding      medium    The exception names
      through the write edge between a read and               macros by instance. Its reason cites the    (record), the unit testbench's
      its capture. The clock-to-DOUT arc has no               datasheet's timing diagram (DOUT unchanged  read-register check, and sign-off
      condition, so static timing cannot check                through a write and no operation), the      equivalence of the routed netlist.
-     it, and a pattern such as *_ram would also              behavioural model and the access pattern,
-     cover the capture SRAMs.                                which the assertion enforces.
+     it, and a pattern such as ``*_ram``                     behavioural model and the access pattern,
+     would also cover the capture SRAMs.                     which the assertion enforces.
 M3   Pass boundaries. The walk order of the        medium    Section 16.2 states that the next pass's    Unit testbench: every pass of the
      paired passes was not stated, and a pass                first read is issued only when the          first transform equals the model's
      whose reads started before the previous                 previous pass's last write is issued, as    per-pass values (0 points differ).
      pass's last write landed would read a stale             in the base, and how the reflected walk
      word.                                                   treats d1.
-M4   Role change. The rule that a role changes    low       Section 16.2 states when fill, transform    Unit testbench's count of edges
-     only after the old owner's last access                 and drain release a buffer, with done two   between owners at every change
-     left the pins was cited to a section                   cycles after the last write.                (at least 4).
+M4   Role change. The rule that a role changes     low       Section 16.2 states when fill, transform    Unit testbench's count of edges
+     only after the old owner's last access                  and drain release a buffer, with done two   between owners at every change
+     left the pins was cited to a section                    cycles after the last write.                (at least 4).
      without it, and the transform's last
      access is a write.
 M5   Pins. The floorplan check holds every pin to  low       The pins are mapped by flow/pin_map.py      Floorplan check and the abstract's
@@ -447,3 +447,76 @@ and energies, the power estimate under 28.0 mW, the one-cycle miss of
 0.398 ns and the two-cycle slack of 9.31 ns, hold at fast, the transform
 time and the drain and fill rates against P with PN945, the outline at 53%
 under 4.8 mm2, the macro and pin geometry, and the clock pins' regions.
+
+9 Review of the glitch power recovery
+=====================================
+
+The plan for recovering glitch power (specification, section 18.4) was given
+with the requirements to one reviewer who had no part in it, before the RTL
+changed. The reviewer worked the register bits that the plan adds against
+sign-off's power margin and the cell-area goal, the filter's slot schedule at
+the built length of 49 taps, the IFFT's pass schedule and read-write parity,
+the speed grade's 8.267 ns, operand isolation, the ECO revisions on a new
+base, the glitch targets against the release 1.7 tables, and the proof of the
+changed units. The fixes below were made before the first routed layout of
+the change, except where the last column names a later run.
+
+===  ============================================  ========  ==========================================  ====================================
+ID   Failing case                                  Severity  Fix                                         Covered by
+===  ============================================  ========  ==========================================  ====================================
+G1   Register bits. Coefficient registers of 36    high      Widths per multiplier at the built length   Sign-off power and cell area of each
+     bits in the filter and 80 in the IFFT add               (7 and 11 bits at 49 taps, a constant for   routed attempt on the base (runs 66
+     about 0.26 mW against a margin of 0.065 mW,             the last multiplier), 48 bits in the IFFT   to 69), against release 1.7's 27.935
+     and about 6,800 um2 of scan flops against               with one coefficient per lane. IFFT lanes   mW and 913,970 um2.
+     853 um2 left to the ECO revision under the              that a pass does not read are held by
+     cell-area goal. Gating them with their data             gates of their own, which pays for the
+     saves little, because they load in nearly               coefficients. Synthesis at high effort
+     every cycle of their clock.                             wins back the area.
+G2   The built filter has 49 taps, not 65. A       high      The last multiplier keeps its single        srrc_filter synthesized alone at 49,
+     12-bit register for the last multiplier's               coefficient as a constant, with a           65 and 81 taps before and after.
+     coefficient (1041 in one slot of twelve)                registered flag that zeroes it.
+     would turn a constant product of three rows
+     into a general multiplier.
+G3   Adder trees. The filters' sums and the        high      No tree is written out by hand. A           Routed glitch power by unit (run 66):
+     IFFT's lane sums are already one tree with              half-band row select registered one cycle   the half-band filter kept 0.794 mW
+     one carry network in the netlist, so writing            earlier was tried and measured. It did      with the select register against
+     the sums again gains nothing. The half-band             not lower the half-band filter's glitch     0.792 mW, so the change was dropped.
+     filter's remaining cause is its late row                power and was left out.
+     select.
+G4   Targets. With only the filter accumulators    high      Each attempt is measured as release 1.7     The glitch check of every level in
+     and the IFFT product addressed, half of                 was, and a target that three attempts       the release run, and the pending
+     5.020 mW needs an 82% cut on those buses,               miss is listed with its best figure and     rows it names.
+     and 30.0 mW with glitches needs 96%.                    cause.
+G5   An extra IFFT pipeline stage makes the        medium    No stage is added. The coefficient          Unit testbenches of both IFFT
+     read-to-write latency even in passes that               registers replace the table decode in the   engines against the model, every
+     go through the multipliers once, so a write             same cycle, and LATENCY is unchanged.       pass, 0 points different.
+     meets a read on one single-port SRAM.
+G6   Holding the last multiplier's operands in     medium    The hold is paired with a registered flag   Filter testbench: every multiplier's
+     slots without a pair needs a mask, and a                that zeroes the coefficient operand, so     coefficient against its slot's tap
+     mask on the product splits it from the                  the product stays in the one tree.          after each issued slot.
+     tree and adds a carry network.
+G7   ECO revisions on a new base. The frozen       medium    The frozen list is written again from the   Release run: the ECO revision's
+     table lists names made by synthesis, the                ECO stage's output, no RTL file is added,   frozen and rebuilt checks, the
+     bench patches rewrite the file list without             and the cluster counts come from the        second revision's equivalence and
+     fuzz, and the spare stage stops on cluster              greedy cover of each new placement.         the spare check of every level.
+     counts of the old placement.
+G8   The 2048x64 derivative has its own copy of    medium    Both datapaths are changed the same way.    Paired unit testbench against the
+     the IFFT datapath, which the plan did not                                                           model, and the derivative's glitch
+     name.                                                                                               check in the release run.
+G9   Proof. The coefficient registers under the    low       The filter's testbench checks each          Both unit testbenches, seen to fail
+     pair clock and the gated IFFT lanes are                 coefficient against its slot's tap, and     on broken copies (coefficient a
+     consumed-value groups and need the                      the IFFT testbenches compare each gated     slot early or late, twiddle an
+     assertion of section 10.2.                              lane with a free copy in every cycle in     exponent off, a lane held in a
+                                                             which it is read.                           twiddle pass).
+G10  The IFFT's budget of 40,000 cycles in the     low       Slack is stated against the                 None needed.
+     plan is not the specification's 30,000.                 specification's figures (section 6.2).
+===  ============================================  ========  ==========================================  ====================================
+
+The reviewer found these sound: registering a coefficient needs no earlier
+sequencer state, because phase and count at the issue edge are what the
+old tags captured, across symbol boundaries, stalls, the first slot after
+reset and frame marks; the IFFT's slot and exponent likewise, with pass
+boundaries drained; the shorter multiply-accumulate paths; the speed grade's
+room under 33.0 mW on sign-off's figure; the unchanged latency of both units;
+the ECO's attach points, found by function; and the unit testbenches'
+random stalls and frames.

@@ -551,6 +551,13 @@ srrc_filter, halfband_filter,          the pair's issue flag, one stage later  l
 accumulators                           (an unissued slot adds zero)            enable
 srrc_filter output register,           the output move, and the move into      load
 halfband_filter FIFO entries           that entry                              enable
+srrc_filter, multiplier coefficients   the issue flag of the slot, for the     consumed
+and the last multiplier's pair and     last multiplier only in slots that      value
+zero flag                              have a pair
+ifft_engine, datapath lanes            busy and the lane's pass decode, a      consumed
+(operands, coefficient, products),     register set from the pass (lane 0 in   value
+one gate a lane                        passes 1 to 5, lane 1 in 1 to 4, lane
+                                       2 in 2 to 4)
 =====================================  ======================================  ==========
 
 The group token pipeline of the IFFT loads in every cycle, but its input is
@@ -800,7 +807,8 @@ the chains are stitched. The spare stage chooses cluster sites on a 20 um
 lattice of free row area by greedy cover, the dense set first, 15 um inside
 each distance, and drops sites that the others make redundant. It centres
 each cluster's cells on its site in rows of up to 40 um before legalization.
-The release 1.2 build places 17 dense and 37 sparse clusters. The counts are
+The release 1.2 build placed 17 dense and 37 sparse clusters, and release
+1.8's netlist needs 13 dense and 40 sparse. The counts are
 settings of the flow, and the stage fails when the cover needs a different
 number, so that a netlist change that moves the loop, the tables or the
 control unit shows up before routing. The own spare check lists the spares of
@@ -1855,8 +1863,7 @@ all of them run among each level's own checks in ``make signoff``.
 Sign-off's power figure comes from a simulation without cell delays, so it
 counts no glitches. The chip's power budget needs them, so each level's
 workload is replayed through its routed netlist with gate and wire delays.
-No layout changes: the six routed DEFs of release 1.6 stay as they are, and
-the locked power goals stay judged on sign-off's figure.
+The locked power goals stay judged on sign-off's figure.
 
 The workload test (test=workload, at the level's core_clk period) runs on the
 level's RTL with a probe module beside the locked testbench, which writes a
@@ -1929,3 +1936,53 @@ the chip's TopMetal2 straps, section 8 and integration notes, section 5) is
 read from the same solves. The feed currents of each net must add up to the
 net's total current within 1%. The chip's TopVia2 joins need one cut at each
 feed point by the kit's limit.
+
+18.4 Glitch power recovery
+--------------------------
+
+Release 1.7's glitch tables (section 18.1, run 63) placed 83% of the base's
+5.020 mW of glitch power in combinational logic, and most of it in three
+units: the root-raised-cosine filter (2.054 mW), the IFFT (1.729 mW) and the
+half-band filter (0.792 mW). Release 1.8 changes the RTL of those units at
+the cause. The targets below are held by the glitch check of each level.
+
+=====================================  ========================================
+Target                                 Limit
+=====================================  ========================================
+Glitch power of each level             at most half of its release 1.7 figure
+Base, sign-off figure with glitches    at most 30.0 mW
+Speed grade, the same                  at most 33.0 mW
+=====================================  ========================================
+
+The release 1.7 figures are 5.020 mW for the base and both ECO revisions,
+5.072 mW for the compact derivative, 4.960 mW for the speed grade and
+5.056 mW for the 2048x64 derivative. The locked power goals stay judged on
+sign-off's figure.
+
+The changes are listed below. None moves a unit's latency at its ports, and
+the IFFT's read-to-write latency stays odd in every pass (section 6.2).
+
+- Root-raised-cosine filter. Each multiplier's coefficient was decoded from
+  the registered slot tags after the clock edge, so the partial products
+  switched once for the new pair and again for the coefficient. The
+  coefficient is now decoded from the sequencer's phase and count into a
+  register of the multiplier's own width, loaded with the pair under the
+  pair clock (7 and 11 bits at 49 taps). The last multiplier has a pair in
+  one slot of twelve at 49 taps, so it loads pair and flag only in that slot
+  and keeps its coefficient as a constant, and a registered flag zeroes the
+  coefficient in the other slots. The slot tags and the registered frame
+  flags of the accumulator go.
+- IFFT. The coefficients and twiddles came from their tables behind the
+  registered slot and exponent, 5.8 ns after the edge in the unit's
+  synthesis. They are now looked up one cycle early and registered beside
+  the operands, one 16-bit coefficient a lane. In the twiddle passes lane 1
+  takes the real and lane 2 the imaginary part of W27^e, so both products of
+  a lane share one coefficient. A lane that a pass does not read holds its
+  operands, coefficient and products behind a gate of its own (section 10.2).
+- Half-band filter. The row select is decoded from the slot one cycle
+  earlier into a one-hot register loaded with the pair.
+
+The sums that follow the products were already built by synthesis as one
+adder tree with one carry network in each unit, so they are not written
+again. Synthesis runs at high effort, which keeps the better of two builds
+and gave back the cell area that the coefficient registers cost.
