@@ -646,3 +646,38 @@ Open after release 1.7, in addition to section 9:
 - The models' scan inputs keep up to 47.8 ps of optimism with the kit's
   strongest buffer as driver (limit 50 ps).
 - CI took 38 min 26 s on this machine against about 20 min asked for.
+
+11 After release 1.7
+====================
+
+The head after release 1.7 is not a release. It changes the RTL of the
+root-raised-cosine filter, the IFFT (both buffer organizations) and the
+half-band filter to cut glitch power (specification, section 18.4), runs
+synthesis at high effort, and adds the glitch targets to each level's
+glitch check. Its record is runs/glitch_recovery.rst. On the base (run 68),
+against release 1.7 (run 64, the same figures as run 63):
+
+===============================  ==========  ==========  ==============
+Figure                           Run 64      Run 68      Limit
+===============================  ==========  ==========  ==============
+Sign-off power                   27.935 mW   27.699 mW   28.0 mW
+Cell area                        913,970     910,290     916,200 um2
+Glitch power, mean of 3 draws    5.020 mW    3.705 mW    2.510 mW
+Sign-off power with glitches     32.955 mW   31.404 mW   30.0 mW
+===============================  ==========  ==========  ==============
+
+Open at the head:
+
+- The glitch targets of the base are missed after four attempts (runs 66 to
+  69) and stand in tb/pending. The late multiplier operands are gone; the
+  rest lies in the sums' carry networks, which synthesis builds in their
+  smallest form where the clock leaves time. The other levels' glitch power
+  was not measured on the new RTL.
+- The clip-guard ECO does not rebuild on the new base: its patch stage
+  leaves the 64 table-gate enables wrong and adds 318 cells against the
+  limit of 250 added plus moved. The second ECO revision builds on the
+  first, so ``make signoff`` stops there, and no level of the head is signed
+  off in a release run.
+- The compact, speed-grade and 2048x64 levels were laid out from the new RTL
+  with new spare counts, but their glitch power, own checks and full
+  sign-off at the head are not on record except as runs.rst lists.

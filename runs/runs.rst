@@ -203,6 +203,26 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      levels with power and   1.7        (base)              (base, fast)                      (base)
      current checks, clean
      clone of ``738b0e7``
+64   GDS, power, glitch      release    not run     -       not run          -         -      913,970         glitch recovery, section 2
+     check (fails, as it     1.7
+     must), base
+65   GDS, power, glitch,     1.7,       not run     -       not run          -         -      923,770         glitch recovery, section 2
+     base                    switching
+                             priced
+66   GDS, power, slack,      new RTL    -0.010 ns   -0.010  +0.085 ns        -         -      919,180         glitch recovery, section 2
+     glitch, base
+67   the same                new RTL,   +0.446 ns   0       +0.095 ns        -         -      916,940         glitch recovery, section 2
+                             switching
+                             priced
+68   the same                new RTL,   +0.709 ns   0       +0.098 ns        -         -      910,290         glitch recovery, section 2
+                             high
+                             effort
+69   the same                run 67,    +0.017 ns   0       +0.086 ns        -         -      912,740         glitch recovery, section 2
+                             high
+                             effort,
+                             without
+                             half-band
+                             select
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -303,3 +323,9 @@ in a development build, whose stale views were rebuilt before the checks
 passed. Run 63 is the release run of release 1.7, ``make signoff`` with the
 release bars in a clean clone, which ended SIGNOFF PASS on the six levels
 with every own check passing, the current-density check among them.
+
+Runs 64 onward change the RTL of three units to cut glitch power
+(specification, section 18.4). Run 64 rebuilt release 1.7 on this machine,
+gave its power and glitch figures again and showed the new glitch targets
+failing. Runs 65 to 69 are the attempts on the base, of which run 68 is the
+head's design. The ECO stage failed on its base, so no release run followed.

@@ -28,18 +28,27 @@ DEFs and figures of every release. Run records and pictures are in `runs/`.
 
 ## Status
 
-Release 1.7 is commit `738b0e7`, with release 1.6's routed DEFs. It adds
-power with glitches, current density, feed-point currents and models timed
-away from the hand-off drivers to each level's own checks (specification,
-section 18; integration notes, sections 15.8 and 16). Its release run
-(run 63, `make signoff THREADS=8` in a clean clone) ended **SIGNOFF PASS**
-for all six levels with the release bars, and every own check passed.
+Release 1.7 is commit `738b0e7`, the last signed-off release. Its release
+run (run 63, `make signoff THREADS=8` in a clean clone) ended **SIGNOFF
+PASS** for all six levels with the release bars, and every own check passed.
+The table below holds its figures.
+
+The head is not released. It changes the RTL of the root-raised-cosine
+filter, the IFFT and the half-band filter to cut glitch power
+(specification, section 18.4; record `runs/glitch_recovery.rst`). On the
+base (run 68) the glitch power falls from 5.020 to 3.705 mW, sign-off's
+power from 27.935 to 27.699 mW and the cell area from 913,968 to
+910,290 um2, with setup at +0.709 ns. The targets of half the glitch power
+(2.510 mW) and 30.0 mW with glitches are missed after four attempts and
+stand in `tb/pending`. The clip-guard ECO does not rebuild on the new base
+(64 table-gate enables left wrong, 318 cells against 250), so `make signoff`
+stops at the ECO revision.
 
 ## Targets and results
 
-Figures of each level's record run; limits are the base's unless a cell
-names its own. Insertion, skew and spare figures come from the own checks,
-the others from sign-off. The release runs in the last rows gave the same.
+Figures of release 1.7's run 63; limits are the base's unless a cell names
+its own. Insertion, skew and spare figures come from the own checks, the
+others from sign-off.
 
 | target | limit | `turtledove_exc` | `turtledove_exc_eco` | `turtledove_exc_eco2` | `turtledove_exc_compact` | `turtledove_exc_fast` | `turtledove_exc_mem` |
 |---|---|---|---|---|---|---|---|
@@ -62,9 +71,6 @@ the others from sign-off. The release runs in the last rows gave the same.
 | spare clusters, dense and sparse | specification 11.5 | 17, 37 | untouched | 11 cells used | 14, 30 | 16, 38 | 15, 34 |
 | model against routed block, worst pessimism | no optimism, at most 10 ps | 2.4 ps | 2.4 ps | 2.4 ps | 3.9 ps | 5.7 ps | 4.7 ps |
 | abstract against GDS, trial outline | pass | pass | pass | pass | pass | pass | pass |
-| record run | | 25 | 25 | 26 | 37 | 49 | 56 |
-| release run, commit | | 28, `46d24d2` | 28, `46d24d2` | 28, `46d24d2` | 38, `924aa57` | 50, `cfac5dc` | 58, `bc42585` |
-| release 1.7 run, commit | | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` | 63, `738b0e7` |
 
 ## Closed and open
 
@@ -73,11 +79,12 @@ the release bars, which judge the power, area and die-area goals, and each
 passed its own checks, the view checks among them. The open items are listed in full in the release
 notes, sections 9 and 10. The main ones are listed below by level.
 
-- `turtledove_exc`: the power goal holds by 0.065 mW, and the spare set costs
-  0.656 mW against an estimate of about 0.1 mW.
+- `turtledove_exc`: the power goal holds by 0.065 mW. The spare set's own
+  cells cost 0.083 mW, and the rest of its 0.656 mW is the clock tree's
+  changed solution (specification, section 11.5).
 - `turtledove_exc_eco` and `turtledove_exc_eco2`: the power goal holds by
   0.038 and 0.037 mW, and a change the size of the clip guard no longer fits
-  on the spare cells.
+  on the spare cells. At the head the ECO stage fails on the new base.
 - `turtledove_exc_compact`: placement starts at 62.35% utilization instead of
   53%, which its die limit cannot hold.
 - `turtledove_exc_fast`: the locked bench's registers and capacity runs keep
@@ -88,8 +95,8 @@ notes, sections 9 and 10. The main ones are listed below by level.
   holds its output through the edge between a read and its capture, and an
   assertion holds only the access pattern.
 - All levels: with glitches counted every level's power exceeds its goal
-  (row above); balanced accumulator trees in the filters and a pipelined
-  IFFT product would recover it. LVS treats the SRAMs as black boxes and
+  (row above). The head's RTL removes the late multiplier operands; the
+  rest lies in the sums' carry networks. LVS treats the SRAMs as black boxes and
   DRC does not check density. The timing models
   match the block only for the hand-off driving cells, and the views'
   parasitics are the flow's, read at sign-off's corners.
@@ -100,12 +107,10 @@ The machine's `signoff` command is the project's sign-off and is needed
 (version 1.6d was used). The flow also needs synthesis, the layout tool, the
 simulator and the equivalence checker, which `tools/README.rst` names with
 their versions and the step that each runs. Open tools do the rest:
-Verilator for sign-off's testbench runs, KLayout for the GDS merge,
-OpenROAD for the pictures and grid solves, ImageMagick, and Python 3
-with NumPy for the model and the spare plan, with `python-sat` for the ECO
-patch and the spare mapping, and with `klayout` for the abstract's checks. `make`, `make signoff` and the ECO stage first
-run `make python-packages`, which stops with the `pip install` command for
-any missing Python package.
+Verilator for sign-off's testbench runs, KLayout for the GDS merge, OpenROAD
+for the pictures and grid solves, ImageMagick, and Python 3 with NumPy,
+`python-sat` and `klayout`. `make python-packages` stops with the
+`pip install` command for any missing Python package.
 
 ## Building and testing
 
@@ -128,5 +133,3 @@ never committed.
 | `make spares`, `make spare-check` | the spare stage of the base, and the spare check on a routed DEF |
 | `make reports REPORT_RUN=DIR` | loop, port, hold, IR, power and worst-path reports on a sign-off output folder |
 | `make path-classes CLASS_STAGE=grt`, `make congestion-map` | the worst path of each class at a layout stage, and the congestion map of a global route (add `LEVEL=compact`, `LEVEL=fast` or `LEVEL=mem` for those levels) |
-| `make clock-tree-compare` | two routed clock trees compared, the base and the compact derivative by default |
-| `python3 model/gen_vectors.py` | rewrites the vectors under `tests/cases/` from the reference model |
