@@ -213,3 +213,10 @@ build folder it took 22 min 44 s (28 steps, all passed). Other jobs used
 about 3 to 4 cores during both timings, so neither ran on an idle machine.
 The longest lane ends in the ECO revision's function check (1,063 s of
 1,364 s), which is where the remaining time goes.
+
+On the head's RTL, a clean clone of ``8bb2982`` (the later commits change
+documents and tb/pending only) passed all 28 steps in 1,209 s (20 min 9 s),
+with two sign-off runs of 4 threads each beside it, so this machine was not
+idle either. The function checks took 618 to 966 s, and the lane of the
+base and the compact derivative, whose placements and checks come before
+its function check, ended last.
