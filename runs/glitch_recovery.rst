@@ -220,3 +220,46 @@ with two sign-off runs of 4 threads each beside it, so this machine was not
 idle either. The function checks took 618 to 966 s, and the lane of the
 base and the compact derivative, whose placements and checks come before
 its function check, ended last.
+
+7 Sign-off at the head
+======================
+
+The base (run 70) and the speed grade (run 71) were given full sign-off runs
+at the head, with the other levels' layouts built but not signed off. The
+checks that had ended when this record was written are listed below. The
+rest (gate-level simulation, RTL match, DRC, mutants, frozen, rebuilt,
+levels, goals, faults and record) had not ended, so neither level is signed
+off at the head.
+
+=============  ==================================================  ==============================================
+Level          Passed                                              Failed
+=============  ==================================================  ==============================================
+base           24 checks: lock, design, size, structure,           none so far
+               crossings, equiv, grid, parasitics, electrical,
+               slack (+0.709 ns), corners, antenna, placement,
+               bench, routing, coverage, exceptions,
+               constrained, clocks, sdc, macros, LVS, power
+               (27.699 mW) and IR
+speed grade    22 checks                                           slack: -0.051 ns at 8.267 ns, sym_valid to
+                                                                   u_stream_in.slot[27], 23 of 15,414 endpoints
+=============  ==================================================  ==============================================
+
+The speed grade's miss is on the symbol stream's input paths, which carry
+about 0.6 ns of delay cells for hold in mode shift (a dlygate4sd3 of
+0.626 ns on this path). Release 1.7 met them by 0.086 ns. The flow's own
+timing after routing read +0.006 ns, so its repair stopped short. The
+speed grade's setup is open at the head.
+
+8 Not done
+==========
+
+- The ECO revisions were not rebuilt (section 5), and no release run was
+  made, so ``make signoff`` at the head stops at the ECO revision.
+- The glitch power of the compact, speed-grade and 2048x64 levels was not
+  measured on the new RTL, and their own checks were not run at the head.
+- The equivalence checker was not used between release 1.7's units and the
+  new ones, because registers moved in all three units. They rest on their
+  unit testbenches, the locked testbench in CI's function checks, and
+  sign-off's own equivalence and RTL checks on the netlists.
+- The helper scripts of the unit syntheses and of the zero-delay unit
+  replays used while the RTL was written are not part of the project.
