@@ -21,8 +21,7 @@ SG13G2 block at 103 MHz with eight SRAM macros, delivered as six levels:
   for each IFFT buffer (five SRAMs) in a die of 4.76 mm2
 
 The specification, interface, integration notes, design review and release
-notes are in `doc/`. The release notes give the commit, release run, routed
-DEFs and figures of every release. Run records and pictures are in `runs/`.
+notes are in `doc/`, run records and pictures in `runs/`.
 
 <img src="runs/layout.jpg" alt="Routed layout of turtledove_exc" width="480">
 
@@ -42,7 +41,8 @@ power from 27.935 to 27.699 mW and the cell area from 913,968 to
 (2.510 mW) and 30.0 mW with glitches are missed after four attempts and
 stand in `tb/pending`. The clip-guard ECO does not rebuild on the new base
 (64 table-gate enables left wrong, 318 cells against 250), so `make signoff`
-stops at the ECO revision.
+stops at the ECO revision, and the speed grade misses setup by 0.051 ns on
+the symbol inputs (run 71).
 
 ## Targets and results
 
