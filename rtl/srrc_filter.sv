@@ -296,10 +296,19 @@ module srrc_filter
       assign pair_coefficient[k] = 12'(coefficient);
     end
 
+    // Each lane keeps its pair in registers of its own, because the lanes
+    // load on different clocks and an array written on several clocks reads
+    // as a memory to the sign-off RTL reader.
+    logic signed [16:0] lane_pair_i;
+    logic signed [16:0] lane_pair_q;
+
     always_ff @(posedge lane_clk) begin
-      pair_i[k] <= 17'(near_i) + 17'(far_i);
-      pair_q[k] <= 17'(near_q) + 17'(far_q);
+      lane_pair_i <= 17'(near_i) + 17'(far_i);
+      lane_pair_q <= 17'(near_q) + 17'(far_q);
     end
+
+    assign pair_i[k] = lane_pair_i;
+    assign pair_q[k] = lane_pair_q;
   end
 
   // ----------------------------------------------------------------------------
