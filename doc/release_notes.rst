@@ -678,6 +678,11 @@ Open at the head:
   limit of 250 added plus moved. The second ECO revision builds on the
   first, so ``make signoff`` stops there, and no level of the head is signed
   off in a release run.
+- Full sign-off of the base and the speed grade at the head (runs 70 and
+  71) failed sign-off's RTL check, which read the filter's pair registers
+  as a memory written on two clocks. The registers were moved into each
+  lane, and the check was not yet run again. The speed grade also misses
+  setup by 0.051 ns on the symbol stream's input paths at 8.267 ns.
 - The compact, speed-grade and 2048x64 levels were laid out from the new RTL
   with new spare counts, but their glitch power, own checks and full
   sign-off at the head are not on record except as runs.rst lists.

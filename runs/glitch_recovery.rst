@@ -225,24 +225,32 @@ its function check, ended last.
 ======================
 
 The base (run 70) and the speed grade (run 71) were given full sign-off runs
-at the head, with the other levels' layouts built but not signed off. The
-checks that had ended when this record was written are listed below. The
-rest (gate-level simulation, RTL match, DRC, mutants, frozen, rebuilt,
-levels, goals, faults and record) had not ended, so neither level is signed
-off at the head.
+at the head, with the other levels' layouts built but not signed off. Both
+ended SIGNOFF FAIL. The base passed 28 checks, among them slack (+0.709 ns),
+power (27.699 mW), goals (cell area 910,290 um2), DRC, LVS, IR, gate-level
+simulation and mutants, and failed one:
 
-=============  ==================================================  ==============================================
-Level          Passed                                              Failed
-=============  ==================================================  ==============================================
-base           24 checks: lock, design, size, structure,           none so far
-               crossings, equiv, grid, parasitics, electrical,
-               slack (+0.709 ns), corners, antenna, placement,
-               bench, routing, coverage, exceptions,
-               constrained, clocks, sdc, macros, LVS, power
-               (27.699 mW) and IR
-speed grade    22 checks                                           slack: -0.051 ns at 8.267 ns, sym_valid to
-                                                                   u_stream_in.slot[27], 23 of 15,414 endpoints
-=============  ==================================================  ==============================================
+.. code-block:: text
+
+   ERROR rtl  0 of 1 items passed, 276 s
+         error run: read_slang: these cells are in no Liberty file and no
+         [[macro]]: $mem_v2; ...
+
+The RTL reader of sign-off took the filter's pair registers for a memory,
+because the array pair_i (and pair_q) was written on two clocks once the
+last multiplier got a gate of its own, and its memory mapping takes one
+clock only. Each lane now keeps its pair in registers of its own, the unit
+runs pass, and the full design reads with no memory left. The layout and
+the RTL check were being run again on that change when this record was
+written, so the fix is not yet shown by sign-off. The speed grade passed 27
+checks and failed the same RTL check and slack:
+
+.. code-block:: text
+
+   FAIL  slack  38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.050628 ns (at least 0), sym_valid
+         to u_stream_in.slot[27]$_DFFE_PP0P_/D; 23 of 15414 endpoints miss,
+         by 0.4521 ns in all
 
 The speed grade's miss is on the symbol stream's input paths, which carry
 about 0.6 ns of delay cells for hold in mode shift (a dlygate4sd3 of

@@ -223,13 +223,13 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
                              without
                              half-band
                              select
-70   full sign-off of the    head       +0.709 ns   0       +0.098 ns        -         -      910,290         glitch recovery, section 7
-     base at the head, not   (run 68's
-     ended when recorded     layout)
+70   full sign-off of the    head       +0.709 ns   0       +0.098 ns        -         0      910,290         glitch recovery, section 7
+     base at the head,       (run 68's
+     SIGNOFF FAIL on rtl     layout)
 71   full sign-off of the    head       -0.051 ns   -0.452  -                -         -      -               glitch recovery, section 7
      speed grade at the
-     head, not ended when
-     recorded
+     head, SIGNOFF FAIL on
+     rtl and slack
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -337,4 +337,5 @@ gave its power and glitch figures again and showed the new glitch targets
 failing. Runs 65 to 69 are the attempts on the base, of which run 68 is the
 head's design. The ECO stage failed on its base, so no release run followed.
 Runs 70 and 71 are full sign-off runs of the base and the speed grade at the
-head, whose later checks had not ended when this table was written.
+head. Both failed sign-off's RTL check on the filter's pair registers, which
+the head then changed, and the speed grade also failed setup.
