@@ -807,8 +807,8 @@ the chains are stitched. The spare stage chooses cluster sites on a 20 um
 lattice of free row area by greedy cover, the dense set first, 15 um inside
 each distance, and drops sites that the others make redundant. It centres
 each cluster's cells on its site in rows of up to 40 um before legalization.
-The release 1.2 build placed 17 dense and 37 sparse clusters, and release
-1.8's netlist needs 13 dense and 40 sparse. The counts are
+The release 1.2 build placed 17 dense and 37 sparse clusters, and the
+glitch recovery's netlist needs 18 dense and 38 sparse. The counts are
 settings of the flow, and the stage fails when the cover needs a different
 number, so that a netlist change that moves the loop, the tables or the
 control unit shows up before routing. The own spare check lists the spares of

@@ -96,8 +96,8 @@ export ROUTE_HOLD_TRADE     = 1
 # ------------------------------------------------------------------------------
 
 # Counts of the greedy cover on the speed grade's placement
-export SPARE_DENSE_CLUSTERS  = 15
-export SPARE_SPARSE_CLUSTERS = 36
+export SPARE_DENSE_CLUSTERS  = 19
+export SPARE_SPARSE_CLUSTERS = 33
 
 # ------------------------------------------------------------------------------
 # Picture
