@@ -681,7 +681,8 @@ Open at the head:
 - Full sign-off of the base and the speed grade at the head (runs 70 and
   71) failed sign-off's RTL check, which read the filter's pair registers
   as a memory written on two clocks. The registers were moved into each
-  lane, and the check was not yet run again. The speed grade also misses
+  lane, and the base's RTL check then passed (run 72); its other checks
+  were not run again. The speed grade also misses
   setup by 0.051 ns on the symbol stream's input paths at 8.267 ns.
 - The compact, speed-grade and 2048x64 levels were laid out from the new RTL
   with new spare counts, but their glitch power, own checks and full

@@ -240,9 +240,11 @@ The RTL reader of sign-off took the filter's pair registers for a memory,
 because the array pair_i (and pair_q) was written on two clocks once the
 last multiplier got a gate of its own, and its memory mapping takes one
 clock only. Each lane now keeps its pair in registers of its own, the unit
-runs pass, and the full design reads with no memory left. The layout and
-the RTL check were being run again on that change when this record was
-written, so the fix is not yet shown by sign-off. The speed grade passed 27
+runs pass, and the full design reads with no memory left. Run 72 laid the
+base out again with the change (spare counts 18 and 38 from the new cover)
+and passed sign-off's RTL check, 7 of 7 items, with 522 of 23,438 compare
+points resting on 20,000 random cycles (the loop's product registers), as
+before. The other checks were not run again on that layout. The speed grade passed 27
 checks and failed the same RTL check and slack:
 
 .. code-block:: text

@@ -230,6 +230,9 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      speed grade at the
      head, SIGNOFF FAIL on
      rtl and slack
+72   GDS, sign-off RTL       head with  -           -       -                -         -      -               glitch recovery, section 7
+     check (pass), base      per-lane
+                             pairs
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at

@@ -42,8 +42,9 @@ power from 27.935 to 27.699 mW and the cell area from 913,968 to
 stand in `tb/pending`. The clip-guard ECO does not rebuild on the new base
 (64 table-gate enables left wrong, 318 cells against 250), so `make signoff`
 stops at the ECO revision. Sign-off of the base and speed grade at the head
-(runs 70, 71) failed its RTL check on the filter's pair registers, changed
-since, and the speed grade misses setup by 0.051 ns on the symbol inputs.
+(runs 70, 71) failed its RTL check on the filter's pair registers, which
+passes after a change (run 72), and the speed grade misses setup by
+0.051 ns on the symbol inputs.
 
 ## Targets and results
 
