@@ -244,7 +244,8 @@ runs pass, and the full design reads with no memory left. Run 72 laid the
 base out again with the change (spare counts 18 and 38 from the new cover)
 and passed sign-off's RTL check, 7 of 7 items, with 522 of 23,438 compare
 points resting on 20,000 random cycles (the loop's product registers), as
-before. The other checks were not run again on that layout. The speed grade passed 27
+before. On that layout sign-off gives 27.410 mW, a cell area of 908,610 um2,
+setup +0.457 ns and hold +0.080 ns. Its other checks were not run again. The speed grade passed 27
 checks and failed the same RTL check and slack:
 
 .. code-block:: text

@@ -230,8 +230,8 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      speed grade at the
      head, SIGNOFF FAIL on
      rtl and slack
-72   GDS, sign-off RTL       head with  -           -       -                -         -      -               glitch recovery, section 7
-     check (pass), base      per-lane
+72   GDS, sign-off RTL,      head with  +0.457 ns   0       +0.080 ns        -         -      908,610         glitch recovery, section 7
+     power and slack, base   per-lane
                              pairs
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
