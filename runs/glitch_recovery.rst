@@ -245,7 +245,10 @@ base out again with the change (spare counts 18 and 38 from the new cover)
 and passed sign-off's RTL check, 7 of 7 items, with 522 of 23,438 compare
 points resting on 20,000 random cycles (the loop's product registers), as
 before. On that layout sign-off gives 27.410 mW, a cell area of 908,610 um2,
-setup +0.457 ns and hold +0.080 ns. Its other checks were not run again. The speed grade passed 27
+setup +0.457 ns and hold +0.080 ns. Its glitch check (three draws) gives
+3.924 mW of glitch power and 31.335 mW with glitches, both open on the
+pending list, so the check passes with the two targets listed, as it is
+meant to. Its other checks were not run again. The speed grade passed 27
 checks and failed the same RTL check and slack:
 
 .. code-block:: text

@@ -38,8 +38,8 @@ filter, the IFFT and the half-band filter to cut glitch power
 base (run 68) the glitch power falls from 5.020 to 3.705 mW, sign-off's
 power from 27.935 to 27.699 mW and the cell area from 913,968 to
 910,290 um2, with setup at +0.709 ns. The targets of half the glitch power
-(2.510 mW) and 30.0 mW with glitches are missed after four attempts and
-stand in `tb/pending`. The clip-guard ECO does not rebuild on the new base
+(2.510 mW) and 30.0 mW with glitches are missed (best 3.705 and 31.335 mW)
+and stand in `tb/pending`. The clip-guard ECO does not rebuild on the new base
 (64 table-gate enables left wrong, 318 cells against 250), so `make signoff`
 stops at the ECO revision. Sign-off of the base and speed grade at the head
 (runs 70, 71) failed its RTL check on the filter's pair registers, which
