@@ -219,7 +219,9 @@ documents and tb/pending only) passed all 28 steps in 1,209 s (20 min 9 s),
 with two sign-off runs of 4 threads each beside it, so this machine was not
 idle either. The function checks took 618 to 966 s, and the lane of the
 base and the compact derivative, whose placements and checks come before
-its function check, ended last.
+its function check, ended last. A clean clone of ``d5fb3da``, with the
+filter's per-lane pair registers, passed all 28 steps in 1,385 s (23 min
+5 s) with run 72's views and glitch check beside it.
 
 7 Sign-off at the head
 ======================
