@@ -42,9 +42,14 @@ v >>> s         arithmetic right shift, equal to floor(v / 2^s)
 ==============  ===============================================================
 
 The DFT constants, twiddle factors and filter taps are integers written by the
-reference model's constant generator into the package dsp_constants_pkg. That
-package is their definition, and this document names them by their package
-identifiers.
+reference model's constant generator into the package dsp_constants_pkg, and
+this document names them by their package identifiers. C_r[j] and W27^e have
+real part round(16384 cos(2 pi j / r)) and imaginary part
+round(16384 sin(2 pi j / r)), with halves rounded away from zero. SRRC{L}[k] is
+the root-raised-cosine pulse of roll-off 0.05 at t = (k - (L - 1) / 2) / 2
+symbol periods, scaled so that the L unrounded taps sum to 2048, then rounded
+half away from zero. HALFBAND is 16384 at the centre and 10016, -2396, 709, -151
+and 11 at offsets 1, 3, 5, 7 and 9 on either side.
 
 2 Ports
 =======
@@ -105,9 +110,9 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. Each domain also takes the other's reset through
 a synchronizer, so that both crossing FIFOs are emptied while either domain is
 in reset. No port accepts a transfer while the logic behind it is in reset.
-sym_ready is 1 no later than the fifth rising core_clk edge after core_rst_n is
-released, and an item offered from the release on is accepted at the first edge
-at which sym_ready is 1. While scan_mode is 1 the reset inputs drive the registers
+sym_ready is 1 at the fifth rising core_clk edge after core_rst_n is released
+at the latest, so an item offered from the release on is transferred at that
+edge at the latest. While scan_mode is 1 the reset inputs drive the registers
 directly. What a reset of one domain alone does is stated in section 15.
 
 4 Transfers
@@ -280,7 +285,8 @@ Addr     Name                  Access    Reset  Bits     Function
 =======  ====================  ========  =====  =======  ==========================================
 
 Counters are 16 bits wide and wrap. An event in the cycle in which a read
-samples its counter is counted either by that read or by the next one.
+samples its counter is counted either by that read or by the next one, and so
+is an event caused by the item right before the read in the stream.
 
 7.3 Gain-table access
 ---------------------
@@ -377,7 +383,7 @@ Output digit n4 = ma + 3 mb + 9 mc is read from position mc + 3 mb + 9 ma.
 ------------------------------------
 
 The SRRC interpolator has L taps h[k] = SRRC{L}[k], 12-bit and symmetric, where
-L = 4m + 1 lies between 49 and 81 (parameter SRRC_TAPS, 65 in this revision).
+L = 4m + 1 lies between 49 and 81 (parameter SRRC_TAPS, 49 in this revision).
 The symbol stream s is zero-stuffed to v[2i] = s[i] and v[2i+1] = 0, and the
 delay line holds zeros after a core reset. When symbol s[i] enters, the outputs
 w[2i] and w[2i+1] are made, with w[j] = sat16(rnd(sum_k h[k] v[j-k], 10)) per
@@ -399,7 +405,9 @@ The predistorter turns x[n] into DAC word n. Words are numbered from 0 after a
 core reset. The first DAC word of a frame is word 4 S, where S is the index of
 the frame's first header symbol, and it carries the frame-start flag and, in a
 capture frame, the capture mark. Note that this is the first word made after
-that symbol entered the SRRC, not the word in which its pulse peaks.
+that symbol entered the SRRC, not the word in which its pulse peaks. A symbol's
+first DAC word is driven at most 32 conv_clk cycles after the symbol enters the
+shaping filters, later by the stall of a converter reset in between.
 
 12 Predistorter
 ===============
@@ -436,14 +444,17 @@ CAPTURE reads the status bits below. At most one of them is 1, and each hands
 over to the next in the same cycle, so CAPTURE reads 0 only when no capture is
 pending or in progress.
 
-=====  ===========  ===========================================  ==============================================
-Bit    Name         Set                                          Cleared
-=====  ===========  ===========================================  ==============================================
-0      pending      trigger accepted                             marked word enters the DAC FIFO
-1      capturing    marked word enters the DAC FIFO              both capture memories full
-2      adapting     both capture memories full                   pair 1023 of the block processed, its table
-                                                                 write made or, in the ECO revision, skipped
-=====  ===========  ===========================================  ==============================================
+=====  ===========  ===========================================  ==============================================  ==============================================
+Bit    Name         Set                                          Cleared                                         Bound at the ports
+=====  ===========  ===========================================  ==============================================  ==============================================
+0      pending      trigger accepted                             marked word enters the DAC FIFO                 clears at most 12 conv_clk cycles before the
+                                                                                                                 marked word is driven onto dac_i and dac_q
+1      capturing    marked word enters the DAC FIFO              both capture memories full                      sets when bit 0 clears, clears at most 12
+                                                                                                                 conv_clk cycles plus 32 core_clk cycles after
+                                                                                                                 the conv_clk edge that registers y(1023)
+2      adapting     both capture memories full                   pair 1023 of the block processed, its table     sets when bit 1 clears, stays set for 2048 to
+                                                                 write made or, in the ECO revision, skipped     2112 core_clk cycles
+=====  ===========  ===========================================  ==============================================  ==============================================
 
 13.3 Capture
 ------------
@@ -482,8 +493,9 @@ clears, all in the same cycle.
 
 While a block adapts, the forward path reads entries that the loop writes, in an
 order that depends on the phase of the clocks. DAC words from index 1024 to
-index FB_DELAY + 1800, counted from the marked word as index 0, may use any mix
-of old and new table values. Every earlier word uses the tables as they were
+index FB_DELAY + 1800, counted from the marked word as index 0, may use any
+value that an entry takes during the block, and a word never uses an older value
+of an entry than an earlier word did. Every earlier word uses the tables as they were
 when the block started, and every later word the tables as the block left them.
 The tables themselves are defined once BLOCKS_DONE has counted the block.
 
@@ -602,8 +614,10 @@ TBL_Q commit and loop          Ignored and counted while CAPTURE bit 2 is 1, oth
                                inside the core, and TABLE_WRITES_IGNORED tells whether it was
                                ignored.
 TBL_Q commit and forward read  Each word uses the old or the new value, and the words switch once.
-                               The switch lies between the commit packet's transfer and the status
-                               word of the next read packet, and the DAC FIFO adds up to 8 words.
+                               The switch lies between the commit packet's transfer and the edge
+                               at which the status word of the next read packet first shows on
+                               sts_data, and the DAC FIFO and the predistorter's two-word output
+                               queue add up to 10 words.
 TBL_I or TBL_Q read during     Returns the entry as it is when the packet executes. The two halves
 a block                        of an entry may come from different updates.
 CLIP_GUARD write and loop      ECO revision. Ignored and counted in TABLE_WRITES_IGNORED while
