@@ -348,6 +348,39 @@ def endpoints(netlist):
     return points
 
 
+def logic_loop(netlist):
+    """One loop through logic cells as a list of nets, or an empty list."""
+    state = {}
+    for start in list(netlist.driver):
+        if start in state:
+            continue
+        path = [start]
+        state[start] = 'open'
+        stack = [iter(logic_inputs(netlist, start))]
+        while stack:
+            for child in stack[-1]:
+                if state.get(child) == 'open':
+                    return path[path.index(child):] + [child]
+                if child in state:
+                    continue
+                state[child] = 'open'
+                path.append(child)
+                stack.append(iter(logic_inputs(netlist, child)))
+                break
+            else:
+                stack.pop()
+                state[path.pop()] = 'done'
+    return []
+
+
+def logic_inputs(netlist, net):
+    driver = netlist.driver.get(net)
+    if driver is None or netlist.kind(driver[0]) != 'logic':
+        return []
+    master, pins = netlist.instances[driver[0]]
+    return [pins[p] for p in netlist.library[master]['inputs'] if p in pins]
+
+
 def endpoint_net(netlist, point):
     instance, pin = point
     if instance is None:
@@ -568,6 +601,9 @@ class Patch:
         self.rewired = []
         self.modified = []
         self.count = 0
+        self.avoid = set()
+        self.edit_count = 0
+        self.fanout_index = None
 
     def fresh(self, kind):
         self.count += 1
@@ -593,6 +629,7 @@ class Patch:
 
         ordered = [net for net, _ in hinted.most_common()]
         ordered += sorted(candidates - set(ordered), key=lambda net: (load(net), net))
+        ordered = [net for net in ordered if net not in self.avoid]
         for net in ordered[:8]:
             if load(net) + count > FANOUT_LIMIT:
                 continue
@@ -610,11 +647,45 @@ class Patch:
         master, pins = self.base.instances[instance]
         pins[pin] = net
         self.extra_loads[net] += 1
+        self.edit_count += 1
+
+    def fanout(self, pins):
+        """Nets that the given load pins reach through logic in the edited base."""
+        if self.fanout_index is None or self.fanout_index[0] != (self.edit_count, len(self.base.instances)):
+            loads = collections.defaultdict(list)
+            for name, (master, connections) in self.base.instances.items():
+                cell = self.base.library.get(master)
+                if cell is None or cell['kind'] != 'logic':
+                    continue
+                for pin, net in connections.items():
+                    if pin not in cell['outputs']:
+                        loads[net].append(name)
+            self.fanout_index = ((self.edit_count, len(self.base.instances)), loads)
+        loads = self.fanout_index[1]
+        reached = set()
+        stack = [instance for instance, pin in pins]
+        seen = set()
+        while stack:
+            instance = stack.pop()
+            if instance in seen or instance not in self.base.instances:
+                continue
+            seen.add(instance)
+            master, connections = self.base.instances[instance]
+            cell = self.base.library.get(master)
+            if cell is None or cell['kind'] != 'logic':
+                continue
+            for pin, net in connections.items():
+                if pin in cell['outputs'] and net not in reached:
+                    reached.add(net)
+                    stack.extend(loads.get(net, []))
+        return reached
 
     def realize(self, target_net, count=1):
         """A base net with the target net's function, copying its cone where needed."""
         if target_net in CONSTANTS:
             return target_net
+        if target_net in self.realized and self.realized[target_net] in self.avoid:
+            del self.realized[target_net]
         if target_net in self.realized:
             net = self.realized[target_net]
             if not net.startswith(self.prefix) and len(self.base.loads.get(net, [])) + self.extra_loads[net] + count > FANOUT_LIMIT:
@@ -733,7 +804,10 @@ class Patch:
             for target_net, pins in wanted.items():
                 if self.same(net, target_net):
                     continue
+                # A net in the fanout of the pins would close a loop
+                self.avoid = self.fanout(pins)
                 found = self.existing(target_net, len(pins))
+                self.avoid = set()
                 if found is not None:
                     for instance, pin in pins:
                         self.connect(instance, pin, found)
@@ -769,7 +843,9 @@ class Patch:
                             (driver[0], input_pin))
                     continue
             for target_net, pins in remaining.items():
+                self.avoid = self.fanout(pins)
                 new_net = self.realize(target_net, len(pins))
+                self.avoid = set()
                 for instance, pin in pins:
                     self.connect(instance, pin, new_net)
                     self.rewired.append((instance, pin, new_net))
@@ -926,7 +1002,9 @@ class Patch:
                 endpoint_pins.discard(first)
                 continue
             score, net, candidate, pins, overlay, substituted = best
+            self.avoid = self.fanout(pins)
             new_net = self.realize(candidate, len(pins))
+            self.avoid = set()
             for instance, pin in pins:
                 self.connect(instance, pin, new_net)
                 self.rewired.append((instance, pin, new_net))
@@ -1043,6 +1121,7 @@ def main():
         requests.setdefault(base_net, {}).setdefault(target_net, []).append(point)
     patch.rectify(requests)
     removed = patch.sweep()
+    loop = logic_loop(base)
 
     # The edited base must give every endpoint its patched function, with
     # another set of random patterns
@@ -1107,7 +1186,9 @@ def main():
     print(f'endpoints still wrong  {len(failures)}')
     for key in failures[:20]:
         print(f'  {key}')
-    if failures:
+    if loop:
+        print('loop through logic     ' + ' '.join(loop[:12]))
+    if failures or loop:
         sys.exit(1)
 
 
