@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_patch import MASK, Netlist, Prover, endpoint_net, endpoints, is_spare, read_liberty, simulate  # noqa: E402
+from eco_patch import MASK, Netlist, compile_function, Prover, endpoint_net, endpoints, is_spare, read_liberty, simulate  # noqa: E402
 
 # Layers that the change may route on; every other layer is held
 LOW_LAYERS = {"Metal1", "Metal2", "Metal3", "Via1", "Via2"}
@@ -124,34 +124,63 @@ def main():
     guard_reset = pins(base, guard_registers[4])["RESET_B"]
     loop_reset = pins(base, finder.register(base, "u_adapt_engine.u_loop.loop_write$"))["RESET_B"]
 
-    # Table write enable of the ECO revision: write_phase & ~(enable & clipped)
+    # Table write enable of the ECO revision: write_phase & ~(enable & clipped).
+    # The patch makes it either in one gate behind the enable, with an input
+    # of the inverted write phase, or as an AND of the write phase with the
+    # own skip ~(enable & clipped) of the gate behind the enable.
+    def outputs(instance):
+        master, connections = base.instances[instance]
+        return [connections[pin] for pin in library[master]["outputs"] if pin in connections]
+
+    def inputs(instance):
+        master, connections = base.instances[instance]
+        return [(pin, connections[pin]) for pin in library[master]["inputs"] if pin in connections]
+
     table_write = None
-    for load, pin in base.loads[guard_enable]:
-        master, connections = base.instances[load]
-        for output in library[master]["outputs"]:
-            net = connections.get(output)
-            if net is None:
-                continue
-            for other_pin in library[master]["inputs"]:
-                other = connections.get(other_pin)
-                if other in (None, guard_enable, write_phase):
+    own_skip = None
+    for load, _ in base.loads[guard_enable]:
+        if base.kind(load) != "logic":
+            continue
+        for net in outputs(load):
+            for _, other in inputs(load):
+                if other in (guard_enable, write_phase):
                     continue
                 if value(net) == value(write_phase) & ~(value(guard_enable) & value(other)) & MASK:
                     table_write = net
                     clipped = other
                     write_gate_cell = load
+            if table_write is not None or value(net) | value(guard_enable) != MASK:
+                continue
+            for second, _ in base.loads[net]:
+                if base.kind(second) != "logic":
+                    continue
+                for output in outputs(second):
+                    if value(output) == value(write_phase) & value(net):
+                        table_write = output
+                        own_skip = net
+                        clipped = net
+                        write_gate_cell = second
     if table_write is None:
         raise Fault("no net of the ECO revision is its table write enable")
 
-    # The gate's input that carries the inverted write phase takes the
-    # successor term, which keeps the late compare off the new cells
+    # The gate's input that carries the write phase, inverted in the one-gate
+    # form, takes the successor term, which keeps the late compare off the
+    # new cells
+    # In the AND form the own-skip input takes it instead where the write
+    # phase's net has wires above Metal3, which a metal-only change keeps.
     block_pin = None
-    for pin in library[base.instances[write_gate_cell][0]]["inputs"]:
-        net = pins(base, write_gate_cell)[pin]
-        if value(net) == MASK & ~value(write_phase):
+    skip_pin = False
+    block_value = value(write_phase) if own_skip else MASK & ~value(write_phase)
+    for pin, net in inputs(write_gate_cell):
+        if value(net) == block_value:
             block_pin = (pin, net)
     if block_pin is None:
-        raise Fault(f"{write_gate_cell} has no input of the inverted write phase")
+        raise Fault(f"{write_gate_cell} has no input of the write phase")
+    if own_skip and not wire_layers.get(block_pin[1], set()) <= LOW_LAYERS:
+        for pin, net in inputs(write_gate_cell):
+            if net == own_skip:
+                block_pin = (pin, net)
+                skip_pin = True
     if not wire_layers.get(block_pin[1], set()) <= LOW_LAYERS:
         raise Fault(f"{block_pin[1]} has wires on {sorted(wire_layers[block_pin[1]] - LOW_LAYERS)}")
 
@@ -176,38 +205,46 @@ def main():
     guard_outputs = [pins(base, name)["Q"] for name in guard_registers]
     load_enable = None
     qualified = []
+    # Either polarity of a net can be the enable, since the patch may keep
+    # only its complement
+    def polar(encode, net, inverted):
+        literal = encode("base", net)
+        return -literal if inverted else literal
+
     for net in finder.fanin(base, guard_data[4], 4):
         if net in (guard_data[4], guard_outputs[4]) or net in CONSTANT_NAMES:
             continue
+        for inverted in (False, True):
 
-        def held_low(encode, new_variable, clauses, net=net):
-            enable = encode("base", net)
-            change = [differs(encode, new_variable, clauses, encode("base", data), encode("base", output))
-                      for data, output in zip(guard_data, guard_outputs)]
-            clauses.append([-enable])
-            clauses.append(change)
+            def held_low(encode, new_variable, clauses, net=net, inverted=inverted):
+                enable = polar(encode, net, inverted)
+                change = [differs(encode, new_variable, clauses, encode("base", data), encode("base", output))
+                          for data, output in zip(guard_data, guard_outputs)]
+                clauses.append([-enable])
+                clauses.append(change)
 
-        def loads_data(encode, new_variable, clauses, net=net):
-            clauses.append([encode("base", net)])
-            clauses.append([differs(encode, new_variable, clauses, encode("base", guard_data[4]),
-                                    encode("base", guard_outputs[4]))])
-            # Satisfiable means the register can load while the net is 1
-            clauses.append([new_variable()])
+            def loads_data(encode, new_variable, clauses, net=net, inverted=inverted):
+                clauses.append([polar(encode, net, inverted)])
+                clauses.append([differs(encode, new_variable, clauses, encode("base", guard_data[4]),
+                                        encode("base", guard_outputs[4]))])
+                # Satisfiable means the register can load while the enable is 1
+                clauses.append([new_variable()])
 
-        if unsatisfiable(held_low) and not unsatisfiable(loads_data):
-            qualified.append(net)
+            if unsatisfiable(held_low) and not unsatisfiable(loads_data):
+                qualified.append((net, inverted))
 
     # The enable itself implies every other net that qualifies, such as the
     # address decode in front of it
     def implies(first, second):
         def build(encode, new_variable, clauses):
-            clauses.append([encode("base", first)])
-            clauses.append([-encode("base", second)])
+            clauses.append([polar(encode, *first)])
+            clauses.append([-polar(encode, *second)])
         return unsatisfiable(build)
 
-    for net in qualified:
-        if all(implies(net, other) for other in qualified if other != net):
-            load_enable = net
+    load_inverted = False
+    for candidate in qualified:
+        if all(implies(candidate, other) for other in qualified if other != candidate):
+            load_enable, load_inverted = candidate
             break
     if load_enable is None:
         raise Fault(f"no load enable of CLIP_GUARD among {qualified}")
@@ -227,7 +264,7 @@ def main():
                 continue
 
             def mux_differs(encode, new_variable, clauses, candidate=candidate):
-                select = encode("base", load_enable)
+                select = polar(encode, load_enable, load_inverted)
                 data = encode("base", candidate)
                 hold = encode("target", successor_q_target)
                 mux = new_variable()
@@ -269,16 +306,27 @@ def main():
     if decode is None:
         raise Fault("no CLIP_GUARD read decode found")
 
-    # One input of the read multiplexer's last AND stage takes the new term
+    # One input of the read multiplexer's last stage takes the new term
     read_driver, _ = base.driver[read_base]
+    # The input's forcing value sets the read multiplexer's output to 1
     read_input = None
-    for pin in library[base.instances[read_driver][0]]["inputs"]:
+    read_force = None
+    read_master = base.instances[read_driver][0]
+    for pin in library[read_master]["inputs"]:
         net = pins(base, read_driver)[pin]
-        if len(base.loads[net]) == 1 and wire_layers.get(net, set()) <= LOW_LAYERS:
-            read_input = (pin, net)
-            break
+        if len(base.loads[net]) != 1 or not wire_layers.get(net, set()) <= LOW_LAYERS:
+            continue
+        for force in (0, MASK):
+            values = {other: value(pins(base, read_driver)[other])
+                      for other in library[read_master]["inputs"] if other in pins(base, read_driver)}
+            values[pin] = force
+            output = compile_function(library[read_master]["outputs"][base.driver[read_base][1]],
+                                      library[read_master]["inputs"])(values) & MASK
+            if output == MASK and read_input is None:
+                read_input = (pin, net)
+                read_force = force
     if read_input is None:
-        raise Fault(f"no input of {read_driver} is a single-load net below Metal4")
+        raise Fault(f"no single-load input of {read_driver} below Metal4 forces it to 1")
 
     # --------------------------------------------------------------------------
     # Spare clusters
@@ -333,47 +381,63 @@ def main():
 
     successor_flop = cell(control_cluster, "register")
     read_mux = cell(control_cluster, "mux2")
-    read_inverter = cell(control_cluster, "inverter", 0)
+    read_inverter = cell(control_cluster, "inverter", 0 if read_force == 0 else 1)
     read_gate = cell(control_cluster, "aoi21")
     successor_q = pins(base, successor_flop)["Q"]
 
     previous_flop = cell(loop_cluster, "register")
-    hold_nand = cell(loop_cluster, "nand2")
+    if own_skip:
+        write_inverter = cell(loop_cluster, "inverter", 1)
+    else:
+        hold_nand = cell(loop_cluster, "nand2")
     block_gate = cell(loop_cluster, "aoi21")
     previous_inverter = cell(loop_cluster, "inverter", 0)
     hold_mux = cell(loop_cluster, "mux2")
     clear_gate = cell(loop_cluster, "nor2")
-    skip_nand = cell(skip_cluster, "nand2")
+    if not own_skip:
+        skip_nand = cell(skip_cluster, "nand2")
     previous_q = pins(base, previous_flop)["Q"]
 
     # CLIP_GUARD bit 5
     connect(read_mux, "S", load_enable)
-    connect(read_mux, "A0", successor_q)
-    connect(read_mux, "A1", write_data)
+    connect(read_mux, "A0", write_data if load_inverted else successor_q)
+    connect(read_mux, "A1", successor_q if load_inverted else write_data)
     connect(read_mux, "X", net("spare_successor_next"))
     connect(successor_flop, "D", "spare_successor_next")
     connect(successor_flop, "RESET_B", guard_reset)
 
     # Read-back of bit 5
     input_pin, input_net = read_input
-    connect(read_inverter, "A", input_net)
-    connect(read_inverter, "Y", net("spare_read_term_n"))
-    connect(read_gate, "A1", decode)
-    connect(read_gate, "A2", successor_q)
-    connect(read_gate, "B1", "spare_read_term_n")
-    connect(read_gate, "Y", net("spare_read_term"))
+    if read_force == 0:
+        connect(read_inverter, "A", input_net)
+        connect(read_inverter, "Y", net("spare_read_term_n"))
+        connect(read_gate, "A1", decode)
+        connect(read_gate, "A2", successor_q)
+        connect(read_gate, "B1", "spare_read_term_n")
+        connect(read_gate, "Y", net("spare_read_term"))
+    else:
+        connect(read_gate, "A1", decode)
+        connect(read_gate, "A2", successor_q)
+        connect(read_gate, "B1", input_net)
+        connect(read_gate, "Y", net("spare_read_term_n"))
+        connect(read_inverter, "A", "spare_read_term_n")
+        connect(read_inverter, "Y", net("spare_read_term"))
     connect(read_driver, input_pin, "spare_read_term")
 
     # Previous pair's own skip, held outside the write phase and cleared at
     # block start: next = ~block_start & (write_phase ? own : previous)
-    connect(skip_nand, "A", guard_enable)
-    connect(skip_nand, "B", clipped)
-    connect(skip_nand, "Y", net("spare_own_skip_n"))
+    if own_skip:
+        own_skip_n = own_skip
+    else:
+        connect(skip_nand, "A", guard_enable)
+        connect(skip_nand, "B", clipped)
+        connect(skip_nand, "Y", net("spare_own_skip_n"))
+        own_skip_n = "spare_own_skip_n"
     connect(previous_inverter, "A", previous_q)
     connect(previous_inverter, "Y", net("spare_previous_n"))
     connect(hold_mux, "S", write_phase)
     connect(hold_mux, "A0", "spare_previous_n")
-    connect(hold_mux, "A1", "spare_own_skip_n")
+    connect(hold_mux, "A1", own_skip_n)
     connect(hold_mux, "X", net("spare_previous_held_n"))
     connect(clear_gate, "A", block_start)
     connect(clear_gate, "B", "spare_previous_held_n")
@@ -381,15 +445,33 @@ def main():
     connect(previous_flop, "D", "spare_previous_next")
     connect(previous_flop, "RESET_B", loop_reset)
 
-    # Table write enable held low by the successor rule: the inverted write
-    # phase at the ECO revision's gate becomes ~(write_phase & ~(bit 5 & previous))
-    connect(hold_nand, "A", successor_q)
-    connect(hold_nand, "B", previous_q)
-    connect(hold_nand, "Y", net("spare_successor_hold_n"))
-    connect(block_gate, "A1", write_phase)
-    connect(block_gate, "A2", "spare_successor_hold_n")
-    connect(block_gate, "Y", net("spare_write_block"))
-    connect(write_gate_cell, block_pin[0], "spare_write_block")
+    # Table write enable held low by the successor rule: the write phase at
+    # the ECO revision's gate becomes write_phase & ~(bit 5 & previous), or
+    # its inverse in the one-gate form
+    if skip_pin:
+        connect(write_inverter, "A", own_skip)
+        connect(write_inverter, "Y", net("spare_own_skip"))
+        connect(block_gate, "A1", successor_q)
+        connect(block_gate, "A2", previous_q)
+        connect(block_gate, "B1", "spare_own_skip")
+        connect(block_gate, "Y", net("spare_skip_pass_n"))
+        connect(write_gate_cell, block_pin[0], "spare_skip_pass_n")
+    elif own_skip:
+        connect(write_inverter, "A", write_phase)
+        connect(write_inverter, "Y", net("spare_write_phase_n"))
+        connect(block_gate, "A1", successor_q)
+        connect(block_gate, "A2", previous_q)
+        connect(block_gate, "B1", "spare_write_phase_n")
+        connect(block_gate, "Y", net("spare_write_pass"))
+        connect(write_gate_cell, block_pin[0], "spare_write_pass")
+    else:
+        connect(hold_nand, "A", successor_q)
+        connect(hold_nand, "B", previous_q)
+        connect(hold_nand, "Y", net("spare_successor_hold_n"))
+        connect(block_gate, "A1", write_phase)
+        connect(block_gate, "A2", "spare_successor_hold_n")
+        connect(block_gate, "Y", net("spare_write_block"))
+        connect(write_gate_cell, block_pin[0], "spare_write_block")
 
     # --------------------------------------------------------------------------
     # Proof by simulation on the edited netlist
@@ -486,7 +568,7 @@ def main():
             out.write(f"{name} {renamed.get(name, 'logic')}\n")
 
     print(f"table write enable     {table_write}")
-    print(f"CLIP_GUARD load enable {load_enable}")
+    print(f"CLIP_GUARD load enable {'~' if load_inverted else ''}{load_enable}")
     print(f"write data bit 5       {write_data}")
     print(f"read decode            {decode}")
     print(f"read multiplexer input {read_driver}/{input_pin} ({input_net})")
