@@ -89,6 +89,21 @@ def test_halfband_matches_float():
 # PN header
 # ------------------------------------------------------------------------------
 
+# Phase-zero headers of GB 20600-2006, clause 4.6.2, first 96 chips, a 1 sent
+# as (-B, -B)
+STANDARD_HEADERS = {0: "B0A5E9FEA1CF0D9A3DC7407C", 1: "FB946DFF3259AD7E9A7C9CDC"}
+PN_PERIOD = {0: 255, 1: 511}
+PN_DELAYS = {0: (1, 5, 6, 8), 1: (2, 7, 8, 9)}
+
+
+def hex_chips(digits):
+    return [int(bit) for digit in digits for bit in f"{int(digit, 16):04b}"]
+
+
+def header_chips(header):
+    assert np.array_equal(header[:, 0], header[:, 1])
+    return [int(value < 0) for value in header[:, 0]]
+
 
 def minimal_period(bits):
     for period in range(1, len(bits) // 2 + 1):
@@ -97,30 +112,85 @@ def minimal_period(bits):
     return None
 
 
-def test_pn_periods():
-    assert minimal_period(model.pn_sequence(0, 1100)) == 255
-    assert minimal_period(model.pn_sequence(1, 2100)) == 511
-    assert sum(model.pn_sequence(0)) == 128
-    assert sum(model.pn_sequence(1)) == 256
+def spec_sequence(mode):
+    delays = PN_DELAYS[mode]
+    chips = hex_chips(STANDARD_HEADERS[mode])[:max(delays)]
+    while len(chips) < PN_PERIOD[mode]:
+        chips.append(int(np.bitwise_xor.reduce([chips[-delay] for delay in delays])))
+    return chips
+
+
+def spec_phases(mode):
+    """Phases 0, +1, -1, +2, -2, ... up to the middle frame, then back down."""
+    frames = model.SUPERFRAME[mode]
+    middle = frames // 2
+    rising = [0]
+    for step in range(1, middle):
+        rising += [step, -step]
+    rising = rising[:middle + 1]
+    falling = rising[middle - 1::-1][:frames - middle - 1]
+    return [phase % PN_PERIOD[mode] for phase in rising + falling]
 
 
 def spec_header(mode, frame_number, boost):
-    register, taps, period, offset, length = ((8, (6, 5, 1, 0), 255, 173, 420) if mode == 0
-                                              else (9, (4, 0), 511, 294, 945))
-    bits = [1] * register
-    while len(bits) < period:
-        bits.append(np.bitwise_xor.reduce([bits[len(bits) - register + tap] for tap in taps]))
-    chips = [bits[(frame_number + offset + i) % period] for i in range(length)]
+    sequence = spec_sequence(mode)
+    phase = spec_phases(mode)[frame_number]
+    chips = [sequence[(phase + n) % PN_PERIOD[mode]] for n in range(model.HEADER_LENGTH[mode])]
     return np.array([[-boost, -boost] if chip else [boost, boost] for chip in chips])
+
+
+def first_byte(header):
+    return int("".join(str(chip) for chip in header_chips(header)[:8]), 2)
+
+
+def test_pn_sequences():
+    for mode, period in PN_PERIOD.items():
+        assert model.pn_sequence(mode) == spec_sequence(mode), f"mode {mode}"
+        assert minimal_period(model.pn_sequence(mode, 3 * period)) == period
+        assert sum(model.pn_sequence(mode)) == (period + 1) // 2
+
+
+def test_pn_phase_zero_headers():
+    for mode, period in PN_PERIOD.items():
+        chips = header_chips(model.pn_header(mode, 0, 1000))
+        assert len(chips) == model.HEADER_LENGTH[mode]
+        assert chips[:96] == hex_chips(STANDARD_HEADERS[mode]), f"mode {mode}"
+        assert chips[period:] == chips[:len(chips) - period]
+
+
+def test_pn_first_frames():
+    assert [first_byte(model.pn_header(0, frame, 1)) for frame in (0, 1, 2)] == [0xB0, 0x61, 0xD8]
+    assert [first_byte(model.pn_header(1, frame, 1)) for frame in (0, 1, 2)] == [0xFB, 0xF7, 0x7D]
+
+    # Consistency values around the middle and at the end of the superframe
+    assert [first_byte(model.pn_header(0, frame, 1)) for frame in (111, 112, 113, 224)] == [0x9A, 0x83, 0x9A, 0xB0]
+
+
+def test_pn_superframe_phases():
+    for mode, period in PN_PERIOD.items():
+        sequence = spec_sequence(mode)
+        stages = max(PN_DELAYS[mode])
+        start = {tuple((sequence + sequence)[phase:phase + stages]): phase for phase in range(period)}
+        phases = []
+        for frame in range(model.SUPERFRAME[mode]):
+            chips = header_chips(model.pn_header(mode, frame, 1))
+            phase = start[tuple(chips[:stages])]
+            assert chips == [sequence[(phase + n) % period] for n in range(len(chips))]
+            phases.append(phase)
+        middle = model.SUPERFRAME[mode] // 2
+        assert phases == spec_phases(mode), f"mode {mode}"
+        assert len(set(phases[:middle + 1])) == middle + 1
+        assert all(phases[middle + m] == phases[middle - m] for m in range(1, len(phases) - middle))
 
 
 def test_pn_header_cyclic():
     for mode, preamble, period in ((0, 82, 255), (1, 217, 511)):
-        header = model.pn_header(mode, 3, 1000)
-        assert len(header) == model.HEADER_LENGTH[mode]
-        assert np.array_equal(header[:preamble], header[period:period + preamble])
-        assert set(np.abs(header).ravel()) == {1000}
-        assert np.array_equal(header, spec_header(mode, 3, 1000))
+        for frame in (3, 60):
+            header = model.pn_header(mode, frame, 1000)
+            assert len(header) == model.HEADER_LENGTH[mode]
+            assert np.array_equal(header[:preamble], header[period:period + preamble])
+            assert set(np.abs(header).ravel()) == {1000}
+            assert np.array_equal(header, spec_header(mode, frame, 1000))
 
 # ------------------------------------------------------------------------------
 # Predistorter and loop

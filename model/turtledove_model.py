@@ -126,30 +126,39 @@ def ifft3780(symbols, passes=None):
 
 
 def pn_sequence(mode, length=None):
+    """Chips of the phase-zero header, GB 20600-2006, clause 4.6.2."""
     if mode == 0:
-        period, taps, register = 255, (6, 5, 1, 0), 8
+        period, delays, first = 255, (1, 5, 6, 8), 0xB0
     else:
-        period, taps, register = 511, (4, 0), 9
+        period, delays, first = 511, (2, 7, 8, 9), 0x1F7
+    stages = max(delays)
     length = period if length is None else length
-    bits = [1] * register
+    bits = [(first >> (stages - 1 - k)) & 1 for k in range(stages)]
     while len(bits) < length:
-        i = len(bits) - register
         value = 0
-        for tap in taps:
-            value ^= bits[i + tap]
+        for delay in delays:
+            value ^= bits[-delay]
         bits.append(value)
     return bits[:length]
 
 
 PN_BITS = {mode: pn_sequence(mode) for mode in (0, 1)}
-PN_OFFSET = {0: 173, 1: 294}
+
+
+def pn_phase(mode, frame_number):
+    """Phase of a frame's header: 0, +1, -1, +2, -2, ... up to the middle frame, then back."""
+    middle = SUPERFRAME[mode] // 2
+    j = frame_number if frame_number <= middle else 2 * middle - frame_number
+    if j % 2:
+        return (j + 1) // 2
+    return -(j // 2) % len(PN_BITS[mode])
 
 
 def pn_header(mode, frame_number, boost):
     """Header symbols of one frame as an (N, 2) array of 16-bit (I, Q)."""
     bits = PN_BITS[mode]
     period = len(bits)
-    start = frame_number + PN_OFFSET[mode]
+    start = pn_phase(mode, frame_number)
     chips = np.array([bits[(start + i) % period] for i in range(HEADER_LENGTH[mode])], dtype=np.int64)
     level = np.where(chips == 0, boost, -boost)
     return np.stack([level, level], axis=1)
