@@ -154,7 +154,7 @@ KIT_MODELS          = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 UNIT_RUNS           = predistorter adapt_loop frame_buffer halfband halfband_full \
                       srrc_49 srrc_65 srrc_81 srrc_49_full \
-                      frame_position_fill frame_position_drain
+                      frame_position_fill frame_position_drain pn_header
 
 predistorter_bench      = predistorter_tb
 predistorter_args       = +vectors=tests/cases/unit_predistorter
@@ -182,6 +182,7 @@ frame_position_fill_bench       = frame_position_counter_tb
 frame_position_fill_parameters  = DIGIT4_STEP=11 REVERSED=0
 frame_position_drain_bench      = frame_position_counter_tb
 frame_position_drain_parameters = DIGIT4_STEP=1 REVERSED=1
+pn_header_bench                 = pn_header_tb
 
 # A run passes on a clean exit with its own verdict line, so a bench that
 # stops early without an error still fails.

@@ -39,26 +39,28 @@ module pn_header (
   // PN sequences
   // ----------------------------------------------------------------------------
 
-  // Bit k of a state is c[n + k], so bit 0 is the symbol sent next. PN420
-  // uses the low eight bits.
-  function automatic logic [8:0] pn_advance(input logic [8:0] state, input logic mode);
+  // Bit k of a state is s[n + k], so bit 0 is the chip sent next. PN420 uses
+  // the low eight bits.
+  function automatic logic [8:0] pn_forward(input logic [8:0] state, input logic mode);
     if (mode) begin
-      return {state[4] ^ state[0], state[8:1]};
+      return {state[7] ^ state[2] ^ state[1] ^ state[0], state[8:1]};
     end
-    return {1'b0, state[6] ^ state[5] ^ state[1] ^ state[0], state[7:1]};
+    return {1'b0, state[7] ^ state[3] ^ state[2] ^ state[0], state[7:1]};
   endfunction
 
-  function automatic logic [8:0] pn_phase(input logic mode, input int steps);
-    logic [8:0] state;
-    state = mode ? 9'h1ff : 9'h0ff;
-    for (int k = 0; k < steps; k++) begin
-      state = pn_advance(state, mode);
+  function automatic logic [8:0] pn_backward(input logic [8:0] state, input logic mode);
+    if (mode) begin
+      return {state[7:0], state[8] ^ state[6] ^ state[1] ^ state[0]};
     end
-    return state;
+    return {1'b0, state[6:0], state[7] ^ state[6] ^ state[2] ^ state[1]};
   endfunction
 
-  localparam logic [8:0]  PN420_START      = pn_phase(1'b0, 173);
-  localparam logic [8:0]  PN945_START      = pn_phase(1'b1, 294);
+  // Phase-zero states, the first eight or nine chips of the header with the
+  // first chip in bit 0
+  localparam logic [8:0]  PN420_ZERO       = 9'h00d;
+  localparam logic [8:0]  PN945_ZERO       = 9'h1df;
+  localparam logic [7:0]  PN420_MIDDLE     = 8'd112;
+  localparam logic [7:0]  PN945_MIDDLE     = 8'd100;
   localparam logic [7:0]  PN420_LAST_FRAME = 8'd224;
   localparam logic [7:0]  PN945_LAST_FRAME = 8'd199;
   localparam logic [11:0] PN420_LAST       = 12'd419;
@@ -83,6 +85,9 @@ module pn_header (
   logic        next_mode;
   logic        restart;
   logic [7:0]  phase_now;
+  logic [8:0]  zero_now;
+  logic [8:0]  plus_now;
+  logic [8:0]  minus_now;
   logic [8:0]  start_now;
 
   logic        frame_from_buffer;
@@ -91,7 +96,8 @@ module pn_header (
   logic        frame_capture_now;
   logic        last_mode;
   logic [7:0]  frame_phase;
-  logic [8:0]  lfsr_start;
+  logic [8:0]  plus_start;
+  logic [8:0]  minus_start;
   logic [8:0]  lfsr;
 
   logic        emit;
@@ -112,10 +118,17 @@ module pn_header (
 
   assign next_mode = frame_ready ? frame_mode : hdr_mode;
 
-  // Superframe phase of the frame being decided
+  // Frame i (phase_now) starts at header phase +(j + 1) / 2 for odd j and -j / 2
+  // for even j, where j = i up to the middle frame and is mirrored after it, so
+  // j has the parity of i. plus_start and minus_start hold both candidates for
+  // the frame being decided, and after each frame one of them moves by one
+  // chip, outward before the middle frame and inward after it.
   assign restart   = (next_mode != last_mode);
   assign phase_now = restart ? 8'd0 : frame_phase;
-  assign start_now = restart ? (next_mode ? PN945_START : PN420_START) : lfsr_start;
+  assign zero_now  = next_mode ? PN945_ZERO : PN420_ZERO;
+  assign plus_now  = restart ? zero_now : plus_start;
+  assign minus_now = restart ? zero_now : minus_start;
+  assign start_now = phase_now[0] ? plus_now : minus_now;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -128,7 +141,8 @@ module pn_header (
       frame_capture_now  <= 1'b0;
       last_mode          <= 1'b0;
       frame_phase        <= 8'd0;
-      lfsr_start         <= PN420_START;
+      plus_start         <= PN420_ZERO;
+      minus_start        <= PN420_ZERO;
     end else begin
       frame_take         <= decide & frame_ready;
       flagged_take_event <= decide & frame_ready & frame_capture;
@@ -141,12 +155,25 @@ module pn_header (
         frame_capture_now <= frame_ready & frame_capture;
         last_mode         <= next_mode;
 
+        plus_start  <= plus_now;
+        minus_start <= minus_now;
         if (phase_now == (next_mode ? PN945_LAST_FRAME : PN420_LAST_FRAME)) begin
           frame_phase <= 8'd0;
-          lfsr_start  <= next_mode ? PN945_START : PN420_START;
+          plus_start  <= zero_now;
+          minus_start <= zero_now;
         end else begin
           frame_phase <= phase_now + 8'd1;
-          lfsr_start  <= pn_advance(start_now, next_mode);
+          if (phase_now < (next_mode ? PN945_MIDDLE : PN420_MIDDLE)) begin
+            if (phase_now[0]) begin
+              minus_start <= pn_backward(minus_now, next_mode);
+            end else begin
+              plus_start <= pn_forward(plus_now, next_mode);
+            end
+          end else if (phase_now[0]) begin
+            plus_start <= pn_backward(plus_now, next_mode);
+          end else begin
+            minus_start <= pn_forward(minus_now, next_mode);
+          end
         end
       end
     end
@@ -190,7 +217,7 @@ module pn_header (
 
         HEADER: begin
           if (emit) begin
-            lfsr <= pn_advance(lfsr, frame_mode_now);
+            lfsr <= pn_forward(lfsr, frame_mode_now);
             if (header_last) begin
               sequence_state <= BODY;
               symbol_count   <= 12'd0;
