@@ -297,10 +297,10 @@
 +    items += [model.wait_blocks(3, 2)]
 +    items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CLIP_GUARD))
 +
-+    # Boost 1300 gives header feedback on both sides of 512, the limit of
++    # Boost 1295 gives header feedback on both sides of 512, the limit of
 +    # threshold 3. The guard is turned on while the block is captured.
 +    mark = 4 * PN420_WORDS
-+    items += [model.write(model.HDR_BOOST, 1300), model.write(model.STEP, 6), model.write(model.CLIP_GUARD, 0x03),
++    items += [model.write(model.HDR_BOOST, 1295), model.write(model.STEP, 6), model.write(model.CLIP_GUARD, 0x03),
 +              model.write(model.CAPTURE, 1)]
 +    items += qam_frame(rng)
 +    items += [model.wait_dac(mark + 300), model.write(model.CLIP_GUARD, 0x13), model.read(model.CAPTURE)]

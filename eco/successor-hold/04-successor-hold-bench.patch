@@ -248,7 +248,7 @@
      items += read_all((model.BLOCKS_DONE, model.OVR_COUNT, model.CLIP_GUARD, model.TABLE_WRITES_IGNORED))
 -    segment = write_case("two_blocks", items, 4 * PN420_WORDS + 2400)[0]
 +
-+    # Threshold 5 clips a few single header samples of boost 1300. Bit 5 is
++    # Threshold 5 clips a few single header samples of boost 1295. Bit 5 is
 +    # set, cleared and set again between blocks, the last time with the guard off.
 +    for number, guard in enumerate((0x35, 0x15, 0x20)):
 +        items += [model.write(model.CLIP_GUARD, guard), model.read(model.CLIP_GUARD), model.write(model.CAPTURE, 1)]
