@@ -304,25 +304,54 @@ specified.
 9 PN header
 ===========
 
-The header is a binary PN sequence c with the parameters below. Frame f of the
-superframe uses the header symbols h[i] for i = 0 to its header length minus 1.
+The header is the frame header of GB 20600-2006, Framing structure, channel
+coding and modulation for digital television terrestrial broadcasting system,
+clause 4.6.2. It is a run of consecutive chips of a binary m-sequence s with
+the parameters below, so the preamble and postamble are the cyclic extension
+of the sequence part. In the polynomials, x^k is a delay of k chips.
 
-=========================  ===================================  ============================
-Parameter                  PN420                                PN945
-=========================  ===================================  ============================
-recurrence                 c[i+8] = c[i+6] xor c[i+5]           c[i+9] = c[i+4] xor c[i]
-                           xor c[i+1] xor c[i]
-initial values             c[0..7] = 1                          c[0..8] = 1
-period                     255                                  511
-frames per superframe      225                                  200
-header symbol bit h[i]     c[(f + 173 + i) mod 255]             c[(f + 294 + i) mod 511]
-preamble, sequence,        82, 255, 83                          217, 511, 217
+=========================  ==================================  ==================================
+Parameter                  PN420                               PN945
+=========================  ==================================  ==================================
+generator polynomial       1 + x + x^5 + x^6 + x^8             1 + x^2 + x^7 + x^8 + x^9
+recurrence                 s[n] = s[n-1] xor s[n-5]            s[n] = s[n-2] xor s[n-7]
+                           xor s[n-6] xor s[n-8]               xor s[n-8] xor s[n-9]
+phase-zero start           s[0..7] = 1, 0, 1, 1, 0, 0, 0, 0    s[0..8] = 1, 1, 1, 1, 1, 0, 1, 1, 1
+period P                   255                                 511
+frames per superframe F    225                                 200
+preamble, sequence,        82, 255, 83                         217, 511, 217
 postamble
-=========================  ===================================  ============================
+=========================  ==================================  ==================================
 
-Bit 0 gives the symbol (+B, +B) and bit 1 gives (-B, -B), where B is the
-frame's header boost. The preamble and postamble are the cyclic extension of the
-sequence part, whose phase advances by one symbol from frame to frame.
+Frame f of the superframe sends the header chips h[n] = s[(n + p) mod P] for
+n = 0 to its header length minus 1. A chip of 0 gives the symbol (+B, +B) and a
+chip of 1 gives (-B, -B), where B is the frame's header boost. The phase p follows from
+f as shown below, with T = floor(F / 2).
+
+=======================  ==========================================
+Quantity                 Value
+=======================  ==========================================
+j                        f for f <= T, 2T - f for f > T
+p for j = 0              0
+p for odd j              (j + 1) / 2
+p for even j > 0         P - j / 2
+=======================  ==========================================
+
+Phases therefore run 0, +1, -1, +2, -2 and so on up to frame T, and back down
+after it, so that frames T - k and T + k have the same phase. With PN420 the
+last frame of a superframe (f = 224) has phase 0 again.
+
+The first chips of the first frames are listed below as check values, in
+hexadecimal with h[0] in the most significant bit. Frame 0 gives the
+standard's phase-zero header.
+
+=======  =====================================  =====================================
+Frame    PN420                                  PN945
+=======  =====================================  =====================================
+0        B0A5E9FEA1CF0D9A3DC7407C (96 chips)    FB946DFF3259AD7E9A7C9CDC (96 chips)
+1        61 (8 chips)                           F7 (8 chips)
+2        D8 (8 chips)                           7D (8 chips)
+=======  =====================================  =====================================
 
 The frame index f counts sent frames, zero-body frames included, from 0 after a
 core reset. It returns to 0 after the last frame of a superframe, and it
