@@ -20,8 +20,8 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check view-checks current-check \
-        glitch-power
+.PHONY: own-checks scan-shift xcheck reset-assertion clock-check utilization feed-check lef-pins spare-check \
+        view-checks current-check glitch-power
 
 own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check view-checks current-check \
             glitch-power
@@ -68,6 +68,35 @@ xcheck:
 	    fi; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Reset assertion
+# ------------------------------------------------------------------------------
+
+# A reset's asynchronous assertion may reach only the registers that it
+# clears, registers and clock gates that no reset defines, and the first
+# stages listed here. The check reads the level's RTL with scan held off.
+RESET_CHECK_SOURCES ?= $(RTL_SOURCES)
+RESET_CHECK_DIR     ?= $(CHECKS)/reset
+RESET_PORTS          = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+                           print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
+RESET_FIRST_STAGES   =
+
+# $(call reset_design,SOURCES,FOLDER) writes the flat design as FOLDER/design.json
+define reset_design
+	mkdir -p $(2)
+	yosys -q -l $(2)/yosys.log -p 'read_liberty -lib $(SLOW_LIB) $(MACRO_SLOW_LIBS); \
+	    read_slang $(1) --top $(DESIGN_NAME) --blackboxed-module clock_gate; \
+	    hierarchy -top $(DESIGN_NAME); proc; flatten; opt_clean; write_json $(2)/design.json' > /dev/null \
+	    || (tail -20 $(2)/yosys.log; exit 1)
+endef
+
+RESET_CHECK_FLAGS    = --top $(DESIGN_NAME) --reset $(RESET_PORTS) --hold scan_mode=0 scan_en=0 \
+                       --clock-gate clock_gate --first-stage $(foreach stage,$(RESET_FIRST_STAGES),'$(stage)')
+
+reset-assertion:
+	$(call reset_design,$(RESET_CHECK_SOURCES),$(RESET_CHECK_DIR))
+	python3 flow/checks/reset_assertion.py $(RESET_CHECK_DIR)/design.json $(RESET_CHECK_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew
