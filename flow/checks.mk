@@ -80,7 +80,10 @@ RESET_CHECK_SOURCES ?= $(RTL_SOURCES)
 RESET_CHECK_DIR     ?= $(CHECKS)/reset
 RESET_PORTS          = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
                            print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
-RESET_FIRST_STAGES   =
+RESET_FIRST_STAGES   = u_converter_port.u_conv_reset_sync.stage1 \
+                       u_converter_port.u_dac_fifo.g_pointer_sync*.u_read_gray_sync.stage1 \
+                       u_converter_port.u_feedback_fifo.g_pointer_sync*.u_write_gray_sync.stage1 \
+                       u_converter_port.u_underrun_sync.stage1
 
 # $(call reset_design,SOURCES,FOLDER) writes the flat design as FOLDER/design.json
 define reset_design

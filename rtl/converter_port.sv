@@ -46,6 +46,9 @@ module converter_port (
     CAPTURE_RUN
   } capture_state_t;
 
+  logic            conv_reset_held_n;
+  logic            conv_reset_synced_n;
+  logic            core_side_rst_in_n;
   logic            core_side_rst_n;
   logic            conv_side_rst_n;
 
@@ -82,9 +85,33 @@ module converter_port (
 
   // Either reset empties both FIFOs and drops the capture, so the port logic
   // of each domain takes both resets, each released in its own clock.
+  //
+  // The core side takes the converter reset's assertion only at core_clk
+  // edges, because a fall of dac_ready, fbk_valid or underrun_event between
+  // edges would reach core registers that this reset does not clear.
+  // u_conv_reset_hold catches a pulse of any length, and u_conv_reset_sync
+  // passes it on two to three edges after conv_rst_n falls.
+  reset_sync u_conv_reset_hold (
+    .clk       (core_clk),
+    .rst_n_in  (conv_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (conv_reset_held_n)
+  );
+
+  sync_bit u_conv_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (conv_reset_held_n),
+    .q     (conv_reset_synced_n)
+  );
+
+  // In scan mode the raw port keeps the tester in control, and no scan flop
+  // toggles a reset while it shifts.
+  assign core_side_rst_in_n = core_rst_n & (scan_mode ? conv_rst_n : conv_reset_synced_n);
+
   reset_sync u_core_side_reset (
     .clk       (core_clk),
-    .rst_n_in  (core_rst_n & conv_rst_n),
+    .rst_n_in  (core_side_rst_in_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_side_rst_n)
   );
@@ -167,8 +194,10 @@ module converter_port (
     end
   end
 
-  // The core side shares the conv reset, so a toggle cleared by a reset never
-  // shows as an event.
+  // A toggle cleared by the converter reset shows as no event, because the
+  // port reset clears the detector first. This holds while conv_rst_n reaches
+  // u_conv_reset_hold no later than the cleared toggle reaches this
+  // synchronizer, whose path runs through u_conv_side_reset and the toggle.
   sync_bit u_underrun_sync (
     .clk   (core_clk),
     .rst_n (core_side_rst_n),
@@ -277,10 +306,10 @@ module converter_port (
   // Capture abort
   // ----------------------------------------------------------------------------
 
-  // write_open is cleared at once by the port reset and set again only after
-  // its release, so a converter reset of any length is seen at two core edges
-  // at least and gives one abort pulse. A core reset clears the detector as
-  // well and gives none.
+  // write_open is cleared by the port reset and set again only after its
+  // release, so a converter reset of any length is seen at two core edges at
+  // least and gives one abort pulse. A core reset clears the detector as well
+  // and gives none.
   sync_bit u_port_running_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
