@@ -71,7 +71,9 @@ module async_fifo #(
     end
   end
 
-  // Each slot has its own clock gate in place of a hold multiplexer per bit
+  // Each slot has its own clock gate in place of a hold multiplexer per bit.
+  // The words take no reset, because a write-side reset would change words
+  // that the read side may still take before its own reset arrives.
   for (genvar slot_index = 0; slot_index < DEPTH; slot_index++) begin : g_slot
     logic             slot_clk;
     logic [WIDTH-1:0] word;
@@ -83,12 +85,8 @@ module async_fifo #(
       .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge slot_clk or negedge write_rst_n) begin
-      if (!write_rst_n) begin
-        word <= '0;
-      end else begin
-        word <= write_data;
-      end
+    always_ff @(posedge slot_clk) begin
+      word <= write_data;
     end
 
     assign storage[slot_index] = word;
