@@ -206,10 +206,11 @@ unit:
 	$(foreach run,$(UNIT_RUNS),$(call unit_run,$(run))) \
 	exit $$failed
 
-function:
+function: reset-assertion
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
 
 eco-function: eco-source
+	$(MAKE) --no-print-directory reset-assertion RESET_CHECK_SOURCES="$(ECO_RTL_SOURCES)" CHECKS=$(ECO_CHECKS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_DIR)/eco_function
 

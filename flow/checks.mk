@@ -20,11 +20,11 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck reset-assertion clock-check utilization feed-check lef-pins spare-check \
-        view-checks current-check glitch-power
+.PHONY: own-checks scan-shift xcheck reset-assertion reset-assertion-faults clock-check utilization feed-check \
+        lef-pins spare-check view-checks current-check glitch-power
 
-own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check view-checks current-check \
-            glitch-power
+own-checks: utilization scan-shift xcheck reset-assertion clock-check feed-check lef-pins spare-check view-checks \
+            current-check glitch-power
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -100,6 +100,34 @@ RESET_CHECK_FLAGS    = --top $(DESIGN_NAME) --reset $(RESET_PORTS) --hold scan_m
 reset-assertion:
 	$(call reset_design,$(RESET_CHECK_SOURCES),$(RESET_CHECK_DIR))
 	python3 flow/checks/reset_assertion.py $(RESET_CHECK_DIR)/design.json $(RESET_CHECK_FLAGS)
+
+# The check must fail on copies of the base RTL with the core side's port
+# reset fed by the raw conv_rst_n, and with the FIFO words reset by their
+# write side.
+RESET_FAULTS         = $(RESET_CHECK_DIR)/faults
+
+reset-assertion-faults:
+	rm -rf $(RESET_FAULTS)
+	mkdir -p $(RESET_FAULTS)/raw $(RESET_FAULTS)/words
+	cp -r rtl $(RESET_FAULTS)/raw/
+	cp -r rtl $(RESET_FAULTS)/words/
+	sed -i 's/(core_side_rst_in_n)/(core_rst_n \& conv_rst_n)/' $(RESET_FAULTS)/raw/rtl/converter_port.sv
+	sed -i "s/always_ff @(posedge slot_clk) begin/always_ff @(posedge slot_clk or negedge write_rst_n) \
+	    if (!write_rst_n) word <= '0; else begin/" $(RESET_FAULTS)/words/rtl/async_fifo.sv
+	$(call reset_design,$(addprefix $(RESET_FAULTS)/raw/,$(RTL_SOURCES)),$(RESET_FAULTS)/raw)
+	$(call reset_design,$(addprefix $(RESET_FAULTS)/words/,$(RTL_SOURCES)),$(RESET_FAULTS)/words)
+	@if python3 flow/checks/reset_assertion.py $(RESET_FAULTS)/raw/design.json $(RESET_CHECK_FLAGS) \
+	        > $(RESET_FAULTS)/raw/check.log 2>&1; then \
+	    echo "reset-assertion-faults: the raw converter reset into the core side passed"; exit 1; fi; \
+	grep -q 'u_predistorter.head_valid' $(RESET_FAULTS)/raw/check.log \
+	    || { cat $(RESET_FAULTS)/raw/check.log; echo "reset-assertion-faults: the raw reset failed elsewhere"; exit 1; }; \
+	if python3 flow/checks/reset_assertion.py $(RESET_FAULTS)/words/design.json \
+	        $(RESET_CHECK_FLAGS) > $(RESET_FAULTS)/words/check.log 2>&1; then \
+	    echo "reset-assertion-faults: the FIFO words reset by their write side passed"; exit 1; fi; \
+	grep -q 'u_adapt_engine.fb_wdata' $(RESET_FAULTS)/words/check.log \
+	    || { cat $(RESET_FAULTS)/words/check.log; echo "reset-assertion-faults: the word reset failed elsewhere"; exit 1; }; \
+	echo "reset-assertion-faults: raw reset, $$(grep -c '^  ' $(RESET_FAULTS)/raw/check.log) sinks listed;" \
+	    "word reset, $$(grep -c '^  ' $(RESET_FAULTS)/words/check.log) sinks listed; both fail as they must"
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew

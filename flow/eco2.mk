@@ -58,6 +58,7 @@ eco2-unit: $(ECO2_DESIGN)
 	exit $$failed
 
 eco2-function: eco2-source
+	$(MAKE) --no-print-directory reset-assertion RESET_CHECK_SOURCES="$(ECO2_RTL_SOURCES)" CHECKS=$(ECO2_CHECKS)
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_DIR)/eco2_function
 
@@ -148,6 +149,7 @@ eco2-checks: $(ECO2_ROUTE_DB)
 	$(MAKE) --no-print-directory -k own-checks CHECKS=$(ECO2_CHECKS) \
 	    SCAN_NETLIST=$(ECO2_ROUTE_DIR)/$(DESIGN_NAME).v SCAN_CHAIN_FILE=$(ECO2_ROUTE_DIR)/chains.txt \
 	    XCHECK_NETLISTS="$(ECO2_SYNTH_NETLIST) $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).v" \
+	    RESET_CHECK_SOURCES="$(ECO2_RTL_SOURCES)" \
 	    CLOCK_DB=$(ECO2_ROUTE_DB) FEED_DB=$(ECO2_ROUTE_DB) PINS_LEF=$(ECO2_VIEWS)/$(DESIGN_NAME).lef \
 	    SPARE_DEF=$(ECO2_FINAL_DEF) SPARE_CHAINS=$(ECO2_ROUTE_DIR)/chains.txt SPARE_USED=$(ECO2_USED) \
 	    VIEWS_DIR=$(ECO2_VIEWS) VIEWS_DB=$(ECO2_ROUTE_DB) VIEWS_GDS=$(ECO2_FINAL_GDS) \

@@ -139,6 +139,7 @@ fast-source: $(FAST_DESIGN)
 # Function checks of the speed grade's sources at its period. The target's
 # name is its own, so that fast-% does not take it.
 fast-function: fast-source
+	$(MAKE) --no-print-directory LEVEL=fast reset-assertion
 	signoff run signoff/$(DESIGN_NAME)_fast.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_DIR)/fast_function
 

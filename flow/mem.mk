@@ -161,6 +161,7 @@ mem-source: $(MEM_DESIGN)
 # Function checks of the derivative's sources. The target's name is its own,
 # so that mem-% does not take it.
 mem-function: mem-source
+	$(MAKE) --no-print-directory LEVEL=mem reset-assertion
 	signoff run signoff/$(DESIGN_NAME)_mem.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_DIR)/mem_function
 
