@@ -56,7 +56,7 @@ reason = "scan_mode bypasses the reset synchronizers in shift mode, so the teste
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n", "conv_rst_n", "u_core_reset.stage2"]
-reason = "every domain releases the resets through its own reset synchronizer, and the converter port ANDs the synchronized core reset with the converter reset ahead of its two synchronizers"
+reason = "every domain releases the resets through its own reset synchronizer. The converter port ANDs the synchronized core reset with conv_rst_n ahead of its conv_clk synchronizer, and with conv_rst_n caught by a core_clk reset synchronizer and passed through a two-flop synchronizer ahead of its core_clk one, so the converter reset asserts the core side only at core_clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
