@@ -140,7 +140,9 @@ times them against it only.
 core_rst_n and conv_rst_n are active low. They may be asserted and released
 asynchronously, each alone or both together, because each is synchronized
 inside the block, where its assertion reaches every synchronizer within 9.7 ns
-of the pin.
+of the pin. The converter reset reaches the core side of the converter port
+through a reset synchronizer and a two-flop synchronizer on core_clk, at the
+second or third core_clk edge after conv_rst_n falls (interface, section 15).
 
 scan_en and scan_mode must be held at 0 in functional operation. In mode shift
 scan_mode is 1, and chains 0 to 6 shift on core_clk and chain 7 on conv_clk, so

@@ -101,10 +101,13 @@ conv_clk    30.24 MHz   33.068 ns   DAC output, feedback input, converter side
                                     of the crossing FIFOs
 ==========  ==========  ==========  ==============================================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. Each domain also takes the other's reset through
-a synchronizer, so that both crossing FIFOs are emptied while either domain is
-in reset. No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously in its own domain and released through a
+two-stage synchronizer on its own clock. Each domain also takes the other's
+reset, so that both crossing FIFOs are emptied while either domain is in reset.
+The core reset is asserted asynchronously in the converter domain as well. The
+converter reset reaches the core side of the converter port only at core_clk
+edges, through a reset synchronizer and a two-flop synchronizer on core_clk
+(section 15). No port accepts a transfer while the logic behind it is in reset.
 sym_ready is 1 no later than the fifth rising core_clk edge after core_rst_n is
 released, and an item offered from the release on is accepted at the first edge
 at which sym_ready is 1. While scan_mode is 1 the reset inputs drive the registers
@@ -580,6 +583,12 @@ dac_i, dac_q                 0 until the first frame after the reset     0 durin
                                                                          next word arrives
 feedback                     not taken                                   not taken
 ===========================  ==========================================  ==========================================
+
+The converter side of the converter port takes a converter reset at once. The
+core side takes it at the second or third core_clk edge after conv_rst_n falls,
+however short the pulse, and leaves it at the sixth or seventh edge after
+conv_rst_n rises. The core writes the DAC FIFO until its side enters the reset,
+and the words written in those cycles are among those lost.
 
 After a converter reset the stream resumes with the next word that the core
 makes, so the frame in progress is short by the words lost. Word numbering

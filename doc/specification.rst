@@ -136,11 +136,18 @@ over every clock sink of core_clk (register and SRAM clock pins) at the slow
 corner. A script of the project measures both.
 
 Each domain has its own reset synchronizer, placed at its clock entry. Each
-side of a crossing FIFO takes the other domain's reset through a synchronizer,
-so both FIFOs are emptied while either domain is in reset. scan_mode bypasses
-the reset synchronizers, so the tester controls every register's reset. The
-crossings are bounded by a maximum delay of one core_clk period (9.7 ns), and
-the reset ports by the same figure.
+side of a crossing FIFO takes the other domain's reset, so both FIFOs are
+emptied while either domain is in reset. The core reset enters the converter
+side asynchronously. The converter reset enters the core side of the converter
+port only at core_clk edges, through a reset synchronizer on core_clk, which
+catches a pulse of any length, and a two-flop synchronizer. That side therefore
+enters the reset two to three edges after conv_rst_n falls, and it leaves a
+core reset four edges after the rest of the core. The FIFO words take no reset,
+so that a reset of the writing side never changes a word that the reading side
+may still take. scan_mode bypasses the reset synchronizers and hands the core
+side of the port the raw conv_rst_n, so the tester controls every register's
+reset. The crossings are bounded by a maximum delay of one core_clk period
+(9.7 ns), and the reset ports by the same figure.
 
 6 Derived sizes and margins
 ===========================
