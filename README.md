@@ -109,10 +109,11 @@ The machine's `signoff` command is the project's sign-off and is needed
 (version 1.6d was used). The flow also needs synthesis, the layout tool, the
 simulator and the equivalence checker, which `tools/README.rst` names with
 their versions and the step that each runs. Open tools do the rest:
-Verilator for sign-off's testbench runs, KLayout for the GDS merge, OpenROAD
-for the pictures and grid solves, ImageMagick, and Python 3 with NumPy,
-`python-sat` and `klayout`. `make python-packages` stops with the
-`pip install` command for any missing Python package.
+Verilator for sign-off's testbench runs, Yosys for the reset-assertion check,
+KLayout for the GDS merge, OpenROAD for the pictures and grid solves,
+ImageMagick, and Python 3 with NumPy, `python-sat` and `klayout`.
+`make python-packages` stops with the `pip install` command for any missing
+Python package.
 
 ## Building and testing
 
@@ -123,7 +124,7 @@ never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | model self-checks, unit testbenches and targeted mutants, loop unit runs, synthesis through placement with the floorplan check, equivalence and early sign-off of each placed level, and the function checks of every level's sources side by side |
+| `make ci` | model self-checks, unit testbenches and targeted mutants, loop unit runs, synthesis through placement with the floorplan check, equivalence and early sign-off of each placed level, and the reset-assertion and function checks of every level's sources side by side |
 | `make` | the six levels to GDS and hand-off views under `build/flow/`, `build/eco/`, `build/eco2/`, `build/compact/`, `build/fast/` and `build/mem/` |
 | `make signoff` | rebuilds every stage of the six levels, runs `signoff run --release` on each level's configuration in `signoff/` three at a time, then the own checks of all six, the view checks among them |
 | `make view-checks` | models against the routed block, stand-alone SDC, abstract against the GDS and the trial outline of one level (`model-faults`, `sdc-faults`, `abstract-faults` show each failing) |
@@ -132,6 +133,7 @@ never committed.
 | `make mem-TARGET`, `make mem-checks`, `make mem-function`, `make mem-unit`, `make mem-mutants` | the same for the 2048x64 derivative, the paired units' testbench and their targeted mutants |
 | `make eco-route`, `make eco-equiv`, `make eco-checks` | the ECO revision's patch and layout, its equivalence and its own checks |
 | `make eco2-route`, `make eco2-equiv`, `make eco2-checks` | the second ECO revision's spare mapping and metal-only layout, its equivalence and its own checks |
+| `make reset-assertion`, `make reset-assertion-faults` | the registers and clock gates that a reset's asynchronous assertion reaches without clearing them, on a level's RTL, and two faulty copies of the base RTL failing the check |
 | `make spares`, `make spare-check` | the spare stage of the base, and the spare check on a routed DEF |
 | `make reports REPORT_RUN=DIR` | loop, port, hold, IR, power and worst-path reports on a sign-off output folder |
 | `make path-classes CLASS_STAGE=grt`, `make congestion-map` | the worst path of each class at a layout stage, and the congestion map of a global route (add `LEVEL=compact`, `LEVEL=fast` or `LEVEL=mem` for those levels) |
