@@ -142,7 +142,10 @@ side asynchronously. The converter reset enters the core side of the converter
 port only at core_clk edges, through a reset synchronizer on core_clk, which
 catches a pulse of any length, and a two-flop synchronizer. That side therefore
 enters the reset two to three edges after conv_rst_n falls, and it leaves a
-core reset four edges after the rest of the core. The FIFO words take no reset,
+core reset four edges after the rest of the core. The pointers and the
+underrun toggle that the converter side clears cross into the core side in
+three stages, one more than that path, so the core side is in reset before it
+sees them cleared. The FIFO words take no reset,
 so that a reset of the writing side never changes a word that the reading side
 may still take. scan_mode bypasses the reset synchronizers and hands the core
 side of the port the raw conv_rst_n, so the tester controls every register's

@@ -3,8 +3,10 @@
 // ------------------------------------------------------------------------------
 
 module async_fifo #(
-  parameter int WIDTH      = 30,
-  parameter int DEPTH_LOG2 = 3
+  parameter int WIDTH             = 30,
+  parameter int DEPTH_LOG2        = 3,
+  parameter int WRITE_SYNC_STAGES = 2,
+  parameter int READ_SYNC_STAGES  = 2
 ) (
   input  logic             scan_en,
 
@@ -119,14 +121,18 @@ module async_fifo #(
   // ----------------------------------------------------------------------------
 
   for (genvar bit_index = 0; bit_index < POINTER_WIDTH; bit_index++) begin : g_pointer_sync
-    sync_bit u_write_gray_sync (
+    sync_bit #(
+      .STAGES (WRITE_SYNC_STAGES)
+    ) u_write_gray_sync (
       .clk   (read_clk),
       .rst_n (read_rst_n),
       .d     (write_gray[bit_index]),
       .q     (write_gray_synced[bit_index])
     );
 
-    sync_bit u_read_gray_sync (
+    sync_bit #(
+      .STAGES (READ_SYNC_STAGES)
+    ) u_read_gray_sync (
       .clk   (write_clk),
       .rst_n (write_rst_n),
       .d     (read_gray[bit_index]),

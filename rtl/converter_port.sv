@@ -138,9 +138,12 @@ module converter_port (
 
   assign dac_ready = write_open & dac_room;
 
+  // The read pointer crosses in three stages, so that a converter reset
+  // reaches the core side's port reset before the cleared pointer.
   async_fifo #(
-    .WIDTH      (30),
-    .DEPTH_LOG2 (3)
+    .WIDTH             (30),
+    .DEPTH_LOG2        (3),
+    .READ_SYNC_STAGES  (3)
   ) u_dac_fifo (
     .scan_en     (scan_en),
     .write_clk   (core_clk),
@@ -194,11 +197,11 @@ module converter_port (
     end
   end
 
-  // A toggle cleared by the converter reset shows as no event, because the
-  // port reset clears the detector first. This holds while conv_rst_n reaches
-  // u_conv_reset_hold no later than the cleared toggle reaches this
-  // synchronizer, whose path runs through u_conv_side_reset and the toggle.
-  sync_bit u_underrun_sync (
+  // A toggle cleared by the converter reset shows as no event, because it
+  // crosses in three stages and the port reset clears the detector after two.
+  sync_bit #(
+    .STAGES (3)
+  ) u_underrun_sync (
     .clk   (core_clk),
     .rst_n (core_side_rst_n),
     .d     (underrun_toggle),
@@ -279,9 +282,12 @@ module converter_port (
 
   // The core empties it three times faster than it fills, so it never holds
   // more than a few samples and the room check never drops one.
+  // The write pointer crosses in three stages for the same reason as the
+  // DAC FIFO's read pointer.
   async_fifo #(
-    .WIDTH      (26),
-    .DEPTH_LOG2 (3)
+    .WIDTH             (26),
+    .DEPTH_LOG2        (3),
+    .WRITE_SYNC_STAGES (3)
   ) u_feedback_fifo (
     .scan_en     (scan_en),
     .write_clk   (conv_clk),

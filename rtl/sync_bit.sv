@@ -1,8 +1,10 @@
 // ------------------------------------------------------------------------------
-// sync_bit.sv    two-flop synchronizer for one bit
+// sync_bit.sv    two- or three-flop synchronizer for one bit
 // ------------------------------------------------------------------------------
 
-module sync_bit (
+module sync_bit #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -22,6 +24,21 @@ module sync_bit (
     end
   end
 
-  assign q = stage2;
+  // A third stage delays a crossing behind another one of two stages
+  if (STAGES == 3) begin : g_third
+    logic stage3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3 <= 1'b0;
+      end else begin
+        stage3 <= stage2;
+      end
+    end
+
+    assign q = stage3;
+  end else begin : g_second
+    assign q = stage2;
+  end
 
 endmodule
