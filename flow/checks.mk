@@ -20,11 +20,11 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck clock-check utilization feed-check lef-pins spare-check view-checks current-check \
-        glitch-power
+.PHONY: own-checks scan-shift xcheck reset-assertion reset-assertion-faults clock-check utilization feed-check \
+        lef-pins spare-check view-checks current-check glitch-power
 
-own-checks: utilization scan-shift xcheck clock-check feed-check lef-pins spare-check view-checks current-check \
-            glitch-power
+own-checks: utilization scan-shift xcheck reset-assertion clock-check feed-check lef-pins spare-check view-checks \
+            current-check glitch-power
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -68,6 +68,66 @@ xcheck:
 	    fi; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Reset assertion
+# ------------------------------------------------------------------------------
+
+# A reset's asynchronous assertion may reach only the registers that it
+# clears, registers and clock gates that no reset defines, and the first
+# stages listed here. The check reads the level's RTL with scan held off.
+RESET_CHECK_SOURCES ?= $(RTL_SOURCES)
+RESET_CHECK_DIR     ?= $(CHECKS)/reset
+RESET_PORTS          = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+                           print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
+RESET_FIRST_STAGES   = u_converter_port.u_conv_reset_sync.stage1 \
+                       u_converter_port.u_dac_fifo.g_pointer_sync*.u_read_gray_sync.stage1 \
+                       u_converter_port.u_feedback_fifo.g_pointer_sync*.u_write_gray_sync.stage1 \
+                       u_converter_port.u_underrun_sync.stage1
+
+# $(call reset_design,SOURCES,FOLDER) writes the flat design as FOLDER/design.json
+define reset_design
+	mkdir -p $(2)
+	yosys -q -l $(2)/yosys.log -p 'read_liberty -lib $(SLOW_LIB) $(MACRO_SLOW_LIBS); \
+	    read_slang $(1) --top $(DESIGN_NAME) --blackboxed-module clock_gate; \
+	    hierarchy -top $(DESIGN_NAME); proc; flatten; opt_clean; write_json $(2)/design.json' > /dev/null \
+	    || (tail -20 $(2)/yosys.log; exit 1)
+endef
+
+RESET_CHECK_FLAGS    = --top $(DESIGN_NAME) --reset $(RESET_PORTS) --hold scan_mode=0 scan_en=0 \
+                       --clock-gate clock_gate --first-stage $(foreach stage,$(RESET_FIRST_STAGES),'$(stage)')
+
+reset-assertion:
+	$(call reset_design,$(RESET_CHECK_SOURCES),$(RESET_CHECK_DIR))
+	python3 flow/checks/reset_assertion.py $(RESET_CHECK_DIR)/design.json $(RESET_CHECK_FLAGS)
+
+# The check must fail on copies of the base RTL with the core side's port
+# reset fed by the raw conv_rst_n, and with the FIFO words reset by their
+# write side.
+RESET_FAULTS         = $(RESET_CHECK_DIR)/faults
+
+reset-assertion-faults:
+	rm -rf $(RESET_FAULTS)
+	mkdir -p $(RESET_FAULTS)/raw $(RESET_FAULTS)/words
+	cp -r rtl $(RESET_FAULTS)/raw/
+	cp -r rtl $(RESET_FAULTS)/words/
+	sed -i 's/(core_side_rst_in_n)/(core_rst_n \& conv_rst_n)/' $(RESET_FAULTS)/raw/rtl/converter_port.sv
+	sed -i "s/always_ff @(posedge slot_clk) begin/always_ff @(posedge slot_clk or negedge write_rst_n) \
+	    if (!write_rst_n) word <= '0; else begin/" $(RESET_FAULTS)/words/rtl/async_fifo.sv
+	$(call reset_design,$(addprefix $(RESET_FAULTS)/raw/,$(RTL_SOURCES)),$(RESET_FAULTS)/raw)
+	$(call reset_design,$(addprefix $(RESET_FAULTS)/words/,$(RTL_SOURCES)),$(RESET_FAULTS)/words)
+	@if python3 flow/checks/reset_assertion.py $(RESET_FAULTS)/raw/design.json $(RESET_CHECK_FLAGS) \
+	        > $(RESET_FAULTS)/raw/check.log 2>&1; then \
+	    echo "reset-assertion-faults: the raw converter reset into the core side passed"; exit 1; fi; \
+	grep -q 'u_predistorter.head_valid' $(RESET_FAULTS)/raw/check.log \
+	    || { cat $(RESET_FAULTS)/raw/check.log; echo "reset-assertion-faults: the raw reset failed elsewhere"; exit 1; }; \
+	if python3 flow/checks/reset_assertion.py $(RESET_FAULTS)/words/design.json \
+	        $(RESET_CHECK_FLAGS) > $(RESET_FAULTS)/words/check.log 2>&1; then \
+	    echo "reset-assertion-faults: the FIFO words reset by their write side passed"; exit 1; fi; \
+	grep -q 'u_adapt_engine.fb_wdata' $(RESET_FAULTS)/words/check.log \
+	    || { cat $(RESET_FAULTS)/words/check.log; echo "reset-assertion-faults: the word reset failed elsewhere"; exit 1; }; \
+	echo "reset-assertion-faults: raw reset, $$(grep -c '^  ' $(RESET_FAULTS)/raw/check.log) sinks listed;" \
+	    "word reset, $$(grep -c '^  ' $(RESET_FAULTS)/words/check.log) sinks listed; both fail as they must"
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew

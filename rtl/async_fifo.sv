@@ -3,8 +3,10 @@
 // ------------------------------------------------------------------------------
 
 module async_fifo #(
-  parameter int WIDTH      = 30,
-  parameter int DEPTH_LOG2 = 3
+  parameter int WIDTH             = 30,
+  parameter int DEPTH_LOG2        = 3,
+  parameter int WRITE_SYNC_STAGES = 2,
+  parameter int READ_SYNC_STAGES  = 2
 ) (
   input  logic             scan_en,
 
@@ -71,7 +73,9 @@ module async_fifo #(
     end
   end
 
-  // Each slot has its own clock gate in place of a hold multiplexer per bit
+  // Each slot has its own clock gate in place of a hold multiplexer per bit.
+  // The words take no reset, because a write-side reset would change words
+  // that the read side may still take before its own reset arrives.
   for (genvar slot_index = 0; slot_index < DEPTH; slot_index++) begin : g_slot
     logic             slot_clk;
     logic [WIDTH-1:0] word;
@@ -83,12 +87,8 @@ module async_fifo #(
       .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge slot_clk or negedge write_rst_n) begin
-      if (!write_rst_n) begin
-        word <= '0;
-      end else begin
-        word <= write_data;
-      end
+    always_ff @(posedge slot_clk) begin
+      word <= write_data;
     end
 
     assign storage[slot_index] = word;
@@ -121,14 +121,18 @@ module async_fifo #(
   // ----------------------------------------------------------------------------
 
   for (genvar bit_index = 0; bit_index < POINTER_WIDTH; bit_index++) begin : g_pointer_sync
-    sync_bit u_write_gray_sync (
+    sync_bit #(
+      .STAGES (WRITE_SYNC_STAGES)
+    ) u_write_gray_sync (
       .clk   (read_clk),
       .rst_n (read_rst_n),
       .d     (write_gray[bit_index]),
       .q     (write_gray_synced[bit_index])
     );
 
-    sync_bit u_read_gray_sync (
+    sync_bit #(
+      .STAGES (READ_SYNC_STAGES)
+    ) u_read_gray_sync (
       .clk   (write_clk),
       .rst_n (write_rst_n),
       .d     (read_gray[bit_index]),
