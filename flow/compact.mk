@@ -92,7 +92,7 @@ LAYOUT_PICTURE          = runs/compact_layout.jpg
 
 # Counts of the greedy cover on the derivative's placement (section 14.9)
 export SPARE_DENSE_CLUSTERS  = 13
-export SPARE_SPARSE_CLUSTERS = 31
+export SPARE_SPARSE_CLUSTERS = 30
 
 endif
 

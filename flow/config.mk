@@ -142,8 +142,8 @@ export TNS_END_PERCENT      = 100
 
 # Cluster counts of the greedy cover (specification, section 11.5). The stage
 # fails when the placed netlist needs other counts.
-export SPARE_DENSE_CLUSTERS  = 18
-export SPARE_SPARSE_CLUSTERS = 38
+export SPARE_DENSE_CLUSTERS  = 16
+export SPARE_SPARSE_CLUSTERS = 40
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -7,62 +7,58 @@ except = [
   "u_control.clip_guard[2]$_DFFE_PP0P_",
   "u_control.clip_guard[3]$_DFFE_PP0P_",
   "u_control.clip_guard[4]$_DFFE_PP0P_",
-  "_37588_",
-  "_37648_",
-  "_38252_",
-  "_38275_",
-  "_38289_",
-  "_38308_",
-  "_38323_",
-  "_42584_",
-  "_42589_",
-  "_42590_",
-  "_42592_",
-  "_42594_",
-  "_42596_",
-  "_42598_",
-  "_42600_",
-  "_42602_",
-  "_42607_",
-  "rebuffer11021",
-  "rebuffer2121",
-  "_37647_",
-  "_38240_",
-  "_38249_",
-  "_38251_",
-  "_38270_",
-  "_38271_",
-  "_38273_",
-  "_38274_",
-  "_38284_",
-  "_38286_",
-  "_38287_",
-  "_38288_",
-  "_38304_",
-  "_38306_",
-  "_38307_",
-  "_38318_",
-  "_38319_",
-  "_38322_",
-  "_42587_",
-  "_42605_",
-  "_42606_",
-  "_37587_",
-  "_38239_",
-  "_38305_",
-  "_42603_",
-  "_38236_",
-  "_38238_",
-  "_42601_",
-  "_42599_",
-  "_42597_",
-  "_42595_",
-  "_42593_",
-  "_42591_",
-  "_42588_",
-  "_42585_",
-  "_42583_",
-  "_42581_",
-  "_42579_",
+  "_41968_",
+  "_41987_",
+  "_42001_",
+  "_42016_",
+  "_42029_",
+  "_47242_",
+  "_47254_",
+  "_47261_",
+  "_47272_",
+  "rebuffer2470",
+  "rebuffer2488",
+  "rebuffer88",
+  "rebuffer9378",
+  "_41938_",
+  "_41964_",
+  "_41965_",
+  "_41982_",
+  "_41983_",
+  "_41984_",
+  "_41986_",
+  "_41997_",
+  "_41998_",
+  "_41999_",
+  "_42000_",
+  "_42012_",
+  "_42013_",
+  "_42014_",
+  "_42015_",
+  "_42024_",
+  "_42026_",
+  "_42027_",
+  "_47271_",
+  "rebuffer199",
+  "_41937_",
+  "_42011_",
+  "_47269_",
+  "_47270_",
+  "_41934_",
+  "_41936_",
+  "_47266_",
+  "_47264_",
+  "_47262_",
+  "_47260_",
+  "_47258_",
+  "_47256_",
+  "_47253_",
+  "_47251_",
+  "_47252_",
+  "_47249_",
+  "_47247_",
+  "_47245_",
+  "_47243_",
+  "_47241_",
 ]
 reason = "the new CLIP_GUARD registers are new sinks of existing ungated core_clk leaves, and the cells that the patch left without a load are removed from their places"
