@@ -551,6 +551,18 @@ dict for {name value} $touched {
 }
 puts "nets to route: [dict size $touched]"
 
+# The new registers' outputs stay on Metal1 to Metal3, because the second ECO
+# taps them with a change that holds every layer above
+set register_nets {}
+foreach inst $registers {
+    set output [[$inst findITerm Q] getNet]
+    if {$output ne "NULL"} {
+        lappend register_nets [$output getName]
+    }
+}
+set_net_routing -layers Metal1-Metal3 $register_nets
+puts "register outputs held to Metal1 to Metal3: [llength $register_nets]"
+
 global_route -start_incremental
 global_route -end_incremental
 
