@@ -22,7 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True)
-    parser.add_argument("--nets", required=True)
+    parser.add_argument("--nets", required=True, action="append", help="a file of nets, once or more")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -31,7 +31,8 @@ def main():
     entries = net_entries(patched)
 
     replacements = []
-    for line in open(args.nets):
+    lines = [line for path in args.nets for line in open(path)]
+    for line in lines:
         if line.startswith("#") or not line.strip():
             continue
         name = line.split()[0]

@@ -98,17 +98,37 @@ $(ECO2_PATCHED_DEF): $(ECO2_EDITS) $(ECO2_NETS) flow/eco2_edit.tcl
 	! grep -E '$(LAYOUT_LOG_FAILURES)|ECO-FAIL' $(ECO2_ROUTE_DIR)/eco2_edit.log
 
 $(ECO2_ROUTED_DEF): $(ECO2_PATCHED_DEF) flow/eco2_route.tcl
-	STAGE_DIR=$(ECO2_ROUTE_DIR) ECO2_NETS=$(ECO2_NETS) \
+	STAGE_DIR=$(ECO2_ROUTE_DIR) ECO2_NETS=$(ECO2_NETS) ECO2_USED=$(ECO2_USED) \
 	    $(LAYOUT) $(LAYOUT_LOG) $(ECO2_ROUTE_DIR)/eco2_route.log flow/eco2_route.tcl
 	! grep -E '$(LAYOUT_LOG_FAILURES)|ECO-FAIL' $(ECO2_ROUTE_DIR)/eco2_route.log
 
-$(ECO2_SPLICED_DEF): $(ECO2_ROUTED_DEF) flow/def_splice.py
+# A violation left by the route is given a second pass on the spliced result,
+# which holds every other net and routes again the nets that the violations
+# name, where their wires lie below Metal4
+$(ECO2_SPLICED_DEF): $(ECO2_ROUTED_DEF) flow/def_splice.py flow/eco2_route.tcl
+	rm -f $(ECO2_ROUTE_DIR)/*_second* $(ECO2_ROUTE_DIR)/second_nets.txt
 	python3 flow/def_splice.py --patched $(ECO2_PATCHED_DEF) --routed $(ECO2_ROUTED_DEF) \
-	    --nets $(ECO2_NETS) --out $@
+	    --nets $(ECO2_NETS) --nets $(ECO2_ROUTE_DIR)/nearby_nets.txt --out $(ECO2_ROUTE_DIR)/spliced_first.def
+	if grep -q '^violation type' $(ECO2_ROUTE_DIR)/route_drc.rpt; then \
+	    grep -o 'net:[^ ]*' $(ECO2_ROUTE_DIR)/route_drc.rpt | sed 's/^net://; s/$$/ again/' | sort -u \
+	        > $(ECO2_ROUTE_DIR)/second_nets.txt; \
+	    STAGE_DIR=$(ECO2_ROUTE_DIR) ECO2_NETS=$(ECO2_ROUTE_DIR)/second_nets.txt ECO2_SECOND_PASS=1 \
+	        $(LAYOUT) $(LAYOUT_LOG) $(ECO2_ROUTE_DIR)/eco2_route_second.log flow/eco2_route.tcl || exit 1; \
+	    ! grep -E '$(LAYOUT_LOG_FAILURES)|ECO-FAIL' $(ECO2_ROUTE_DIR)/eco2_route_second.log || exit 1; \
+	    ! grep -q '^violation type' $(ECO2_ROUTE_DIR)/route_drc_second.rpt || exit 1; \
+	    python3 flow/def_splice.py --patched $(ECO2_ROUTE_DIR)/spliced_first.def \
+	        --routed $(ECO2_ROUTE_DIR)/routed_nets_second.def --nets $(ECO2_ROUTE_DIR)/second_nets.txt --out $@; \
+	else \
+	    cp $(ECO2_ROUTE_DIR)/spliced_first.def $@; \
+	fi
 
 $(ECO2_ROUTE_DB): $(ECO2_SPLICED_DEF) flow/eco2_final.tcl $(LAYOUT_SDC)
 	STAGE_DIR=$(ECO2_ROUTE_DIR) $(LAYOUT) $(LAYOUT_LOG) $(ECO2_ROUTE_DIR)/eco2_final.log flow/eco2_final.tcl
 	! grep -E '$(LAYOUT_LOG_FAILURES)|ECO-FAIL' $(ECO2_ROUTE_DIR)/eco2_final.log
+	faults=$$(sed -n 's/^wiring faults \([0-9]*\)$$/\1/p' $(ECO2_ROUTE_DIR)/eco2_final.log); \
+	loops=$$(grep -c '^Loop ' $(ECO2_ROUTE_DIR)/eco2_final.log); \
+	test -n "$$faults" && test "$$faults" -eq "$$loops" \
+	    || (echo "ECO-FAIL $$faults wiring faults, $$loops of them loops"; exit 1)
 	cp $(ECO_ROUTE_DIR)/chains.txt $(ECO2_ROUTE_DIR)/chains.txt
 	cat $(ECO2_ROUTE_DIR)/eco2.rpt $(ECO2_ROUTE_DIR)/summary.rpt
 

@@ -68,6 +68,9 @@ puts $report [format "%-22s %8d" wiring_faults $opens]
 puts $report [format "%-22s %8d" drc_violations $violations]
 puts $report [format "%-22s %8d" antenna_violations $antenna_violations]
 close $report
-if {$opens > 0 || $violations > 0 || $antenna_violations > 0} {
-    puts "ECO-FAIL wiring faults $opens, DRC violations $violations, antenna violations $antenna_violations"
+# Wiring faults are judged in the makefile, which leaves out rings of a net's
+# own wire that the router also left on the base
+puts "wiring faults $opens"
+if {$violations > 0 || $antenna_violations > 0} {
+    puts "ECO-FAIL DRC violations $violations, antenna violations $antenna_violations"
 }

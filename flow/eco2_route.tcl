@@ -13,10 +13,30 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_def [file join $output_dir patched.def]
+# A second pass starts from the first pass's spliced DEF and routes again only
+# the nets that the first pass's violations name
+set pass [expr {[info exists ::env(ECO2_SECOND_PASS)] ? 2 : 1}]
+set suffix [expr {$pass == 2 ? "_second" : ""}]
+read_def [file join $output_dir [expr {$pass == 2 ? "spliced_first.def" : "patched.def"}]]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+
+proc upper_wire_layers {net} {
+    set layers {}
+    if {[$net getWire] eq "NULL"} {
+        return $layers
+    }
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {![$shape isVia] && ![regexp {^Metal[123]$} [[$shape getTechLayer] getName]]} {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    lsort -unique $layers
+}
 
 # ------------------------------------------------------------------------------
 # Nets to route
@@ -26,6 +46,7 @@ set dbu   [$block getDefUnits]
 # branches to them. A net routed anew has no wires left.
 set route_nets {}
 set branch_nets {}
+set again_nets {}
 set nets [open $::env(ECO2_NETS)]
 while {[gets $nets line] >= 0} {
     if {[string match "#*" $line]} continue
@@ -35,12 +56,24 @@ while {[gets $nets line] >= 0} {
     if {$kind eq "branch"} {
         lappend branch_nets $net
     }
+    if {$kind eq "again"} {
+        lappend again_nets $net
+        if {[llength [upper_wire_layers $net]] > 0} {
+            puts "ECO-FAIL $net_name has wires above Metal3 and cannot be routed again"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
 close $nets
 
 # Upper-layer shapes of the branch nets, which must come out unchanged
 proc upper_shapes {net} {
     set shapes {}
+    if {[$net getWire] eq "NULL"} {
+        return $shapes
+    }
     set shape [odb::dbShape]
     set iterator [odb::dbWireShapeItr]
     $iterator begin [$net getWire]
@@ -65,6 +98,9 @@ set upper_before [dict create]
 foreach net $branch_nets {
     dict set upper_before [$net getName] [upper_shapes $net]
 }
+foreach net $again_nets {
+    dict set upper_before [$net getName] {}
+}
 
 # Windows around the changed nets, in which other wires are kept as obstacles
 set margin [expr {60 * $dbu}]
@@ -74,6 +110,11 @@ foreach net $route_nets {
     set ys {}
     foreach iterm [$net getITerms] {
         set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
     }
@@ -93,13 +134,98 @@ proc in_window {box} {
 }
 
 # ------------------------------------------------------------------------------
-# Other nets held as special wiring
+# Nets beside the used spare cells
 # ------------------------------------------------------------------------------
+
+# Held wires over a spare cell left its pins without access, and the router
+# stopped with shorts at them. Local nets with wires within 0.5 um of a used
+# spare cell, and none above Metal3, are routed again with the changed nets on
+# the lower layers.
+set spare_boxes {}
+set used [open [expr {$pass == 2 ? "/dev/null" : $::env(ECO2_USED)}]]
+while {[gets $used line] >= 0} {
+    set inst [$block findInst [lindex [split $line] 0]]
+    if {$inst eq "NULL"} {
+        puts "ECO-FAIL no spare cell [lindex [split $line] 0]"
+        continue
+    }
+    set box [$inst getBBox]
+    set reach [expr {$dbu / 2}]
+    lappend spare_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                             [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+close $used
+
+proc near_spare {net} {
+    global spare_boxes
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        foreach spare_box $spare_boxes {
+            lassign $spare_box x0 y0 x1 y1
+            if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Only local nets, whose pins lie within 100 um of each other, so that no
+# route reaches far from the cluster
+proc local_net {net} {
+    global dbu
+    set box [[$net getWire] getBBox]
+    expr {[$box dx] <= 100 * $dbu && [$box dy] <= 100 * $dbu}
+}
 
 set routed_names {}
 foreach net $route_nets {
     lappend routed_names [$net getName]
 }
+set nearby_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $routed_names || [$net getWire] eq "NULL"} continue
+    if {[llength [upper_shapes $net]] == 0 && [near_spare $net] && [local_net $net]} {
+        lappend nearby_nets $net
+    }
+}
+
+set nearby_file [open [file join $output_dir nearby_nets$suffix.txt] w]
+puts $nearby_file "# net kind: nets beside the used spare cells, routed again on the lower layers"
+foreach net $nearby_nets {
+    puts $nearby_file "[$net getName] nearby"
+    odb::dbWire_destroy [$net getWire]
+    lappend route_nets $net
+    lappend routed_names [$net getName]
+    dict set upper_before [$net getName] {}
+}
+close $nearby_file
+puts "nets beside the used spare cells routed again: [llength $nearby_nets]"
+
+# Their pins may lie far from the changed nets, so each gets a window too
+foreach net $nearby_nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] == 0} continue
+    lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                         [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+# ------------------------------------------------------------------------------
+# Other nets held as special wiring
+# ------------------------------------------------------------------------------
 
 set held      {}
 set dropped   0
@@ -145,14 +271,14 @@ set_routing_layers -signal Metal1-Metal5
 set_net_routing -layers Metal1-Metal3 $routed_names
 global_route -critical_nets_percentage 0
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -no_timing \
-    -output_drc [file join $output_dir route_drc.rpt]
+    -output_drc [file join $output_dir route_drc$suffix.rpt]
 
 foreach net $route_nets {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
         puts "ECO-FAIL [$net getName] has no wire"
     }
 }
-foreach net $branch_nets {
+foreach net [concat $branch_nets $nearby_nets $again_nets] {
     if {[upper_shapes $net] ne [dict get $upper_before [$net getName]]} {
         puts "ECO-FAIL [$net getName] changed its wires on Metal4 or above"
     }
@@ -162,4 +288,4 @@ foreach net $branch_nets {
 foreach net $held {
     odb::dbNet_destroy $net
 }
-write_def [file join $output_dir routed_nets.def]
+write_def [file join $output_dir routed_nets$suffix.def]

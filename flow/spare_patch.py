@@ -256,7 +256,7 @@ def main():
     # CLIP_GUARD write data bit 5, from the patched register's cone
     successor_q_target = pins(target, successor_register)["Q"]
     successor_d_target = pins(target, successor_register)["D"]
-    write_data = None
+    proven = []
     for net in finder.fanin(target, successor_d_target, 5):
         signature = target_signature.get(net, -1)
         for candidate in finder.base_equal(signature) + finder.base_equal(MASK ^ signature):
@@ -271,11 +271,14 @@ def main():
                 clauses.extend([[-mux, -select, data], [-mux, select, hold], [mux, -select, -data], [mux, select, -hold]])
                 clauses.append([differs(encode, new_variable, clauses, mux, encode("target", successor_d_target))])
 
-            if unsatisfiable(mux_differs):
-                write_data = candidate
-                break
-        if write_data:
+            if candidate not in proven and unsatisfiable(mux_differs):
+                proven.append(candidate)
+        if len(proven) >= 6:
             break
+    # A net without wires above Metal3 takes the new load on the lower layers
+    # alone, so it comes first
+    low = [net for net in proven if wire_layers.get(net, set()) <= LOW_LAYERS]
+    write_data = (low or proven or [None])[0]
     if write_data is None:
         raise Fault("no net of the ECO revision carries CLIP_GUARD write data bit 5")
 
@@ -309,18 +312,33 @@ def main():
     # One input of the read multiplexer's last stage takes the new term
     read_driver, _ = base.driver[read_base]
     # The input's forcing value sets the read multiplexer's output to 1
+    # Buffers in front of the register are passed, so that the new term
+    # enters the multiplexer's own last gate, preferably at an input that
+    # forces it at 0
+    read_output = read_base
+    while True:
+        master, connections = base.instances[read_driver]
+        cell_inputs = [pin for pin in library[master]["inputs"] if pin in connections]
+        function = library[master]["outputs"][base.driver[read_output][1]]
+        if len(cell_inputs) != 1 or function.strip() != cell_inputs[0]:
+            break
+        feed = connections[cell_inputs[0]]
+        if len(base.loads[feed]) != 1 or feed not in base.driver or base.kind(base.driver[feed][0]) != "logic":
+            break
+        read_output = feed
+        read_driver = base.driver[feed][0]
     read_input = None
     read_force = None
     read_master = base.instances[read_driver][0]
-    for pin in library[read_master]["inputs"]:
-        net = pins(base, read_driver)[pin]
-        if len(base.loads[net]) != 1 or not wire_layers.get(net, set()) <= LOW_LAYERS:
-            continue
-        for force in (0, MASK):
+    for force in (0, MASK):
+        for pin in library[read_master]["inputs"]:
+            net = pins(base, read_driver).get(pin)
+            if net is None or len(base.loads[net]) != 1 or not wire_layers.get(net, set()) <= LOW_LAYERS:
+                continue
             values = {other: value(pins(base, read_driver)[other])
                       for other in library[read_master]["inputs"] if other in pins(base, read_driver)}
             values[pin] = force
-            output = compile_function(library[read_master]["outputs"][base.driver[read_base][1]],
+            output = compile_function(library[read_master]["outputs"][base.driver[read_output][1]],
                                       library[read_master]["inputs"])(values) & MASK
             if output == MASK and read_input is None:
                 read_input = (pin, net)
@@ -376,8 +394,42 @@ def main():
         edits.append(("net", name))
         return name
 
+    # Logic behind the two edited gates, which no new cell may read
+    downstream = set()
+    frontier = [output for cell_name in (write_gate_cell, read_driver) for output in outputs(cell_name)]
+    while frontier:
+        current = frontier.pop()
+        if current in downstream:
+            continue
+        downstream.add(current)
+        for load, _ in base.loads.get(current, []):
+            if base.kind(load) == "logic":
+                frontier.extend(outputs(load))
+
+    # A new load joins an existing net only where the net's wires stay below
+    # Metal4, so a net with upper wires hands the load to the nearest copy of
+    # its function that has none
+    def tap(instance, target_net):
+        if target_net not in base.driver or target_net in new_nets:
+            return target_net
+        if wire_layers.get(target_net, set()) <= LOW_LAYERS:
+            return target_net
+        copies = [other for other in finder.base_equal(value(target_net))
+                  if other != target_net and other not in downstream and other in wire_layers
+                  and wire_layers[other] <= LOW_LAYERS and base.driver.get(other, ("",))[0] in places]
+        copies.sort(key=lambda other: (distance(places[base.driver[other][0]], places[instance]), other))
+        for other in copies[:8]:
+
+            def copy_differs(encode, new_variable, clauses, other=other):
+                clauses.append([differs(encode, new_variable, clauses, encode("base", target_net),
+                                        encode("base", other))])
+
+            if unsatisfiable(copy_differs):
+                return other
+        return target_net
+
     def connect(instance, pin, target_net):
-        edits.append(("connect", instance, pin, target_net))
+        edits.append(("connect", instance, pin, tap(instance, target_net)))
 
     successor_flop = cell(control_cluster, "register")
     read_mux = cell(control_cluster, "mux2")
