@@ -14,6 +14,7 @@ source [file join $::env(PLATFORM_DIR) setRC.tcl]
 source [file join [file dirname [info script]] cut_resistance.tcl]
 
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # ------------------------------------------------------------------------------
 # Detailed route

@@ -90,14 +90,21 @@ export ROUTE_SETUP_MARGIN   = 0.25
 # 3.1 ns window, and the margins of the earlier hold repairs took 0.4 ns more.
 # Their padding is redone after routing at the ECO margin.
 export ROUTE_HOLD_TRADE     = 1
+# Hold padding on the symbol inputs is judged at the fast corner and paid at
+# the slow one, both about 2.7 times larger at the slow corner. A dlygate4sd3
+# adds 0.24 ns at the fast corner and a buf_1 0.04 ns, so hold repair pads
+# with buffers alone and fits the window in finer steps. With delay cells the
+# symbol inputs missed hold by 0.90 ns after routing, with buffers by 0.27 ns.
+export DONT_USE_CELLS       = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+                              sg13g2_dlygate4sd3_1
 
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 
 # Counts of the greedy cover on the speed grade's placement
-export SPARE_DENSE_CLUSTERS  = 19
-export SPARE_SPARSE_CLUSTERS = 33
+export SPARE_DENSE_CLUSTERS  = 18
+export SPARE_SPARSE_CLUSTERS = 36
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -123,8 +123,8 @@ export SRAM_CLOCK_LEAD      = 0.15
 # ------------------------------------------------------------------------------
 
 # Counts of the greedy cover on the derivative's placement
-export SPARE_DENSE_CLUSTERS  = 12
-export SPARE_SPARSE_CLUSTERS = 38
+export SPARE_DENSE_CLUSTERS  = 16
+export SPARE_SPARSE_CLUSTERS = 34
 
 # ------------------------------------------------------------------------------
 # Picture
