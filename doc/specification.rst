@@ -715,7 +715,11 @@ of one base net to a function of the patched netlist corrects a group of
 changed endpoints, only those loads move (the loop's write enable ahead of
 the 64 entry gates is one such net). The remaining changed cones are copied
 from the patched netlist, and every base net that they reuse is first proved
-equal by a SAT check. An endpoint whose change random patterns do not reach
+equal by a SAT check. A reused net must lie outside the logic fanout of the
+pins that it is to drive, because the timing repair leaves inverter pairs
+behind which a moved input would otherwise close a loop through logic, and
+the patched netlist is searched for such a loop before it is accepted. An
+endpoint whose change random patterns do not reach
 is found by the equivalence check of the result against the patched RTL,
 which must pass before the revision is routed.
 
@@ -727,7 +731,9 @@ arrival. Design and setup repair may size and buffer the new cells only, with
 every base cell and every net that no new cell touches held, and with no cell
 moves, cloning, remapping or clock-tree steps. Hold repair follows, and any
 delay cell that it adds for the new registers' reset lies on their own
-branch, behind the new buffer.
+branch, behind the new buffer. The new registers' outputs are routed on
+Metal1 to Metal3 only, so that the successor hold of section 11.6 can join
+them without touching the layers above.
 
 11.5 Spare cells
 ----------------
@@ -901,10 +907,18 @@ The mapping script finds its attach points in the ECO revision's netlist by
 function. Random patterns find the write phase, the clip compare and the ECO
 gate that holds the table write enable, and SAT finds the CLIP_GUARD load
 enable, its write data and the read decode, because a CLIP_GUARD write is too
-rare for random patterns. The successor term enters the ECO gate at its
-inverted write-phase input, which becomes NOT(write phase AND NOT(bit 5 AND
-previous skip)), so the late clip compare keeps its path and the new cells
-lie on early paths only. The cells and their clusters are listed below.
+rare for random patterns. Either polarity of a net can serve as the load
+enable, and the mux inputs follow it. The successor term enters the ECO gate
+at its write-phase input, inverted where the gate takes the inverted write
+phase, which becomes NOT(write phase AND NOT(bit 5 AND previous skip)), so the
+late clip compare keeps its path and the new cells lie on early paths only.
+Where the ECO makes the table write as an AND of the write phase with the own
+skip, the own skip feeds the previous-skip register directly. Bit 5 enters the
+status read at the input of the read multiplexer's last gate, behind any
+buffers, that forces the gate high, at 0 where such an input exists. A new
+load on a net with wires above Metal3 is given to a copy of that net without
+them, proved equal by SAT, where one exists. The cells and their clusters are
+listed below.
 
 ===================  =========================================================
 Cluster              Spare cells and function
@@ -934,9 +948,17 @@ as special wiring, and the changed nets may use Metal1 to Metal3 only. A net
 that gains a load keeps its wires, and the router joins the new load to them
 on the lower layers. The stage fails if any of its shapes on Metal4 or above
 moved. A net that loses a load is routed again on Metal1 to Metal3, which
-needs its old wires to lie below Metal4, and the stage fails otherwise. The
-routed nets are then copied into the revision's DEF, which is read back,
-checked for opens, rules and antennas, and timed. Timing and hold are repaired
+needs its old wires to lie below Metal4, and the stage fails otherwise. Held
+wires over a used spare cell can leave its pins without access, so local
+nets (pins within 100 um) whose wires pass within 0.5 um of a used spare cell
+and lie below Metal4 are routed again with the changed nets, each in a window
+of its own. A violation that the route leaves is given a second pass on the
+spliced result, which holds every other net and routes again the nets that
+the violations name, under the same layer rule. The routed nets are then
+copied into the revision's DEF, which is read back, checked for opens, rules
+and antennas, and timed. A ring of a net's own wire, which the router leaves
+on the base as well (two on the base at this layout), is not counted as a
+wiring fault. Timing and hold are repaired
 with spare buffers and delay cells only. None was needed.
 
 12 Sizing
@@ -1520,7 +1542,9 @@ The tree and global-route repairs pad hold with 0.1 and 0.15 ns of margin,
 which cost the symbol inputs 0.4 ns of their window. After routing, the hold
 cells on the worst path of each endpoint that still misses setup are taken
 out, and hold repair puts back only what the ECO margin of 0.05 ns needs
-(ROUTE_HOLD_TRADE).
+(ROUTE_HOLD_TRADE). Hold is padded with buffers alone, whose 0.04 ns steps at
+the fast corner fit the window more closely than a delay cell's 0.24 ns. Both
+grow about 2.7 times from the fast to the slow corner.
 
 15.7 Power and cell area
 ------------------------
