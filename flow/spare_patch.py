@@ -428,6 +428,31 @@ def main():
                 return other
         return target_net
 
+    # CLIP_GUARD's write data comes from the packet path in the control
+    # unit's west part. Where every pin of that net lies more than 300 um from
+    # the new register, the free spare buffer nearest the net's closest pin
+    # drives the long branch, which the net's own inverter could not
+    def drive(instance, target_net):
+        if target_net not in base.driver or target_net in new_nets or instance not in places:
+            return target_net
+        ends = [base.driver[target_net][0]] + [load for load, _ in base.loads.get(target_net, [])]
+        ends = [end for end in ends if end in places]
+        if not ends:
+            return target_net
+        closest = min(ends, key=lambda end: distance(places[end], places[instance]))
+        if distance(places[closest], places[instance]) <= 300 * 1000:
+            return target_net
+        buffers = [name for name in base.instances if re.match(r"^spare_(dense|sparse)_\d+_buffer_\d+$", name)
+                   and name not in used and name in places]
+        if not buffers:
+            return target_net
+        buffer = min(buffers, key=lambda name: (distance(places[name], places[closest]), name))
+        used.append(buffer)
+        driven = net(f"spare_drive_{len(new_nets)}")
+        edits.append(("connect", buffer, "A", target_net))
+        edits.append(("connect", buffer, "X", driven))
+        return driven
+
     def connect(instance, pin, target_net):
         edits.append(("connect", instance, pin, tap(instance, target_net)))
 
@@ -452,8 +477,9 @@ def main():
 
     # CLIP_GUARD bit 5
     connect(read_mux, "S", load_enable)
-    connect(read_mux, "A0", write_data if load_inverted else successor_q)
-    connect(read_mux, "A1", successor_q if load_inverted else write_data)
+    write_source = drive(read_mux, tap(read_mux, write_data))
+    connect(read_mux, "A0", write_source if load_inverted else successor_q)
+    connect(read_mux, "A1", successor_q if load_inverted else write_source)
     connect(read_mux, "X", net("spare_successor_next"))
     connect(successor_flop, "D", "spare_successor_next")
     connect(successor_flop, "RESET_B", guard_reset)
