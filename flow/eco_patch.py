@@ -1039,7 +1039,7 @@ def main():
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--base', required=True, help='netlist of the routed base')
     parser.add_argument('--patched', required=True, help='synthesized netlist of the patched RTL')
-    parser.add_argument('--hold', default='scan_en=0,scan_mode=0')
+    parser.add_argument('--hold', default='scan_en=0')
     parser.add_argument('--scan-map', default='')
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--out', required=True, help='the patch in JSON')

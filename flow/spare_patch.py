@@ -88,7 +88,7 @@ def main():
     parser.add_argument("--base", required=True, help="netlist of the routed ECO revision")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the twice-patched RTL")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the ECO revision")
-    parser.add_argument("--hold", default="scan_en=0,scan_mode=0")
+    parser.add_argument("--hold", default="scan_en=0")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--used", required=True)
@@ -453,6 +453,22 @@ def main():
         edits.append(("connect", buffer, "X", driven))
         return driven
 
+    # A net whose driver lies more than 200 um from a small spare gate enters
+    # through its cluster's own buffer, whose larger input keeps the long
+    # wire's antenna ratio in bounds on the lower layers
+    def shield(cluster, instance, target_net):
+        buffer = f"{cluster}_buffer_0"
+        driver = base.driver.get(target_net, ("",))[0]
+        if buffer in used or buffer not in base.instances or driver not in places or instance not in places:
+            return target_net
+        if distance(places[driver], places[instance]) <= 200 * 1000:
+            return target_net
+        used.append(buffer)
+        shielded = net(f"spare_shield_{len(new_nets)}")
+        edits.append(("connect", buffer, "A", tap(buffer, target_net)))
+        edits.append(("connect", buffer, "X", shielded))
+        return shielded
+
     def connect(instance, pin, target_net):
         edits.append(("connect", instance, pin, tap(instance, target_net)))
 
@@ -517,7 +533,7 @@ def main():
     connect(hold_mux, "A0", "spare_previous_n")
     connect(hold_mux, "A1", own_skip_n)
     connect(hold_mux, "X", net("spare_previous_held_n"))
-    connect(clear_gate, "A", block_start)
+    connect(clear_gate, "A", shield(loop_cluster, clear_gate, block_start))
     connect(clear_gate, "B", "spare_previous_held_n")
     connect(clear_gate, "Y", net("spare_previous_next"))
     connect(previous_flop, "D", "spare_previous_next")
