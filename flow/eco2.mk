@@ -104,7 +104,7 @@ $(ECO2_ROUTED_DEF): $(ECO2_PATCHED_DEF) flow/eco2_route.tcl
 
 # A violation left by the route is given a second pass on the spliced result,
 # which holds every other net and routes again the nets that the violations
-# name, where their wires lie below Metal4
+# name, where their wires lie below Metal4; the others stay held
 $(ECO2_SPLICED_DEF): $(ECO2_ROUTED_DEF) flow/def_splice.py flow/eco2_route.tcl
 	rm -f $(ECO2_ROUTE_DIR)/*_second* $(ECO2_ROUTE_DIR)/second_nets.txt
 	python3 flow/def_splice.py --patched $(ECO2_PATCHED_DEF) --routed $(ECO2_ROUTED_DEF) \
@@ -117,7 +117,7 @@ $(ECO2_SPLICED_DEF): $(ECO2_ROUTED_DEF) flow/def_splice.py flow/eco2_route.tcl
 	    ! grep -E '$(LAYOUT_LOG_FAILURES)|ECO-FAIL' $(ECO2_ROUTE_DIR)/eco2_route_second.log || exit 1; \
 	    ! grep -q '^violation type' $(ECO2_ROUTE_DIR)/route_drc_second.rpt || exit 1; \
 	    python3 flow/def_splice.py --patched $(ECO2_ROUTE_DIR)/spliced_first.def \
-	        --routed $(ECO2_ROUTE_DIR)/routed_nets_second.def --nets $(ECO2_ROUTE_DIR)/second_nets.txt --out $@; \
+	        --routed $(ECO2_ROUTE_DIR)/routed_nets_second.def --nets $(ECO2_ROUTE_DIR)/routed_names_second.txt --out $@; \
 	else \
 	    cp $(ECO2_ROUTE_DIR)/spliced_first.def $@; \
 	fi

@@ -52,15 +52,18 @@ while {[gets $nets line] >= 0} {
     if {[string match "#*" $line]} continue
     lassign [split $line] net_name kind
     set net [$block findNet $net_name]
+    # A net that a violation names but that has wires above Metal3 stays
+    # held, and its neighbour in the violation is routed again alone
+    if {$kind eq "again" && [llength [upper_wire_layers $net]] > 0} {
+        puts "held: $net_name has wires above Metal3"
+        continue
+    }
     lappend route_nets $net
     if {$kind eq "branch"} {
         lappend branch_nets $net
     }
     if {$kind eq "again"} {
         lappend again_nets $net
-        if {[llength [upper_wire_layers $net]] > 0} {
-            puts "ECO-FAIL $net_name has wires above Metal3 and cannot be routed again"
-        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -289,3 +292,8 @@ foreach net $held {
     odb::dbNet_destroy $net
 }
 write_def [file join $output_dir routed_nets$suffix.def]
+set routed_file [open [file join $output_dir routed_names$suffix.txt] w]
+foreach net $route_nets {
+    puts $routed_file "[$net getName] routed"
+}
+close $routed_file
