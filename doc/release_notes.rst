@@ -647,10 +647,10 @@ Open after release 1.7, in addition to section 9:
   strongest buffer as driver (limit 50 ps).
 - CI took 38 min 26 s on this machine against about 20 min asked for.
 
-11 After release 1.7
-====================
+11 Glitch recovery after release 1.7
+=====================================
 
-The head after release 1.7 is not a release. It changes the RTL of the
+Commit ``df85fb8`` after release 1.7 is not a release. It changes the RTL of the
 root-raised-cosine filter, the IFFT (both buffer organizations) and the
 half-band filter to cut glitch power (specification, section 18.4), runs
 synthesis at high effort, and adds the glitch targets to each level's
@@ -666,7 +666,7 @@ Glitch power, mean of 3 draws    5.020 mW    3.705 mW    2.510 mW
 Sign-off power with glitches     32.955 mW   31.404 mW   30.0 mW
 ===============================  ==========  ==========  ==============
 
-Open at the head:
+Open at ``df85fb8``:
 
 - The glitch targets of the base are missed after four attempts (runs 66 to
   69) and stand in tb/pending. The late multiplier operands are gone; the
@@ -687,3 +687,21 @@ Open at the head:
 - The compact, speed-grade and 2048x64 levels were laid out from the new RTL
   with new spare counts, but their glitch power, own checks and full
   sign-off at the head are not on record except as runs.rst lists.
+
+12 PN headers and converter reset
+=================================
+
+The head after ``df85fb8`` is not a release. It repairs the PN420 and PN945
+headers to GB 20600-2006 (interface, section 9) and the converter reset's
+assertion into the core side (interface, sections 3 and 15), makes the
+clip-guard ECO and the second ECO build on the new base, and lays every
+level out again. Its record is runs/header_reset_repair.rst. The closure run
+(run 75, clean clone of ``0774a1c``) ended SIGNOFF PASS for the base, the
+compact derivative and the 2048x64 derivative. The speed grade fails slack,
+and the two ECO revisions failed equivalence on the CLIP_GUARD registers'
+reset, which ``3a47c2d`` mends (run 76: the ECO revision SIGNOFF OPEN on its
+cell-area goal, the second revision failing setup and fanout on its new
+write-data branch). The own checks of the compact and 2048x64 derivatives
+fail the model check on conv_clk's minimum period. Every miss stands in
+tb/pending or in the record.
+

@@ -233,6 +233,21 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
 72   GDS, sign-off RTL,      head with  +0.457 ns   0       +0.080 ns        -         -      908,610         glitch recovery, section 7
      power and slack, base   per-lane
                              pairs
+73   GDS of six levels,      head with  +0.122 ns   0       +0.092 ns        0         0      914,708         PN and reset repair, section 5
+     partial sign-off with   PN and     (base)              (base)                            (base)
+     record, glitch checks,  reset
+     development build       repairs
+74   GDS, base and ECO,      run 73,    +0.354 ns   0       +0.085 ns        0         0      907,270         PN and reset repair, section 4
+     slack given for area,   slack for
+     not kept                area
+75   closure run, six        head       +0.122 ns   0       +0.092 ns        0         0      914,708         PN and reset repair, section 6
+     levels, clean clone     0774a1c    (base)              (base)                            (base)
+     base, compact, 2048x64
+     SIGNOFF PASS
+76   full sign-off of the    head,      +0.110 ns,  0,      +0.087 ns        0         0      about 916,200   PN and reset repair, section 6
+     two ECO revisions       ECO reset  -0.839 ns   -1.393  (ECO)                             (ECO)
+     after the reset fix,    mended
+     development build
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -342,3 +357,11 @@ head's design. The ECO stage failed on its base, so no release run followed.
 Runs 70 and 71 are full sign-off runs of the base and the speed grade at the
 head. Both failed sign-off's RTL check on the filter's pair registers, which
 the head then changed, and the speed grade also failed setup.
+
+Runs 73 onward repair the PN headers and the converter reset's assertion and
+lay every level out again. Run 73 is the development build with sign-off's
+partial runs, which wrote the record, and the glitch checks. Run 74 gave
+placement's slack back for area, met the ECO revisions' cell-area goal and
+broke the second revision's metal-only route, so it was not kept. Run 75 is
+``make signoff`` in a clean clone of ``0774a1c``. Run 76 is full sign-off of
+the two ECO revisions after their reset source was mended.

@@ -27,81 +27,52 @@ notes are in `doc/`, run records and pictures in `runs/`.
 
 ## Status
 
-Release 1.7 is commit `738b0e7`, the last signed-off release. Its release
-run (run 63, `make signoff THREADS=8` in a clean clone) ended **SIGNOFF
-PASS** for all six levels with the release bars, and every own check passed.
-The table below holds its figures.
-
-The head is not released. It changes the RTL of the root-raised-cosine
-filter, the IFFT and the half-band filter to cut glitch power
-(specification, section 18.4; record `runs/glitch_recovery.rst`). On the
-base (run 68) the glitch power falls from 5.020 to 3.705 mW, sign-off's
-power from 27.935 to 27.699 mW and the cell area from 913,968 to
-910,290 um2, with setup at +0.709 ns. The targets of half the glitch power
-(2.510 mW) and 30.0 mW with glitches are missed (best 3.705 and 31.335 mW)
-and stand in `tb/pending`. The clip-guard ECO does not rebuild on the new base
-(64 table-gate enables left wrong, 318 cells against 250), so `make signoff`
-stops at the ECO revision. Sign-off of the base and speed grade at the head
-(runs 70, 71) failed its RTL check on the filter's pair registers, which
-passes after a change (run 72), and the speed grade misses setup by
-0.051 ns on the symbol inputs.
+The head is not a release; release 1.7 (`738b0e7`) is the last signed-off
+one. The head repairs the PN headers to GB 20600-2006 and the converter
+reset's assertion into the core side, and lays all six levels out again
+(record `runs/header_reset_repair.rst`). In the closure run (run 75,
+`make signoff` in a clean clone of `0774a1c`) the base, the compact
+derivative and the 2048x64 derivative ended **SIGNOFF PASS** with the
+release bars. The other three levels are not signed off. The figures below
+come from run 75, and for the two ECO revisions from run 76 (full sign-off
+after `3a47c2d` mended their CLIP_GUARD reset).
 
 ## Targets and results
 
-Figures of release 1.7's run 63; limits are the base's unless a cell names
-its own. Insertion, skew and spare figures come from the own checks, the
-others from sign-off.
+Limits are the base's unless a cell names its own.
 
 | target | limit | `turtledove_exc` | `turtledove_exc_eco` | `turtledove_exc_eco2` | `turtledove_exc_compact` | `turtledove_exc_fast` | `turtledove_exc_mem` |
 |---|---|---|---|---|---|---|---|
-| power, typical, workload | at most 28.0 mW | 27.935 mW | 27.962 mW | 27.963 mW | 27.063 mW | 29.658 mW (limit 33.0) | 24.779 mW |
-| standard-cell area | at most 916,200 um2 | 913,968 um2 | 915,347 um2 | 915,347 um2 | 909,270 um2 | 941,793 um2 (limit 1,000,000) | 926,449 um2 (limit 940,000) |
-| die area | at most 4,965,300 um2 | 4,965,276 um2 | same (frozen) | same (frozen) | 4,192,178 um2 (limit 4,200,000) | 4,965,276 um2 | 4,755,887 um2 (limit 4,800,000) |
-| setup, func, slow_1p08V_125C | slack >= 0 at 9.708 ns | +0.573 ns | +0.572 ns | +0.505 ns | +0.174 ns | +0.086 ns at 8.267 ns | +0.365 ns |
-| reset bound in shift mode | slack >= 0 at 9.7 ns | +0.841 ns | +0.834 ns | +0.834 ns | +2.300 ns | +0.242 ns at 8.26 ns | +1.846 ns |
-| hold, fast corner | slack >= 0 | +0.084 ns | +0.084 ns | +0.084 ns | +0.068 ns | +0.046 ns (shift) | +0.090 ns |
-| core_clk insertion, slow | at most 2.7 ns | 2.112 ns | 2.113 ns | 2.113 ns | 2.015 ns | 2.203 ns | 1.894 ns |
-| core_clk skew, slow | at most 0.6 ns | 0.453 ns | 0.453 ns | 0.453 ns | 0.486 ns | 0.588 ns | 0.300 ns |
-| static IR drop, VDD and VSS | at most 3% | 0.056%, 0.111% | 0.056%, 0.111% | 0.056%, 0.111% | 0.060%, 0.059% | 0.066%, 0.061% | 0.050%, 0.040% |
-| power with glitches, typical (run 63, not a sign-off figure) | goal 28.0 mW on sign-off's figure | 32.955 mW | 32.982 mW | 32.983 mW | 32.135 mW | 34.618 mW (goal 33.0) | 29.835 mW |
-| current density, smallest margin (run 63) | > 0 at half the kit's DC limits | 61.8% | 61.8% | 61.8% | 60.2% | 62.9% | 67.1% |
-| DRC, LVS | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
-| underruns, cycles per sample | 0, at most 3.4 at conv_clk 27.8 ns | 0, 3.000 | 0, 3.000 | 0, 3.000 | 0, 3.000 | 0, 3.000 (conv_clk 23.674 ns) | 0, 3.000 |
-| coverage, lines and branches | at least 90% | 99.3%, 98.5% | 99.4%, 98.5% | 99.4%, 98.5% | 99.35%, 98.47% | 99.36%, 98.50% | 99.36%, 98.52% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| ECO cells added plus moved | at most 250 | - | 175 | 0 | - | - | - |
-| spare clusters, dense and sparse | specification 11.5 | 17, 37 | untouched | 11 cells used | 14, 30 | 16, 38 | 15, 34 |
-| model against routed block, worst pessimism | no optimism, at most 10 ps | 2.4 ps | 2.4 ps | 2.4 ps | 3.9 ps | 5.7 ps | 4.7 ps |
-| abstract against GDS, trial outline | pass | pass | pass | pass | pass | pass | pass |
+| verdict | SIGNOFF PASS | PASS | OPEN (area goal) | FAIL (setup, fanout) | PASS | FAIL (slack) | PASS |
+| power, typical, workload | at most 28.0 mW | 27.698 mW | 27.729 mW | 27.730 mW | 27.409 mW | 29.381 mW (limit 33.0) | 25.268 mW |
+| standard-cell area | at most 916,200 um2 | 914,708 um2 | about 916,200 um2, over | about 916,200 um2, over | 900,790 um2 | 931,992 um2 (limit 1,000,000) | 935,026 um2 (limit 940,000) |
+| setup, func, slow_1p08V_125C | slack >= 0 | +0.122 ns | +0.110 ns | -0.839 ns | +0.324 ns | -0.054 ns at 8.267 ns | +0.576 ns |
+| hold, all modes and corners | slack >= 0 | +0.092 ns | +0.087 ns | +0.086 ns | +0.096 ns | -0.323 ns (shift) | +0.091 ns |
+| ECO cells added plus moved | at most 250 | - | 185 | 0 | - | - | - |
+| glitch power (run 73, not a sign-off figure) | half of release 1.7's | 4.394 mW (2.510) | 4.394 mW | 4.394 mW | 4.208 mW (2.536) | 3.854 mW (2.480) | 4.191 mW (2.528) |
+| underruns, cycles per sample | 0, at most 3.4 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 |
 
 ## Closed and open
 
-Every level is closed at sign-off. Each ended SIGNOFF PASS in run 63 with
-the release bars, which judge the power, area and die-area goals, and each
-passed its own checks, the view checks among them. The open items are listed in full in the release
-notes, sections 9 and 10. The main ones are listed below by level.
+Every miss below stands in `tb/pending` with its figure and cause, or in the
+record's section 6.
 
-- `turtledove_exc`: the power goal holds by 0.065 mW. The spare set's own
-  cells cost 0.083 mW, and the rest of its 0.656 mW is the clock tree's
-  changed solution (specification, section 11.5).
-- `turtledove_exc_eco` and `turtledove_exc_eco2`: the power goal holds by
-  0.038 and 0.037 mW, and a change the size of the clip guard no longer fits
-  on the spare cells. At the head the ECO stage fails on the new base.
-- `turtledove_exc_compact`: placement starts at 62.35% utilization instead of
-  53%, which its die limit cannot hold.
-- `turtledove_exc_fast`: the locked bench's registers and capacity runs keep
-  the base's clock ratio, and the registers_4to1 case, which places the
-  commit race at the nominal clocks, runs as an extra bench. The skew is
-  0.588 ns of 0.6 ns.
-- `turtledove_exc_mem`: static timing cannot check that the 2048x64 SRAM
-  holds its output through the edge between a read and its capture, and an
-  assertion holds only the access pattern.
-- All levels: with glitches counted every level's power exceeds its goal
-  (row above). The head's RTL removes the late multiplier operands; the
-  rest lies in the sums' carry networks. LVS treats the SRAMs as black boxes and
-  DRC does not check density. The timing models
-  match the block only for the hand-off driving cells, and the views'
-  parasitics are the flow's, read at sign-off's corners.
+- `turtledove_exc`, `turtledove_exc_compact`, `turtledove_exc_mem`: signed
+  off by sign-off in run 75. The own checks of the compact and 2048x64
+  derivatives fail the model check, whose conv_clk minimum period is 30 to
+  54 ps more pessimistic than the block's, beyond its 10 ps tolerance.
+- `turtledove_exc_eco`: the cell area is over the goal, because the repairs
+  grew the base; two attempts failed (record, section 4). Its own checks
+  failed in run 75 and were not run again after the reset mend.
+- `turtledove_exc_eco2`: the write data of CLIP_GUARD bit 5 must come 700 um
+  from the packet path on the lower layers, which costs the status read
+  0.839 ns of setup and a fanout of 9; its own checks were not run again.
+- `turtledove_exc_fast`: the symbol inputs cannot take the hold padding
+  that shift mode needs inside the window that func setup leaves.
+- All levels: the glitch targets are missed, a new mutant survivor (the
+  feedback FIFO pointer synchronizer's reset) needs a better test, and the
+  PN phase table rests on the standard's first frames and on an open-source
+  receiver's values, since the standard's table was not available here.
 
 ## Tools
 
