@@ -15,6 +15,9 @@ from eco_patch import MASK, Netlist, compile_function, Prover, endpoint_net, end
 # Layers that the change may route on; every other layer is held
 LOW_LAYERS = {"Metal1", "Metal2", "Metal3", "Via1", "Via2"}
 
+# Fanout limit of the sign-off constraints
+MAX_FANOUT = 8
+
 
 class Fault(Exception):
     pass
@@ -373,6 +376,10 @@ def main():
     # The own-skip NAND2 loads the late clip compare, so it takes the free
     # NAND2 nearest that net's driver
     skip_cluster = nearest(places[base.driver[clipped][0]], {loop_cluster})
+    # The read-back gates split a late net of the status read multiplexer,
+    # so they take the cluster nearest its gate, and the register's output
+    # makes the long way there
+    read_cluster = nearest(places[read_driver], {loop_cluster})
 
     # --------------------------------------------------------------------------
     # Edits
@@ -381,6 +388,7 @@ def main():
     edits = []
     new_nets = []
     used = []
+    added_loads = collections.Counter()
 
     def cell(cluster, kind, index=0):
         name = f"{cluster}_{kind}_{index}"
@@ -407,16 +415,20 @@ def main():
                 frontier.extend(outputs(load))
 
     # A new load joins an existing net only where the net's wires stay below
-    # Metal4, so a net with upper wires hands the load to the nearest copy of
-    # its function that has none
+    # Metal4 and its driver has room under the fanout limit, so another net
+    # hands the load to the nearest copy of its function that meets both
+    def room(net_name):
+        return len(base.loads.get(net_name, [])) + added_loads[net_name] < MAX_FANOUT
+
     def tap(instance, target_net):
         if target_net not in base.driver or target_net in new_nets:
             return target_net
-        if wire_layers.get(target_net, set()) <= LOW_LAYERS:
+        if wire_layers.get(target_net, set()) <= LOW_LAYERS and room(target_net):
             return target_net
         copies = [other for other in finder.base_equal(value(target_net))
                   if other != target_net and other not in downstream and other in wire_layers
-                  and wire_layers[other] <= LOW_LAYERS and base.driver.get(other, ("",))[0] in places]
+                  and wire_layers[other] <= LOW_LAYERS and room(other)
+                  and base.driver.get(other, ("",))[0] in places]
         copies.sort(key=lambda other: (distance(places[base.driver[other][0]], places[instance]), other))
         for other in copies[:8]:
 
@@ -449,6 +461,7 @@ def main():
         buffer = min(buffers, key=lambda name: (distance(places[name], places[closest]), name))
         used.append(buffer)
         driven = net(f"spare_drive_{len(new_nets)}")
+        added_loads[target_net] += 1
         edits.append(("connect", buffer, "A", target_net))
         edits.append(("connect", buffer, "X", driven))
         return driven
@@ -465,17 +478,22 @@ def main():
             return target_net
         used.append(buffer)
         shielded = net(f"spare_shield_{len(new_nets)}")
-        edits.append(("connect", buffer, "A", tap(buffer, target_net)))
+        source = tap(buffer, target_net)
+        added_loads[source] += 1
+        edits.append(("connect", buffer, "A", source))
         edits.append(("connect", buffer, "X", shielded))
         return shielded
 
     def connect(instance, pin, target_net):
-        edits.append(("connect", instance, pin, tap(instance, target_net)))
+        source = tap(instance, target_net)
+        if base.instances[instance][1].get(pin) != source:
+            added_loads[source] += 1
+        edits.append(("connect", instance, pin, source))
 
     successor_flop = cell(control_cluster, "register")
     read_mux = cell(control_cluster, "mux2")
-    read_inverter = cell(control_cluster, "inverter", 0 if read_force == 0 else 1)
-    read_gate = cell(control_cluster, "aoi21")
+    read_inverter = cell(read_cluster, "inverter", 0 if read_force == 0 else 1)
+    read_gate = cell(read_cluster, "aoi21")
     successor_q = pins(base, successor_flop)["Q"]
 
     previous_flop = cell(loop_cluster, "register")
@@ -667,7 +685,8 @@ def main():
     print(f"read decode            {decode}")
     print(f"read multiplexer input {read_driver}/{input_pin} ({input_net})")
     print(f"table write gate       {write_gate_cell}/{block_pin[0]} ({block_pin[1]})")
-    print(f"clusters               {control_cluster} (control), {loop_cluster} (loop), {skip_cluster} (own skip)")
+    print(f"clusters               {control_cluster} (control), {loop_cluster} (loop), {skip_cluster} (own skip), "
+          f"{read_cluster} (read-back)")
     print(f"spare cells used       {len(used)}")
     print(f"nets changed           {len(changed)}")
     print(f"endpoints behind the edits proved by SAT {proved}")
