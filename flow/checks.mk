@@ -20,10 +20,10 @@ CELL_MODELS         = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v)
 
-.PHONY: own-checks scan-shift xcheck reset-assertion reset-assertion-faults clock-check utilization feed-check \
-        lef-pins spare-check view-checks current-check glitch-power
+.PHONY: own-checks scan-shift xcheck reset-assertion reset-assertion-faults clock-check reset-race \
+        reset-race-faults utilization feed-check lef-pins spare-check view-checks current-check glitch-power
 
-own-checks: utilization scan-shift xcheck reset-assertion clock-check feed-check lef-pins spare-check view-checks \
+own-checks: utilization scan-shift xcheck reset-assertion clock-check reset-race feed-check lef-pins spare-check view-checks \
             current-check glitch-power
 
 # ------------------------------------------------------------------------------
@@ -146,6 +146,30 @@ clock-check:
 	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/clock/clock.log flow/checks/clock_check.tcl > /dev/null \
 	    || (grep -v INFO $(CHECKS)/clock/clock.log | tail -30; exit 1)
 	sed -n '/^database/,$$p' $(CHECKS)/clock/clock.log
+
+# ------------------------------------------------------------------------------
+# Converter reset against the pointers it clears
+# ------------------------------------------------------------------------------
+
+# The clock check's extraction serves both corners, so this check follows it
+RACE_FAULT_LOAD    ?= 1.0
+
+reset-race: clock-check
+	mkdir -p $(CHECKS)/race
+	RACE_DB=$(CLOCK_DB) RACE_SPEF=$(CHECKS)/clock/clock_check.spef \
+	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/race/race.log flow/checks/reset_race.tcl > /dev/null \
+	    || (grep -v INFO $(CHECKS)/race/race.log | tail -30; exit 1)
+	sed -n '/^corner/,$$p' $(CHECKS)/race/race.log
+	grep -q '^reset race check passed' $(CHECKS)/race/race.log
+
+# A heavy load on the held reset's net must make the check fail
+reset-race-faults: clock-check
+	mkdir -p $(CHECKS)/race
+	RACE_DB=$(CLOCK_DB) RACE_SPEF=$(CHECKS)/clock/clock_check.spef RACE_EXTRA_LOAD=$(RACE_FAULT_LOAD) \
+	    $(LAYOUT) $(LAYOUT_LOG) $(CHECKS)/race/race_fault.log flow/checks/reset_race.tcl > /dev/null \
+	    || (grep -v INFO $(CHECKS)/race/race_fault.log | tail -30; exit 1)
+	sed -n '/^extra load/,$$p' $(CHECKS)/race/race_fault.log
+	grep -q '^reset race check FAIL' $(CHECKS)/race/race_fault.log
 
 # ------------------------------------------------------------------------------
 # Utilization at the floorplan

@@ -403,7 +403,7 @@ signoff: python-packages gds picture views eco-gds eco-views eco-picture eco2-gd
 	    'signoff run signoff/{}.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_OUT)/{} -j $(SIGNOFF_THREADS) \
 	        > $(SIGNOFF_DIR_OUT)/{}.log 2>&1; true'
 	for revision in $(REVISIONS); do tail -12 $(SIGNOFF_DIR_OUT)/$$revision.log; done
-	( $(MAKE) --no-print-directory -k own-checks reset-assertion-faults current-faults glitch-faults slow-leakage \
+	( $(MAKE) --no-print-directory -k own-checks reset-assertion-faults reset-race-faults current-faults glitch-faults slow-leakage \
 	        spare-power THREADS=$(CHECK_THREADS) \
 	        VIEW_FAULTS="model-faults margin-faults sdc-faults abstract-faults" \
 	        || touch $(SIGNOFF_DIR_OUT)/own_checks.failed; \
