@@ -140,29 +140,32 @@ times them against it only.
 core_rst_n and conv_rst_n are active low. They may be asserted and released
 asynchronously, each alone or both together, because each is synchronized
 inside the block, where its assertion reaches every synchronizer within 9.7 ns
-of the pin. The converter reset reaches the core side of the converter port
-through a reset synchronizer and a two-flop synchronizer on core_clk, at the
-second or third core_clk edge after conv_rst_n falls (interface, section 15).
+of the pin. Each must stay low for at least one core_clk period (9.708 ns), so
+that its assertion clears every synchronizer whatever the delays of the reset
+buffers. A shorter pulse may clear one side of a FIFO and not the other. The
+converter reset reaches the core side of the converter port through a reset
+synchronizer and a two-flop synchronizer on core_clk, at the second or third
+core_clk edge after conv_rst_n falls (interface, section 15).
 
 scan_en and scan_mode must be held at 0 in functional operation. In mode shift
 scan_mode is 1, and chains 0 to 6 shift on core_clk and chain 7 on conv_clk, so
-the tester must drive both clocks during shift. The chain lengths are listed
-below. They include the 17 spare registers of the base, which the stitching
-step places in the nearest chain like any other register (the specification,
-section 11.5). The five CLIP_GUARD registers of the ECO revision lengthen
-chain 4. The second ECO revision uses two spare registers in place, so its
-chains are the ECO revision's.
+the tester must drive both clocks during shift. The chain lengths of the
+layouts at this revision are listed below. They include the 16 spare registers
+of the base, which the stitching step places in the nearest chain like any
+other register (the specification, section 11.5). The five CLIP_GUARD
+registers of the ECO revision lengthen chains 3 and 4. The second ECO revision
+uses two spare registers in place, so its chains are the ECO revision's.
 
 =====  ==========  ============  ============  ==============
 Chain  Clock       Base          ECO revision  Spare registers
 =====  ==========  ============  ============  ==============
-0      core_clk    967           967           0
-1      core_clk    967           967           0
-2      core_clk    967           967           1
-3      core_clk    966           966           2
-4      core_clk    967           972           5
-5      core_clk    967           967           5
-6      core_clk    967           967           4
+0      core_clk    978           978           0
+1      core_clk    978           978           0
+2      core_clk    978           978           0
+3      core_clk    979           982           5
+4      core_clk    978           980           5
+5      core_clk    978           978           4
+6      core_clk    978           978           2
 7      conv_clk    311           311           0
 =====  ==========  ============  ============  ==============
 

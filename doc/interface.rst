@@ -350,9 +350,19 @@ Phases therefore run 0, +1, -1, +2, -2 and so on up to frame T, and back down
 after it, so that frames T - k and T + k have the same phase. With PN420 the
 last frame of a superframe (f = 224) has phase 0 again.
 
-The first chips of the first frames are listed below as check values, in
-hexadecimal with h[0] in the most significant bit. Frame 0 gives the
-standard's phase-zero header.
+The standard's table of initial phases was not available to this project, so
+the phase rule above is inferred. It reproduces the standard's phase-zero
+headers (frame 0 below), the first eight chips of PN420 frames 1 and 2 as
+quoted from the standard's table, and those of PN420 frames 111, 112, 113 and
+224 as published with an open-source DTMB receiver. The PN945 values of frames
+1 and 2 follow from the rule and confirm nothing. PN945 frames after T follow
+the mirror of PN420 about T, and the reading 199 - f in place of 2T - f would
+give other phases for frames 101 to 199. A receiver that reads the frame
+number from the header phase must be checked against the standard's table
+before these frames are relied on.
+
+The check values are listed below in hexadecimal with h[0] in the most
+significant bit. Frame 0 gives the standard's phase-zero header.
 
 =======  =====================================  =====================================
 Frame    PN420                                  PN945
@@ -360,6 +370,10 @@ Frame    PN420                                  PN945
 0        B0A5E9FEA1CF0D9A3DC7407C (96 chips)    FB946DFF3259AD7E9A7C9CDC (96 chips)
 1        61 (8 chips)                           F7 (8 chips)
 2        D8 (8 chips)                           7D (8 chips)
+111      9A (8 chips)                           none
+112      83 (8 chips)                           none
+113      9A (8 chips)                           none
+224      B0 (8 chips)                           none
 =======  =====================================  =====================================
 
 The frame index f counts sent frames, zero-body frames included, from 0 after a
@@ -627,9 +641,14 @@ feedback                     not taken                                   not tak
 
 The converter side of the converter port takes a converter reset at once. The
 core side takes it at the second or third core_clk edge after conv_rst_n falls,
-however short the pulse, and leaves it at the sixth or seventh edge after
-conv_rst_n rises. The core writes the DAC FIFO until its side enters the reset,
-and the words written in those cycles are among those lost.
+for any pulse of the minimum width (integration notes, section 7), and leaves
+it at the sixth or seventh edge after conv_rst_n rises. The core writes the
+DAC FIFO until its side enters the reset, and the words written in those cycles
+are among those lost. A trigger whose marked word is written in those cycles
+may therefore either stay pending or start a capture that the reset drops, and
+both outcomes are allowed. The two sides leave the reset in either order. A
+side that leaves first may write words, which the other side takes in order
+once it leaves.
 
 After a converter reset the stream resumes with the next word that the core
 makes, so the frame in progress is short by the words lost. Word numbering

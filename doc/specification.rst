@@ -137,16 +137,25 @@ corner. A script of the project measures both.
 
 Each domain has its own reset synchronizer, placed at its clock entry. Each
 side of a crossing FIFO takes the other domain's reset, so both FIFOs are
-emptied while either domain is in reset. The core reset enters the converter
-side asynchronously. The converter reset enters the core side of the converter
-port only at core_clk edges, through a reset synchronizer on core_clk, which
-catches a pulse of any length, and a two-flop synchronizer. That side therefore
-enters the reset two to three edges after conv_rst_n falls, and it leaves a
-core reset four edges after the rest of the core. The pointers and the
-underrun toggle that the converter side clears cross into the core side in
-three stages, one more than that path, so the core side is in reset before it
-sees them cleared. The FIFO words take no reset,
-so that a reset of the writing side never changes a word that the reading side
+emptied when either domain enters reset. The two sides leave a reset in either
+order, and a side that leaves first may write words, which the other side
+takes in order once it leaves. The core reset enters the converter side
+asynchronously. The converter reset enters the core side of the converter port
+only at core_clk edges. It passes a hold reset synchronizer on core_clk, which
+keeps a pulse of the minimum width (integration notes, section 7), a two-flop
+synchronizer, and the core side's own reset synchronizer, whose clear it
+drives. That side therefore enters the reset two to three edges after
+conv_rst_n falls and leaves it six to seven edges after conv_rst_n rises. After
+a core reset it leaves four edges after the rest of the core, because the
+two-flop synchronizer is cleared by the synchronized core reset. The pointers
+and the underrun toggle that the converter side clears cross into the core
+side in three stages, one more than the two-flop synchronizer, so the core
+side is in reset before it sees them cleared. This holds with one edge to
+spare as long as conv_rst_n reaches the two-flop synchronizer no later than
+any cleared pointer bit reaches its first stage. Timing leaves out the
+asynchronous clear arcs that both paths pass, so a script of the project
+measures both at the slow and fast corners. The FIFO words take no reset, so
+that a reset of the writing side never changes a word that the reading side
 may still take. scan_mode bypasses the reset synchronizers and hands the core
 side of the port the raw conv_rst_n, so the tester controls every register's
 reset. The crossings are bounded by a maximum delay of one core_clk period
