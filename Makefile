@@ -154,7 +154,8 @@ KIT_MODELS          = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 UNIT_RUNS           = predistorter adapt_loop frame_buffer halfband halfband_full \
                       srrc_49 srrc_65 srrc_81 srrc_49_full \
-                      frame_position_fill frame_position_drain pn_header
+                      frame_position_fill frame_position_drain pn_header \
+                      fifo_dac fifo_dac_swapped fifo_feedback fifo_feedback_swapped
 
 predistorter_bench      = predistorter_tb
 predistorter_args       = +vectors=tests/cases/unit_predistorter
@@ -183,6 +184,23 @@ frame_position_fill_parameters  = DIGIT4_STEP=11 REVERSED=0
 frame_position_drain_bench      = frame_position_counter_tb
 frame_position_drain_parameters = DIGIT4_STEP=1 REVERSED=1
 pn_header_bench                 = pn_header_tb
+
+fifo_dac_bench                   = async_fifo_tb
+fifo_dac_parameters              = WIDTH=30 DEPTH_LOG2=3 WRITE_SYNC_STAGES=2 READ_SYNC_STAGES=3 \
+                                   WRITE_PERIOD=9.708 READ_PERIOD=33.068
+fifo_dac_args                    = +seed=1
+fifo_dac_swapped_bench           = async_fifo_tb
+fifo_dac_swapped_parameters      = WIDTH=30 DEPTH_LOG2=3 WRITE_SYNC_STAGES=2 READ_SYNC_STAGES=3 \
+                                   WRITE_PERIOD=33.068 READ_PERIOD=9.708
+fifo_dac_swapped_args            = +seed=2
+fifo_feedback_bench              = async_fifo_tb
+fifo_feedback_parameters         = WIDTH=26 DEPTH_LOG2=3 WRITE_SYNC_STAGES=3 READ_SYNC_STAGES=2 \
+                                   WRITE_PERIOD=33.068 READ_PERIOD=9.708
+fifo_feedback_args               = +seed=3
+fifo_feedback_swapped_bench      = async_fifo_tb
+fifo_feedback_swapped_parameters = WIDTH=26 DEPTH_LOG2=3 WRITE_SYNC_STAGES=3 READ_SYNC_STAGES=2 \
+                                   WRITE_PERIOD=9.708 READ_PERIOD=33.068
+fifo_feedback_swapped_args       = +seed=4
 
 # A run passes on a clean exit with its own verdict line, so a bench that
 # stops early without an error still fails.
