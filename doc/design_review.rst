@@ -520,3 +520,61 @@ boundaries drained; the shorter multiply-accumulate paths; the speed grade's
 room under 33.0 mW on sign-off's figure; the unchanged latency of both units;
 the ECO's attach points, found by function; and the unit testbenches'
 random stalls and frames.
+
+10 Review of the header and converter-reset repair
+==================================================
+
+The repair of the PN headers and of the converter reset's assertion
+(interface, sections 3, 9 and 15, the specification, section 5, and the
+integration notes, section 7) was given with the requirements to one
+reviewer who had no part in it. The review came after the first layouts of
+the change (runs 73 to 76), so the fixes below are documents, an own check and
+unit testbenches, and none changed the RTL.
+
+===  ============================================  ========  ==========================================  ====================================
+ID   Failing case                                  Severity  Fix                                         Covered by
+===  ============================================  ========  ==========================================  ====================================
+H1   The header was presented as the standard's    high      Interface section 9 states that the phase   pn_header unit testbench, with the
+     with no stated gap. The check values of                 rule is inferred, which values confirm it   typed-in values of frames 0 to 2,
+     frames 1 and 2 follow from the rule itself,             (PN420 frames 1, 2, 111 to 113 and 224      111 to 113 and 224.
+     so a misread start state or step direction              from outside the project) and which frames
+     would pass every test.                                  none confirms.
+H2   PN945 frames 100 to 199. 2T - f and 199 - f   medium    Both readings are named in interface        None. The PN945 frames after the
+     agree on every PN420 frame and differ on                section 9, and PN945 frames after T are     middle frame stay unconfirmed.
+     PN945 frames 101 to 199, and no check value             marked as unconfirmed.
+     decides between them.
+H3   No run reaches the middle frame or the        medium    None needed. The unit testbench already     pn_header unit testbench: 227 PN420
+     superframe wrap: frame 112 needs about 6.5              walks a superframe and its wrap in both     and 202 PN945 frames against the
+     M core cycles, beyond the locked                        modes, with mode changes by missed and      model.
+     testbench's time limit.                                 buffered frames.
+H4   The three-stage margin holds only if          medium    An own check measures both arrivals from    reset-race on every level, and
+     conv_rst_n reaches the two-flop synchronizer            conv_rst_n through the clear arcs, which    reset-race-faults with 1 pF on the
+     before a cleared pointer reaches its first              timing leaves out, at slow and fast.        held reset's net.
+     stage. The 9.7 ns bound stops at the clear
+     pin, so a slow reset path would let the core
+     side act on a cleared pointer.
+H5   The release figure of interface section 15    low       The specification, section 5, names the     Reading of the RTL against section 5.
+     did not follow from the plan, which named               three synchronizers and derives the entry
+     two of the three synchronizers on the path.             and release edges.
+H6   "Both FIFOs are emptied while either domain   low       Reworded: each FIFO is emptied when either  conv_reset and core_reset, and the
+     is in reset" is false during release, when              domain enters reset, and a side that        FIFO unit testbench.
+     the side that leaves first may write words.             leaves first may write words.
+H7   "However short the pulse": a runt pulse may   low       Integration notes section 7 asks for a      None. The testbench drives no pulse
+     clear one side's synchronizer and not the               pulse of at least one core_clk period.      shorter than a core_clk period.
+     other's.
+H8   Underruns counted while the converter side    low       None needed. Interface section 14 restarts  conv_reset, which requires zero
+     waits for its first word after a reset.                 the count at the next frame-start word.     underruns.
+H9   A trigger whose marked word is written        low       Interface section 15 allows both outcomes.  None. conv_reset places no trigger
+     while the converter reset enters the core                                                           in those cycles.
+     side may stay pending or start a capture.
+H10  No run asserts both resets together, drives   low       The FIFO unit testbench resets one side     The FIFO unit testbench. Both resets
+     a short converter pulse, or resets while the            and then the other, as the converter port   together stay untested at the top.
+     underrun toggle is 1.                                   does, in mid-traffic at random phases and
+                                                             with pulses shorter than a clock cycle.
+===  ============================================  ========  ==========================================  ====================================
+
+The reviewer found these sound: the header lengths and sequence periods, the
+superframe timing of 125 ms in both modes, the phase arithmetic and the
+phase-zero frame at the PN420 wrap, frame numbering across each reset, the
+entry edges of the core side, the words lost to a converter reset, the core
+reset's path to the converter side, the FIFO words without reset, and scan.

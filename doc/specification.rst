@@ -1040,6 +1040,14 @@ Every run also checks the port rules of the turtledove_exc interface, and every
 run at the nominal clocks requires zero underruns. A unit testbench holds the
 adaptation loop to the model's per-pair trace.
 
+A unit testbench of the header generator walks more than a superframe of
+each mode against the model, through the wrap and mode changes by missed and
+buffered frames, and checks the typed-in values of interface section 9. A unit
+testbench of the dual-clock FIFO runs both parameter sets of the converter
+port with the clocks in both ratios. It resets one side and then the other in
+mid-traffic at random phases, and holds every word's order and every empty and
+full flag to the exact synchronizer latency from the end of each side's reset.
+
 The unit testbenches also hold the clock gates of section 10 to their
 intent. Each consumed-value group is compared with a free-running copy in
 every cycle in which it is read (the SRAM read and write-data registers, the
