@@ -149,11 +149,13 @@ $(PORTS_DIR)/ports_$(1).sdc $(PORTS_DIR)/internal_$(1).sdc $(PORTS_DIR)/bare_$(1
 	    --arrivals $(VIEWS_WORK)/$(call run_mode,$(1))_arrivals.txt --corner $(call run_corner,$(1)) \
 	    --ports $(PORTS_DIR)/ports_$(1).sdc --internal $(PORTS_DIR)/internal_$(1).sdc --bare $(PORTS_DIR)/bare_$(1).sdc
 
-$(BOUNDARY_DIR)/flat_$(1).txt: $(PORTS_DIR)/ports_$(1).sdc $(VIEW_NETLIST) flow/checks/model_timing.tcl
+$(BOUNDARY_DIR)/flat_$(1).txt: $(PORTS_DIR)/ports_$(1).sdc $(VIEW_NETLIST) $(RAW_DIR)/$(1).lib \
+        flow/checks/model_timing.tcl
 	mkdir -p $(BOUNDARY_DIR)
 	TIMING_KIND=flat TIMING_LIBRARIES="$($(call run_corner,$(1))_libraries)" TIMING_NETLIST=$(VIEW_NETLIST) \
 	    TIMING_TOP=$(DESIGN_NAME) TIMING_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call run_corner,$(1)).spef \
 	    TIMING_PORT_SDC=$(PORTS_DIR)/ports_$(1).sdc TIMING_INTERNAL_SDC=$(PORTS_DIR)/internal_$(1).sdc \
+	    TIMING_CLOCK_LIBERTY=$(RAW_DIR)/$(1).lib \
 	    TIMING_REPORT=$$@ $$(LAYOUT) $$(LAYOUT_LOG) $(BOUNDARY_DIR)/flat_$(1).log flow/checks/model_timing.tcl > /dev/null
 	! grep -E 'Error|$$(LAYOUT_LOG_FAILURES)' $(BOUNDARY_DIR)/flat_$(1).log
 

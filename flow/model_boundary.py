@@ -47,7 +47,7 @@ def read_report(path, wires=None, drives=None):
         elif fields[0] == "drive" and drives is not None:
             if fields[3] != "-":
                 drives[fields[1]] = max(drives.get(fields[1], 0.0), float(fields[3]))
-        elif fields[0] not in ("drive", "wire", "period"):
+        elif fields[0] not in ("drive", "wire", "period", "transition"):
             sys.exit(f"{path}: unparsed line: {line.strip()}")
     if not ports or not clocks:
         sys.exit(f"{path}: no ports or no clocks")

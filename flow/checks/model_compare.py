@@ -32,7 +32,7 @@ def read_report(path):
             clocks[fields[1]] = {key: float(value) for key, value in values.items()}
         elif fields[0] == "period":
             clocks.setdefault("period", {})[fields[1]] = float(fields[2])
-        elif fields[0] not in ("drive", "wire"):
+        elif fields[0] not in ("drive", "wire", "transition"):
             sys.exit(f"{path}: unparsed line: {line.strip()}")
     if not ports or not clocks:
         sys.exit(f"{path}: no ports or no clocks")

@@ -83,20 +83,6 @@ foreach clock $clocks {
     }
 }
 
-# Shortest period of the paths between registers, which the model gives as
-# its minimum period
-if {!$model} {
-    with_output_to_variable text {
-        report_clock_min_period
-    }
-    foreach clock $clocks {
-        if {![regexp -line "^$clock period_min = (\[0-9.\]+)" $text -> period]} {
-            error "no minimum period of $clock"
-        }
-        puts $report [format "period %-14s %s" $clock $period]
-    }
-}
-
 # ------------------------------------------------------------------------------
 # Port nets
 # ------------------------------------------------------------------------------
@@ -117,6 +103,33 @@ if {!$model} {
             }
             puts $report [format "wire   %-14s %-4s %.6f" $port $edge $wire]
         }
+    }
+}
+
+# Shortest period of the paths between registers, which the model gives as
+# its minimum period. The model's single figure holds up to its clock pin's
+# max_transition, so the block is timed with that transition at the clock
+# port, after the port nets above have kept the hand-off driver's.
+if {!$model} {
+    if {[info exists ::env(TIMING_CLOCK_LIBERTY)]} {
+        set liberty [read [open $::env(TIMING_CLOCK_LIBERTY)]]
+        foreach clock $clocks {
+            set pattern [format {pin\("?%s"?\) *\{[^\}]*max_transition : ([0-9.]+);} $clock]
+            if {![regexp $pattern $liberty -> transition]} {
+                error "no max_transition of clock pin $clock in $::env(TIMING_CLOCK_LIBERTY)"
+            }
+            set_assigned_transition $transition [get_ports $clock]
+            puts $report [format "transition %-10s %s" $clock $transition]
+        }
+    }
+    with_output_to_variable text {
+        report_clock_min_period
+    }
+    foreach clock $clocks {
+        if {![regexp -line "^$clock period_min = (\[0-9.\]+)" $text -> period]} {
+            error "no minimum period of $clock"
+        }
+        puts $report [format "period %-14s %s" $clock $period]
     }
 }
 
