@@ -677,10 +677,15 @@ only the pessimism of the writer's tables at the chip's operating point,
 where the writer's own modelling of the port nets and its interpolation
 between nine transitions err on the safe side. That stayed under 6 ps on
 every level. 10 ps is a fifth of the 50 ps hold uncertainty, so a pessimistic
-port costs the chip little. The minimum period may exceed the block's by
-20 ps, because the writer keeps clock reconvergence pessimism that the
-block's report removes (15.1 ps at most, on the compact derivative's
-conv_clk). The worst difference of each run is listed below in ps: the
+port costs the chip little. The model gives one minimum period for each
+clock, which the writer evaluates at the clock pin's max_transition, so the
+block is timed with that transition at its clock port for this comparison,
+and the model's period may exceed the block's by 20 ps. At the hand-off
+driver's transition the model's figure lies above the block's by up to 53 ps
+(the compact derivative's conv_clk, slow), because a slow clock edge delays
+the long launch branch of the paths into the feedback FIFO's slot gates more
+than their short capture branch. The worst difference of each run is listed
+below in ps: the
 checks compared, the largest optimism and pessimism, the largest correction
 of a port's arcs and of a reset port's arcs, and the largest excess of the
 minimum periods.
