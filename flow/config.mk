@@ -209,7 +209,10 @@ export ROUTE_HOLD_MARGIN    = 0.15
 export ECO_HOLD_MARGIN      = 0.05
 # Setup repair on the extracted wires after routing, off where empty
 export ROUTE_SETUP_MARGIN   =
-export ECO_SETUP_MARGIN     = 0.1
+# The ECO's setup repair works on placement estimates, which lie below the
+# routed slack, so it keeps no margin. Each buffer of margin costs the ECO
+# revisions' cell-area goal.
+export ECO_SETUP_MARGIN     = 0
 # Hold cells on setup-failing paths redone at ECO_HOLD_MARGIN after routing
 export ROUTE_HOLD_TRADE     = 0
 export ECO_TAP_FANOUT       = 8

@@ -31,36 +31,36 @@ turtledove_exc_compact,timed_endpoints,47455
 turtledove_exc_compact,wire_length_um,3.5794e+06
 turtledove_exc_eco,bench_cycles_per_sample,3
 turtledove_exc_eco,bench_underruns,0
-turtledove_exc_eco,cell_area_um2,916203
+turtledove_exc_eco,cell_area_um2,916190
 turtledove_exc_eco,core_area_um2,4.86875e+06
 turtledove_exc_eco,die_area_um2,4.96528e+06
 turtledove_exc_eco,eco_cells_added_moved,185
 turtledove_exc_eco,excepted_endpoints,9672
 turtledove_exc_eco,exceptions,9
-turtledove_exc_eco,hold_slack_ns,0.087452
+turtledove_exc_eco,hold_slack_ns,0.086459
 turtledove_exc_eco,max_delays_ns,9.7
 turtledove_exc_eco,period_ns,9.708
-turtledove_exc_eco,power_mw,27.7294
-turtledove_exc_eco,setup_slack_ns,0.109855
+turtledove_exc_eco,power_mw,27.7293
+turtledove_exc_eco,setup_slack_ns,0.107653
 turtledove_exc_eco,synth_cells,42481
 turtledove_exc_eco,timed_endpoints,47498
-turtledove_exc_eco,wire_length_um,3.89976e+06
+turtledove_exc_eco,wire_length_um,3.89977e+06
 turtledove_exc_eco2,bench_cycles_per_sample,3
 turtledove_exc_eco2,bench_underruns,0
-turtledove_exc_eco2,cell_area_um2,916203
+turtledove_exc_eco2,cell_area_um2,916190
 turtledove_exc_eco2,core_area_um2,4.86875e+06
 turtledove_exc_eco2,die_area_um2,4.96528e+06
 turtledove_exc_eco2,eco2_cells_changed,0
 turtledove_exc_eco2,excepted_endpoints,9676
 turtledove_exc_eco2,exceptions,9
-turtledove_exc_eco2,hold_slack_ns,0.085862
+turtledove_exc_eco2,hold_slack_ns,0.086736
 turtledove_exc_eco2,max_delays_ns,9.7
 turtledove_exc_eco2,period_ns,9.708
-turtledove_exc_eco2,power_mw,27.7301
-turtledove_exc_eco2,setup_slack_ns,-0.839164
+turtledove_exc_eco2,power_mw,27.73
+turtledove_exc_eco2,setup_slack_ns,0.107521
 turtledove_exc_eco2,synth_cells,42531
 turtledove_exc_eco2,timed_endpoints,47506
-turtledove_exc_eco2,wire_length_um,3.90529e+06
+turtledove_exc_eco2,wire_length_um,3.90455e+06
 turtledove_exc_fast,bench_cycles_per_sample,3
 turtledove_exc_fast,bench_underruns,0
 turtledove_exc_fast,cell_area_um2,931992
