@@ -188,3 +188,96 @@ its obstruction. These misses were not diagnosed further in this session.
 Mutants: every level's run keeps a new survivor, the feedback FIFO's pointer
 synchronizer stage1 never reset (sync_bit), which the testbench does not
 catch. It needs a better test and is listed as a weakness.
+
+7 Second revision, ECO area and own checks
+==========================================
+
+Run 76's setup miss of the second revision lay on the read-back of
+CLIP_GUARD bit 5, not on its write data. The spare mapping took the read-back
+inverter and AOI21 from the control cluster (spare_dense_03), next to the new
+register, while the status multiplexer's gate that they split (_42041_) sits
+480 um to the north. The late net of that gate went down to the cluster and
+back, on an a22oi_1 and an a21oi_1:
+
+.. code-block:: text
+
+   1  171.4989  2.2025  1.7493   7.6532 ^ _42037_/Y (sg13g2_a22oi_1)
+   1    6.0484  0.2987  0.3862   8.0394 v spare_dense_03_inverter_0/Y (sg13g2_inv_1)
+   1  163.9925  2.1206  1.7367   9.7762 ^ spare_dense_03_aoi21_0/Y (sg13g2_a21oi_1)
+                                 -0.8392   slack (VIOLATED)
+
+The fanout miss came from the new register's reset, which joined net8938,
+whose buffer already drove eight loads. The read-back gates now come from the
+dense cluster nearest the multiplexer's gate (spare_dense_05, 163 um away),
+and a new load joins an existing net only where its driver has room under the
+fanout limit of 8, or else the nearest copy of the same function that has
+(net8740 for the reset). Run 77 is sign-off of the second revision in the
+development build after this change: the partial run gave setup +0.109 ns and
+no fanout miss, and the full run passed every check but the open cell-area
+goal and the record, whose setup figure had moved from -0.839 ns.
+
+Run 76 also showed that the ECO revisions' cell area was 916,203 um2, not run
+73's 916,522 um2, because the patch that holds scan_en alone maps the guard
+with fewer cells. That is 3 um2 over the goal. The ECO's setup repair works
+on placement estimates, which lay well below the routed result (its own
+worst slack of -0.361 ns against +0.076 ns after routing and +0.110 ns at
+sign-off), so its 0.1 ns margin only added buffers. Run 78 repeats the ECO
+and the second revision with no margin.
+
+==================  ===============  ===============  ===============
+Figure              run 76 (ECO)     run 78 (ECO)     run 78 (second)
+==================  ===============  ===============  ===============
+cell area           916,203 um2      916,190 um2      916,190 um2
+cells added         185              184              0
+setup, slow         +0.110 ns        +0.108 ns        +0.108 ns
+hold                +0.087 ns        +0.086 ns        +0.087 ns
+==================  ===============  ===============  ===============
+
+The goal is met by 10 um2, so both pending rows for the cell area are
+removed. This is the third attempt of section 4.
+
+The own checks of the ECO revisions failed in run 75 on the scan shift
+(chain 3 gave x at scan_out), because their CLIP_GUARD registers took the
+reset ahead of the scan_mode bypass. After ``3a47c2d`` both revisions shift
+through all eight chains. The abstract lines of section 6 came from
+``abstract-faults``, whose bad copies must fail, and not from the checks of
+the layouts, which passed on every level in run 75.
+
+The model check of the compact and 2048x64 derivatives compared the model's
+minimum period, which the writer evaluates at the clock pin's
+max_transition of 2.48 ns, with the block timed with the hand-off driver.
+With the same transition at the block's clock port the figures agree within
+4.3 ps on the compact derivative and 0.1 ps on the base, and the models
+themselves are unchanged (integration notes, section 15.5).
+
+The design review of the change (design review, section 10) added an own
+check, reset-race, which measures at slow and fast, through the clear arcs
+that timing leaves out, that conv_rst_n reaches the core_clk two-flop
+synchronizer before any cleared pointer or toggle reaches its first stage.
+The margins in the development build are listed below in ns. A 1 pF load on
+the held reset's net makes the check fail (-2.849 ns at slow).
+
+==================  ======  ======
+Level               slow    fast
+==================  ======  ======
+base                0.871   0.368
+ECO revision        0.871   0.368
+second revision     0.871   0.368
+compact             0.729   0.308
+speed grade         0.387   0.167
+2048x64             0.394   0.167
+==================  ======  ======
+
+The mutant that survived the testbench, the feedback FIFO's pointer
+synchronizer stage1 without reset on the write pointer's bit 2, has no
+effect at the block's ports. That bit is set only after four words, and the
+converter side writes at most one word per conv_clk cycle. After a converter
+reset it leaves at the second or third conv_clk edge (66 to 99 ns) and the
+core side at the sixth or seventh core_clk edge (58 to 68 ns), and after a
+core reset the core side leaves first. So no word reaches the FIFO while its
+core side is in reset, and the unreset stage holds the same value as a reset
+one. A unit testbench of the dual-clock FIFO now
+resets each side in turn in mid-traffic and holds the empty and full flags
+to the exact synchronizer latency. It fails on that copy ("read_empty fell
+2 read edges after the read-side reset, 3 are needed") and passes on the
+RTL. The survivor stays in sign-off's count, which the bars allow.

@@ -248,6 +248,14 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      two ECO revisions       ECO reset  -0.839 ns   -1.393  (ECO)                             (ECO)
      after the reset fix,    mended
      development build
+77   full sign-off of the    head,      +0.109 ns   0       +0.086 ns        0         0      916,203         PN and reset repair, section 7
+     second revision,        read-back
+     development build       near its
+                             gate
+78   ECO and second          head, ECO  +0.108 ns   0       +0.086 ns        0         0      916,190         PN and reset repair, section 7
+     revision with no ECO    margin 0
+     setup margin, partial
+     sign-off with record
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -364,4 +372,6 @@ partial runs, which wrote the record, and the glitch checks. Run 74 gave
 placement's slack back for area, met the ECO revisions' cell-area goal and
 broke the second revision's metal-only route, so it was not kept. Run 75 is
 ``make signoff`` in a clean clone of ``0774a1c``. Run 76 is full sign-off of
-the two ECO revisions after their reset source was mended.
+the two ECO revisions after their reset source was mended. Run 77 is the
+second revision's sign-off after its read-back gates moved, and run 78 the
+ECO stage without setup margin, which met the cell-area goal.
