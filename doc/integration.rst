@@ -684,51 +684,50 @@ and the model's period may exceed the block's by 20 ps. At the hand-off
 driver's transition the model's figure lies above the block's by up to 53 ps
 (the compact derivative's conv_clk, slow), because a slow clock edge delays
 the long launch branch of the paths into the feedback FIFO's slot gates more
-than their short capture branch. The worst difference of each run is listed
-below in ps: the
-checks compared, the largest optimism and pessimism, the largest correction
-of a port's arcs and of a reset port's arcs, and the largest excess of the
-minimum periods.
+than their short capture branch. The worst difference of each run in the
+closure run (run 79) is listed below in ps: the checks compared, the largest
+optimism and pessimism, the largest correction of a port's arcs and of a
+reset port's arcs, and the largest excess of the minimum periods.
 
 ======================  =====  ======  ======  ========  =========  ========  =========  =============================
 Level                   Mode   Corner  Checks  Optimism  Pessimism  Port fix  Reset fix  Period
 ======================  =====  ======  ======  ========  =========  ========  =========  =============================
-turtledove_exc          func   slow    333     0.0       2.4        64.3      1756.7     conv_clk +3.1, core_clk +2.7
-                        func   typ     333     0.0       2.1        51.6      1138.4
-                        func   fast    333     0.0       0.9        35.4      786.1
-                        shift  slow    342     0.0       2.4        64.3      1906.3
-                        shift  typ     342     0.0       2.1        51.6      1240.1
-                        shift  fast    342     0.0       0.9        35.4      830.3
-turtledove_exc_eco      func   slow    333     0.0       2.4        64.3      1757.2     conv_clk +3.1, core_clk +4.2
-                        func   typ     333     0.0       2.0        51.6      1138.7
-                        func   fast    333     0.0       1.0        35.4      786.3
-                        shift  slow    342     0.0       2.4        64.3      1907.5
-                        shift  typ     342     0.0       2.0        51.6      1231.1
-                        shift  fast    342     0.0       1.0        35.4      832.1
-turtledove_exc_eco2     func   slow    333     0.0       2.4        64.3      1757.3     conv_clk +3.1, core_clk +0.0
-                        func   typ     333     0.0       2.1        51.5      1138.8
-                        func   fast    333     0.0       1.0        35.4      786.4
-                        shift  slow    342     0.0       2.4        64.3      1907.6
-                        shift  typ     342     0.0       2.1        51.5      1230.3
-                        shift  fast    342     0.0       1.0        35.4      832.2
-turtledove_exc_compact  func   slow    333     0.0       3.9        100.1     1961.8     conv_clk +15.1, core_clk +4.5
-                        func   typ     333     0.0       2.1        77.5      1296.8
-                        func   fast    333     0.0       1.3        53.5      923.1
-                        shift  slow    342     0.0       3.9        100.1     1874.9
-                        shift  typ     342     0.0       2.1        77.5      1231.8
-                        shift  fast    342     0.0       1.3        53.5      828.3
-turtledove_exc_fast     func   slow    333     0.0       5.7        99.0      1908.8     conv_clk +2.2, core_clk +3.9
-                        func   typ     333     0.0       1.4        73.5      1235.7
-                        func   fast    333     0.0       1.5        50.8      854.8
-                        shift  slow    342     0.0       5.7        99.0      1834.0
-                        shift  typ     342     0.0       1.4        73.5      1169.0
-                        shift  fast    342     0.0       1.5        50.8      798.4
-turtledove_exc_mem      func   slow    333     0.0       4.7        74.8      1605.8     conv_clk +4.7, core_clk +4.8
-                        func   typ     333     0.0       2.1        56.2      1023.6
-                        func   fast    333     0.0       1.5        38.6      698.5
-                        shift  slow    342     0.0       4.7        74.8      1640.4
-                        shift  typ     342     0.0       2.1        56.2      1047.1
-                        shift  fast    342     0.0       1.5        38.6      718.5
+turtledove_exc          func   slow    333     0.0       4.8        93.1      1941.9     conv_clk +0.1, core_clk +1.1
+                        func   typ     333     0.0       1.9        70.8      1251.5
+                        func   fast    333     0.0       1.3        48.6      854.3
+                        shift  slow    342     0.0       4.8        93.1      1764.1
+                        shift  typ     342     0.0       2.0        70.8      1154.6
+                        shift  fast    342     0.0       1.3        48.5      813.2
+turtledove_exc_eco      func   slow    333     0.0       4.8        93.1      1941.9     conv_clk +4.5, core_clk +0.0
+                        func   typ     333     0.0       2.0        70.8      1251.5
+                        func   fast    333     0.0       1.3        48.6      854.3
+                        shift  slow    342     0.0       4.8        93.1      1764.1
+                        shift  typ     342     0.0       2.0        70.8      1154.6
+                        shift  fast    342     0.0       1.3        48.6      803.2
+turtledove_exc_eco2     func   slow    333     0.0       4.8        93.1      1941.9     conv_clk +1.3, core_clk +0.0
+                        func   typ     333     0.0       1.9        70.8      1251.5
+                        func   fast    333     0.0       1.3        48.6      854.3
+                        shift  slow    342     0.0       4.8        93.1      1764.1
+                        shift  typ     342     0.0       1.9        70.8      1154.6
+                        shift  fast    342     0.0       1.2        48.6      803.2
+turtledove_exc_compact  func   slow    333     0.0       4.9        79.3      1720.2     conv_clk +4.3, core_clk +4.2
+                        func   typ     333     0.0       1.6        62.7      1106.0
+                        func   fast    333     0.0       0.7        44.0      753.9
+                        shift  slow    342     0.0       4.9        79.3      1661.3
+                        shift  typ     342     0.0       1.6        62.7      1074.0
+                        shift  fast    342     0.0       0.7        44.1      736.2
+turtledove_exc_fast     func   slow    333     0.0       2.0        46.7      1878.6     conv_clk +1.4, core_clk +4.7
+                        func   typ     333     0.0       1.6        38.3      1201.5
+                        func   fast    333     0.0       1.7        29.0      832.3
+                        shift  slow    342     0.0       2.0        46.7      1924.1
+                        shift  typ     342     0.0       1.6        38.3      1242.1
+                        shift  fast    342     0.0       1.7        29.0      851.2
+turtledove_exc_mem      func   slow    333     0.0       4.8        89.4      1705.0     conv_clk +4.1, core_clk +2.5
+                        func   typ     333     0.0       1.3        68.7      1082.4
+                        func   fast    333     0.0       1.1        49.8      733.0
+                        shift  slow    342     0.0       4.8        89.4      1676.2
+                        shift  typ     342     0.0       1.3        68.7      1069.4
+                        shift  fast    342     0.0       1.1        49.8      727.8
 ======================  =====  ======  ======  ========  =========  ========  =========  =============================
 
 The writer leaves out exceptions with -through or -to. All of them lie

@@ -695,13 +695,17 @@ The head after ``df85fb8`` is not a release. It repairs the PN420 and PN945
 headers to GB 20600-2006 (interface, section 9) and the converter reset's
 assertion into the core side (interface, sections 3 and 15), makes the
 clip-guard ECO and the second ECO build on the new base, and lays every
-level out again. Its record is runs/header_reset_repair.rst. The closure run
-(run 75, clean clone of ``0774a1c``) ended SIGNOFF PASS for the base, the
-compact derivative and the 2048x64 derivative. The speed grade fails slack,
-and the two ECO revisions failed equivalence on the CLIP_GUARD registers'
-reset, which ``3a47c2d`` mends (run 76: the ECO revision SIGNOFF OPEN on its
-cell-area goal, the second revision failing setup and fanout on its new
-write-data branch). The own checks of the compact and 2048x64 derivatives
-fail the model check on conv_clk's minimum period. Every miss stands in
-tb/pending or in the record.
+level out again. Its record is runs/header_reset_repair.rst.
 
+The second revision takes its read-back gates from the spare cluster nearest
+the status multiplexer's gate and joins no net whose driver is at the fanout
+limit. The ECO stage repairs setup without margin, so the ECO revisions'
+cell area is 916,190 um2, under the 916,200 um2 goal. The model check times
+the block's minimum period at the model's clock-pin transition. The design
+review of the change (design review, section 10) added the reset-race check
+and a unit testbench of the dual-clock FIFO, and made the interface state
+which header phases are confirmed.
+
+The closure run (run 79, clean clone of ``69fd315``) ended SIGNOFF PASS for
+the base, both ECO revisions, the compact derivative and the 2048x64
+derivative. The speed grade fails slack alone (setup -0.054 ns, hold -0.323 ns in shift mode, on the symbol inputs), as listed. Every miss stands in tb/pending or in the record.

@@ -281,3 +281,44 @@ resets each side in turn in mid-traffic and holds the empty and full flags
 to the exact synchronizer latency. It fails on that copy ("read_empty fell
 2 read edges after the read-side reset, 3 are needed") and passes on the
 RTL. The survivor stays in sign-off's count, which the bars allow.
+
+8 Closure run
+=============
+
+Run 79 is ``make signoff THREADS=8`` in a clean clone of ``69fd315`` with an
+empty HOME and a new build folder, with the release bars. It took 105 min
+36 s and ended as listed below. CI on a clean clone of the same commit, with
+an empty HOME and beside it, passed its 28 steps in 14 min 35 s.
+
+.. code-block:: text
+
+   turtledove_exc_mem   SIGNOFF PASS turtledove_exc_mem: 30 passed
+   turtledove_exc       SIGNOFF PASS turtledove_exc: 30 passed
+   turtledove_exc_eco   SIGNOFF PASS turtledove_exc_eco: 32 passed
+   turtledove_exc_eco2  SIGNOFF PASS turtledove_exc_eco2: 31 passed
+   turtledove_exc_compact SIGNOFF PASS turtledove_exc_compact: 30 passed
+   turtledove_exc_fast  SIGNOFF FAIL turtledove_exc_fast: 29 passed; failed: slack
+   own_checks           PASS
+   eco_checks           PASS
+   eco2_checks          PASS
+   compact_checks       PASS
+   fast_checks          PASS
+   mem_checks           PASS
+
+==================  ===========  ===========  ==========  ==========  ===========
+Level               power        cell area    setup       hold        ECO cells
+==================  ===========  ===========  ==========  ==========  ===========
+base                27.698 mW    914,708 um2  +0.122 ns   +0.092 ns   -
+ECO revision        27.729 mW    916,190 um2  +0.108 ns   +0.086 ns   184 added
+second revision     27.730 mW    916,190 um2  +0.108 ns   +0.087 ns   0 changed
+compact             27.409 mW    900,790 um2  +0.324 ns   +0.096 ns   -
+speed grade         29.381 mW    931,992 um2  -0.054 ns   -0.323 ns   -
+2048x64             25.268 mW    935,026 um2  +0.576 ns   +0.091 ns   -
+==================  ===========  ===========  ==========  ==========  ===========
+
+The speed grade misses setup on sym_valid to u_stream_in.slot[18] and hold
+in shift mode on sym_valid to u_stream_in.slot[35] at all three corners, as
+listed. The glitch figures of every level equal run 73's and stay open as
+listed. Every level's own checks passed, the reset-race check and the model
+check among them, and every fault target failed as it must. The make target
+exits 1 because the speed grade is not signed off.

@@ -256,6 +256,11 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      revision with no ECO    margin 0
      setup margin, partial
      sign-off with record
+79   closure run, six        head       +0.122 ns   0       +0.092 ns        0         0      914,708         PN and reset repair, section 8
+     levels, clean clone     69fd315    (base)              (base)                            (base)
+     five levels SIGNOFF
+     PASS, speed grade FAIL
+     on slack
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -374,4 +379,5 @@ broke the second revision's metal-only route, so it was not kept. Run 75 is
 ``make signoff`` in a clean clone of ``0774a1c``. Run 76 is full sign-off of
 the two ECO revisions after their reset source was mended. Run 77 is the
 second revision's sign-off after its read-back gates moved, and run 78 the
-ECO stage without setup margin, which met the cell-area goal.
+ECO stage without setup margin, which met the cell-area goal. Run 79 is the
+closure run in a clean clone of ``69fd315``.

@@ -30,12 +30,11 @@ notes are in `doc/`, run records and pictures in `runs/`.
 The head is not a release; release 1.7 (`738b0e7`) is the last signed-off
 one. The head repairs the PN headers to GB 20600-2006 and the converter
 reset's assertion into the core side, and lays all six levels out again
-(record `runs/header_reset_repair.rst`). In the closure run (run 75,
-`make signoff` in a clean clone of `0774a1c`) the base, the compact
-derivative and the 2048x64 derivative ended **SIGNOFF PASS** with the
-release bars. The other three levels are not signed off. The figures below
-come from run 75, and for the two ECO revisions from run 76 (full sign-off
-after `3a47c2d` mended their CLIP_GUARD reset).
+(record `runs/header_reset_repair.rst`). In the closure run (run 79,
+`make signoff THREADS=8` in a clean clone of `69fd315` with an empty HOME)
+the base, both ECO revisions, the compact derivative and the 2048x64
+derivative ended **SIGNOFF PASS** with the release bars. The speed grade is
+not signed off. The figures below come from run 79.
 
 ## Targets and results
 
@@ -43,36 +42,37 @@ Limits are the base's unless a cell names its own.
 
 | target | limit | `turtledove_exc` | `turtledove_exc_eco` | `turtledove_exc_eco2` | `turtledove_exc_compact` | `turtledove_exc_fast` | `turtledove_exc_mem` |
 |---|---|---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS | OPEN (area goal) | FAIL (setup, fanout) | PASS | FAIL (slack) | PASS |
+| verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL (slack) | PASS |
 | power, typical, workload | at most 28.0 mW | 27.698 mW | 27.729 mW | 27.730 mW | 27.409 mW | 29.381 mW (limit 33.0) | 25.268 mW |
-| standard-cell area | at most 916,200 um2 | 914,708 um2 | about 916,200 um2, over | about 916,200 um2, over | 900,790 um2 | 931,992 um2 (limit 1,000,000) | 935,026 um2 (limit 940,000) |
-| setup, func, slow_1p08V_125C | slack >= 0 | +0.122 ns | +0.110 ns | -0.839 ns | +0.324 ns | -0.054 ns at 8.267 ns | +0.576 ns |
-| hold, all modes and corners | slack >= 0 | +0.092 ns | +0.087 ns | +0.086 ns | +0.096 ns | -0.323 ns (shift) | +0.091 ns |
-| ECO cells added plus moved | at most 250 | - | 185 | 0 | - | - | - |
+| standard-cell area | at most 916,200 um2 | 914,708 um2 | 916,190 um2 | 916,190 um2 | 900,790 um2 | 931,992 um2 (limit 1,000,000) | 935,026 um2 (limit 940,000) |
+| setup, func, slow_1p08V_125C | slack >= 0 | +0.122 ns | +0.108 ns | +0.108 ns | +0.324 ns | -0.054 ns at 8.267 ns | +0.576 ns |
+| hold, all modes and corners | slack >= 0 | +0.092 ns | +0.086 ns | +0.087 ns | +0.096 ns | -0.323 ns (shift) | +0.091 ns |
+| ECO cells added plus moved | at most 250 | - | 184 | 0 | - | - | - |
 | glitch power (run 73, not a sign-off figure) | half of release 1.7's | 4.394 mW (2.510) | 4.394 mW | 4.394 mW | 4.208 mW (2.536) | 3.854 mW (2.480) | 4.191 mW (2.528) |
 | underruns, cycles per sample | 0, at most 3.4 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 |
 
 ## Closed and open
 
-Every miss below stands in `tb/pending` with its figure and cause, or in the
-record's section 6.
+Every miss below stands in `tb/pending` with its figure and cause.
 
-- `turtledove_exc`, `turtledove_exc_compact`, `turtledove_exc_mem`: signed
-  off by sign-off in run 75. The own checks of the compact and 2048x64
-  derivatives fail the model check, whose conv_clk minimum period is 30 to
-  54 ps more pessimistic than the block's, beyond its 10 ps tolerance.
-- `turtledove_exc_eco`: the cell area is over the goal, because the repairs
-  grew the base; two attempts failed (record, section 4). Its own checks
-  failed in run 75 and were not run again after the reset mend.
-- `turtledove_exc_eco2`: the write data of CLIP_GUARD bit 5 must come 700 um
-  from the packet path on the lower layers, which costs the status read
-  0.839 ns of setup and a fanout of 9; its own checks were not run again.
+- `turtledove_exc`, `turtledove_exc_eco`, `turtledove_exc_eco2`,
+  `turtledove_exc_compact`, `turtledove_exc_mem`: signed off by sign-off in
+  run 79, and the own checks of all six levels passed in it (scan shift,
+  four-state reset, reset assertion and reset race, clock tree, feed points,
+  pins, spares, views and models, current density), with the glitch targets
+  open as listed.
 - `turtledove_exc_fast`: the symbol inputs cannot take the hold padding
   that shift mode needs inside the window that func setup leaves.
-- All levels: the glitch targets are missed, a new mutant survivor (the
-  feedback FIFO pointer synchronizer's reset) needs a better test, and the
-  PN phase table rests on the standard's first frames and on an open-source
-  receiver's values, since the standard's table was not available here.
+- All levels: the glitch targets are missed.
+- The PN phase rule rests on the standard's phase-zero headers, its first
+  PN420 frames and an open-source receiver's values, since the standard's
+  table was not available here. PN945 frames after the middle frame are
+  unconfirmed (interface section 9).
+- A sign-off mutant, the feedback FIFO's pointer synchronizer stage1
+  without reset, survives the top-level testbench, because no port can show
+  it. The FIFO's unit testbench catches it.
+- Both resets asserted together, and converter pulses shorter than a
+  core_clk period, are not run at the top level (design review, section 10).
 
 ## Tools
 
@@ -105,6 +105,7 @@ never committed.
 | `make eco-route`, `make eco-equiv`, `make eco-checks` | the ECO revision's patch and layout, its equivalence and its own checks |
 | `make eco2-route`, `make eco2-equiv`, `make eco2-checks` | the second ECO revision's spare mapping and metal-only layout, its equivalence and its own checks |
 | `make reset-assertion`, `make reset-assertion-faults` | the registers and clock gates that a reset's asynchronous assertion reaches without clearing them, on a level's RTL, and two faulty copies of the base RTL failing the check |
+| `make reset-race`, `make reset-race-faults` | conv_rst_n's arrival at the core side's reset synchronizer against the cleared pointers' arrival at theirs, at slow and fast on a routed level, and a loaded copy failing the check |
 | `make spares`, `make spare-check` | the spare stage of the base, and the spare check on a routed DEF |
 | `make reports REPORT_RUN=DIR` | loop, port, hold, IR, power and worst-path reports on a sign-off output folder |
 | `make path-classes CLASS_STAGE=grt`, `make congestion-map` | the worst path of each class at a layout stage, and the congestion map of a global route (add `LEVEL=compact`, `LEVEL=fast` or `LEVEL=mem` for those levels) |
