@@ -48,7 +48,7 @@ Limits are the base's unless a cell names its own.
 | setup, func, slow_1p08V_125C | slack >= 0 | +0.122 ns | +0.108 ns | +0.108 ns | +0.324 ns | -0.054 ns at 8.267 ns | +0.576 ns |
 | hold, all modes and corners | slack >= 0 | +0.092 ns | +0.086 ns | +0.087 ns | +0.096 ns | -0.323 ns (shift) | +0.091 ns |
 | ECO cells added plus moved | at most 250 | - | 184 | 0 | - | - | - |
-| glitch power (run 73, not a sign-off figure) | half of release 1.7's | 4.394 mW (2.510) | 4.394 mW | 4.394 mW | 4.208 mW (2.536) | 3.854 mW (2.480) | 4.191 mW (2.528) |
+| glitch power (runs 73 and 79, not a sign-off figure) | half of release 1.7's | 4.394 mW (2.510) | 4.394 mW | 4.394 mW | 4.208 mW (2.536) | 3.854 mW (2.480) | 4.191 mW (2.528) |
 | underruns, cycles per sample | 0, at most 3.4 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 |
 
 ## Closed and open
