@@ -206,6 +206,8 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # Routing takes up to 0.1 ns of hold from the SRAM inputs at the fast corner,
 # so the repair at global route keeps more in hand than the one after the tree.
 export ROUTE_HOLD_MARGIN    = 0.15
+# Setup repair at global route keeps the logic as it stands (1 or 0)
+export ROUTE_KEEP_LOGIC     = 0
 export ECO_HOLD_MARGIN      = 0.05
 # Setup repair on the extracted wires after routing, off where empty
 export ROUTE_SETUP_MARGIN   =

@@ -90,6 +90,12 @@ export ROUTE_SETUP_MARGIN   = 0.25
 # 3.1 ns window, and the margins of the earlier hold repairs took 0.4 ns more.
 # Their padding is redone after routing at the ECO margin.
 export ROUTE_HOLD_TRADE     = 1
+# The symbol inputs' hold cells stand in one chain ahead of the slot
+# registers' write enable and its complement. Setup repair at global route
+# keeps the logic as it stands, because a rebuilt cone can take the
+# complement from the middle of that chain, which leaves the registers' hold
+# term up to 1.3 ns ahead of their enable.
+export ROUTE_KEEP_LOGIC     = 1
 # Hold padding on the symbol inputs is judged at the fast corner and paid at
 # the slow one, both about 2.7 times larger at the slow corner. A dlygate4sd3
 # adds 0.24 ns at the fast corner and a buf_1 0.04 ns, so hold repair pads

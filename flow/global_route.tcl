@@ -48,7 +48,15 @@ set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# The hold cells of the tree stage are in place by now. A cone of logic that
+# setup repair rebuilds here can take its input from the middle of such a
+# chain, which leaves a short path beside the padded one, so with
+# ROUTE_KEEP_LOGIC set the repair swaps no pins and rebuilds no cone.
+set setup_options {}
+if {$::env(ROUTE_KEEP_LOGIC)} {
+    lappend setup_options -skip_pin_swap
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) {*}$setup_options
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
