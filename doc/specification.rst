@@ -1555,13 +1555,23 @@ the LEF's cut resistance to the estimates and to extraction
 (CUT_RESISTANCE_FROM_LEF), and setup is repaired with 0.1 ns of margin after
 the tree and 0.25 ns after routing.
 
-The tree and global-route repairs pad hold with 0.1 and 0.15 ns of margin,
-which cost the symbol inputs 0.4 ns of their window. After routing, the hold
-cells on the worst path of each endpoint that still misses setup are taken
-out, and hold repair puts back only what the ECO margin of 0.05 ns needs
-(ROUTE_HOLD_TRADE). Hold is padded with buffers alone, whose 0.04 ns steps at
-the fast corner fit the window more closely than a delay cell's 0.24 ns. Both
-grow about 2.7 times from the fast to the slow corner.
+The tree and global-route repairs pad hold with 0.1 and 0.15 ns of margin.
+Setup repair at global route sizes and buffers only (ROUTE_KEEP_LOGIC),
+because a cone of logic that it rebuilds can take its input from the middle
+of a hold chain and leave a short path beside the padded one. The slot
+registers' write enable and its complement are such a pair.
+
+After routing, hold padding is traded against setup pin by pin
+(ROUTE_HOLD_TRADE), one change at a time, each timed before the next. A hold
+cell on the worst setup path of an endpoint under 0.055 ns is taken out where
+every hold path through it keeps 0.035 ns at both corners. An endpoint under
+0.035 ns of hold gets a buffer before the input pin of its hold path with the
+most setup slack, if that pin keeps 0.055 ns after the buffer's 0.12 ns. The
+margins cover sign-off's reading of the symbol inputs, up to 0.050 ns worse in
+setup and 0.034 ns worse in hold than the flow's (run 83). Hold is padded with
+buffers alone, whose 0.04 ns steps at the fast corner fit the window more
+closely than a delay cell's 0.24 ns. Both grow about 2.7 times from the fast
+to the slow corner.
 
 15.7 Power and cell area
 ------------------------

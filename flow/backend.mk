@@ -74,7 +74,7 @@ route: $(ROUTE_DB)
 $(GRT_DB): $(CTS_DB) flow/global_route.tcl flow/timing_reports.tcl $(LAYOUT_SDC)
 	$(call run_layout,global_route)
 
-$(ROUTE_DB): $(GRT_DB) flow/detail_route.tcl flow/timing_reports.tcl $(LAYOUT_SDC)
+$(ROUTE_DB): $(GRT_DB) flow/detail_route.tcl flow/hold_trade.tcl flow/timing_reports.tcl $(LAYOUT_SDC)
 	$(call run_layout,detail_route)
 
 # ------------------------------------------------------------------------------

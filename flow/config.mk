@@ -215,8 +215,18 @@ export ROUTE_SETUP_MARGIN   =
 # routed slack, so it keeps no margin. Each buffer of margin costs the ECO
 # revisions' cell-area goal.
 export ECO_SETUP_MARGIN     = 0
-# Hold cells on setup-failing paths redone at ECO_HOLD_MARGIN after routing
+# Hold cells traded against setup pin by pin after routing (1 or 0), with
+# the setup and hold slack that the trade keeps, the buffer that it pads with,
+# its cost in setup at the slow corner, and the most changes. Sign-off's timer
+# reads heavily loaded nets a few percent slower than the flow's, and it read
+# the speed grade's symbol inputs up to 0.050 ns worse in setup and 0.034 ns
+# worse in hold (run 83).
 export ROUTE_HOLD_TRADE     = 0
+export HOLD_TRADE_SETUP_MARGIN = 0.055
+export HOLD_TRADE_HOLD_MARGIN  = 0.035
+export HOLD_TRADE_BUFFER    = sg13g2_buf_1
+export HOLD_TRADE_SETUP_COST = 0.12
+export HOLD_TRADE_STEPS     = 400
 export ECO_TAP_FANOUT       = 8
 
 export ROUTE_BOTTOM_LAYER   = Metal1

@@ -75,39 +75,15 @@ if {$::env(ROUTE_SETUP_MARGIN) ne ""} {
         -repair_tns $::env(TNS_END_PERCENT)
 }
 
-# With ROUTE_HOLD_TRADE set, the hold cells on the worst path of each
-# endpoint that still misses setup are taken out, and hold repair puts back
-# only what ECO_HOLD_MARGIN needs. The earlier repairs padded with the wider
-# margins of the tree and global route, which the port inputs cannot afford.
-set hold_cells_taken 0
-if {$::env(ROUTE_HOLD_TRADE)} {
-    set taken [dict create]
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 10000 \
-                          -endpoint_path_count 1 -sort_by_slack] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set inst [$block findInst [get_full_name [get_property $pin instance]]]
-            if {[string match hold* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-                dict set taken [$inst getName] $inst
-            }
-        }
-    }
-    dict for {name inst} $taken {
-        set input_net  [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm X] getNet]
-        foreach iterm [$output_net getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-        incr hold_cells_taken
-    }
-    puts "hold cells taken out of setup-failing paths: $hold_cells_taken"
-}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# With ROUTE_HOLD_TRADE set, the padding is moved off setup paths onto the
+# branches that only hold paths take, pin by pin.
+if {$::env(ROUTE_HOLD_TRADE)} {
+    source [file join [file dirname [info script]] hold_trade.tcl]
+    lassign [trade_hold $::env(HOLD_TRADE_SETUP_MARGIN) $::env(HOLD_TRADE_HOLD_MARGIN)] hold_cells_taken hold_cells_added
+    puts "hold trade: $hold_cells_taken hold cells taken out, $hold_cells_added buffers added"
+}
 detailed_placement
 
 set touched [dict create]

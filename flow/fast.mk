@@ -86,9 +86,11 @@ export CUT_RESISTANCE_FROM_LEF = 1
 export SETUP_SLACK_MARGIN   = 0.1
 export ROUTE_SETUP_MARGIN   = 0.25
 
-# The symbol inputs need about 1.9 ns of hold padding for shift mode within a
-# 3.1 ns window, and the margins of the earlier hold repairs took 0.4 ns more.
-# Their padding is redone after routing at the ECO margin.
+# The symbol inputs need about 1.9 ns of hold padding for shift mode inside
+# the window that func setup leaves, and a register's setup and hold paths
+# often part on the way there, as with the slot registers' write enable and
+# its complement. After routing, that padding is traded against setup pin by
+# pin (flow/hold_trade.tcl).
 export ROUTE_HOLD_TRADE     = 1
 # The symbol inputs' hold cells stand in one chain ahead of the slot
 # registers' write enable and its complement. Setup repair at global route
@@ -97,10 +99,9 @@ export ROUTE_HOLD_TRADE     = 1
 # term up to 1.3 ns ahead of their enable.
 export ROUTE_KEEP_LOGIC     = 1
 # Hold padding on the symbol inputs is judged at the fast corner and paid at
-# the slow one, both about 2.7 times larger at the slow corner. A dlygate4sd3
-# adds 0.24 ns at the fast corner and a buf_1 0.04 ns, so hold repair pads
-# with buffers alone and fits the window in finer steps. With delay cells the
-# symbol inputs missed hold by 0.90 ns after routing, with buffers by 0.27 ns.
+# the slow one, about 2.7 times larger there. A dlygate4sd3 adds 0.24 ns at
+# the fast corner and a buf_1 0.04 ns, so hold repair pads with buffers alone
+# and fits the window in finer steps.
 export DONT_USE_CELLS       = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
                               sg13g2_dlygate4sd3_1
 
