@@ -63,19 +63,19 @@ turtledove_exc_eco2,timed_endpoints,47506
 turtledove_exc_eco2,wire_length_um,3.90455e+06
 turtledove_exc_fast,bench_cycles_per_sample,3
 turtledove_exc_fast,bench_underruns,0
-turtledove_exc_fast,cell_area_um2,931992
+turtledove_exc_fast,cell_area_um2,935053
 turtledove_exc_fast,core_area_um2,4.86875e+06
 turtledove_exc_fast,die_area_um2,4.96528e+06
 turtledove_exc_fast,excepted_endpoints,9676
 turtledove_exc_fast,exceptions,9
-turtledove_exc_fast,hold_slack_ns,-0.323142
+turtledove_exc_fast,hold_slack_ns,0.008938
 turtledove_exc_fast,max_delays_ns,8.26
 turtledove_exc_fast,period_ns,8.267
-turtledove_exc_fast,power_mw,29.3814
-turtledove_exc_fast,setup_slack_ns,-0.054484
+turtledove_exc_fast,power_mw,29.388
+turtledove_exc_fast,setup_slack_ns,0.002161
 turtledove_exc_fast,synth_cells,43543
 turtledove_exc_fast,timed_endpoints,47518
-turtledove_exc_fast,wire_length_um,4.04064e+06
+turtledove_exc_fast,wire_length_um,4.03207e+06
 turtledove_exc_mem,bench_cycles_per_sample,3
 turtledove_exc_mem,bench_underruns,0
 turtledove_exc_mem,cell_area_um2,935026
