@@ -261,6 +261,37 @@ Run  Stage reached           RTL        Setup WNS   TNS     Hold WNS         Ove
      five levels SIGNOFF
      PASS, speed grade FAIL
      on slack
+80   speed grade and         head       +0.003 ns   -       -0.268 ns        0         -      -               speed grade symbol input
+     release 1.7's speed     1369069,   (flow)              (flow, slow)                                      window, sections 1 and 2
+     grade rebuilt,          738b0e7
+     development build
+81   speed grade, logic      logic      -0.038 ns   -       -0.014 ns        0         -      -               speed grade symbol input
+     kept at global route,   kept at                        (shift)                                           window, section 4
+     partial slack run       global
+                             route
+82   speed grade, first      hold       -0.022 ns   -       +0.007 ns        0         -      -               speed grade symbol input
+     hold trade, partial     trade,                                                                           window, section 4
+     slack run               0.05/0.05
+83   speed grade, one        0.04/0.03  -0.004 ns   -       +0.012 ns        0         -      -               speed grade symbol input
+     change at a time,                                                                                        window, section 4
+     partial slack run
+84   speed grade, margins    0.07/      +0.017 ns   -       +0.018 ns        0         -      -               speed grade symbol input
+     beyond sym_ready's      0.045      (flow)              (flow, fast)                                      window, section 4
+     window, not kept
+85   speed grade, margins    0.055/     +0.002 ns   0       +0.009 ns        0         -      -               speed grade symbol input
+     0.055 / 0.035 ns,       0.035                          (shift)                                           window, section 4
+     partial slack run
+86   speed grade, hold       hold       +0.010 ns   -       +0.020 ns        0         -      -               speed grade symbol input
+     repair to 0 ns, not     repair 0   (flow)              (flow, fast)                                      window, section 4
+     kept
+87   speed grade, full       82f65a2    +0.002 ns   0       +0.009 ns        0         0      935,053         speed grade symbol input
+     sign-off with record,                                  (shift)                                           window, section 5
+     SIGNOFF PASS
+88   closure run, six        9cb1407    +0.122 ns   0       +0.092 ns        0         0      914,708         speed grade symbol input
+     levels, clean clone,               (base),             (base),                           (base),         window, section 5
+     all six SIGNOFF PASS               +0.002 ns           +0.009 ns                         935,053
+                                        (speed              (speed                            (speed
+                                        grade)              grade)                            grade)
 ===  ======================  =========  ==========  ======  ===============  ========  =====  ==============  ==============================
 
 Run 1 is the flat synthesis at 65 taps with ideal clocks. Run 2 overflowed at
@@ -381,3 +412,16 @@ the two ECO revisions after their reset source was mended. Run 77 is the
 second revision's sign-off after its read-back gates moved, and run 78 the
 ECO stage without setup margin, which met the cell-area goal. Run 79 is the
 closure run in a clean clone of ``69fd315``.
+
+Runs 80 onward mend the speed grade's symbol inputs, whose layout in runs
+73 and 79 missed hold in shift mode. Run 80 rebuilt the speed grade at
+``1369069`` and release 1.7's at ``738b0e7`` and found the cause, a cone
+that setup repair at global route had rebuilt from the middle of the
+symbol valid's hold chain. Runs 81 to 86 were laid out from the tree stage
+or global route in the development build. Where a figure is marked flow it
+is the flow's after routing, since no sign-off run was made on that layout;
+the other figures of runs 81 to 86 are partial sign-off runs of the slack
+check, which read no TNS. Run 87 is the speed grade's full sign-off with
+``--record`` at ``82f65a2``, and run 88 the closure run, ``make signoff``
+with the release bars in a clean clone of ``9cb1407`` with an empty HOME,
+in which all six levels ended SIGNOFF PASS.
