@@ -30,11 +30,11 @@ notes are in `doc/`, run records and pictures in `runs/`.
 The head is not a release; release 1.7 (`738b0e7`) is the last signed-off
 one. The head repairs the PN headers to GB 20600-2006 and the converter
 reset's assertion into the core side, and lays all six levels out again
-(record `runs/header_reset_repair.rst`). In the closure run (run 79,
-`make signoff THREADS=8` in a clean clone of `69fd315` with an empty HOME)
-the base, both ECO revisions, the compact derivative and the 2048x64
-derivative ended **SIGNOFF PASS** with the release bars. The speed grade is
-not signed off. The figures below come from run 79.
+(record `runs/header_reset_repair.rst`). The speed grade's layout then mends
+its symbol inputs' timing window (record `runs/speed_grade_hold.rst`). In
+the closure run (run 88, `make signoff THREADS=8` in a clean clone of
+`9cb1407` with an empty HOME) all six levels ended **SIGNOFF PASS** with
+the release bars. The figures below come from run 88.
 
 ## Targets and results
 
@@ -42,27 +42,27 @@ Limits are the base's unless a cell names its own.
 
 | target | limit | `turtledove_exc` | `turtledove_exc_eco` | `turtledove_exc_eco2` | `turtledove_exc_compact` | `turtledove_exc_fast` | `turtledove_exc_mem` |
 |---|---|---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL (slack) | PASS |
-| power, typical, workload | at most 28.0 mW | 27.698 mW | 27.729 mW | 27.730 mW | 27.409 mW | 29.381 mW (limit 33.0) | 25.268 mW |
-| standard-cell area | at most 916,200 um2 | 914,708 um2 | 916,190 um2 | 916,190 um2 | 900,790 um2 | 931,992 um2 (limit 1,000,000) | 935,026 um2 (limit 940,000) |
-| setup, func, slow_1p08V_125C | slack >= 0 | +0.122 ns | +0.108 ns | +0.108 ns | +0.324 ns | -0.054 ns at 8.267 ns | +0.576 ns |
-| hold, all modes and corners | slack >= 0 | +0.092 ns | +0.086 ns | +0.087 ns | +0.096 ns | -0.323 ns (shift) | +0.091 ns |
+| verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| power, typical, workload | at most 28.0 mW | 27.698 mW | 27.729 mW | 27.730 mW | 27.409 mW | 29.388 mW (limit 33.0) | 25.268 mW |
+| standard-cell area | at most 916,200 um2 | 914,708 um2 | 916,190 um2 | 916,190 um2 | 900,790 um2 | 935,053 um2 (limit 1,000,000) | 935,026 um2 (limit 940,000) |
+| setup, func, slow_1p08V_125C | slack >= 0 | +0.122 ns | +0.108 ns | +0.108 ns | +0.324 ns | +0.002 ns at 8.267 ns | +0.576 ns |
+| hold, all modes and corners | slack >= 0 | +0.092 ns | +0.086 ns | +0.087 ns | +0.096 ns | +0.009 ns (shift) | +0.091 ns |
 | ECO cells added plus moved | at most 250 | - | 184 | 0 | - | - | - |
-| glitch power (runs 73 and 79, not a sign-off figure) | half of release 1.7's | 4.394 mW (2.510) | 4.394 mW | 4.394 mW | 4.208 mW (2.536) | 3.854 mW (2.480) | 4.191 mW (2.528) |
+| glitch power (run 88, not a sign-off figure) | half of release 1.7's | 4.394 mW (2.510) | 4.394 mW | 4.394 mW | 4.208 mW (2.536) | 4.097 mW (2.480) | 4.191 mW (2.528) |
 | underruns, cycles per sample | 0, at most 3.4 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 | 0, 3 |
 
 ## Closed and open
 
 Every miss below stands in `tb/pending` with its figure and cause.
 
-- `turtledove_exc`, `turtledove_exc_eco`, `turtledove_exc_eco2`,
-  `turtledove_exc_compact`, `turtledove_exc_mem`: signed off by sign-off in
-  run 79, and the own checks of all six levels passed in it (scan shift,
-  four-state reset, reset assertion and reset race, clock tree, feed points,
-  pins, spares, views and models, current density), with the glitch targets
-  open as listed.
-- `turtledove_exc_fast`: the symbol inputs cannot take the hold padding
-  that shift mode needs inside the window that func setup leaves.
+- All six levels: signed off by sign-off in run 88, and the own checks of
+  all six levels passed in it (scan shift, four-state reset, reset assertion
+  and reset race, clock tree, feed points, pins, spares, views and models,
+  current density), with the glitch targets open as listed.
+- `turtledove_exc_fast`: the symbol inputs keep +0.002 ns of setup and
+  +0.009 ns of hold at sign-off, inside the flow's trade margins, so a
+  change of its netlist or placement can break either
+  (`runs/speed_grade_hold.rst`, section 6).
 - All levels: the glitch targets are missed.
 - The PN phase rule rests on the standard's phase-zero headers, its first
   PN420 frames and an open-source receiver's values, since the standard's
