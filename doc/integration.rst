@@ -384,39 +384,44 @@ crossing bounds are 8.26 ns in both modes.
 
 The mapper's and status receiver's clock latency must follow the speed
 grade's mean core_clk arrival, listed below from the port report on its
-record run (run 49), with the maximum from the project's clock check.
+record run (run 87), with the maximum from the project's clock check on the
+same layout.
 
 ==================  ==============  ==============
 Corner              core_clk mean   core_clk max
 ==================  ==============  ==============
-slow_1p08V_125C     2.086 ns        2.203 ns
-fast_1p32V_m40C     0.956 ns        -
+slow_1p08V_125C     2.002 ns        2.200 ns
+fast_1p32V_m40C     0.917 ns        -
 ==================  ==============  ==============
 
 The slack that each interface kept against its budget in that run is listed
-below, in ns, for mode func. The tightest are the symbol and status inputs,
-about 0.1 ns at slow, and the scan input's hold at fast, 0.258 ns.
+below, in ns, for mode func. The tightest are the symbol inputs' setup,
++0.002 ns at slow, the status input's setup, +0.083 ns at slow, and
+sym_ready's hold at fast, +0.190 ns. In mode shift the symbol inputs' hold
+at fast is the tightest check of the level: sign-off reads +0.009 ns in runs
+87 and 88, and the port report +0.007 ns, since it times the layout with the
+project's own constraints and the layout tool's timer.
 
 ===============  ========  ========  ========  ========
 Interface        Setup     Setup     Hold      Hold
                  slow      fast      slow      fast
 ===============  ========  ========  ========  ========
-sym\_ inputs     +0.103    +2.140    +2.286    +0.896
-sym_ready        +2.314    +3.082    +0.820    +0.278
-sts_ready        +0.101    +2.444    +2.692    +1.064
-sts\_ outputs    +1.780    +3.274    +1.107    +0.342
-dac\_ outputs    +16.935   +18.100   +1.285    +0.511
-fb\_ inputs      +15.996   +16.724   +0.605    +0.217
-scan_in          +2.268    +3.783    +0.789    +0.258
-scan_out         +0.654    +2.976    +2.712    +1.137
+sym\_ inputs     +0.002    +2.127    +2.266    +0.878
+sym_ready        +2.626    +3.212    +0.522    +0.190
+sts_ready        +0.083    +2.463    +2.800    +1.079
+sts\_ outputs    +1.605    +3.224    +1.356    +0.461
+dac\_ outputs    +16.885   +18.094   +1.225    +0.487
+fb\_ inputs      +16.041   +16.733   +0.598    +0.204
+scan_in          +1.786    +3.610    +1.056    +0.336
+scan_out         +1.027    +3.105    +2.790    +1.171
 ===============  ========  ========  ========  ========
 
 Power at 120.96 MHz with the workload's activity, typical corner, is
-29.658 mW on the record run (limit 33.0 mW). The scan chains hold 968 or 967
-flip-flops on core_clk (16 spare registers among them) and 311 on conv_clk. The speed grade
-has hand-off views of its own (section 8), built by ``make fast-views`` into
-build/fast/views/. Its SDC of each mode carries the 8.267 ns period and the
-8.26 ns bounds.
+29.388 mW on the record run (limit 33.0 mW). The scan chains hold 979 or 980
+flip-flops on core_clk (18 spare registers among them) and 311 on conv_clk.
+The speed grade has hand-off views of its own (section 8), built by
+``make fast-views`` into build/fast/views/. Its SDC of each mode carries the
+8.267 ns period and the 8.26 ns bounds.
 
 14 Derivative with 2048x64 buffers
 ==================================
@@ -568,43 +573,44 @@ routed session with the three corners loaded, so each budget names the
 register whose clock arrival lies nearest the mean at all three corners as
 its reference pin. It reads with the netlist, the SPEF and the kit's
 libraries alone, sources no file and names no library, so a session of any
-corner takes the driving cells from its own library. The chosen register
-lies at most 3.0 ps from the mean at any corner on the base, and 4.6 ps on
-the compact derivative.
+corner takes the driving cells from its own library. In the closure run
+(run 88) the chosen core_clk register lies at most 1.0 ps from the mean at
+any corner on the base, and 1.9 ps on the compact derivative.
 
 The parasitics of the views are read as sign-off reads the layout: every
 via with the technology LEF's resistance, and the slow corner with the
 maximum RC and the fast with the minimum (capacitance 12% above and below
-nominal). The base's mean core_clk arrival at slow is then 1.971 ns in the
-views, against 1.990 ns in the port report of its sign-off run.
+nominal). The base's mean core_clk arrival at slow is then 1.892 ns in the
+views, against 1.910 ns in the port report of its sign-off run (run 88).
 
 A chip that references the budgets to the block's clock pin instead takes
 the figures below. Inputs arrive the mean arrival later and outputs must be
 captured that much earlier, so the maximum input delay is the budget plus
 the mean, the minimum the mean, and for outputs the budget less the mean and
-minus the mean. The table gives maximum and minimum in ns.
+minus the mean. The table gives maximum and minimum in ns, from the views
+of the closure run (run 88).
 
 ======================  ======  =====  =============  ==============  =============  ==============
 Level                   Corner  Mean   sym\_ inputs   sym_ready       sts_ready      sts\_ outputs
 ======================  ======  =====  =============  ==============  =============  ==============
-turtledove_exc          slow    1.971  6.371 / 1.971  2.429 / -1.971  5.871 / 1.971  1.929 / -1.971
-                        typ     1.272  5.672 / 1.272  3.128 / -1.272  5.172 / 1.272  2.628 / -1.272
-                        fast    0.874  5.274 / 0.874  3.526 / -0.874  4.774 / 0.874  3.026 / -0.874
-turtledove_exc_eco      slow    1.972  6.372 / 1.972  2.428 / -1.972  5.872 / 1.972  1.928 / -1.972
-                        typ     1.273  5.673 / 1.273  3.127 / -1.273  5.173 / 1.273  2.627 / -1.273
-                        fast    0.875  5.275 / 0.875  3.525 / -0.875  4.775 / 0.875  3.025 / -0.875
-turtledove_exc_eco2     slow    1.972  6.372 / 1.972  2.428 / -1.972  5.872 / 1.972  1.928 / -1.972
-                        typ     1.273  5.673 / 1.273  3.127 / -1.273  5.173 / 1.273  2.627 / -1.273
-                        fast    0.875  5.275 / 0.875  3.525 / -0.875  4.775 / 0.875  3.025 / -0.875
-turtledove_exc_compact  slow    1.966  6.366 / 1.966  2.434 / -1.966  5.866 / 1.966  1.934 / -1.966
-                        typ     1.294  5.694 / 1.294  3.106 / -1.294  5.194 / 1.294  2.606 / -1.294
-                        fast    0.901  5.301 / 0.901  3.499 / -0.901  4.801 / 0.901  2.999 / -0.901
-turtledove_exc_fast     slow    1.965  6.365 / 1.965  2.435 / -1.965  5.865 / 1.965  1.935 / -1.965
-                        typ     1.268  5.668 / 1.268  3.132 / -1.268  5.168 / 1.268  2.632 / -1.268
-                        fast    0.870  5.270 / 0.870  3.530 / -0.870  4.770 / 0.870  3.030 / -0.870
-turtledove_exc_mem      slow    1.733  6.133 / 1.733  2.667 / -1.733  5.633 / 1.733  2.167 / -1.733
-                        typ     1.112  5.512 / 1.112  3.288 / -1.112  5.012 / 1.112  2.788 / -1.112
-                        fast    0.761  5.161 / 0.761  3.639 / -0.761  4.661 / 0.761  3.139 / -0.761
+turtledove_exc          slow    1.892  6.292 / 1.892  2.508 / -1.892  5.792 / 1.892  2.008 / -1.892
+                        typ     1.225  5.625 / 1.225  3.175 / -1.225  5.125 / 1.225  2.675 / -1.225
+                        fast    0.843  5.243 / 0.843  3.557 / -0.843  4.743 / 0.843  3.057 / -0.843
+turtledove_exc_eco      slow    1.893  6.293 / 1.893  2.507 / -1.893  5.793 / 1.893  2.007 / -1.893
+                        typ     1.226  5.626 / 1.226  3.174 / -1.226  5.126 / 1.226  2.674 / -1.226
+                        fast    0.844  5.244 / 0.844  3.556 / -0.844  4.744 / 0.844  3.056 / -0.844
+turtledove_exc_eco2     slow    1.893  6.293 / 1.893  2.507 / -1.893  5.793 / 1.893  2.007 / -1.893
+                        typ     1.226  5.626 / 1.226  3.174 / -1.226  5.126 / 1.226  2.674 / -1.226
+                        fast    0.844  5.244 / 0.844  3.556 / -0.844  4.744 / 0.844  3.056 / -0.844
+turtledove_exc_compact  slow    1.748  6.148 / 1.748  2.652 / -1.748  5.648 / 1.748  2.152 / -1.748
+                        typ     1.138  5.538 / 1.138  3.262 / -1.138  5.038 / 1.138  2.762 / -1.138
+                        fast    0.789  5.189 / 0.789  3.611 / -0.789  4.689 / 0.789  3.111 / -0.789
+turtledove_exc_fast     slow    1.981  6.381 / 1.981  2.419 / -1.981  5.881 / 1.981  1.919 / -1.981
+                        typ     1.278  5.678 / 1.278  3.122 / -1.278  5.178 / 1.278  2.622 / -1.278
+                        fast    0.876  5.276 / 0.876  3.524 / -0.876  4.776 / 0.876  3.024 / -0.876
+turtledove_exc_mem      slow    1.771  6.171 / 1.771  2.629 / -1.771  5.671 / 1.771  2.129 / -1.771
+                        typ     1.131  5.531 / 1.131  3.269 / -1.131  5.031 / 1.131  2.769 / -1.131
+                        fast    0.770  5.170 / 0.770  3.630 / -0.770  4.670 / 0.770  3.130 / -0.770
 ======================  ======  =====  =============  ==============  =============  ==============
 
 The DAC, feedback and scan budgets already count from the clock pin and are
@@ -685,13 +691,13 @@ driver's transition the model's figure lies above the block's by up to 53 ps
 (the compact derivative's conv_clk, slow), because a slow clock edge delays
 the long launch branch of the paths into the feedback FIFO's slot gates more
 than their short capture branch. The worst difference of each run in the
-closure run (run 79) is listed below in ps: the checks compared, the largest
+closure run (run 88) is listed below in ps: the checks compared, the largest
 optimism and pessimism, the largest correction of a port's arcs and of a
 reset port's arcs, and the largest excess of the minimum periods.
 
-======================  =====  ======  ======  ========  =========  ========  =========  =============================
+======================  =====  ======  ======  ========  =========  ========  =========  ============================
 Level                   Mode   Corner  Checks  Optimism  Pessimism  Port fix  Reset fix  Period
-======================  =====  ======  ======  ========  =========  ========  =========  =============================
+======================  =====  ======  ======  ========  =========  ========  =========  ============================
 turtledove_exc          func   slow    333     0.0       4.8        93.1      1941.9     conv_clk +0.1, core_clk +1.1
                         func   typ     333     0.0       1.9        70.8      1251.5
                         func   fast    333     0.0       1.3        48.6      854.3
@@ -716,19 +722,19 @@ turtledove_exc_compact  func   slow    333     0.0       4.9        79.3      17
                         shift  slow    342     0.0       4.9        79.3      1661.3
                         shift  typ     342     0.0       1.6        62.7      1074.0
                         shift  fast    342     0.0       0.7        44.1      736.2
-turtledove_exc_fast     func   slow    333     0.0       2.0        46.7      1878.6     conv_clk +1.4, core_clk +4.7
-                        func   typ     333     0.0       1.6        38.3      1201.5
-                        func   fast    333     0.0       1.7        29.0      832.3
-                        shift  slow    342     0.0       2.0        46.7      1924.1
-                        shift  typ     342     0.0       1.6        38.3      1242.1
-                        shift  fast    342     0.0       1.7        29.0      851.2
+turtledove_exc_fast     func   slow    333     0.0       2.4        72.7      1880.4     conv_clk +2.9, core_clk +4.4
+                        func   typ     333     0.0       2.3        49.2      1203.2
+                        func   fast    333     0.0       1.0        31.9      834.1
+                        shift  slow    342     0.0       2.4        72.7      1864.3
+                        shift  typ     342     0.0       2.3        49.2      1230.8
+                        shift  fast    342     0.0       1.0        31.9      857.0
 turtledove_exc_mem      func   slow    333     0.0       4.8        89.4      1705.0     conv_clk +4.1, core_clk +2.5
                         func   typ     333     0.0       1.3        68.7      1082.4
                         func   fast    333     0.0       1.1        49.8      733.0
                         shift  slow    342     0.0       4.8        89.4      1676.2
                         shift  typ     342     0.0       1.3        68.7      1069.4
                         shift  fast    342     0.0       1.1        49.8      727.8
-======================  =====  ======  ======  ========  =========  ========  =========  =============================
+======================  =====  ======  ======  ========  =========  ========  =========  ============================
 
 The writer leaves out exceptions with -through or -to. All of them lie
 inside the block: the crossing bounds and hold false paths from one clock's
