@@ -706,6 +706,12 @@ review of the change (design review, section 10) added the reset-race check
 and a unit testbench of the dual-clock FIFO, and made the interface state
 which header phases are confirmed.
 
-The closure run (run 79, clean clone of ``69fd315``) ended SIGNOFF PASS for
-the base, both ECO revisions, the compact derivative and the 2048x64
-derivative. The speed grade fails slack alone (setup -0.054 ns, hold -0.323 ns in shift mode, on the symbol inputs), as listed. Every miss stands in tb/pending or in the record.
+The speed grade's layout keeps the logic in setup repair at global route,
+and trades hold padding against setup pin by pin after routing
+(specification, section 15.6). Its record is runs/speed_grade_hold.rst.
+
+The closure run (run 88, clean clone of ``9cb1407``) ended SIGNOFF PASS for
+all six levels, the speed grade at +0.002 ns of setup and +0.009 ns of hold
+(shift) on the symbol inputs, and every own check passed. The glitch
+targets stay open on every level. Every miss stands in tb/pending or in the
+records.
