@@ -606,9 +606,11 @@ one word every three core_clk cycles.
 
 Once a word with the frame-start flag has been driven onto the DAC ports, every
 conv_clk cycle that finds the FIFO empty counts in UNDERRUNS. After a reset of
-either domain, counting starts again with the next frame-start word. A read of
-UNDERRUNS includes every underrun whose conv_clk edge came at least 8 core_clk
-cycles before the read packet's transfer, and it may include later ones.
+either domain, counting starts again with the next frame-start word. An
+underrun whose conv_clk edge comes less than three core_clk cycles before
+conv_rst_n falls may go uncounted. A read of UNDERRUNS includes every underrun
+whose conv_clk edge came at least 8 core_clk cycles before the read packet's
+transfer, and it may include later ones.
 
 fb_i, fb_q and fb_ovr are registered at every conv_clk edge, and they reach the
 core only as the samples of a capture.
